@@ -1,0 +1,59 @@
+# ============================================================================
+# arequipa_agc.toml : sign-off configuration of the arequipa_agc level
+# ============================================================================
+
+include = "signoff/arequipa_agc.limits.toml"
+design  = "design.json"
+patience = 3
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/results/asap7/arequipa_agc/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/arequipa_agc/base/6_final.odb"
+gds   = "build/flow/results/asap7/arequipa_agc/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/arequipa_agc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/arequipa_agc.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The Liberty views are run-time copies without power groups, so that each
+# macro counts exactly the power that the specification assigns to it.
+[[macro]]
+name  = "fakeram_256x128"
+lib   = { typical = "build/views/fakeram_256x128.lib" }
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+lib   = { typical = "build/views/fakeram_256x64.lib" }
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram_32x46"
+lib   = { typical = "build/views/fakeram_32x46.lib" }
+model = ["tb/models/fakeram_32x46.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_enable = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are inserted on the placed database"
