@@ -59,7 +59,12 @@ complex value of two 16-bit two's complement words.
 
 The channelizer may present samples in any channel order. The full rate is
 guaranteed in frame order, where every 32 consecutive samples hold one
-sample of each channel. in_ready is low during reset and initialization,
+sample of each channel, as an average over frames. When a channel's
+group-completing sample and its next sample, or a sample of the channel
+that shares its bank, stand close together across a frame boundary, the
+write waits for the decimation job that owns the bank and in_ready falls
+for up to one job (140 cycles). The channelizer absorbs this in its own
+output buffer. in_ready is low during reset and initialization,
 and while a hazard rule holds the sample at the head of the stream (the
 specification, section 3.7). in_valid may rise and fall freely, and in_chan,
 in_i and in_q are read only when in_valid and in_ready are both high.
@@ -105,34 +110,34 @@ the written value.
 
 The registers are 32 bits wide. Bits not listed read 0 and ignore writes.
 
-=========  ==========  ====  =========  ======================================
-Offset     Name        Acc   Reset      Fields
-=========  ==========  ====  =========  ======================================
-0x0000     CTRL        rw    0x3        0 AGC_EN, 1 SQ_EN
-0x0004     STATUS      ro    0x3        0 PROTO_IDLE[0], 1 PROTO_IDLE[1]
-0x0008     OVERLOAD    ro    0x0        reserved for the overload flag,
-                                        reads 0
-0x000C     PROTO_SEL   rw    0x0        bit c selects the prototype of
-                                        channel c
-0x0010     AGC_REF     rw    0x2000     15:0 reference level
-0x0014     AGC_SHIFT   rw    0x40802    3:0 ATTACK, 11:8 DECAY,
-                                        19:16 DETECT
-0x0018     GAIN_LIMIT  rw    0xFFFF0100 15:0 FLOOR, 31:16 CEILING
-0x001C     SQ_OPEN     rw    0x200      23:0 open threshold
-0x0020     SQ_CLOSE    rw    0x100      23:0 close threshold
-0x0024     SQ_HANG     rw    0x40       15:0 hang time in narrowband
-                                        samples
-0x0400     CH_GAIN     ro    0x1000     15:0 gain g of channel c, at
-+ 16c                                   0x0400 + 16c
-0x0404     CH_DETECT   ro    0x0        31:0 detector d of channel c
+=========  ==========  ====  ==========  ======================================
+Offset     Name        Acc   Reset       Fields
+=========  ==========  ====  ==========  ======================================
+0x0000     CTRL        rw    0x3         0 AGC_EN, 1 SQ_EN
+0x0004     STATUS      ro    0x2         0 PROTO_IDLE[0], 1 PROTO_IDLE[1]
+0x0008     OVERLOAD    ro    0x0         reserved for the overload flag,
+                                         reads 0
+0x000C     PROTO_SEL   rw    0x0         bit c selects the prototype of
+                                         channel c
+0x0010     AGC_REF     rw    0x2000      15:0 reference level
+0x0014     AGC_SHIFT   rw    0x40802     3:0 ATTACK, 11:8 DECAY,
+                                         19:16 DETECT
+0x0018     GAIN_LIMIT  rw    0xFFFF0100  15:0 FLOOR, 31:16 CEILING
+0x001C     SQ_OPEN     rw    0x200       23:0 open threshold
+0x0020     SQ_CLOSE    rw    0x100       23:0 close threshold
+0x0024     SQ_HANG     rw    0x40        15:0 hang time in narrowband
+                                         samples
+0x0400     CH_GAIN     ro    0x1000      15:0 gain g of channel c, at
++ 16c                                    0x0400 + 16c
+0x0404     CH_DETECT   ro    0x0         31:0 detector d of channel c
 + 16c
-0x0408     CH_SQUELCH  ro    0x0        15:0 hang, 16 open
+0x0408     CH_SQUELCH  ro    0x0         15:0 hang, 16 open
 + 16c
-0x1000     DCOEF       rw    none       decimator coefficients
+0x1000     DCOEF       rw    none        decimator coefficients
 - 0x17FF
-0x2000     ICOEF       rw    none       interpolator coefficients
+0x2000     ICOEF       rw    none        interpolator coefficients
 - 0x27FF
-=========  ==========  ====  =========  ======================================
+=========  ==========  ====  ==========  ======================================
 
 STATUS reads the prototype-idle flags of the specification, section 3.4.
 The channel state registers read the state that the last processed

@@ -1,0 +1,100 @@
+..
+   ===========================================================================
+   design_review.rst : review cases, fixes and coverage
+   ===========================================================================
+
+==============================
+arequipa-agc design review
+==============================
+
+The plan was reviewed by engineers who had no part in it, working concrete
+cases through it, and the table lists each case with its fix and its
+coverage.
+
+1. Cases
+========
+
+Cases R1 to R11 come from the first review and C1 to C4 from a second
+reading of the plan. Run names are those of the specification, section
+10.1, and the assertions are those of its section 10.2.
+
+====  ============================================  ========  ============================================  ============================
+Case  Failing case                                  Severity  Fix, or reason for none                       Covered by
+====  ============================================  ========  ============================================  ============================
+R1    Channel 0's sixteenth sample is sent to bank  high      Banks carry out commands in issue order, and  R1 assertion, orders run
+      0 and its job starts the next cycle, before             a channel joins the decimation queue only     (order 0, 16, 1, 17),
+      the merge is written. The job reads a word              once its bank reports the sixteenth merge     workload run
+      that still holds the sample 512 positions               written.
+      back, so the output is wrong.
+R2    The master starts a transfer in the first     high      fab_rst_n is HRESETn, deasserted              fab_reset run
+      fab_clk cycle after fab_rst_n rises. A                  synchronously by the fabric, so u_ahb uses
+      reset synchronizer still holds u_ahb in                 it directly as a synchronous reset, timed
+      reset with HREADYOUT high and OKAY, so a                with the AHB-Lite budget.
+      write is lost and a read returns 0.
+R3    A coefficient write waits in the core for a   high      The core sees fab_rst_n through a             fab_reset run, request
+      job boundary and fab_rst_n pulses. The next             synchronizer, abandons a waiting access and   assertion of the AHB-Lite
+      read is issued, the core finishes the old               drops its acknowledge. After the reset        port
+      write and acknowledges, and u_ahb returns               u_ahb raises no request until its
+      that acknowledge as the read's, with OKAY.              synchronized acknowledge reads 0.
+R4    A read's acknowledge rises with its data and  medium    The request and response holding registers    core_reset run
+      core_rst_n falls before u_ahb captures it.              have no reset. An access that overlaps a
+      The response is cleared, and the read                   core reset ends with valid data or ERROR.
+      returns 0 with OKAY.
+R5    Bursts of 16 samples of one channel at 102.4  medium    The full rate is specified for frame order,   burst run, orders run
+      Msps put a group boundary inside the burst,             in which every 32 consecutive samples hold
+      the rest of the burst waits for the                     each channel once. Other orders are
+      128-cycle job, and the rate falls to 98 to              processed correctly at a lower rate.
+      101 Msps.
+R6    With the clock fed from the west end, the     high      A buffered trunk runs from the west pin to    clock check after clock
+      channelizer registers (x about 260 um) and              the middle of the strip, a spine branches to  tree synthesis, sign-off
+      the combiner registers (x about 540 um) are             both ends, and the whole tree is balanced to  clocks check
+      about 118 ps apart at SS, against 47 ps                 one latency.
+      allowed from the mean arrival.
+R7    Sign-off adds 5 or 2 mW to each macro's       medium    The flow and sign-off read run-time copies    sign-off power check
+      Liberty power, which already holds about 3              of the fakeram views without power groups,    (macro_power_mw equal to
+      mW, so the drop is computed on 156 mW of                made outside the repository.                  93), ir check
+      macro power instead of 93 mW.
+R8    The interpolator's rotated coefficient        low       The output's first coefficient word is kept   R8 assertion, workload run
+      window needs 9 reads for 8 words, so                    for the wrap at its end, so every output
+      outputs average 8.75 cycles and the array               takes 8 cycles.
+      load rises to 84%.
+R9    All 512 coefficients at 0x8000 with the       low       Coefficients are limited to -32767 to 32767,  ahb run (0x8000 read back
+      input at -32768 sum to 2^39, which wraps                and 0x8000 is stored as 0x8001.               as 0x8001), agc run
+      the 40-bit accumulator.                                                                               (full-scale input)
+R10   Scan ports had 40% of the period in func      low       Scan ports take the shift budget only and     signoff run --early in both
+      mode too, so chain-end flops became port                are static in func mode. Crossing bounds are  modes (sdc and constrained
+      registers under a budget that the                       0.941 ns in both modes.                       checks)
+      requirements do not state. In shift mode
+      the crossing bound would have been 10 ns,
+      over the locked 0.941 ns.
+R11   The locked ceiling of 100,000 cells, with     low       Not adopted. The requirements' count is an    sign-off size check, first
+      the 1.5 margin of the size check, passes up             estimate that synthesis settings alone move   synthesis count
+      to 150,000 synthesized cells against about              by half. The plan's rule of 4 taps below      (specification, section
+      50,000 in the requirements.                             57,000 cells and the README's size row keep   9.3)
+                                                              the count in view.
+C1    A channel sends two samples in consecutive    high      Hazard rule 1 starts at the acceptance of     burst run, hazard rule 1
+      cycles, the first completing a group. The               the group-completing sample and holds the     assertion
+      second is accepted before the job is queued             channel's next sample until the job's last
+      and overwrites the oldest word of the job's             history read.
+      window.
+C2    Each narrowband sample gives its channel 16   medium    Outputs are paced by frame ticks from the     pacing check in every
+      pending phases, which the interpolator                  channelizer stream, with one credit per       traffic run
+      sends as fast as the array allows. Each                 channel (specification, section 3.6).
+      channel's outputs leave in bursts of 16
+      instead of at the channel's own rate.
+C3    Software switches a channel to the other      medium    The prototype is latched when the             ahb run, protoswitch case
+      prototype while phases are pending, and the             decimation job starts and carried with the
+      plan does not say which prototype those                 sample. A PROTO_IDLE status bit shows when
+      phases use.                                             each prototype is unused.
+C4    The half-cycle paths of the falling-edge      high      The duty cycle of core_clk is specified at    timing sign-off (slack in
+      macro input registers were signed off with              50% +/- 5%, and 47 ps of setup uncertainty    func at SS)
+      an ideal 50% duty cycle. At 45% half a                  is added on rise-to-fall and fall-to-rise
+      cycle is 47 ps shorter, which the                       paths on top of 28 ps.
+      read-modify-write merge cannot spare.
+C5    In frame order, a channel's group-completing  medium    Open. The full rate holds on average over     orders run (accepted rate
+      sample ends one frame and its next sample               frames, and the interface states that         and longest in_ready-low
+      starts the next, or channel c + 16 stands               in_ready may fall for up to one job. A write  time printed)
+      beside it. The write waits for the job that             buffer in each bank would remove the stall.
+      owns the bank, so in_ready falls for up to
+      one job although the order is legal.
+====  ============================================  ========  ============================================  ============================
