@@ -1,0 +1,49 @@
+// ============================================================================
+// core_reset.sv : core reset synchronizer and initialization counter
+// ============================================================================
+
+module core_reset (
+  input  logic        clk,
+  input  logic        core_rst_n,
+  input  logic        scan_mode,
+  output logic        rst_n,
+  output logic        init,
+  output logic [7:0]  init_addr,
+  output logic        core_ready
+);
+
+  logic rst_sync_n;
+
+  // Reset synchronizer
+  sync2 u_sync_rst (
+    .clk (clk),
+    .d   (core_rst_n),
+    .q   (rst_sync_n)
+  );
+
+  // Scan bypass
+  // The raw port drives the core reset in scan_mode, so the tester controls
+  // it directly. The constraints select the synchronized leg in func mode.
+  assign rst_n = scan_mode ? core_rst_n : rst_sync_n;
+
+  // Initialization counter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init       <= 1'b1;
+      init_addr  <= 8'd0;
+      core_ready <= 1'b0;
+    end else if (init) begin
+      init_addr <= init_addr + 8'd1;
+      if (init_addr == 8'd255) begin
+        init       <= 1'b0;
+        core_ready <= 1'b1;
+      end
+    end
+  end
+
+  // Initialization length
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$fell(init) || ($past(init_addr) == 8'd255 && init_addr == 8'd0))
+    else $error("init ended away from address 255");
+
+endmodule

@@ -1,0 +1,283 @@
+// ============================================================================
+// scheduler.sv : decimation job queue and bank ownership
+// ============================================================================
+
+module scheduler (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [31:0] cfg_proto_sel,
+
+  input  logic [5:0]  report_west,
+  input  logic [5:0]  report_east,
+  input  logic        wcmd_valid,
+  input  logic [3:0]  wcmd_bank,
+
+  input  logic        dec_slot_free,
+  input  logic        dec_hold,
+  input  logic [1:0]  dec_proto_active,
+
+  output logic        job_start,
+  output logic [3:0]  job_start_bank,
+  output logic [15:0] bank_owned,
+  output logic        release_valid,
+  output logic [4:0]  release_chan,
+
+  output logic [5:0]  jcmd_out,
+  output logic        job_valid,
+  output logic [4:0]  job_chan,
+  output logic        job_proto,
+
+  output logic [1:0]  dec_proto_busy
+);
+
+  // Jobs start at least 128 cycles apart. A job owns its bank from its
+  // command to cycle OWN_LAST after it, which covers the last read of the
+  // nearest pair (command at +1, wait 6, 128 reads) plus one cycle of write
+  // command issue.
+  localparam int JOB_CYCLES = 128;
+  localparam int OWN_LAST   = 133;
+
+  // ==========================================================================
+  // Write reports
+  // ==========================================================================
+
+  logic       report_valid_q;
+  logic [4:0] report_chan_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_valid_q <= 1'b0;
+    end else begin
+      report_valid_q <= report_west[5] || report_east[5];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    report_chan_q <= report_west[5] ? report_west[4:0] : report_east[4:0];
+  end
+
+  // ==========================================================================
+  // Job queue
+  // ==========================================================================
+
+  logic [4:0] queue_q [32];
+  logic [4:0] queue_write_q;
+  logic [4:0] queue_read_q;
+  logic [5:0] queue_count_q;
+  logic       next_valid_q;
+  logic [4:0] next_chan_q;
+  logic       queue_pop;
+  logic [31:0] queued_q;
+
+  assign queue_pop = (!next_valid_q || job_start) && queue_count_q != 6'd0;
+
+  always_ff @(posedge clk) begin
+    if (report_valid_q) begin
+      queue_q[queue_write_q] <= report_chan_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write_q <= 5'd0;
+      queue_read_q  <= 5'd0;
+      queue_count_q <= 6'd0;
+      next_valid_q  <= 1'b0;
+    end else begin
+      if (report_valid_q) begin
+        queue_write_q <= queue_write_q + 5'd1;
+      end
+      if (queue_pop) begin
+        queue_read_q <= queue_read_q + 5'd1;
+      end
+      queue_count_q <= queue_count_q + 6'(report_valid_q) - 6'(queue_pop);
+      if (queue_pop) begin
+        next_valid_q <= 1'b1;
+      end else if (job_start) begin
+        next_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      next_chan_q <= queue_q[queue_read_q];
+    end
+  end
+
+  // Queued channels
+  always_ff @(posedge clk) begin
+    for (int chan = 0; chan < 32; chan++) begin
+      if (!rst_n) begin
+        queued_q[chan] <= 1'b0;
+      end else if (report_valid_q && report_chan_q == 5'(chan)) begin
+        queued_q[chan] <= 1'b1;
+      end else if (job_start && next_chan_q == 5'(chan)) begin
+        queued_q[chan] <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Job start
+  // ==========================================================================
+
+  logic [7:0]  since_start_q;
+  logic [15:0] bank_owned_q;
+  logic [3:0]  next_bank;
+
+  assign next_bank = next_chan_q[3:0];
+
+  assign job_start = next_valid_q
+                  && since_start_q >= 8'(JOB_CYCLES - 1)
+                  && dec_slot_free
+                  && !dec_hold
+                  && !bank_owned_q[next_bank]
+                  && !(wcmd_valid && wcmd_bank == next_bank);
+
+  assign job_start_bank = next_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      since_start_q <= 8'hff;
+    end else if (job_start) begin
+      since_start_q <= 8'd0;
+    end else if (since_start_q != 8'hff) begin
+      since_start_q <= since_start_q + 8'd1;
+    end
+  end
+
+  // Job command
+  logic       job_valid_q;
+  logic [4:0] job_chan_q;
+  logic       job_proto_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_valid_q <= 1'b0;
+    end else begin
+      job_valid_q <= job_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_start) begin
+      job_chan_q  <= next_chan_q;
+      job_proto_q <= cfg_proto_sel[next_chan_q];
+    end
+  end
+
+  assign jcmd_out  = {job_valid_q, job_chan_q[3:0], job_chan_q[4]};
+  assign job_valid = job_valid_q;
+  assign job_chan  = job_chan_q;
+  assign job_proto = job_proto_q;
+
+  // ==========================================================================
+  // Bank ownership
+  // ==========================================================================
+
+  // Two slots suffice, since a job starts at least 128 cycles after the
+  // previous one and owns its bank for OWN_LAST + 1 cycles.
+  logic [1:0] slot_valid_q;
+  logic [1:0][4:0] slot_chan_q;
+  logic [7:0] slot_age_q [2];
+  logic [1:0] slot_release;
+  logic       slot_pick;
+
+  assign slot_pick = slot_valid_q[0];
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      slot_release[slot] = slot_valid_q[slot] && slot_age_q[slot] == 8'(OWN_LAST);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (!rst_n) begin
+        slot_valid_q[slot] <= 1'b0;
+      end else if (job_start && slot_pick == 1'(slot)) begin
+        slot_valid_q[slot] <= 1'b1;
+      end else if (slot_release[slot]) begin
+        slot_valid_q[slot] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (job_start && slot_pick == 1'(slot)) begin
+        slot_chan_q[slot] <= next_chan_q;
+        slot_age_q[slot]  <= 8'd0;
+      end else if (slot_valid_q[slot]) begin
+        slot_age_q[slot] <= slot_age_q[slot] + 8'd1;
+      end
+    end
+  end
+
+  assign release_valid = |slot_release;
+  assign release_chan  = slot_release[1] ? slot_chan_q[1] : slot_chan_q[0];
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 16; bank++) begin
+      if (!rst_n) begin
+        bank_owned_q[bank] <= 1'b0;
+      end else if (job_start && next_bank == 4'(bank)) begin
+        bank_owned_q[bank] <= 1'b1;
+      end else if (release_valid && release_chan[3:0] == 4'(bank)) begin
+        bank_owned_q[bank] <= 1'b0;
+      end
+    end
+  end
+
+  assign bank_owned = bank_owned_q;
+
+  // ==========================================================================
+  // Prototype use
+  // ==========================================================================
+
+  logic [1:0] proto_busy_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      proto_busy_q <= 2'b00;
+    end else begin
+      proto_busy_q[0] <= |(queued_q & ~cfg_proto_sel) || (job_valid_q && !job_proto_q) || dec_proto_active[0];
+      proto_busy_q[1] <= |(queued_q & cfg_proto_sel) || (job_valid_q && job_proto_q) || dec_proto_active[1];
+    end
+  end
+
+  assign dec_proto_busy = proto_busy_q;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // One job per channel in the queue
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(report_valid_q && queued_q[report_chan_q]))
+    else $error("channel %0d queued twice", report_chan_q);
+
+  // No report for a channel whose job still owns its bank
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(report_valid_q && slot_valid_q[0] && slot_chan_q[0] == report_chan_q)
+    && !(report_valid_q && slot_valid_q[1] && slot_chan_q[1] == report_chan_q))
+    else $error("channel %0d reported while its job runs", report_chan_q);
+
+  // Reports arrive one at a time
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(report_west[5] && report_east[5]))
+    else $error("write reports from both bus halves in one cycle");
+
+  // Queue never overflows
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(report_valid_q && queue_count_q == 6'd32))
+    else $error("decimation queue overflow");
+
+  // Two ownership slots suffice
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(job_start && &slot_valid_q))
+    else $error("job start with both ownership slots in use");
+
+endmodule
