@@ -33,7 +33,18 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=rate",
+      "+test=orders +seed=3",
+      "+test=burst",
+      "+test=backpressure +seed=5",
+      "+test=ahb +seed=7",
+      "+test=core_reset +seed=11",
+      "+test=fab_reset +seed=13",
+      "+test=resets +seed=17 +verilator+rand+reset+2 +verilator+seed+17",
+      "+test=agc"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/arequipa_agc_model.py",

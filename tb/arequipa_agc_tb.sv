@@ -1,0 +1,2651 @@
+// ============================================================================
+// arequipa_agc_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module arequipa_agc_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int  CHANNELS            = 32;
+  localparam int  MAX_INPUTS          = 131072;
+  localparam int  MAX_OUTPUTS         = 131072;
+  localparam int  MAX_REGISTER_WRITES = 256;
+  localparam int  MAX_PER_CHANNEL     = 4096;
+  localparam int  MAX_TRANSFERS       = 1100;
+  localparam int  PROBE_SLOT          = MAX_TRANSFERS - 1;
+
+  localparam int  RESET_GRACE         = 4;
+  localparam int  INIT_FIRST_READY    = 257;
+  localparam int  INIT_LAST_READY     = 263;
+  localparam int  HAZARD_GAP          = 128;
+  localparam int  PACING_SLACK        = 64;
+  localparam int  JOB_CYCLES          = 144;
+  localparam int  BANK_SLACK          = 32;
+  localparam int  PATH_SAMPLES        = 4;
+  localparam int  STALL_BUBBLE        = 2;
+  localparam int  FORMED_SETTLE       = 64;
+  localparam int  ACCESS_BOUND_CORE   = 160;
+  localparam int  ACCESS_BOUND_FAB    = 8;
+  localparam int  ACCESS_TIMEOUT_FAB  = 4000;
+  localparam int  PROGRESS_LIMIT      = 200000;
+  localparam int  DRAIN_QUIET         = 2000;
+  localparam int  DRAIN_LIMIT         = 60000;
+
+  localparam int  CORE_RESET_EDGES    = 16;
+  localparam real CORE_RESET_NS       = 16.0;
+  localparam int  FAB_RESET_EDGES     = 2;
+  localparam real FAB_PERIOD_NS       = 4.0;
+  localparam real FAB_SKEW_NS         = 0.5;
+
+  localparam int  RATE_STEP           = 1024;
+  localparam int  RATE_WRAP           = 10625;
+
+  localparam logic [1:0] TRANS_IDLE   = 2'b00;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] TRANS_SEQ    = 2'b11;
+
+  localparam logic [2:0] SIZE_BYTE    = 3'b000;
+  localparam logic [2:0] SIZE_HALF    = 3'b001;
+  localparam logic [2:0] SIZE_WORD    = 3'b010;
+  localparam logic [2:0] SIZE_DOUBLE  = 3'b011;
+
+  // register map
+  localparam logic [13:0] ADDR_CTRL       = 14'h0000;
+  localparam logic [13:0] ADDR_STATUS     = 14'h0004;
+  localparam logic [13:0] ADDR_OVERLOAD   = 14'h0008;
+  localparam logic [13:0] ADDR_PROTO_SEL  = 14'h000C;
+  localparam logic [13:0] ADDR_AGC_REF    = 14'h0010;
+  localparam logic [13:0] ADDR_AGC_SHIFT  = 14'h0014;
+  localparam logic [13:0] ADDR_GAIN_LIMIT = 14'h0018;
+  localparam logic [13:0] ADDR_SQ_OPEN    = 14'h001C;
+  localparam logic [13:0] ADDR_SQ_CLOSE   = 14'h0020;
+  localparam logic [13:0] ADDR_SQ_HANG    = 14'h0024;
+  localparam logic [13:0] ADDR_CH_GAIN    = 14'h0400;
+  localparam logic [13:0] ADDR_CH_DETECT  = 14'h0404;
+  localparam logic [13:0] ADDR_CH_SQUELCH = 14'h0408;
+  localparam logic [13:0] ADDR_DCOEF      = 14'h1000;
+  localparam logic [13:0] ADDR_ICOEF      = 14'h2000;
+
+  // register defaults
+  localparam logic [31:0] RESET_CTRL       = 32'h0000_0003;
+  localparam logic [31:0] RESET_AGC_REF    = 32'h0000_2000;
+  localparam logic [31:0] RESET_AGC_SHIFT  = 32'h0004_0802;
+  localparam logic [31:0] RESET_GAIN_LIMIT = 32'hFFFF_0100;
+  localparam logic [31:0] RESET_SQ_OPEN    = 32'h0000_0200;
+  localparam logic [31:0] RESET_SQ_CLOSE   = 32'h0000_0100;
+  localparam logic [31:0] RESET_SQ_HANG    = 32'h0000_0040;
+  localparam logic [31:0] RESET_CH_GAIN    = 32'h0000_1000;
+
+  // stream orders
+  localparam int ORDER_ROUND    = 0;
+  localparam int ORDER_PAIRED   = 1;
+  localparam int ORDER_SHUFFLED = 2;
+
+  // input stall rules
+  localparam int STALL_FREE      = 0;
+  localparam int STALL_NEVER     = 1;
+  localparam int STALL_EXPLAINED = 2;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        fab_clk;
+  logic        fab_rst_n;
+
+  logic        in_valid;
+  logic        in_ready;
+  logic [4:0]  in_chan;
+  logic [15:0] in_i;
+  logic [15:0] in_q;
+
+  logic        out_valid;
+  logic        out_ready;
+  logic [4:0]  out_chan;
+  logic [15:0] out_i;
+  logic [15:0] out_q;
+
+  logic        ahb_hsel;
+  logic [13:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+
+  logic        scan_enable;
+  logic        scan_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  // Single slave on the bus, so HREADY is its own HREADYOUT.
+  assign ahb_hready = ahb_hreadyout;
+
+  arequipa_agc dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fab_clk       (fab_clk),
+    .fab_rst_n     (fab_rst_n),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_chan       (in_chan),
+    .in_i          (in_i),
+    .in_q          (in_q),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_chan      (out_chan),
+    .out_i         (out_i),
+    .out_q         (out_q),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_enable   (scan_enable),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Run settings and reporting
+  // ==========================================================================
+
+  string       test_name;
+  int          frames_override;
+
+  // A variable loop bound keeps the simulator from unrolling channel loops
+  // at every call site.
+  int          channel_count;
+  int unsigned random_state;
+  real         core_period_ns;
+  int          error_count;
+  int          error_limit;
+  bit          debug_stalls;
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+    if (error_count >= error_limit) begin
+      $display("BENCH FAIL: %0d errors, run stopped", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("%0.3f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  // xorshift, so a run repeats for a given seed whatever $urandom does
+  function automatic int unsigned random_next();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    real    period_plusarg;
+    int     period_ps;
+    real    high_ns;
+    real    low_ns;
+
+    core_clk = 1'b0;
+    core_period_ns = 0.941;
+    if ($value$plusargs("period_ns=%f", period_plusarg)) begin
+      core_period_ns = period_plusarg;
+    end
+    period_ps = int'(core_period_ns * 1000.0 + 0.5);
+    high_ns = real'(period_ps / 2) / 1000.0;
+    low_ns  = real'(period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(low_ns);
+      core_clk = 1'b1;
+      #(high_ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    fab_clk = 1'b0;
+    #(1.3);
+    forever begin
+      #(FAB_PERIOD_NS / 2.0);
+      fab_clk = ~fab_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  logic [31:0] case_sizes [0:3];
+  logic [47:0] case_regs  [0:MAX_REGISTER_WRITES-1];
+  logic [63:0] case_dcoef [0:255];
+  logic [63:0] case_icoef [0:255];
+  logic [39:0] input_memory  [0:MAX_INPUTS-1];
+  logic [39:0] output_memory [0:MAX_OUTPUTS-1];
+
+  string case_name;
+  int    input_total;
+  int    output_total;
+  int    register_total;
+  int    case_parameter;
+  int    expected_first  [CHANNELS];
+  int    expected_total  [CHANNELS];
+  int    channel_samples [CHANNELS];
+  int    channel_index   [CHANNELS][MAX_PER_CHANNEL];
+
+  function automatic int phase_of(input int channel);
+    return channel % 16;
+  endfunction
+
+  function automatic logic [15:0] clamp_lane(input logic [15:0] value);
+    return (value == 16'h8000) ? 16'h8001 : value;
+  endfunction
+
+  function automatic logic [31:0] clamp_half(input logic [31:0] value);
+    return {clamp_lane(value[31:16]), clamp_lane(value[15:0])};
+  endfunction
+
+  function automatic logic [63:0] clamp_word(input logic [63:0] value);
+    return {clamp_half(value[63:32]), clamp_half(value[31:0])};
+  endfunction
+
+  // per-channel sample lists and output groups
+  task automatic index_case();
+    int channel;
+    int previous;
+
+    for (int c = 0; c < channel_count; c++) begin
+      channel_samples[c] = 0;
+      expected_first[c]  = 0;
+      expected_total[c]  = 0;
+    end
+
+    for (int index = 0; index < input_total; index++) begin
+      channel = int'(input_memory[index][36:32]);
+      if (channel_samples[channel] >= MAX_PER_CHANNEL) begin
+        fail($sformatf("case %s: more than %0d samples on channel %0d", case_name, MAX_PER_CHANNEL, channel));
+        finish_run();
+      end
+      channel_index[channel][channel_samples[channel]] = index;
+      channel_samples[channel]++;
+    end
+
+    previous = -1;
+    for (int index = 0; index < output_total; index++) begin
+      channel = int'(output_memory[index][36:32]);
+      if (channel < previous) begin
+        fail($sformatf("case %s: out.hex is not grouped by channel at line %0d", case_name, index));
+      end
+      if (channel != previous) begin
+        expected_first[channel] = index;
+      end
+      expected_total[channel]++;
+      previous = channel;
+    end
+  endtask
+
+  task automatic load_case(input string name);
+    string root;
+
+    case_name = name;
+    root = {"tests/cases/", name, "/"};
+
+    $readmemh({root, "sizes.hex"}, case_sizes);
+    input_total    = int'(case_sizes[0]);
+    output_total   = int'(case_sizes[1]);
+    register_total = int'(case_sizes[2]);
+    case_parameter = int'(case_sizes[3]);
+    if (input_total > MAX_INPUTS || output_total > MAX_OUTPUTS || register_total > MAX_REGISTER_WRITES) begin
+      fail($sformatf("case %s is larger than the testbench arrays", name));
+      finish_run();
+    end
+
+    if (register_total > 0) begin
+      $readmemh({root, "regs.hex"}, case_regs, 0, register_total - 1);
+    end
+    $readmemh({root, "dcoef.hex"}, case_dcoef);
+    $readmemh({root, "icoef.hex"}, case_icoef);
+    if (input_total > 0) begin
+      $readmemh({root, "in.hex"}, input_memory, 0, input_total - 1);
+    end
+    if (output_total > 0) begin
+      $readmemh({root, "out.hex"}, output_memory, 0, output_total - 1);
+    end
+    index_case();
+    note($sformatf("case %s: %0d inputs, %0d outputs, %0d register writes, parameter %0d",
+                   name, input_total, output_total, register_total, case_parameter));
+  endtask
+
+  // last value that regs.hex writes to an address
+  function automatic logic [31:0] case_register(input logic [13:0] address, input logic [31:0] default_value);
+    logic [31:0] value;
+    value = default_value;
+    for (int index = 0; index < register_total; index++) begin
+      if (case_regs[index][45:32] == address) begin
+        value = case_regs[index][31:0];
+      end
+    end
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Stream order
+  // ==========================================================================
+
+  int order_list [MAX_INPUTS];
+  int order_length;
+  int order_next [CHANNELS];
+
+  function automatic void order_clear();
+    order_length = 0;
+    for (int c = 0; c < channel_count; c++) begin
+      order_next[c] = 0;
+    end
+  endfunction
+
+  function automatic void order_take(input int channel);
+    if (order_next[channel] < channel_samples[channel]) begin
+      order_list[order_length] = channel_index[channel][order_next[channel]];
+      order_length++;
+      order_next[channel]++;
+    end
+  endfunction
+
+  function automatic void order_frames(input int kind, input int frames);
+    int slots [CHANNELS];
+    int pick;
+    int swap;
+
+    for (int frame = 0; frame < frames; frame++) begin
+      for (int position = 0; position < channel_count; position++) begin
+        if (kind == ORDER_PAIRED) begin
+          slots[position] = (position >> 1) + 16 * (position & 1);
+        end else begin
+          slots[position] = position;
+        end
+      end
+      if (kind == ORDER_SHUFFLED) begin
+        for (int position = channel_count - 1; position > 0; position--) begin
+          pick = random_range(0, position);
+          swap = slots[position];
+          slots[position] = slots[pick];
+          slots[pick] = swap;
+        end
+      end
+      for (int position = 0; position < channel_count; position++) begin
+        order_take(slots[position]);
+      end
+    end
+  endfunction
+
+  // 16 samples of one channel, channel after channel
+  function automatic void order_bursts(input int groups);
+    for (int group = 0; group < groups; group++) begin
+      for (int c = 0; c < channel_count; c++) begin
+        for (int sample = 0; sample < 16; sample++) begin
+          order_take(c);
+        end
+      end
+    end
+  endfunction
+
+  // Some cases leave channels empty, so a frame holds each channel that
+  // still has samples.
+  function automatic int case_frames();
+    int frames;
+    frames = 0;
+    for (int c = 0; c < channel_count; c++) begin
+      if (channel_samples[c] > frames) begin
+        frames = channel_samples[c];
+      end
+    end
+    return frames;
+  endfunction
+
+  function automatic int frames_for(input int default_frames);
+    int frames;
+    frames = (frames_override > 0) ? frames_override : default_frames;
+    if (frames > case_frames()) begin
+      frames = case_frames();
+    end
+    return frames;
+  endfunction
+
+  // ==========================================================================
+  // Channelizer stream driver
+  // ==========================================================================
+
+  bit     drive_enable;
+  bit     drive_rate;
+  bit     drive_probe;
+  int     drive_position;
+  int     drive_limit;
+  int     rate_accumulator;
+  int     rate_backlog;
+  int     rate_backlog_max;
+
+  always @(posedge core_clk) begin
+    if (in_valid && in_ready && !drive_probe) begin
+      drive_position++;
+      if (drive_rate && rate_backlog > 0) begin
+        rate_backlog--;
+      end
+    end
+
+    if (drive_rate && drive_enable && drive_position + rate_backlog < drive_limit) begin
+      rate_accumulator += RATE_STEP;
+      if (rate_accumulator >= RATE_WRAP) begin
+        rate_accumulator -= RATE_WRAP;
+        rate_backlog++;
+        if (rate_backlog > rate_backlog_max) begin
+          rate_backlog_max = rate_backlog;
+        end
+      end
+    end
+
+    if (drive_probe) begin
+      in_valid <= 1'b1;
+      {in_chan, in_i, in_q} <= input_memory[order_list[0]][36:0];
+    end else if (drive_enable && drive_position < drive_limit && (!drive_rate || rate_backlog > 0)) begin
+      in_valid <= 1'b1;
+      {in_chan, in_i, in_q} <= input_memory[order_list[drive_position]][36:0];
+    end else begin
+      in_valid <= 1'b0;
+    end
+  end
+
+  task automatic stream_start(input int limit, input bit rate);
+    drive_position   = 0;
+    drive_limit      = limit;
+    drive_rate       = rate;
+    rate_accumulator = 0;
+    rate_backlog     = 0;
+    rate_backlog_max = 0;
+    drive_enable     = 1'b1;
+  endtask
+
+  task automatic stream_stop();
+    drive_enable = 1'b0;
+    drive_rate   = 1'b0;
+  endtask
+
+  task automatic wait_position(input int position);
+    while (drive_position < position) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // ==========================================================================
+  // Combiner ready pattern
+  // ==========================================================================
+
+  bit ready_random;
+  int ready_segment;
+  int ready_kind;
+
+  always @(posedge core_clk) begin
+    if (!ready_random) begin
+      out_ready <= 1'b1;
+    end else begin
+      if (ready_segment == 0) begin
+        ready_kind = random_range(0, 9);
+        if (ready_kind == 0) begin
+          ready_segment = random_range(1500, 4000);
+        end else begin
+          ready_segment = random_range(20, 400);
+        end
+      end
+      ready_segment--;
+      case (ready_kind)
+        0:       out_ready <= 1'b0;
+        1, 2:    out_ready <= 1'b1;
+        3:       out_ready <= (random_next() % 8) == 0;
+        default: out_ready <= (random_next() & 1) != 0;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Stream monitor
+  // ==========================================================================
+
+  longint core_cycle;
+  longint fab_cycle;
+
+  int     reset_edges;
+  bit     core_in_init;
+  bit     core_ready;
+  int     init_edges;
+
+  int     accepted_count   [CHANNELS];
+  int     received_count   [CHANNELS];
+  int     credit_outputs   [CHANNELS];
+  longint last_credit      [CHANNELS];
+  longint group_cycle      [CHANNELS];
+  longint group_last       [CHANNELS];
+  longint bank_busy_until  [16];
+  longint job_end_estimate;
+  int     recent_channel   [PATH_SAMPLES];
+  int     unexplained_run;
+  longint hold_until;
+  int     hold_channel;
+  int     hold_spare;
+  int     held_samples;
+  int     last_channel;
+  int     total_accepted;
+  int     total_received;
+  int     frame_ticks;
+  longint last_tick_cycle;
+  longint last_accept_cycle;
+  longint last_output_cycle;
+  longint last_progress_cycle;
+
+  bit     pace_strict;
+  int     stall_rule;
+  int     stall_cycles;
+
+  bit     previous_valid;
+  bit     previous_ready;
+  logic [36:0] previous_output;
+
+  // throughput window
+  int     window_start_count;
+  int     window_end_count;
+  realtime window_start_time;
+  realtime window_end_time;
+  int     window_start_outputs;
+  int     window_end_outputs;
+
+  function automatic void monitor_clear();
+    for (int c = 0; c < channel_count; c++) begin
+      accepted_count[c] = 0;
+      received_count[c] = 0;
+      credit_outputs[c] = 0;
+      last_credit[c]    = -1;
+      group_cycle[c]    = -1;
+      group_last[c]     = -1;
+    end
+    for (int bank = 0; bank < 16; bank++) begin
+      bank_busy_until[bank] = -1;
+    end
+    for (int k = 0; k < PATH_SAMPLES; k++) begin
+      recent_channel[k] = 0;
+    end
+    job_end_estimate  = 0;
+    unexplained_run   = 0;
+    total_accepted    = 0;
+    total_received    = 0;
+    frame_ticks       = 0;
+    last_tick_cycle   = -1;
+    stall_cycles      = 0;
+    previous_valid    = 1'b0;
+    hold_until        = -1;
+    hold_channel      = 0;
+    hold_spare        = 0;
+    held_samples      = 0;
+    last_channel      = 0;
+  endfunction
+
+  // Jobs are estimated to run one after another in the order their groups
+  // complete, JOB_CYCLES each. A job owns the bank of its channel, which it
+  // shares with channel c + 16, and a write waiting for that bank anywhere
+  // in the last PATH_SAMPLES accepted samples may stop the stream.
+  function automatic void estimate_job(input int channel);
+    longint start;
+    start = (job_end_estimate > core_cycle) ? job_end_estimate : core_cycle;
+    job_end_estimate = start + JOB_CYCLES;
+    bank_busy_until[channel % 16] = job_end_estimate + BANK_SLACK;
+  endfunction
+
+  function automatic bit stall_explained();
+    if (core_cycle < hold_until) begin
+      return 1'b1;
+    end
+    if (core_cycle <= bank_busy_until[int'(in_chan) % 16]) begin
+      return 1'b1;
+    end
+    for (int k = 0; k < PATH_SAMPLES; k++) begin
+      if (core_cycle <= bank_busy_until[recent_channel[k] % 16]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int formed_samples(input int channel);
+    return (accepted_count[channel] + phase_of(channel)) / 16;
+  endfunction
+
+  function automatic void check_output();
+    int     channel;
+    int     index;
+    int     sample;
+    bit     waiting;
+    logic [36:0] expected;
+
+    channel = int'(out_chan);
+    index   = received_count[channel];
+    if (index >= expected_total[channel]) begin
+      fail($sformatf("output %0d of channel %0d was not expected (i %h q %h), case %s has %0d for it",
+                     index, channel, out_i, out_q, case_name, expected_total[channel]));
+    end else begin
+      expected = output_memory[expected_first[channel] + index][36:0];
+      if ({out_chan, out_i, out_q} != expected) begin
+        fail($sformatf("channel %0d output %0d: expected i %h q %h, got i %h q %h",
+                       channel, index, expected[31:16], expected[15:0], out_i, out_q));
+      end
+    end
+    if (index >= 16 * formed_samples(channel)) begin
+      fail($sformatf("channel %0d output %0d precedes its narrowband sample (%0d inputs accepted)",
+                     channel, index, accepted_count[channel]));
+    end
+
+    // output pacing
+    sample  = index / 16;
+    waiting = accepted_count[channel] >= 16 * sample + 32 - phase_of(channel);
+    if (!waiting) begin
+      credit_outputs[channel]++;
+      if (credit_outputs[channel] > frame_ticks + 1) begin
+        fail($sformatf("channel %0d: %0d paced outputs after %0d frame ticks",
+                       channel, credit_outputs[channel], frame_ticks));
+      end
+      if (pace_strict && last_credit[channel] >= 0 && last_tick_cycle <= last_credit[channel] - PACING_SLACK) begin
+        fail($sformatf("channel %0d: second output in one frame (previous at core cycle %0d, last tick at %0d)",
+                       channel, last_credit[channel], last_tick_cycle));
+      end
+      last_credit[channel] = core_cycle;
+    end
+
+    received_count[channel]++;
+    total_received++;
+    last_output_cycle   = core_cycle;
+    last_progress_cycle = core_cycle;
+  endfunction
+
+  // The next sample of a channel whose job has not read its window may
+  // enter the input skid buffer. in_ready comes from a flop, so one more
+  // sample may follow it into the buffer, and then nothing is accepted until
+  // the job's last history read, at least HAZARD_GAP cycles after the
+  // group-completing sample.
+  function automatic void check_accept();
+    int channel;
+
+    channel = int'(in_chan);
+    if (core_cycle < hold_until) begin
+      if (hold_spare > 0) begin
+        hold_spare--;
+      end else begin
+        fail($sformatf("channel %0d sample accepted as the second behind a held sample of channel %0d, %0d cycles after its group completed",
+                       channel, hold_channel, core_cycle - (hold_until - HAZARD_GAP)));
+      end
+    end
+    if (group_cycle[channel] >= 0 && core_cycle - group_cycle[channel] < HAZARD_GAP) begin
+      hold_until   = group_cycle[channel] + HAZARD_GAP;
+      hold_channel = channel;
+      hold_spare   = 1;
+      held_samples++;
+    end
+    accepted_count[channel]++;
+    total_accepted++;
+    last_channel = channel;
+    for (int k = PATH_SAMPLES - 1; k > 0; k--) begin
+      recent_channel[k] = recent_channel[k - 1];
+    end
+    recent_channel[0] = channel;
+    if ((accepted_count[channel] + phase_of(channel)) % 16 == 0) begin
+      group_cycle[channel] = core_cycle;
+      group_last[channel]  = core_cycle;
+      estimate_job(channel);
+    end else begin
+      group_cycle[channel] = -1;
+    end
+    if (total_accepted % 32 == 0) begin
+      frame_ticks++;
+      last_tick_cycle = core_cycle;
+    end
+    last_accept_cycle   = core_cycle;
+    last_progress_cycle = core_cycle;
+
+    if (total_accepted == window_start_count) begin
+      window_start_time    = $realtime;
+      window_start_outputs = total_received;
+    end
+    if (total_accepted == window_end_count) begin
+      window_end_time    = $realtime;
+      window_end_outputs = total_received;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+
+    if (!core_rst_n) begin
+      reset_edges++;
+      core_in_init = 1'b1;
+      core_ready   = 1'b0;
+      init_edges   = 0;
+      // Transfers while core_rst_n is low are not judged: they may come
+      // from a random start state before the reset has acted.
+      if (reset_edges > RESET_GRACE) begin
+        if (in_ready) begin
+          fail("in_ready high while core_rst_n is low");
+        end
+        if (out_valid) begin
+          fail("out_valid high while core_rst_n is low");
+        end
+        monitor_clear();
+      end
+    end else begin
+      reset_edges = 0;
+
+      if (core_in_init) begin
+        init_edges++;
+        if (out_valid) begin
+          fail("out_valid high before initialization ends");
+        end
+        if (in_ready) begin
+          if (init_edges < INIT_FIRST_READY) begin
+            fail($sformatf("in_ready rose %0d core cycles after core_rst_n, before initialization can end", init_edges));
+          end
+          core_in_init = 1'b0;
+          core_ready   = 1'b1;
+        end else if (init_edges == INIT_LAST_READY + 1) begin
+          fail($sformatf("in_ready still low %0d core cycles after core_rst_n rose", INIT_LAST_READY));
+        end
+      end else begin
+        if (in_valid && in_ready) begin
+          check_accept();
+        end
+
+        if (stall_rule == STALL_NEVER && !in_ready) begin
+          fail("in_ready fell after initialization");
+        end
+
+        if (in_valid && !in_ready && !drive_probe) begin
+          stall_cycles++;
+          if (stall_rule == STALL_EXPLAINED) begin
+            if (stall_explained()) begin
+              unexplained_run = 0;
+            end else begin
+              unexplained_run++;
+            end
+            if (unexplained_run == STALL_BUBBLE + 1) begin
+              fail($sformatf("in_ready low %0d cycles for channel %0d, no job holds a bank of the last %0d samples",
+                             unexplained_run, in_chan, PATH_SAMPLES));
+              if (debug_stalls) begin
+                for (int c = 0; c < channel_count; c++) begin
+                  if (group_last[c] >= 0 && core_cycle - group_last[c] < 2000) begin
+                    $display("  channel %0d completed a group %0d cycles ago", c, core_cycle - group_last[c]);
+                  end
+                end
+              end
+            end
+          end
+        end else begin
+          unexplained_run = 0;
+        end
+
+        if (out_valid && out_ready) begin
+          check_output();
+        end
+
+        if (previous_valid && !previous_ready) begin
+          if (!out_valid) begin
+            fail("out_valid fell while out_ready was low");
+          end else if ({out_chan, out_i, out_q} != previous_output) begin
+            fail("output changed while out_ready was low");
+          end
+        end
+      end
+
+      previous_valid  = out_valid;
+      previous_ready  = out_ready;
+      previous_output = {out_chan, out_i, out_q};
+    end
+  end
+
+  // AHB-Lite outputs as the design saw them at the last rising edge
+  logic        seen_hreadyout;
+  logic        seen_hresp;
+  logic [31:0] seen_hrdata;
+  logic        seen_fab_rst_n;
+
+  always @(posedge fab_clk) begin
+    fab_cycle++;
+    seen_hreadyout = ahb_hreadyout;
+    seen_hresp     = ahb_hresp;
+    seen_hrdata    = ahb_hrdata;
+    seen_fab_rst_n = fab_rst_n;
+  end
+
+  // A process woken by a clock edge runs ahead of the clocked blocks of that
+  // edge in this simulator, so bench processes act a fixed skew after the
+  // edge and read the values sampled above.
+  task automatic fab_step();
+    @(posedge fab_clk);
+    #(FAB_SKEW_NS);
+  endtask
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  longint watchdog_limit_ns;
+
+  always @(posedge core_clk) begin
+    if (core_cycle - last_progress_cycle > PROGRESS_LIMIT) begin
+      fail($sformatf("watchdog: no progress for %0d core cycles", PROGRESS_LIMIT));
+      finish_run();
+    end
+    if ($realtime > real'(watchdog_limit_ns)) begin
+      fail($sformatf("watchdog: run exceeded %0d ns", watchdog_limit_ns));
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  logic        transfer_write   [MAX_TRANSFERS];
+  logic [13:0] transfer_address [MAX_TRANSFERS];
+  logic [31:0] transfer_wdata   [MAX_TRANSFERS];
+  logic [2:0]  transfer_size    [MAX_TRANSFERS];
+  logic [1:0]  transfer_kind    [MAX_TRANSFERS];
+  logic        transfer_select  [MAX_TRANSFERS];
+  logic [31:0] transfer_rdata   [MAX_TRANSFERS];
+  logic        transfer_error   [MAX_TRANSFERS];
+  bit          transfer_done    [MAX_TRANSFERS];
+  realtime     transfer_start   [MAX_TRANSFERS];
+  realtime     transfer_end     [MAX_TRANSFERS];
+  int          transfer_total;
+  bit          transfer_pipelined;
+  bit          transfer_idle_select;
+  bit          ahb_aborted;
+  bit          ahb_busy;
+  int          ahb_accesses;
+
+  function automatic void transfer_clear();
+    transfer_total       = 0;
+    transfer_pipelined   = 1'b1;
+    transfer_idle_select = 1'b0;
+  endfunction
+
+  function automatic void transfer_put(input int slot, input logic write, input logic [13:0] address,
+                                       input logic [31:0] wdata, input logic [2:0] size, input logic [1:0] kind,
+                                       input logic select);
+    transfer_write[slot]   = write;
+    transfer_address[slot] = address;
+    transfer_wdata[slot]   = wdata;
+    transfer_size[slot]    = size;
+    transfer_kind[slot]    = kind;
+    transfer_select[slot]  = select;
+  endfunction
+
+  function automatic void transfer_add(input logic write, input logic [13:0] address, input logic [31:0] wdata);
+    transfer_put(transfer_total, write, address, wdata, SIZE_WORD, TRANS_NONSEQ, 1'b1);
+    transfer_total++;
+  endfunction
+
+  function automatic void ahb_drive_idle();
+    ahb_hsel   = transfer_idle_select;
+    ahb_htrans = TRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize  = SIZE_WORD;
+  endfunction
+
+  function automatic void ahb_present(input int last, inout int next, inout int address_index);
+    if (next <= last) begin
+      ahb_hsel   = transfer_select[next];
+      ahb_htrans = transfer_kind[next];
+      ahb_haddr  = transfer_address[next];
+      ahb_hwrite = transfer_write[next];
+      ahb_hsize  = transfer_size[next];
+      transfer_start[next] = $realtime;
+      address_index = next;
+      next++;
+    end else begin
+      ahb_drive_idle();
+    end
+  endfunction
+
+  // Runs transfers first..first+count-1. Call it through fab_step: the first
+  // address phase occupies the cycle that the last rising edge started.
+  task automatic ahb_execute(input int first, input int count);
+    int last;
+    int next;
+    int address_index;
+    int data_index;
+    bit error_seen;
+    int wait_cycles;
+
+    last          = first + count - 1;
+    next          = first;
+    address_index = -1;
+    data_index    = -1;
+    error_seen    = 1'b0;
+    wait_cycles   = 0;
+    ahb_aborted   = 1'b0;
+    ahb_busy      = 1'b1;
+    for (int slot = first; slot <= last; slot++) begin
+      transfer_done[slot] = 1'b0;
+    end
+
+    ahb_present(last, next, address_index);
+
+    while (address_index >= 0 || data_index >= 0) begin
+      fab_step();
+
+      if (!seen_fab_rst_n) begin
+        ahb_drive_idle();
+        ahb_aborted = 1'b1;
+        break;
+      end
+
+      if (data_index >= 0) begin
+        if (seen_hreadyout) begin
+          transfer_rdata[data_index] = seen_hrdata;
+          transfer_error[data_index] = seen_hresp;
+          transfer_done[data_index]  = 1'b1;
+          transfer_end[data_index]   = $realtime;
+          if (seen_hresp && !error_seen) begin
+            fail($sformatf("AHB-Lite ERROR at address %h without its first cycle", transfer_address[data_index]));
+          end
+          if (!seen_hresp && error_seen) begin
+            fail($sformatf("AHB-Lite ERROR at address %h ends with OKAY", transfer_address[data_index]));
+          end
+          ahb_accesses++;
+          last_progress_cycle = core_cycle;
+          error_seen  = 1'b0;
+          data_index  = -1;
+          wait_cycles = 0;
+        end else begin
+          if (error_seen) begin
+            fail($sformatf("AHB-Lite ERROR at address %h: first cycle repeated or withdrawn", transfer_address[data_index]));
+          end
+          error_seen = seen_hresp;
+          wait_cycles++;
+        end
+      end else if (!seen_hreadyout || seen_hresp) begin
+        fail("AHB-Lite slave not ready with OKAY outside a data phase");
+        wait_cycles++;
+      end
+
+      if (wait_cycles > ACCESS_TIMEOUT_FAB) begin
+        fail("AHB-Lite access does not complete");
+        ahb_drive_idle();
+        break;
+      end
+
+      if (seen_hreadyout) begin
+        if (address_index >= 0) begin
+          if (transfer_select[address_index] && transfer_kind[address_index][1]) begin
+            data_index = address_index;
+            ahb_hwdata = transfer_write[data_index] ? transfer_wdata[data_index] : ~transfer_wdata[data_index];
+          end else begin
+            transfer_done[address_index] = 1'b1;
+            transfer_end[address_index]  = $realtime;
+          end
+          address_index = -1;
+        end
+        if (transfer_pipelined || data_index < 0) begin
+          ahb_present(last, next, address_index);
+        end else begin
+          ahb_drive_idle();
+        end
+      end
+    end
+    ahb_busy = 1'b0;
+  endtask
+
+  // The simulator copies a task into each of its callers, so the transfer
+  // engine runs in one server process and callers only post requests to it.
+  int request_first;
+  int request_count;
+  bit request_now;
+  int request_id;
+  int served_id;
+  int start_count;
+
+  task automatic ahb_server();
+    forever begin
+      wait (request_id != served_id);
+      if (!request_now) begin
+        fab_step();
+      end
+      start_count++;
+      ahb_execute(request_first, request_count);
+      served_id = request_id;
+    end
+  endtask
+
+  function automatic bit ahb_idle();
+    return request_id == served_id;
+  endfunction
+
+  // now: the caller is at fab_step skew and the address phase starts at once
+  task automatic ahb_call(input int first, input int count, input bit now);
+    request_first = first;
+    request_count = count;
+    request_now   = now;
+    request_id++;
+    wait (served_id == request_id);
+  endtask
+
+  task automatic ahb_run_list();
+    ahb_call(0, transfer_total, 1'b0);
+  endtask
+
+  task automatic ahb_access(input logic write, input logic [13:0] address, input logic [31:0] wdata,
+                            input logic [2:0] size, output logic [31:0] rdata, output logic error);
+    transfer_clear();
+    transfer_put(0, write, address, wdata, size, TRANS_NONSEQ, 1'b1);
+    transfer_total = 1;
+    ahb_run_list();
+    rdata = transfer_rdata[0];
+    error = transfer_error[0];
+    if (!transfer_done[0]) begin
+      error = 1'b1;
+    end
+  endtask
+
+  task automatic ahb_write(input logic [13:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic        error;
+    ahb_access(1'b1, address, data, SIZE_WORD, unused, error);
+    if (error) begin
+      fail($sformatf("AHB-Lite write %h to %h: ERROR", data, address));
+    end
+  endtask
+
+  task automatic ahb_read(input logic [13:0] address, output logic [31:0] data);
+    logic error;
+    ahb_access(1'b0, address, 32'h0, SIZE_WORD, data, error);
+    if (error) begin
+      fail($sformatf("AHB-Lite read of %h: ERROR", address));
+    end
+  endtask
+
+  task automatic ahb_expect(input logic [13:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: read %h at %h, expected %h", what, data, address, expected));
+    end
+  endtask
+
+  function automatic logic [13:0] coefficient_address(input logic [13:0] window, input int word, input int half);
+    return window + 14'(8 * word + 4 * half);
+  endfunction
+
+  // coefficients as two half writes per word, low half first, then regs.hex
+  task automatic load_coefficients();
+    transfer_clear();
+    for (int word = 0; word < 256; word++) begin
+      transfer_add(1'b1, coefficient_address(ADDR_DCOEF, word, 0), case_dcoef[word][31:0]);
+      transfer_add(1'b1, coefficient_address(ADDR_DCOEF, word, 1), case_dcoef[word][63:32]);
+    end
+    for (int word = 0; word < 256; word++) begin
+      transfer_add(1'b1, coefficient_address(ADDR_ICOEF, word, 0), case_icoef[word][31:0]);
+      transfer_add(1'b1, coefficient_address(ADDR_ICOEF, word, 1), case_icoef[word][63:32]);
+    end
+    ahb_run_list();
+    for (int slot = 0; slot < transfer_total; slot++) begin
+      if (!transfer_done[slot] || transfer_error[slot]) begin
+        fail($sformatf("coefficient write to %h not completed with OKAY", transfer_address[slot]));
+      end
+    end
+  endtask
+
+  task automatic load_registers();
+    transfer_clear();
+    for (int index = 0; index < register_total; index++) begin
+      transfer_add(1'b1, case_regs[index][45:32], case_regs[index][31:0]);
+    end
+    if (transfer_total > 0) begin
+      ahb_run_list();
+    end
+    for (int slot = 0; slot < transfer_total; slot++) begin
+      if (!transfer_done[slot] || transfer_error[slot]) begin
+        fail($sformatf("register write to %h not completed with OKAY", transfer_address[slot]));
+      end
+    end
+  endtask
+
+  task automatic load_all();
+    load_coefficients();
+    load_registers();
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  int ahb_probes;
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // The fabric side sees the end of initialization through a synchronizer,
+  // so accesses start a few fab_clk cycles after in_ready rises.
+  task automatic wait_ready();
+    while (!core_ready) begin
+      @(posedge core_clk);
+    end
+    repeat (4) fab_step();
+  endtask
+
+  // Both clocks run, so 16 ns covers 16 core cycles and 4 fab_clk cycles.
+  task automatic hold_core_reset();
+    realtime start;
+    int      edges;
+    start = $realtime;
+    edges = 0;
+    while (edges < CORE_RESET_EDGES || $realtime - start < CORE_RESET_NS) begin
+      @(posedge core_clk);
+      edges++;
+    end
+    #(core_period_ns * real'(random_range(10, 80)) / 100.0);
+  endtask
+
+  // core_rst_n alone at its minimum length, then an access in the first
+  // fab_clk cycle after it rises, which must end with ERROR
+  task automatic core_reset_pulse(input bit probe);
+    logic [31:0] data;
+
+    core_rst_n = 1'b0;
+    hold_core_reset();
+    core_rst_n = 1'b1;
+    if (probe) begin
+      fab_step();
+      if (ahb_idle()) begin
+        transfer_put(PROBE_SLOT, 1'b0, ADDR_AGC_REF, 32'h0, SIZE_WORD, TRANS_NONSEQ, 1'b1);
+        ahb_call(PROBE_SLOT, 1, 1'b1);
+        if (!transfer_done[PROBE_SLOT] || !transfer_error[PROBE_SLOT]) begin
+          fail("AHB-Lite access in the first fab_clk cycle after core_rst_n not ended with ERROR");
+        end
+        ahb_probes++;
+      end
+    end
+  endtask
+
+  // fab_rst_n alone for its minimum length, called at fab_step skew; an
+  // optional transfer starts in the cycle in which fab_rst_n rises
+  task automatic fab_reset_pulse(input bit probe, input logic write, input logic [13:0] address, input logic [31:0] wdata);
+    fab_rst_n = 1'b0;
+    repeat (FAB_RESET_EDGES) fab_step();
+    fab_rst_n = 1'b1;
+    if (probe) begin
+      transfer_put(PROBE_SLOT, write, address, wdata, SIZE_WORD, TRANS_NONSEQ, 1'b1);
+      ahb_call(PROBE_SLOT, 1, 1'b1);
+      ahb_probes++;
+    end
+  endtask
+
+  task automatic initial_reset();
+    core_rst_n = 1'b0;
+    fab_rst_n  = 1'b0;
+    #(0.2);
+    fork
+      begin
+        repeat (FAB_RESET_EDGES) fab_step();
+        fab_rst_n = 1'b1;
+      end
+      begin
+        hold_core_reset();
+        core_rst_n = 1'b1;
+      end
+    join
+    $asserton;
+    wait_ready();
+  endtask
+
+  // ==========================================================================
+  // Traffic control
+  // ==========================================================================
+
+  task automatic wait_drain();
+    longint start;
+    while (drive_enable && drive_position < drive_limit) begin
+      @(posedge core_clk);
+    end
+    start = core_cycle;
+    while (core_cycle - last_output_cycle < DRAIN_QUIET || core_cycle - last_accept_cycle < DRAIN_QUIET) begin
+      @(posedge core_clk);
+      if (core_cycle - start > DRAIN_LIMIT) begin
+        fail("outputs keep coming long after the last input");
+        break;
+      end
+    end
+  endtask
+
+  // Every channel must have received its expected outputs up to the last
+  // 32, which stay pending without further frame ticks.
+  task automatic check_complete(input string what);
+    int minimum;
+    int missing;
+    missing = 0;
+    for (int c = 0; c < channel_count; c++) begin
+      minimum = 16 * formed_samples(c);
+      if (minimum > expected_total[c]) begin
+        note($sformatf("case %s: channel %0d has %0d expected outputs for %0d narrowband samples",
+                       case_name, c, expected_total[c], formed_samples(c)));
+        minimum = expected_total[c];
+      end
+      minimum -= 32;
+      if (received_count[c] < minimum) begin
+        fail($sformatf("%s: channel %0d received %0d outputs, at least %0d expected",
+                       what, c, received_count[c], minimum));
+        missing++;
+      end
+    end
+    note($sformatf("%s: %0d inputs accepted, %0d outputs checked, %0d input stall cycles, %0d samples held",
+                   what, total_accepted, total_received, stall_cycles, held_samples));
+  endtask
+
+  task automatic run_order(input int limit, input bit rate, input string what);
+    stream_start(limit, rate);
+    wait_drain();
+    stream_stop();
+    check_complete(what);
+  endtask
+
+  // ==========================================================================
+  // Synthetic cases
+  // ==========================================================================
+
+  // These cases are computed here from the specification, sections 2.2 to
+  // 2.4, with the register reset values and prototype 0: a DC case whose
+  // state registers are checked exactly after traffic, and a noise case.
+
+  bit          synthetic_squelch_enable;
+  logic [31:0] synthetic_gain    [CHANNELS];
+  logic [31:0] synthetic_detect  [CHANNELS];
+  logic [31:0] synthetic_squelch [CHANNELS];
+
+  function automatic longint lane_value(input logic [15:0] value);
+    return (value == 16'h8000) ? -64'sd32767 : longint'($signed(value));
+  endfunction
+
+  function automatic longint decimator_tap(input int prototype, input int k);
+    int word;
+    int lane;
+    word = (511 - k) >> 2;
+    lane = (511 - k) & 3;
+    return lane_value(case_dcoef[128 * prototype + word][16 * lane +: 16]);
+  endfunction
+
+  function automatic longint interpolator_tap(input int prototype, input int q, input int phase);
+    return lane_value(case_icoef[128 * prototype + 8 * phase + q / 4][16 * (q % 4) +: 16]);
+  endfunction
+
+  function automatic longint saturate16(input longint value);
+    if (value > 32767) return 32767;
+    if (value < -32768) return -32768;
+    return value;
+  endfunction
+
+  function automatic longint magnitude(input longint value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  function automatic longint sample_part(input int index, input bit quadrature);
+    return quadrature ? longint'($signed(input_memory[index][15:0])) : longint'($signed(input_memory[index][31:16]));
+  endfunction
+
+  task automatic build_synthetic_case(input int frames, input bit noise);
+    longint level_i [CHANNELS];
+    longint level_q [CHANNELS];
+    longint z_i [64];
+    longint z_q [64];
+    longint tap;
+    longint y_i;
+    longint y_q;
+    longint p_i;
+    longint p_q;
+    longint s_i;
+    longint s_q;
+    longint a;
+    longint d;
+    longint d_next;
+    longint e;
+    longint g;
+    longint t;
+    longint hang;
+    longint level;
+    longint acc_i;
+    longint acc_q;
+    bit     open;
+    int     formed;
+    int     n;
+
+    case_name = noise ? "noise" : "dc";
+    for (int c = 0; c < channel_count; c++) begin
+      level_i[c] = 0;
+      level_q[c] = 0;
+    end
+    level_i[2]  = 12000;   level_q[2]  = -9000;
+    level_i[9]  = -30000;  level_q[9]  = 25000;
+    level_i[17] = 3000;    level_q[17] = 1000;
+    level_i[27] = 400;     level_q[27] = -300;
+    level_i[30] = -32768;  level_q[30] = -32768;
+
+    input_total = frames * CHANNELS;
+    for (int frame = 0; frame < frames; frame++) begin
+      for (int c = 0; c < channel_count; c++) begin
+        if (noise) begin
+          level_i[c] = random_range(-20000, 20000);
+          level_q[c] = random_range(-20000, 20000);
+        end
+        input_memory[frame * CHANNELS + c] = {3'b000, 5'(c), 16'(level_i[c]), 16'(level_q[c])};
+      end
+    end
+
+    output_total = 0;
+    for (int c = 0; c < channel_count; c++) begin
+      formed = (frames + phase_of(c)) / 16;
+      g = 64'h1000;
+      d = 0;
+      hang = 0;
+      open = 1'b0;
+      for (int m = 0; m < formed; m++) begin
+        n = 16 * m + 15 - phase_of(c);
+        acc_i = 0;
+        acc_q = 0;
+        for (int k = 0; k <= n && k < 512; k++) begin
+          tap = decimator_tap(0, k);
+          acc_i += tap * sample_part((n - k) * CHANNELS + c, 1'b0);
+          acc_q += tap * sample_part((n - k) * CHANNELS + c, 1'b1);
+        end
+        y_i = acc_i >>> 15;
+        y_q = acc_q >>> 15;
+
+        p_i = y_i * g;
+        p_q = y_q * g;
+        s_i = saturate16(p_i >>> 12);
+        s_q = saturate16(p_q >>> 12);
+
+        a = (magnitude(y_i) > magnitude(y_q)) ? magnitude(y_i) : magnitude(y_q);
+        if (a > 64'hFF_FFFF) a = 64'hFF_FFFF;
+        d_next = d + (((a << 8) - d) >>> RESET_AGC_SHIFT[19:16]);
+        e = d_next >> 8;
+        if (e >= longint'(RESET_SQ_OPEN)) begin
+          open = 1'b1;
+          hang = RESET_SQ_HANG;
+        end else if (open && e >= longint'(RESET_SQ_CLOSE)) begin
+          hang = RESET_SQ_HANG;
+        end else if (open && hang != 0) begin
+          hang = hang - 1;
+        end else begin
+          open = 1'b0;
+          hang = 0;
+        end
+        d = d_next;
+
+        level = (magnitude(s_i) > magnitude(s_q)) ? magnitude(s_i) : magnitude(s_q);
+        if (level > longint'(RESET_AGC_REF)) begin
+          t = g - (g >> RESET_AGC_SHIFT[3:0]);
+        end else begin
+          t = g + (g >> RESET_AGC_SHIFT[11:8]) + 1;
+        end
+        if (t > longint'(RESET_GAIN_LIMIT[31:16])) t = longint'(RESET_GAIN_LIMIT[31:16]);
+        if (t < longint'(RESET_GAIN_LIMIT[15:0])) t = longint'(RESET_GAIN_LIMIT[15:0]);
+        g = t;
+
+        z_i[m] = (open || !synthetic_squelch_enable) ? s_i : 0;
+        z_q[m] = (open || !synthetic_squelch_enable) ? s_q : 0;
+      end
+
+      expected_first[c] = output_total;
+      for (int m = 0; m < formed; m++) begin
+        for (int phase = 0; phase < 16; phase++) begin
+          acc_i = 0;
+          acc_q = 0;
+          for (int q = 0; q < 32 && q <= m; q++) begin
+            acc_i += interpolator_tap(0, q, phase) * z_i[m - q];
+            acc_q += interpolator_tap(0, q, phase) * z_q[m - q];
+          end
+          output_memory[output_total] = {3'b000, 5'(c), 16'(saturate16(acc_i >>> 15)), 16'(saturate16(acc_q >>> 15))};
+          output_total++;
+        end
+      end
+      synthetic_gain[c]    = 32'(g);
+      synthetic_detect[c]  = 32'(d);
+      synthetic_squelch[c] = {15'b0, open, 16'(hang)};
+    end
+    index_case();
+  endtask
+
+  // ==========================================================================
+  // Prototype-idle expectation
+  // ==========================================================================
+
+  logic [31:0] select_now;
+  logic [31:0] select_first;
+  bit          switch_case;
+  int          switch_sample;
+
+  function automatic int sample_prototype(input int channel, input int sample);
+    if (switch_case) begin
+      return (sample <= switch_sample) ? int'(select_first[channel]) : int'(!select_first[channel]);
+    end
+    return int'(select_now[channel]);
+  endfunction
+
+  // settled: leave out samples formed in the last FORMED_SETTLE cycles
+  function automatic bit prototype_pending(input int prototype, input bit settled);
+    int last;
+    for (int c = 0; c < channel_count; c++) begin
+      last = formed_samples(c) - 1;
+      if (settled && last >= 0 && group_cycle[c] >= 0 && core_cycle - group_cycle[c] < FORMED_SETTLE) begin
+        last--;
+      end
+      for (int m = received_count[c] / 16; m <= last; m++) begin
+        if (sample_prototype(c, m) == prototype) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit prototype_selected(input int prototype);
+    for (int c = 0; c < channel_count; c++) begin
+      if (int'(select_now[c]) == prototype) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  int status_checks;
+
+  task automatic check_status(input string what);
+    bit          busy_before [2];
+    bit          free_before [2];
+    logic [31:0] data;
+
+    for (int p = 0; p < 2; p++) begin
+      busy_before[p] = prototype_selected(p) || prototype_pending(p, 1'b1);
+      free_before[p] = !prototype_selected(p) && !prototype_pending(p, 1'b0);
+    end
+    ahb_read(ADDR_STATUS, data);
+    if (data[31:2] != 0) begin
+      fail($sformatf("%s: STATUS reserved bits read %h", what, data));
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (busy_before[p] && (prototype_selected(p) || prototype_pending(p, 1'b0)) && data[p]) begin
+        fail($sformatf("%s: STATUS.PROTO_IDLE[%0d] reads 1 while prototype %0d is selected or in use", what, p, p));
+      end
+      if (free_before[p] && !prototype_pending(p, 1'b0) && !data[p]) begin
+        fail($sformatf("%s: STATUS.PROTO_IDLE[%0d] reads 0 while prototype %0d is unused", what, p, p));
+      end
+    end
+    status_checks++;
+  endtask
+
+  // ==========================================================================
+  // Accesses under load
+  // ==========================================================================
+
+  bit      poll_run;
+  realtime access_worst;
+  int      access_count;
+
+  task automatic timed_read(input logic [13:0] address, input logic [31:0] expected, input bit exact,
+                            output logic [31:0] data);
+    realtime     bound;
+    realtime     duration;
+
+    ahb_read(address, data);
+    duration = transfer_end[0] - transfer_start[0];
+    bound = core_period_ns * ACCESS_BOUND_CORE + FAB_PERIOD_NS * ACCESS_BOUND_FAB;
+    if (duration > access_worst) begin
+      access_worst = duration;
+    end
+    access_count++;
+    if (duration > bound) begin
+      fail($sformatf("AHB-Lite read of %h took %0.1f ns under load, bound %0.1f ns", address, duration, bound));
+    end
+    if (exact && data !== expected) begin
+      fail($sformatf("AHB-Lite read of %h under load: %h, expected %h", address, data, expected));
+    end
+  endtask
+
+  task automatic poll_under_load();
+    int          word;
+    int          channel;
+    logic [31:0] data;
+    logic [31:0] limit;
+    logic [31:0] floor_value;
+    logic [31:0] ceiling_value;
+
+    limit         = case_register(ADDR_GAIN_LIMIT, RESET_GAIN_LIMIT);
+    floor_value   = {16'b0, limit[15:0]};
+    ceiling_value = {16'b0, limit[31:16]};
+    while (poll_run) begin
+      word = random_range(0, 255);
+      timed_read(coefficient_address(ADDR_DCOEF, word, word & 1),
+                 (word & 1) ? clamp_half(case_dcoef[word][63:32]) : clamp_half(case_dcoef[word][31:0]), 1'b1, data);
+      word = random_range(0, 255);
+      timed_read(coefficient_address(ADDR_ICOEF, word, 0), clamp_half(case_icoef[word][31:0]), 1'b1, data);
+      channel = random_range(0, CHANNELS - 1);
+      timed_read(ADDR_CH_GAIN + 14'(16 * channel), 32'h0, 1'b0, data);
+      if (data != RESET_CH_GAIN && (data < floor_value || data > ceiling_value)) begin
+        fail($sformatf("CH_GAIN[%0d] reads %h, outside GAIN_LIMIT", channel, data));
+      end
+      check_status("under load");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    int      frames;
+    real     msps;
+    longint  first_cycle;
+
+    load_case("workload");
+    load_all();
+    order_clear();
+    frames = frames_for(MAX_PER_CHANNEL);
+    order_frames(ORDER_ROUND, frames);
+    window_start_count = order_length / 4;
+    window_end_count   = (order_length * 9) / 10;
+    first_cycle = core_cycle;
+    run_order(order_length, 1'b0, "workload");
+    if (window_end_time > window_start_time && window_start_time > 0.0) begin
+      msps = real'(window_end_outputs - window_start_outputs) * 1000.0 / (window_end_time - window_start_time);
+      $display("FIGURE throughput_msps %0.2f", msps);
+      if (msps < 102.4) begin
+        fail($sformatf("combiner stream rate %0.2f Msps is below 102.4 Msps", msps));
+      end
+    end else begin
+      fail("no throughput window measured");
+    end
+    $display("FIGURE cycles %0d", core_cycle - first_cycle);
+  endtask
+
+  // ==========================================================================
+  // Run: rate
+  // ==========================================================================
+
+  task automatic test_rate();
+    load_case("workload");
+    load_all();
+    order_clear();
+    order_frames(ORDER_ROUND, frames_for(320));
+    stall_rule = STALL_NEVER;
+    run_order(order_length, 1'b1, "rate");
+    stall_rule = STALL_FREE;
+    note($sformatf("rate: largest backlog %0d samples", rate_backlog_max));
+  endtask
+
+  // ==========================================================================
+  // Run: orders
+  // ==========================================================================
+
+  task automatic test_orders();
+    int paired_frames;
+    int shuffled_frames;
+    int paired_end;
+
+    load_case("workload");
+    load_all();
+    paired_frames   = frames_for(64);
+    shuffled_frames = frames_for(paired_frames + 192) - paired_frames;
+    order_clear();
+    order_frames(ORDER_PAIRED, paired_frames);
+    paired_end = order_length;
+    order_frames(ORDER_SHUFFLED, shuffled_frames);
+
+    stream_start(paired_end, 1'b0);
+    wait_position(paired_end);
+    note($sformatf("orders: %0d paired frames accepted, %0d stall cycles", paired_frames, stall_cycles));
+
+    stall_rule = STALL_EXPLAINED;
+    stall_cycles = 0;
+    rate_accumulator = 0;
+    rate_backlog = 0;
+    rate_backlog_max = 0;
+    drive_limit = order_length;
+    drive_rate = 1'b1;
+    wait_drain();
+    stream_stop();
+    stall_rule = STALL_FREE;
+    if (rate_backlog_max > 128) begin
+      fail($sformatf("shuffled frames at 102.4 Msps fell %0d samples behind", rate_backlog_max));
+    end
+    note($sformatf("orders: shuffled frames: %0d stall cycles, largest backlog %0d samples",
+                   stall_cycles, rate_backlog_max));
+    check_complete("orders");
+  endtask
+
+  // ==========================================================================
+  // Run: burst
+  // ==========================================================================
+
+  task automatic test_burst();
+    int      groups;
+    realtime start;
+    real     msps;
+
+    load_case("workload");
+    load_all();
+    groups = frames_for(128) / 16;
+    order_clear();
+    order_bursts(groups);
+    start = $realtime;
+    stream_start(order_length, 1'b0);
+    wait_position(order_length);
+    msps = real'(order_length) * 1000.0 / ($realtime - start);
+    wait_drain();
+    stream_stop();
+    note($sformatf("burst: %0d samples in bursts of 16 at %0.2f Msps, %0d stall cycles",
+                   order_length, msps, stall_cycles));
+    $display("burst rate %0.2f Msps", msps);
+    check_complete("burst");
+
+    // The cases leave the last taps at zero, which hides a sample written
+    // over the oldest word of a window. Noise bursts with a nonzero h[511]
+    // show it in the outputs.
+    core_reset_pulse(1'b1);
+    wait_ready();
+    case_dcoef[0] = 64'h2000_C001_4000_7FFF;
+    write_coefficient(ADDR_DCOEF, 0, case_dcoef[0]);
+    ahb_write(ADDR_CTRL, 32'h0000_0001);
+    synthetic_squelch_enable = 1'b0;
+    build_synthetic_case(64, 1'b1);
+    order_clear();
+    order_bursts(4);
+    run_order(order_length, 1'b0, "noise bursts");
+  endtask
+
+  // ==========================================================================
+  // Run: backpressure
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    load_case("workload");
+    load_all();
+    order_clear();
+    order_frames(ORDER_ROUND, frames_for(128));
+    pace_strict   = 1'b0;
+    ready_segment = 0;
+    ready_random  = 1'b1;
+    stream_start(order_length, 1'b0);
+    while (drive_position < order_length) begin
+      @(posedge core_clk);
+    end
+    ready_random = 1'b0;
+    wait_drain();
+    stream_stop();
+    check_complete("backpressure");
+  endtask
+
+  // ==========================================================================
+  // Run: ahb
+  // ==========================================================================
+
+  logic [13:0] register_address [10];
+  logic [31:0] register_reset   [10];
+  logic [31:0] register_mask    [10];
+  bit          register_writable[10];
+  logic [31:0] register_model   [10];
+
+  function automatic void register_table();
+    register_address[0] = ADDR_CTRL;       register_reset[0] = RESET_CTRL;       register_mask[0] = 32'h0000_0003; register_writable[0] = 1;
+    register_address[1] = ADDR_STATUS;     register_reset[1] = 32'h0;            register_mask[1] = 32'h0000_0003; register_writable[1] = 0;
+    register_address[2] = ADDR_OVERLOAD;   register_reset[2] = 32'h0;            register_mask[2] = 32'h0;         register_writable[2] = 0;
+    register_address[3] = ADDR_PROTO_SEL;  register_reset[3] = 32'h0;            register_mask[3] = 32'hFFFF_FFFF; register_writable[3] = 1;
+    register_address[4] = ADDR_AGC_REF;    register_reset[4] = RESET_AGC_REF;    register_mask[4] = 32'h0000_FFFF; register_writable[4] = 1;
+    register_address[5] = ADDR_AGC_SHIFT;  register_reset[5] = RESET_AGC_SHIFT;  register_mask[5] = 32'h000F_0F0F; register_writable[5] = 1;
+    register_address[6] = ADDR_GAIN_LIMIT; register_reset[6] = RESET_GAIN_LIMIT; register_mask[6] = 32'hFFFF_FFFF; register_writable[6] = 1;
+    register_address[7] = ADDR_SQ_OPEN;    register_reset[7] = RESET_SQ_OPEN;    register_mask[7] = 32'h00FF_FFFF; register_writable[7] = 1;
+    register_address[8] = ADDR_SQ_CLOSE;   register_reset[8] = RESET_SQ_CLOSE;   register_mask[8] = 32'h00FF_FFFF; register_writable[8] = 1;
+    register_address[9] = ADDR_SQ_HANG;    register_reset[9] = RESET_SQ_HANG;    register_mask[9] = 32'h0000_FFFF; register_writable[9] = 1;
+    for (int index = 0; index < 10; index++) begin
+      register_model[index] = register_reset[index];
+    end
+  endfunction
+
+  // STATUS follows PROTO_SEL while the core is idle
+  task automatic check_registers(input string what);
+    logic [31:0] data;
+    for (int index = 0; index < 10; index++) begin
+      if (register_address[index] == ADDR_STATUS) begin
+        select_now = register_model[3];
+        check_status(what);
+      end else begin
+        ahb_read(register_address[index], data);
+        if (data !== register_model[index]) begin
+          fail($sformatf("%s: register %h reads %h, expected %h", what, register_address[index], data, register_model[index]));
+        end
+      end
+    end
+  endtask
+
+  task automatic check_channel_registers(input logic [31:0] gain [CHANNELS], input logic [31:0] detect [CHANNELS],
+                                         input logic [31:0] squelch [CHANNELS], input string what);
+    transfer_clear();
+    for (int c = 0; c < channel_count; c++) begin
+      transfer_add(1'b0, ADDR_CH_GAIN + 14'(16 * c), 32'h0);
+      transfer_add(1'b0, ADDR_CH_DETECT + 14'(16 * c), 32'h0);
+      transfer_add(1'b0, ADDR_CH_SQUELCH + 14'(16 * c), 32'h0);
+    end
+    ahb_run_list();
+    for (int c = 0; c < channel_count; c++) begin
+      if (transfer_error[3 * c] || transfer_rdata[3 * c] !== gain[c]) begin
+        fail($sformatf("%s: CH_GAIN[%0d] reads %h, expected %h", what, c, transfer_rdata[3 * c], gain[c]));
+      end
+      if (transfer_error[3 * c + 1] || transfer_rdata[3 * c + 1] !== detect[c]) begin
+        fail($sformatf("%s: CH_DETECT[%0d] reads %h, expected %h", what, c, transfer_rdata[3 * c + 1], detect[c]));
+      end
+      if (transfer_error[3 * c + 2] || transfer_rdata[3 * c + 2] !== squelch[c]) begin
+        fail($sformatf("%s: CH_SQUELCH[%0d] reads %h, expected %h", what, c, transfer_rdata[3 * c + 2], squelch[c]));
+      end
+    end
+  endtask
+
+  task automatic check_size_error(input logic write, input logic [13:0] address, input logic [2:0] size);
+    logic [31:0] data;
+    logic        error;
+    ahb_access(write, address, 32'h0000_5A5A, size, data, error);
+    if (!error) begin
+      fail($sformatf("HSIZE %0d %s at %h: OKAY, expected ERROR", size, write ? "write" : "read", address));
+    end
+  endtask
+
+  task automatic check_coefficient(input logic [13:0] window, input int word, input logic [63:0] expected, input string what);
+    ahb_expect(coefficient_address(window, word, 0), expected[31:0], what);
+    ahb_expect(coefficient_address(window, word, 1), expected[63:32], what);
+  endtask
+
+  task automatic write_coefficient(input logic [13:0] window, input int word, input logic [63:0] value);
+    ahb_write(coefficient_address(window, word, 0), value[31:0]);
+    ahb_write(coefficient_address(window, word, 1), value[63:32]);
+  endtask
+
+  task automatic test_staging(input logic [13:0] window, input int word, input logic [63:0] original);
+    logic [31:0] unused;
+    logic        error;
+
+    write_coefficient(window, word, 64'h1111_2222_3333_4444);
+    check_coefficient(window, word, 64'h1111_2222_3333_4444, "coefficient write");
+
+    // a staged low half is not visible until the high half is written
+    ahb_write(coefficient_address(window, word, 0), 32'h5555_6666);
+    check_coefficient(window, word, 64'h1111_2222_3333_4444, "staged low half");
+    ahb_expect(ADDR_AGC_REF, register_model[4], "read between halves");
+    ahb_write(coefficient_address(window, word, 1), 32'h7777_0000);
+    check_coefficient(window, word, 64'h7777_0000_5555_6666, "high half with staged low half");
+
+    // an ERROR write leaves the staging register alone
+    ahb_write(coefficient_address(window, word, 0), 32'h0102_0304);
+    ahb_access(1'b1, coefficient_address(window, word, 0), 32'hDEAD_BEEF, SIZE_HALF, unused, error);
+    if (!error) begin
+      fail("halfword coefficient write not ended with ERROR");
+    end
+    ahb_write(coefficient_address(window, word, 1), 32'h0506_0708);
+    check_coefficient(window, word, 64'h0506_0708_0102_0304, "staging after an ERROR write");
+
+    // 0x8000 is stored as 0x8001 and no other value changes
+    write_coefficient(window, word, 64'h8000_8000_8000_8000);
+    check_coefficient(window, word, 64'h8001_8001_8001_8001, "0x8000 coefficients");
+    write_coefficient(window, word, 64'h7FFF_8001_FFFF_0000);
+    check_coefficient(window, word, 64'h7FFF_8001_FFFF_0000, "extreme coefficients");
+    write_coefficient(window, word, 64'h8000_7FFF_0001_8000);
+    check_coefficient(window, word, 64'h8001_7FFF_0001_8001, "mixed 0x8000 coefficients");
+
+    write_coefficient(window, word, original);
+    check_coefficient(window, word, clamp_word(original), "restored coefficient");
+  endtask
+
+  task automatic test_register_map();
+    logic [31:0] data;
+    logic [31:0] patterns [4];
+    logic [13:0] unmapped [12];
+    logic [31:0] reset_gain    [CHANNELS];
+    logic [31:0] reset_detect  [CHANNELS];
+    logic [31:0] reset_squelch [CHANNELS];
+
+    register_table();
+    select_now = 32'h0;
+    switch_case = 1'b0;
+
+    // reset values
+    check_registers("reset value");
+    for (int c = 0; c < channel_count; c++) begin
+      reset_gain[c]    = RESET_CH_GAIN;
+      reset_detect[c]  = 32'h0;
+      reset_squelch[c] = 32'h0;
+    end
+    check_channel_registers(reset_gain, reset_detect, reset_squelch, "reset state");
+
+    // every bit of the writable registers
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = 32'h0000_0000;
+    patterns[2] = 32'hA5A5_A5A5;
+    patterns[3] = 32'h5A5A_5A5A;
+    for (int index = 0; index < 10; index++) begin
+      for (int pattern = 0; pattern < 4; pattern++) begin
+        ahb_write(register_address[index], patterns[pattern]);
+        if (register_writable[index]) begin
+          register_model[index] = patterns[pattern] & register_mask[index];
+        end
+        if (register_address[index] == ADDR_STATUS) begin
+          select_now = register_model[3];
+          check_status("write to STATUS");
+        end else begin
+          ahb_expect(register_address[index], register_model[index], "register read after write");
+        end
+      end
+      check_registers("after register writes");
+    end
+    for (int index = 0; index < 10; index++) begin
+      if (register_writable[index]) begin
+        ahb_write(register_address[index], register_reset[index]);
+        register_model[index] = register_reset[index];
+      end
+    end
+
+    // prototype-idle flags on an idle core
+    ahb_write(ADDR_PROTO_SEL, 32'hFFFF_FFFF);
+    select_now = 32'hFFFF_FFFF;
+    check_status("all channels on prototype 1");
+    ahb_write(ADDR_PROTO_SEL, 32'h0001_0000);
+    select_now = 32'h0001_0000;
+    check_status("one channel on prototype 1");
+    ahb_write(ADDR_PROTO_SEL, 32'h0);
+    select_now = 32'h0;
+    check_status("all channels on prototype 0");
+
+    // channel state registers are read-only
+    for (int c = 0; c < CHANNELS; c += 7) begin
+      ahb_write(ADDR_CH_GAIN + 14'(16 * c), 32'h0000_0123);
+      ahb_write(ADDR_CH_DETECT + 14'(16 * c), 32'h0000_0456);
+      ahb_write(ADDR_CH_SQUELCH + 14'(16 * c), 32'h0001_0789);
+    end
+    check_channel_registers(reset_gain, reset_detect, reset_squelch, "state after writes");
+
+    // unmapped addresses
+    unmapped[0]  = 14'h0028;
+    unmapped[1]  = 14'h0100;
+    unmapped[2]  = 14'h03FC;
+    unmapped[3]  = 14'h040C;
+    unmapped[4]  = 14'h05FC;
+    unmapped[5]  = 14'h0600;
+    unmapped[6]  = 14'h0FFC;
+    unmapped[7]  = 14'h1800;
+    unmapped[8]  = 14'h1FFC;
+    unmapped[9]  = 14'h2800;
+    unmapped[10] = 14'h3000;
+    unmapped[11] = 14'h3FFC;
+    for (int index = 0; index < 12; index++) begin
+      ahb_write(unmapped[index], 32'hFFFF_FFFF);
+      ahb_expect(unmapped[index], 32'h0, "unmapped address");
+    end
+    check_registers("after unmapped writes");
+    check_channel_registers(reset_gain, reset_detect, reset_squelch, "state after unmapped writes");
+
+    // sizes other than a word
+    check_size_error(1'b1, ADDR_AGC_REF, SIZE_BYTE);
+    check_size_error(1'b1, ADDR_AGC_REF, SIZE_HALF);
+    check_size_error(1'b1, ADDR_SQ_HANG, SIZE_DOUBLE);
+    check_size_error(1'b0, ADDR_AGC_REF, SIZE_BYTE);
+    check_size_error(1'b0, ADDR_CTRL, SIZE_HALF);
+    check_size_error(1'b0, ADDR_CH_GAIN, SIZE_DOUBLE);
+    check_registers("after HSIZE errors");
+
+    // pipelined transfers, IDLE with HSEL high and a deselected transfer
+    transfer_clear();
+    transfer_add(1'b1, ADDR_AGC_REF, 32'h0000_1111);
+    transfer_add(1'b0, ADDR_AGC_REF, 32'h0);
+    transfer_add(1'b1, ADDR_AGC_REF, 32'h0000_2222);
+    transfer_add(1'b0, ADDR_AGC_REF, 32'h0);
+    transfer_add(1'b1, ADDR_SQ_HANG, 32'h0000_0033);
+    transfer_add(1'b0, ADDR_SQ_HANG, 32'h0);
+    transfer_put(6, 1'b1, ADDR_SQ_HANG, 32'h0000_7777, SIZE_WORD, TRANS_NONSEQ, 1'b0);
+    transfer_put(7, 1'b0, ADDR_SQ_HANG, 32'h0, SIZE_WORD, TRANS_NONSEQ, 1'b1);
+    transfer_total = 8;
+    ahb_run_list();
+    if (transfer_rdata[1] !== 32'h0000_1111 || transfer_rdata[3] !== 32'h0000_2222 ||
+        transfer_rdata[5] !== 32'h0000_0033 || transfer_rdata[7] !== 32'h0000_0033) begin
+      fail($sformatf("pipelined write and read: read %h %h %h %h, expected 1111 2222 33 33",
+                     transfer_rdata[1], transfer_rdata[3], transfer_rdata[5], transfer_rdata[7]));
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      if (slot != 6 && (transfer_error[slot] || !transfer_done[slot])) begin
+        fail($sformatf("pipelined transfer %0d not completed with OKAY", slot));
+      end
+    end
+    transfer_clear();
+    transfer_idle_select = 1'b1;
+    transfer_pipelined   = 1'b0;
+    transfer_add(1'b1, ADDR_AGC_REF, RESET_AGC_REF);
+    transfer_add(1'b1, ADDR_SQ_HANG, RESET_SQ_HANG);
+    transfer_add(1'b0, ADDR_AGC_REF, 32'h0);
+    ahb_run_list();
+    if (transfer_rdata[2] !== RESET_AGC_REF) begin
+      fail("write and read separated by IDLE transfers with HSEL high");
+    end
+    check_registers("after pipelined transfers");
+  endtask
+
+  task automatic test_coefficient_windows();
+    logic [31:0] expected;
+
+    // every word of both windows, pipelined
+    for (int window = 0; window < 2; window++) begin
+      transfer_clear();
+      for (int word = 0; word < 256; word++) begin
+        transfer_add(1'b0, coefficient_address(window ? ADDR_ICOEF : ADDR_DCOEF, word, 0), 32'h0);
+        transfer_add(1'b0, coefficient_address(window ? ADDR_ICOEF : ADDR_DCOEF, word, 1), 32'h0);
+      end
+      ahb_run_list();
+      for (int slot = 0; slot < 512; slot++) begin
+        expected = window ? clamp_half(case_icoef[slot / 2][32 * (slot % 2) +: 32])
+                          : clamp_half(case_dcoef[slot / 2][32 * (slot % 2) +: 32]);
+        if (transfer_error[slot] || transfer_rdata[slot] !== expected) begin
+          fail($sformatf("%s word %0d half %0d reads %h, expected %h", window ? "ICOEF" : "DCOEF",
+                         slot / 2, slot % 2, transfer_rdata[slot], expected));
+        end
+      end
+    end
+
+    // a burst of SEQ reads
+    transfer_clear();
+    for (int beat = 0; beat < 4; beat++) begin
+      transfer_put(beat, 1'b0, ADDR_DCOEF + 14'(8 * 40 + 4 * beat), 32'h0, SIZE_WORD, beat == 0 ? TRANS_NONSEQ : TRANS_SEQ, 1'b1);
+    end
+    transfer_total = 4;
+    ahb_run_list();
+    for (int beat = 0; beat < 4; beat++) begin
+      expected = clamp_half(case_dcoef[40 + beat / 2][32 * (beat % 2) +: 32]);
+      if (transfer_error[beat] || transfer_rdata[beat] !== expected) begin
+        fail($sformatf("SEQ read beat %0d: %h, expected %h", beat, transfer_rdata[beat], expected));
+      end
+    end
+
+    test_staging(ADDR_DCOEF, 5, case_dcoef[5]);
+    test_staging(ADDR_DCOEF, 200, case_dcoef[200]);
+    test_staging(ADDR_ICOEF, 147, case_icoef[147]);
+    test_staging(ADDR_ICOEF, 8, case_icoef[8]);
+  endtask
+
+  task automatic test_state_readback();
+    int frames;
+
+    frames = 88;
+    synthetic_squelch_enable = 1'b1;
+    build_synthetic_case(frames, 1'b0);
+    order_clear();
+    order_frames(ORDER_ROUND, frames);
+    run_order(order_length, 1'b0, "dc state");
+    check_channel_registers(synthetic_gain, synthetic_detect, synthetic_squelch, "state after traffic");
+  endtask
+
+  task automatic test_protoswitch();
+    int pause_position;
+
+    load_case("protoswitch");
+    load_registers();
+    select_first  = case_register(ADDR_PROTO_SEL, 32'h0);
+    select_now    = select_first;
+    switch_case   = 1'b1;
+    switch_sample = case_parameter;
+    check_status("protoswitch start");
+
+    order_clear();
+    order_frames(ORDER_ROUND, case_frames());
+    pause_position = 32 * 16 * (case_parameter + 1);
+    if (pause_position > order_length) begin
+      fail("protoswitch: the case is shorter than its switch point");
+      pause_position = order_length;
+    end
+
+    stream_start(pause_position, 1'b0);
+    poll_run = 1'b1;
+    fork
+      poll_under_load();
+      begin
+        wait_position(pause_position);
+        poll_run = 1'b0;
+      end
+    join
+    wait_core(2000);
+    check_status("before the prototype switch");
+    ahb_write(ADDR_PROTO_SEL, ~select_first);
+    select_now = ~select_first;
+    check_status("after the prototype switch");
+
+    drive_limit = order_length;
+    poll_run = 1'b1;
+    fork
+      poll_under_load();
+      begin
+        wait_position(order_length);
+        poll_run = 1'b0;
+      end
+    join
+    wait_drain();
+    stream_stop();
+    check_status("after protoswitch traffic");
+    check_complete("protoswitch");
+    note($sformatf("ahb: %0d reads under load, longest %0.1f ns; %0d STATUS checks",
+                   access_count, access_worst, status_checks));
+    if (access_count == 0) begin
+      fail("no access measured under load");
+    end
+  endtask
+
+  task automatic test_ahb();
+    test_register_map();
+    load_case("protoswitch");
+    load_coefficients();
+    test_coefficient_windows();
+
+    core_reset_pulse(1'b1);
+    wait_ready();
+    switch_case = 1'b0;
+    select_now  = 32'h0;
+    test_state_readback();
+
+    core_reset_pulse(1'b1);
+    wait_ready();
+    test_protoswitch();
+  endtask
+
+  // ==========================================================================
+  // Run: core_reset
+  // ==========================================================================
+
+  // core_rst_n falls a given number of core cycles after the address phase
+  task automatic core_sweep_step(input logic write, input logic [13:0] address, input logic [31:0] wdata,
+                                 input int offset, output logic [31:0] rdata, output logic error, output bit finished_before);
+    int started;
+    transfer_clear();
+    transfer_put(0, write, address, wdata, SIZE_WORD, TRANS_NONSEQ, 1'b1);
+    transfer_total = 1;
+    finished_before = 1'b0;
+    started = start_count;
+    fork
+      ahb_call(0, 1, 1'b0);
+      begin
+        wait (start_count != started);
+        repeat (offset) @(posedge core_clk);
+        #(core_period_ns / 4.0);
+        finished_before = ahb_idle();
+        core_reset_pulse(1'b1);
+      end
+    join
+    rdata = transfer_rdata[0];
+    error = transfer_error[0] || !transfer_done[0];
+    wait_ready();
+  endtask
+
+  task automatic core_reset_sweeps();
+    logic [31:0] rdata;
+    logic        error;
+    bit          finished;
+    int          finished_offset;
+    int          okay_count;
+    int          error_count_seen;
+    logic [63:0] stored;
+    logic [63:0] value;
+    logic [31:0] data_low;
+    logic [31:0] data_high;
+    int          word;
+
+    // read of a coefficient half, which keeps its value through the reset
+    word = 77;
+    stored = clamp_word(case_dcoef[word]);
+    finished_offset = -1;
+    okay_count = 0;
+    error_count_seen = 0;
+    for (int offset = 0; offset < 400; offset++) begin
+      core_sweep_step(1'b0, coefficient_address(ADDR_DCOEF, word, 1), 32'h0, offset, rdata, error, finished);
+      if (!error) begin
+        okay_count++;
+        if (rdata !== stored[63:32]) begin
+          fail($sformatf("read with core_rst_n at cycle %0d: OKAY with %h, expected %h", offset, rdata, stored[63:32]));
+        end
+      end else begin
+        error_count_seen++;
+      end
+      if (finished && finished_offset < 0) begin
+        finished_offset = offset;
+      end
+      if (finished_offset >= 0 && offset >= finished_offset + 48) begin
+        break;
+      end
+    end
+    note($sformatf("core_reset: read sweep over %0d cycles, %0d OKAY, %0d ERROR",
+                   finished_offset + 49, okay_count, error_count_seen));
+    if (error_count_seen == 0) begin
+      fail("core_reset: no read overlapping a core reset ended with ERROR");
+    end
+
+    // write of a coefficient high half, low half staged beforehand
+    word = 141;
+    stored = clamp_word(case_dcoef[word]);
+    finished_offset = -1;
+    okay_count = 0;
+    error_count_seen = 0;
+    for (int offset = 0; offset < 400; offset++) begin
+      value = {16'(offset), 16'hC0DE ^ 16'(offset), 16'h1234 + 16'(offset), 16'(offset * 3)};
+      value = clamp_word(value);
+      ahb_write(coefficient_address(ADDR_DCOEF, word, 0), value[31:0]);
+      core_sweep_step(1'b1, coefficient_address(ADDR_DCOEF, word, 1), value[63:32], offset, rdata, error, finished);
+      ahb_read(coefficient_address(ADDR_DCOEF, word, 0), data_low);
+      ahb_read(coefficient_address(ADDR_DCOEF, word, 1), data_high);
+      if (!error) begin
+        okay_count++;
+        if ({data_high, data_low} !== value) begin
+          fail($sformatf("write with core_rst_n at cycle %0d: OKAY but word reads %h, expected %h",
+                         offset, {data_high, data_low}, value));
+        end
+      end else begin
+        error_count_seen++;
+        if ({data_high, data_low} !== value && {data_high, data_low} !== stored) begin
+          fail($sformatf("write with core_rst_n at cycle %0d: word reads %h, neither %h nor %h",
+                         offset, {data_high, data_low}, stored, value));
+        end
+      end
+      stored = {data_high, data_low};
+      if (finished && finished_offset < 0) begin
+        finished_offset = offset;
+      end
+      if (finished_offset >= 0 && offset >= finished_offset + 48) begin
+        break;
+      end
+    end
+    note($sformatf("core_reset: write sweep over %0d cycles, %0d OKAY, %0d ERROR",
+                   finished_offset + 49, okay_count, error_count_seen));
+    if (error_count_seen == 0) begin
+      fail("core_reset: no write overlapping a core reset ended with ERROR");
+    end
+    write_coefficient(ADDR_DCOEF, word, case_dcoef[word]);
+    check_coefficient(ADDR_DCOEF, word, clamp_word(case_dcoef[word]), "coefficient restored after sweep");
+  endtask
+
+  task automatic test_core_reset();
+    int      frames;
+    int      reset_position;
+    realtime offer_start;
+
+    load_case("workload");
+    load_all();
+    order_clear();
+    frames = frames_for(48);
+    order_frames(ORDER_ROUND, case_frames());
+
+    // reset from a random point of the traffic
+    reset_position = random_range(32 * 20, 32 * 60);
+    stream_start(reset_position + 32 * 40, 1'b0);
+    wait_position(reset_position);
+    wait_core(random_range(0, 9));
+    #(core_period_ns * real'(random_range(5, 95)) / 100.0);
+    note($sformatf("core_rst_n in mid-traffic after %0d samples", drive_position));
+
+    // a sample stays offered through reset and initialization and is not taken
+    stream_stop();
+    drive_probe = 1'b1;
+    fork
+      core_reset_pulse(1'b1);
+      begin
+        wait (core_rst_n === 1'b0);
+        wait (core_rst_n === 1'b1);
+        wait_core(200);
+        drive_probe = 1'b0;
+      end
+    join
+    wait_ready();
+    load_registers();
+    run_order(32 * frames, 1'b0, "after mid-traffic core reset");
+
+    core_reset_sweeps();
+
+    load_registers();
+    run_order(32 * frames, 1'b0, "after core reset sweeps");
+    if (ahb_probes == 0) begin
+      fail("core_reset: no access was made in the first cycle after core_rst_n");
+    end
+    note($sformatf("core_reset: %0d accesses in the first fab_clk cycle after core_rst_n", ahb_probes));
+  endtask
+
+  // ==========================================================================
+  // Run: fab_reset
+  // ==========================================================================
+
+  // fab_rst_n falls a given number of fab_clk cycles after the first address
+  // phase; a read of check_address follows in the cycle in which it rises
+  task automatic fab_sweep_step(input int offset, input int count, input logic [13:0] check_address,
+                                input logic [31:0] check_value, output bit finished_before);
+    int started;
+    finished_before = 1'b0;
+    started = start_count;
+    fork
+      ahb_call(0, count, 1'b0);
+      begin
+        wait (start_count != started);
+        repeat (offset) fab_step();
+        finished_before = ahb_idle();
+        fab_reset_pulse(1'b1, 1'b0, check_address, 32'h0);
+        if (!transfer_done[PROBE_SLOT] || transfer_error[PROBE_SLOT] || transfer_rdata[PROBE_SLOT] !== check_value) begin
+          fail($sformatf("read in the first cycle after fab_rst_n (fall at cycle %0d): %s %h, expected OKAY %h",
+                         offset, transfer_error[PROBE_SLOT] ? "ERROR" : "OKAY", transfer_rdata[PROBE_SLOT], check_value));
+        end
+      end
+    join
+  endtask
+
+  task automatic test_fab_reset();
+    bit          finished;
+    int          finished_offset;
+    int          word;
+    logic [63:0] stored;
+    logic [31:0] agc_ref;
+    logic [31:0] data;
+
+    load_case("workload");
+    load_all();
+    order_clear();
+    order_frames(ORDER_ROUND, frames_for(160));
+    agc_ref = case_register(ADDR_AGC_REF, RESET_AGC_REF);
+    stream_start(order_length, 1'b1);
+    wait_position(random_range(32 * 8, 32 * 24));
+
+    // a pulse at a random point of the traffic
+    repeat (random_range(1, 8)) fab_step();
+    fab_reset_pulse(1'b1, 1'b0, ADDR_AGC_REF, 32'h0);
+    if (transfer_error[PROBE_SLOT] || transfer_rdata[PROBE_SLOT] !== agc_ref) begin
+      fail($sformatf("read in the first cycle after fab_rst_n: %h, expected %h", transfer_rdata[PROBE_SLOT], agc_ref));
+    end
+
+    // coefficient write of the stored value, so traffic is unaffected
+    word = 99;
+    stored = clamp_word(case_dcoef[word]);
+    finished_offset = -1;
+    for (int offset = 0; offset < 200; offset++) begin
+      transfer_clear();
+      transfer_add(1'b1, coefficient_address(ADDR_DCOEF, word, 0), stored[31:0]);
+      transfer_add(1'b1, coefficient_address(ADDR_DCOEF, word, 1), stored[63:32]);
+      fab_sweep_step(offset, 2, ADDR_AGC_REF, agc_ref, finished);
+      write_coefficient(ADDR_DCOEF, word, stored);
+      check_coefficient(ADDR_DCOEF, word, stored, "coefficient after fab_rst_n during its write");
+      if (finished && finished_offset < 0) begin
+        finished_offset = offset;
+      end
+      if (finished_offset >= 0 && offset >= finished_offset + 8) begin
+        break;
+      end
+    end
+    note($sformatf("fab_reset: write sweep over %0d fab_clk cycles", finished_offset + 9));
+
+    // coefficient read, then a read of another address must not see its data
+    finished_offset = -1;
+    for (int offset = 0; offset < 200; offset++) begin
+      transfer_clear();
+      transfer_add(1'b0, coefficient_address(ADDR_DCOEF, word, 1), 32'h0);
+      fab_sweep_step(offset, 1, ADDR_AGC_REF, agc_ref, finished);
+      if (transfer_done[0] && !transfer_error[0] && transfer_rdata[0] !== stored[63:32]) begin
+        fail($sformatf("read with fab_rst_n at cycle %0d: %h, expected %h", offset, transfer_rdata[0], stored[63:32]));
+      end
+      if (finished && finished_offset < 0) begin
+        finished_offset = offset;
+      end
+      if (finished_offset >= 0 && offset >= finished_offset + 8) begin
+        break;
+      end
+    end
+    note($sformatf("fab_reset: read sweep over %0d fab_clk cycles", finished_offset + 9));
+    if (drive_position >= order_length) begin
+      fail("fab_reset: traffic ended before the sweeps did; raise the frame count");
+    end
+
+    wait_drain();
+    stream_stop();
+    check_complete("fab_reset");
+
+    // a write in the first cycle after fab_rst_n rises takes effect
+    fab_step();
+    fab_reset_pulse(1'b1, 1'b1, ADDR_SQ_HANG, 32'h0000_1357);
+    if (!transfer_done[PROBE_SLOT] || transfer_error[PROBE_SLOT]) begin
+      fail("write in the first cycle after fab_rst_n not completed with OKAY");
+    end
+    ahb_expect(ADDR_SQ_HANG, 32'h0000_1357, "write in the first cycle after fab_rst_n");
+    fab_step();
+    fab_reset_pulse(1'b1, 1'b0, ADDR_SQ_HANG, 32'h0);
+    if (!transfer_done[PROBE_SLOT] || transfer_error[PROBE_SLOT] || transfer_rdata[PROBE_SLOT] !== 32'h0000_1357) begin
+      fail("read in the first cycle after fab_rst_n with the core idle");
+    end
+    ahb_write(ADDR_SQ_HANG, case_register(ADDR_SQ_HANG, RESET_SQ_HANG));
+    ahb_read(ADDR_AGC_REF, data);
+    if (data !== agc_ref) begin
+      fail("AGC_REF changed across fab_rst_n pulses");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: resets
+  // ==========================================================================
+
+  task automatic test_resets();
+    int          reset_position;
+    logic [31:0] data;
+    bit          core_done;
+    int          started;
+
+    load_case("workload");
+    load_all();
+    order_clear();
+    order_frames(ORDER_ROUND, case_frames());
+
+    // traffic after both resets from the start, then both in mid-traffic
+    // with a read in flight
+    reset_position = random_range(32 * 24, 32 * 40);
+    stream_start(order_length, 1'b0);
+    wait_position(reset_position);
+    note($sformatf("both resets after %0d samples, %0d outputs checked", reset_position, total_received));
+    transfer_clear();
+    transfer_add(1'b0, ADDR_AGC_REF, 32'h0);
+    started = start_count;
+    fork
+      ahb_call(0, 1, 1'b0);
+      begin
+        wait (start_count != started);
+        repeat (random_range(0, 4)) fab_step();
+        stream_stop();
+        core_rst_n = 1'b0;
+        fab_rst_n = 1'b0;
+        core_done = 1'b0;
+        fork
+          begin
+            hold_core_reset();
+            core_rst_n = 1'b1;
+            core_done = 1'b1;
+          end
+          begin
+            repeat (FAB_RESET_EDGES) fab_step();
+            fab_rst_n = 1'b1;
+            transfer_put(PROBE_SLOT, 1'b0, ADDR_AGC_REF, 32'h0, SIZE_WORD, TRANS_NONSEQ, 1'b1);
+            ahb_call(PROBE_SLOT, 1, 1'b1);
+            if (!core_done && (!transfer_done[PROBE_SLOT] || !transfer_error[PROBE_SLOT])) begin
+              fail("access in the first cycle after both resets, core still in reset: not ERROR");
+            end
+          end
+        join
+      end
+    join
+    if (transfer_done[0] && !transfer_error[0] && transfer_rdata[0] !== case_register(ADDR_AGC_REF, RESET_AGC_REF)) begin
+      fail($sformatf("read overlapping both resets: OKAY with %h", transfer_rdata[0]));
+    end
+    wait_ready();
+    ahb_expect(ADDR_AGC_REF, RESET_AGC_REF, "AGC_REF after both resets");
+    load_registers();
+    run_order(32 * frames_for(64), 1'b0, "after both resets in mid-traffic");
+  endtask
+
+  // ==========================================================================
+  // Run: agc
+  // ==========================================================================
+
+  task automatic run_agc_case(input string name);
+    logic [31:0] limit;
+    logic [31:0] floor_value;
+    logic [31:0] ceiling_value;
+    logic [31:0] hang_value;
+    logic [31:0] gain;
+    logic [31:0] squelch;
+    logic [31:0] gain_low  [CHANNELS];
+    logic [31:0] gain_high [CHANNELS];
+    int          squelch_phase [CHANNELS];
+    bit          floor_seen;
+    bit          ceiling_seen;
+    bit          reopen_seen;
+    int          sweeps;
+
+    load_case(name);
+    load_all();
+    limit         = case_register(ADDR_GAIN_LIMIT, RESET_GAIN_LIMIT);
+    floor_value   = {16'b0, limit[15:0]};
+    ceiling_value = {16'b0, limit[31:16]};
+    hang_value    = case_register(ADDR_SQ_HANG, RESET_SQ_HANG) & 32'hFFFF;
+    for (int c = 0; c < channel_count; c++) begin
+      gain_low[c]      = 32'hFFFF_FFFF;
+      gain_high[c]     = 32'h0;
+      squelch_phase[c] = 0;
+    end
+
+    order_clear();
+    order_frames(ORDER_ROUND, case_frames());
+    stream_start(order_length, 1'b1);
+    sweeps = 0;
+    while (drive_position < order_length) begin
+      transfer_clear();
+      for (int c = 0; c < channel_count; c++) begin
+        transfer_add(1'b0, ADDR_CH_GAIN + 14'(16 * c), 32'h0);
+        transfer_add(1'b0, ADDR_CH_SQUELCH + 14'(16 * c), 32'h0);
+      end
+      ahb_run_list();
+      sweeps++;
+      for (int c = 0; c < channel_count; c++) begin
+        gain    = transfer_rdata[2 * c];
+        squelch = transfer_rdata[2 * c + 1];
+        if (transfer_error[2 * c] || transfer_error[2 * c + 1]) begin
+          fail($sformatf("%s: channel %0d state read ended with ERROR", name, c));
+        end
+        if (gain != RESET_CH_GAIN && (gain < floor_value || gain > ceiling_value)) begin
+          fail($sformatf("%s: CH_GAIN[%0d] reads %h outside %h..%h", name, c, gain, floor_value, ceiling_value));
+        end
+        if (squelch[31:17] != 0 || squelch[15:0] > hang_value) begin
+          fail($sformatf("%s: CH_SQUELCH[%0d] reads %h", name, c, squelch));
+        end
+        if (gain < gain_low[c]) gain_low[c] = gain;
+        if (gain > gain_high[c]) gain_high[c] = gain;
+        // squelch phases: 1 open, 2 closed after open, 3 open again
+        if (squelch[16] && (squelch_phase[c] == 0 || squelch_phase[c] == 2)) begin
+          squelch_phase[c]++;
+        end else if (!squelch[16] && squelch_phase[c] == 1) begin
+          squelch_phase[c] = 2;
+        end
+      end
+    end
+    wait_drain();
+    stream_stop();
+    check_complete(name);
+
+    floor_seen = 1'b0;
+    ceiling_seen = 1'b0;
+    reopen_seen = 1'b0;
+    for (int c = 0; c < channel_count; c++) begin
+      if (gain_low[c] == floor_value) floor_seen = 1'b1;
+      if (gain_high[c] == ceiling_value) ceiling_seen = 1'b1;
+      if (squelch_phase[c] == 3) reopen_seen = 1'b1;
+    end
+    note($sformatf("%s: %0d state sweeps, floor %s, ceiling %s, squelch reopened %s", name, sweeps,
+                   floor_seen ? "reached" : "not reached", ceiling_seen ? "reached" : "not reached",
+                   reopen_seen ? "yes" : "no"));
+    if (name == "agc") begin
+      if (!floor_seen) fail("agc: no CH_GAIN read reached GAIN_LIMIT.FLOOR");
+      if (!ceiling_seen) fail("agc: no CH_GAIN read reached GAIN_LIMIT.CEILING");
+      if (!reopen_seen) fail("agc: no channel seen open, closed and open again in CH_SQUELCH");
+    end
+  endtask
+
+  task automatic test_agc();
+    run_agc_case("agc");
+    core_reset_pulse(1'b1);
+    wait_ready();
+    run_agc_case("fullscale");
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    int seed;
+
+    // The design's own assertions judge nothing until the first reset has
+    // acted, because a random start state breaks their invariants.
+    $assertoff;
+
+    channel_count        = CHANNELS;
+    error_count          = 0;
+    core_cycle           = 0;
+    fab_cycle            = 0;
+    reset_edges          = 0;
+    init_edges           = 0;
+    core_in_init         = 1'b1;
+    core_ready           = 1'b0;
+    last_accept_cycle    = 0;
+    last_output_cycle    = 0;
+    last_progress_cycle  = 0;
+    pace_strict          = 1'b1;
+    stall_rule           = STALL_FREE;
+    drive_enable         = 1'b0;
+    drive_rate           = 1'b0;
+    drive_probe          = 1'b0;
+    drive_position       = 0;
+    drive_limit          = 0;
+    rate_accumulator     = 0;
+    rate_backlog         = 0;
+    rate_backlog_max     = 0;
+    ready_random         = 1'b0;
+    ready_segment        = 0;
+    ready_kind           = 0;
+    window_start_count   = -1;
+    window_end_count     = -1;
+    window_start_time    = 0.0;
+    window_end_time      = 0.0;
+    window_start_outputs = 0;
+    window_end_outputs   = 0;
+    ahb_busy             = 1'b0;
+    ahb_aborted          = 1'b0;
+    ahb_accesses         = 0;
+    ahb_probes           = 0;
+    poll_run             = 1'b0;
+    access_worst         = 0.0;
+    access_count         = 0;
+    status_checks        = 0;
+    switch_case          = 1'b0;
+    switch_sample        = 0;
+    select_now           = 32'h0;
+    select_first         = 32'h0;
+    previous_valid       = 1'b0;
+    previous_ready       = 1'b0;
+    previous_output      = '0;
+    case_name            = "none";
+    input_total          = 0;
+    output_total         = 0;
+    register_total       = 0;
+    for (int c = 0; c < channel_count; c++) begin
+      expected_first[c] = 0;
+      expected_total[c] = 0;
+      channel_samples[c] = 0;
+    end
+    monitor_clear();
+    transfer_clear();
+    request_first        = 0;
+    request_count        = 0;
+    request_now          = 1'b0;
+    request_id           = 0;
+    served_id            = 0;
+    start_count          = 0;
+
+    in_valid    = 1'b0;
+    in_chan     = 5'd0;
+    in_i        = 16'd0;
+    in_q        = 16'd0;
+    out_ready   = 1'b1;
+    ahb_hsel    = 1'b0;
+    ahb_haddr   = 14'd0;
+    ahb_htrans  = TRANS_IDLE;
+    ahb_hwrite  = 1'b0;
+    ahb_hsize   = SIZE_WORD;
+    ahb_hwdata  = 32'd0;
+    scan_enable = 1'b0;
+    scan_mode   = 1'b0;
+    scan_in     = 8'd0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    synthetic_squelch_enable = 1'b1;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ seed;
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+    frames_override = 0;
+    void'($value$plusargs("frames=%d", frames_override));
+    error_limit = 20;
+    debug_stalls = $test$plusargs("debug_stalls");
+    void'($value$plusargs("error_limit=%d", error_limit));
+    watchdog_limit_ns = 5_000_000;
+
+    fork
+      ahb_server();
+    join_none
+
+    initial_reset();
+    note($sformatf("run %s, seed %0d", test_name, seed));
+
+    case (test_name)
+      "workload":     test_workload();
+      "rate":         test_rate();
+      "orders":       test_orders();
+      "burst":        test_burst();
+      "backpressure": test_backpressure();
+      "ahb":          test_ahb();
+      "core_reset":   test_core_reset();
+      "fab_reset":    test_fab_reset();
+      "resets":       test_resets();
+      "agc":          test_agc();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
