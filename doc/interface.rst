@@ -64,10 +64,16 @@ group-completing sample and its next sample, or a sample of the channel
 that shares its bank, stand close together across a frame boundary, the
 write waits for the decimation job that owns the bank and in_ready falls
 for up to one job (140 cycles). The channelizer absorbs this in its own
-output buffer. in_ready is low during reset and initialization,
-and while a hazard rule holds the sample at the head of the stream (the
-specification, section 3.7). in_valid may rise and fall freely, and in_chan,
-in_i and in_q are read only when in_valid and in_ready are both high.
+output buffer. In the orders run (seed 3), shuffled frames offered at
+exactly 102.4 Msps left a backlog of at most 22 samples at the source.
+
+in_ready is low during reset and initialization, and while a hazard rule
+holds the sample at the head of the stream (the specification, section
+3.7). Input staging holds two samples, the head and a skid register, and
+in_ready comes from a flip-flop. One more sample can therefore be accepted
+behind a held sample before in_ready falls. in_valid may rise and fall
+freely, and in_chan, in_i and in_q are read only when in_valid and in_ready
+are both high.
 
 2.2 Combiner stream
 -------------------
@@ -101,7 +107,11 @@ write to a read-only register          OKAY, no effect
 any other                              OKAY after the core completes it
 =====================================  ========================================
 
-An ERROR response takes two cycles, as AHB-Lite requires. A write completes
+An ERROR response takes two cycles, as AHB-Lite requires. The fabric side
+learns that initialization has ended through a two-stage synchronizer, so
+accesses in the first 4 fab_clk cycles after in_ready rises can still end
+with ERROR. A register access takes 5 fab_clk cycles in the data phase,
+and a coefficient or state access up to one decimation job more. A write completes
 only after the core has performed it, so a read that follows a write sees
 the written value.
 

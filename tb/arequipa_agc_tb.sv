@@ -1221,16 +1221,10 @@ module arequipa_agc_tb;
     core_rst_n = 1'b0;
     fab_rst_n  = 1'b0;
     #(0.2);
-    fork
-      begin
-        repeat (FAB_RESET_EDGES) fab_step();
-        fab_rst_n = 1'b1;
-      end
-      begin
-        hold_core_reset();
-        core_rst_n = 1'b1;
-      end
-    join
+    repeat (FAB_RESET_EDGES) fab_step();
+    fab_rst_n = 1'b1;
+    hold_core_reset();
+    core_rst_n = 1'b1;
     $asserton;
     wait_ready();
   endtask
