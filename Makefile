@@ -1,0 +1,94 @@
+# ============================================================================
+# Makefile : flow targets of the arequipa_agc block
+# ============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD       := $(PROJECT_DIR)/build
+FLOW_HOME   ?= /opt/orfs/flow
+VARIANT     ?= base
+NUM_CORES   ?= 8
+
+FLOW_WORK   := $(BUILD)/flow
+RESULTS     := $(FLOW_WORK)/results/asap7/arequipa_agc/$(VARIANT)
+REPORTS     := $(FLOW_WORK)/reports/asap7/arequipa_agc/$(VARIANT)
+
+VIEWS       := $(BUILD)/views/fakeram_256x128.lib \
+               $(BUILD)/views/fakeram_256x64.lib \
+               $(BUILD)/views/fakeram_32x46.lib
+
+# ----------------------------------------------------------------------------
+# ORFS invocation
+# ----------------------------------------------------------------------------
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on the command
+# line. DFFHQx4 and DFFLQx4 have no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+       WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
+       $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
+
+RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
+SDC        := $(PROJECT_DIR)/flow/arequipa_agc.sdc
+CONFIG     := $(PROJECT_DIR)/flow/config.mk
+HOOKS       = $(wildcard $(PROJECT_DIR)/flow/hooks/*.tcl)
+
+.PHONY: views flow-synth flow-floorplan flow-place flow-cts flow-checks ci-flow clean-flow
+
+views: $(VIEWS)
+
+$(BUILD)/views/%.lib: $(PROJECT_DIR)/tools/make_macro_views.py
+	python3 $(PROJECT_DIR)/tools/make_macro_views.py $(BUILD)/views
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+
+# Each stage runs ORFS's unconditional do- targets and leaves its database in
+# RESULTS, so a change reruns only the stages after it. ORFS itself would
+# resynthesize on every edit of the SDC, which synthesis does not read.
+# Synthesis follows the RTL only: after a change of its settings, run
+# clean-flow first.
+flow-synth:     $(RESULTS)/1_synth.odb
+flow-floorplan: $(RESULTS)/2_floorplan.odb
+flow-place:     $(RESULTS)/3_place.odb
+flow-cts:       $(RESULTS)/4_cts.odb
+
+$(RESULTS)/1_synth.odb: $(addprefix $(PROJECT_DIR)/,$(RTL_FILES)) $(PROJECT_DIR)/design.json $(VIEWS)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
+	@grep -B1 -A3 "Chip area for top module" $(REPORTS)/synth_stat.txt | head -4
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(SDC) $(CONFIG) $(HOOKS)
+	cp $(SDC) $(RESULTS)/1_synth.sdc
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(CONFIG) $(HOOKS)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
+
+# ----------------------------------------------------------------------------
+# Checks on the placed database
+# ----------------------------------------------------------------------------
+
+# Each check exits non-zero on a miss, so the target fails on the first one.
+# OpenSTA only warns on a name that matches nothing, so its log is searched.
+flow-checks:
+	cd $(PROJECT_DIR) && RESULTS_DIR=$(RESULTS) openroad -no_init -no_splash \
+	  -threads $(NUM_CORES) -exit flow/hooks/ci_checks.tcl > $(REPORTS)/ci_checks.log 2>&1; \
+	  status=$$?; cat $(REPORTS)/ci_checks.log; test $$status -eq 0
+	! grep -E "STA-(0349|0350|0351|0352|0353|0354|0355|0356|0357|0358|0359)|not found" $(REPORTS)/ci_checks.log
+	cd $(PROJECT_DIR) && CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_init -no_splash -exit \
+	  tools/check_floorplan.tcl > $(REPORTS)/check_floorplan.log 2>&1; \
+	  status=$$?; cat $(REPORTS)/check_floorplan.log; test $$status -eq 0
+
+ci-flow: flow-place
+	$(MAKE) --no-print-directory flow-checks VARIANT=$(VARIANT)
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/results/asap7/arequipa_agc/$(VARIANT) \
+	       $(FLOW_WORK)/logs/asap7/arequipa_agc/$(VARIANT) \
+	       $(FLOW_WORK)/reports/asap7/arequipa_agc/$(VARIANT) \
+	       $(FLOW_WORK)/objects/asap7/arequipa_agc/$(VARIANT)
