@@ -34,11 +34,31 @@ SDC        := $(PROJECT_DIR)/flow/arequipa_agc.sdc
 CONFIG     := $(PROJECT_DIR)/flow/config.mk
 HOOKS       = $(wildcard $(PROJECT_DIR)/flow/hooks/*.tcl)
 
-.PHONY: views flow-synth flow-floorplan flow-place flow-cts flow-checks ci-flow clean-flow
+.PHONY: views flow-synth flow-floorplan flow-place flow-cts flow-checks ci-flow clean-flow FORCE
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A checkout laid anew gives every file a new date, so each stage depends on
+# a stamp that changes only when the content of its inputs changes.
+STAMPS := $(BUILD)/stamps
+
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@cd $(PROJECT_DIR) && sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,views,tools/make_macro_views.py))
+$(eval $(call content_stamp,rtl,$(RTL_FILES) design.json flow/config.mk))
+$(eval $(call content_stamp,floorplan,flow/arequipa_agc.sdc flow/config.mk $(patsubst $(PROJECT_DIR)/%,%,$(HOOKS))))
+$(eval $(call content_stamp,place,flow/config.mk $(patsubst $(PROJECT_DIR)/%,%,$(HOOKS))))
 
 views: $(VIEWS)
 
-$(BUILD)/views/%.lib: $(PROJECT_DIR)/tools/make_macro_views.py
+$(VIEWS) &: $(STAMPS)/views.sha
 	python3 $(PROJECT_DIR)/tools/make_macro_views.py $(BUILD)/views
 
 # ----------------------------------------------------------------------------
@@ -55,15 +75,15 @@ flow-floorplan: $(RESULTS)/2_floorplan.odb
 flow-place:     $(RESULTS)/3_place.odb
 flow-cts:       $(RESULTS)/4_cts.odb
 
-$(RESULTS)/1_synth.odb: $(addprefix $(PROJECT_DIR)/,$(RTL_FILES)) $(PROJECT_DIR)/design.json $(VIEWS)
+$(RESULTS)/1_synth.odb: $(STAMPS)/rtl.sha $(VIEWS)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
 	@grep -B1 -A3 "Chip area for top module" $(REPORTS)/synth_stat.txt | head -4
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(SDC) $(CONFIG) $(HOOKS)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	cp $(SDC) $(RESULTS)/1_synth.sdc
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(CONFIG) $(HOOKS)
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
@@ -92,3 +112,33 @@ clean-flow:
 	       $(FLOW_WORK)/logs/asap7/arequipa_agc/$(VARIANT) \
 	       $(FLOW_WORK)/reports/asap7/arequipa_agc/$(VARIANT) \
 	       $(FLOW_WORK)/objects/asap7/arequipa_agc/$(VARIANT)
+
+# ----------------------------------------------------------------------------
+# Tests and continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/arequipa_agc.toml
+SIGNOFF_OUT    := $(BUILD)/signoff
+
+.PHONY: test-model test-cases signoff-function signoff-early ci
+
+# Model checks against hand-computed values
+test-model:
+	cd $(PROJECT_DIR) && python3 -m pytest -q model/test_model.py
+
+# The committed vectors are the generator's output
+test-cases:
+	cd $(PROJECT_DIR) && python3 model/gen_cases.py --out $(BUILD)/cases > /dev/null
+	diff -r $(PROJECT_DIR)/tests/cases $(BUILD)/cases
+
+# Lock, design file, testbench on the RTL and mutants
+signoff-function:
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants \
+	  --out $(SIGNOFF_OUT)/function
+
+# Constraints and taps of the placed database in both modes
+signoff-early: flow-place
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb \
+	  --out $(SIGNOFF_OUT)/early
+
+ci: test-model test-cases signoff-function ci-flow signoff-early

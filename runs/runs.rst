@@ -1,0 +1,28 @@
+..
+   ===========================================================================
+   runs.rst : table of implementation runs
+   ===========================================================================
+
+==================
+arequipa-agc runs
+==================
+
+Each run that decided something is listed below, with the commit of its
+RTL and flow files and the stage it reached. WNS and TNS are setup slack
+on core_clk at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
+28 ps uncertainty. Figures before clock tree synthesis use ideal clocks and
+placement parasitics, and the macro paths rest on typical-only SRAM views,
+so they are estimates. A dash means that the stage did not produce the
+figure.
+
+======  =========================  =========  ========  =========  =========  ========  =====  ===============  =========================
+Run     Commits (RTL, flow)        Stage      WNS (ps)  TNS (ns)   Hold (ps)  Overflow  DRC    Cell area (um2)  Record
+======  =========================  =========  ========  =========  =========  ========  =====  ===============  =========================
+R001    fd96794, 82e78e5           synthesis  -         -          -          -         -      9,265            first synthesis, cell
+                                                                                                                count over the threshold
+R002    fd96794, 82e78e5           placement  -53.5     -2.74      7.7        -         -      10,752           trial placement
+======  =========================  =========  ========  =========  =========  ========  =====  ===============  =========================
+
+The record of R001 and R002 is trial_placement.rst. The TNS of R002 adds
+the core_clk endpoints and the fab_rst_n crossing path, which misses its
+bound by 1,097 ps for a reason given in the record.

@@ -1,0 +1,97 @@
+..
+   ===========================================================================
+   trial_placement.rst : first synthesis and trial placement
+   ===========================================================================
+
+==========================================
+First synthesis and trial placement
+==========================================
+
+1. Summary
+==========
+
+The full RTL at four taps per cycle (commit fd96794) was synthesized with
+the flow's settings (commit 82e78e5) and placed on the planned floorplan at
+941 ps, with scan flip-flops, clock gates, derates and uncertainty in. The
+synthesis counted 73,933 logic cells, above the plan's threshold of 57,000
+for four taps, so layout work stops here until the tap count is decided.
+The placement ran side by side with the count and is recorded because its
+paths call for RTL changes that do not depend on the tap count.
+
+2. Synthesis (R001)
+===================
+
+The sign-off size check on the synthesized netlist printed:
+
+::
+
+    pass cells: 73933 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+    figures: synth_cells=78930 logic_cells=73933 registers=10080
+
+The table gives the units' shares in thousands of cells.
+
+==================  =======
+Unit                Cells
+==================  =======
+u_interpolator      22.5
+u_decimator         18.1
+u_bank0..15         24.9
+u_gain              6.7
+u_input             2.8
+u_config            1.9
+u_scheduler         1.7
+u_ahb, reset        0.3
+==================  =======
+
+The arrays and the banks hold 88% of the cells. At three taps the arrays
+would shrink by about a quarter and the banks not at all, which gives about
+64,000 cells, so three taps alone would not bring the count under the
+threshold either. The count is referred back to the architects with these
+figures.
+
+3. Trial placement (R002)
+=========================
+
+The flow's own report after detailed placement printed:
+
+::
+
+    cells 80894, cell area 10751.9 um2
+    worst slack max -1097.1
+    tns max -2739.5
+    worst slack min 7.7
+
+The core is 623.81 x 124.74 um at 46.19%, and SLVT cells are 9.4% of the
+total. The project's floorplan check passed (macro orientation and pairs,
+7 back-to-back gaps free of cells, 188 pins on their edges, 8 scan chains
+of 85 fab_clk and about 1,422 core_clk flip-flops, no signal above M7).
+The worst paths are listed below.
+
+==========================================  ========  ================================
+Path                                        Slack     Cause
+==========================================  ========  ================================
+fab_rst_n to u_config/u_sync_fab_rst        -1097 ps  the port's 2.0 ns input delay
+                                                      counts toward the 941 ps
+                                                      crossing bound
+u_decimator coefficient data to             -53.5 ps  one 16x8 partial product in a
+product_high_q                                        single stage after the
+                                                      coefficient register
+u_interpolator coef_rot_q to the product    -48 ps    rotation mux and a 16x8 partial
+registers                                             product in one stage, about 28
+                                                      levels
+u_interpolator hist_q to the product        -36 ps    as above
+registers
+u_reset_core init to a falling-edge         -4.9 ps   a control net across the strip
+register in u_interpolator                            into a half-cycle path
+==========================================  ========  ================================
+
+The paths are RTL depth rather than wire length. The fix is to register
+fab_rst_n in the fab_clk domain before the crossing, to move the pipeline
+register ahead of the partial products, and to give each unit a local copy
+of init. The picture trial_place.png shows the placement.
+
+4. Not run
+==========
+
+Clock tree synthesis, routing and sign-off were not run on this netlist,
+and the shift mode was checked only by the early sign-off checks.

@@ -1,0 +1,88 @@
+# arequipa-agc
+
+arequipa-agc is the 32-channel uplink channel filter, AGC and squelch block
+of a channel-selective public-safety repeater chip. Each channel arrives at
+3.2 Msps, is decimated by 16 through a 512-tap polyphase low-pass filter,
+levelled by a fast-attack, slow-decay gain loop, zeroed by squelch while it
+is idle, and interpolated by 16 back to the combiner. The block runs at
+1.0625 GHz in ASAP7, with 21 SRAM macros, and is built from SystemVerilog
+RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
+
+![Trial placement](runs/trial_place.png)
+
+The picture is the trial placement (run R002): sixteen history banks in
+facing pairs along the north edge, the decimator in the centre and the
+interpolator and gain loop at the east end.
+
+## Status
+
+The design is not signed off. The RTL of every unit passes its testbench,
+coverage and the sign-off function checks that have run. The first
+synthesis counted 73,933 logic cells at four taps per cycle, above the
+plan's threshold of 57,000, so the tap count is referred back to the
+architects and layout work has stopped after the trial placement. The
+record is runs/trial_placement.rst.
+
+## Targets and results
+
+Each figure names the commit and the run that produced it. Figures before
+clock tree synthesis use ideal clocks and placement parasitics, and macro
+paths rest on typical-only SRAM views, so they are estimates.
+
+| Target | Specification | Measured | Commit, run |
+| --- | --- | --- | --- |
+| Throughput, round-robin workload | at least 102.4 Msps | 121.59 Msps | 2ffc186, signoff bench |
+| Exact rate, in_ready never falls | 102.4 Msps | held | 2ffc186, signoff bench (rate run) |
+| Cells at first synthesis | under 57,000 for 4 taps | 73,933 logic (78,930 total) | fd96794, R001 |
+| Cells, sign-off size check | at most 150,000 | 73,933 | fd96794, R001 |
+| Core clock setup at SS | 0 ps or better at 941 ps | -53.5 ps (placement, estimate) | fd96794, R002 |
+| fab_rst_n crossing bound | 941 ps | missed by 1,097 ps | fd96794, R002 |
+| Hold at FF | 0 ps or better | 7.7 ps (placement, ideal clocks) | fd96794, R002 |
+| Starting utilization | 46% | 46.19% | fd96794, R002 |
+| Outline | 5:1 | 623.81 x 124.74 um core | fd96794, R002 |
+| SLVT share | at most 35% | 9.4% | fd96794, R002 |
+| Pin edges, macro pairs, keep-outs, layers | plan, section 7 | floorplan check passed | fd96794, R002 |
+| Scan | full scan, 8 chains | 10,041 scan flip-flops in 8 chains | fd96794, R002 |
+| Line and branch coverage | at least 90% | passed | 2ffc186, signoff coverage |
+| Port-register skew, clock tree, routing, IR drop, DRC, LVS | limits file | not run | layout stopped |
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls. It runs the model
+checks, checks that the committed test vectors equal the generator's output,
+runs `signoff run signoff/arequipa_agc.toml --only lock,design,bench,mutants`,
+runs the flow through placement with its checks (unconstrained endpoints,
+constraints that match nothing, macro legality, supply connections, and the
+floorplan and scan check), and runs `signoff run --early` on the placed
+database.
+
+Other targets:
+
+- `make flow-synth`, `make flow-floorplan`, `make flow-place`: the flow
+  stages, each saving its database under build/flow and rerun only when the
+  content of its inputs changes.
+- `bash tb/run_local.sh all`: the testbench's ten runs on the RTL.
+- `python3 model/gen_cases.py`: regenerates tests/cases.
+
+build/ is the output folder and is not committed.
+
+## Tools
+
+The project needs the machine's installed tools: `signoff` (the sign-off
+command), OpenROAD-flow-scripts with OpenROAD and Yosys (with read_slang),
+Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the ASAP7
+platform of OpenROAD-flow-scripts.
+
+## Contents
+
+| Folder | Contents |
+| --- | --- |
+| doc/ | specification, interface, integration notes, design review |
+| rtl/ | RTL, one module per file |
+| tb/ | testbench and behavioural macro models |
+| model/ | bit-exact reference model and vector generator |
+| tests/cases/ | generated test vectors |
+| flow/ | constraints, flow settings and hooks |
+| tools/ | run-time macro views and the floorplan check |
+| signoff/ | sign-off configuration, locked limits and open items |
+| runs/ | run table, run records and the layout picture |
