@@ -200,13 +200,12 @@ set_max_delay $bound -ignore_clock_latency -from $core_to_fab -to [get_clocks fa
 # Response into fab_clk: no hold relation between asynchronous clocks.
 set_false_path -hold -from $core_to_fab -to [get_clocks fab_clk]
 
-# fab_rst_n is timed as an AHB-Lite input in fab_clk and also enters the
-# core's two-stage synchronizer, bounded as above. Note that its 2.0 ns input
-# delay counts toward the bound, which only a fab_clk register between the
-# port and the synchronizer can meet.
-set_max_delay $bound -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_clocks core_clk]
-# fab_rst_n into core_clk: no hold relation between asynchronous clocks.
-set_false_path -hold -from [get_ports fab_rst_n] -to [get_clocks core_clk]
+# fab_rst_n is timed as an AHB-Lite input into u_ahb, whose registered copy
+# enters the core's two-stage synchronizer, bounded as above.
+set fab_reset_copy [get_cells u_ahb/fab_rst_n_q*]
+set_max_delay $bound -ignore_clock_latency -from $fab_reset_copy -to [get_clocks core_clk]
+# Fabric reset copy into core_clk: no hold relation between asynchronous clocks.
+set_false_path -hold -from $fab_reset_copy -to [get_clocks core_clk]
 
 # ----------------------------------------------------------------------------
 # Derates

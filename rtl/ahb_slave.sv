@@ -25,6 +25,7 @@ module ahb_slave (
   input  logic         ack,
   input  logic [31:0]  rsp_rdata,
   input  logic         core_ready,
+  output logic         fab_rst_n_q,
   input  logic         scan_enable
 );
 
@@ -58,6 +59,14 @@ module ahb_slave (
     .d   (core_ready),
     .q   (core_ready_sync)
   );
+
+  // Fabric reset copy for the core
+  // The core's synchronizer takes fab_rst_n from this register rather than
+  // from the port, so the port's input delay stays out of the crossing bound.
+  // A reset of two fab_clk cycles still reaches the core as two cycles.
+  always_ff @(posedge clk) begin
+    fab_rst_n_q <= fab_rst_n;
+  end
 
   // Transfer decode
   assign address_phase = (state == ST_IDLE) && ahb_hsel && ahb_htrans[1] && ahb_hready;

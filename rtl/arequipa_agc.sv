@@ -56,6 +56,7 @@ module arequipa_agc (
   logic [31:0]  req_wdata;
   logic         ack;
   logic [31:0]  rsp_rdata;
+  logic         fab_rst_n_q;
 
   // Configuration
   logic [31:0]  cfg_proto_sel;
@@ -166,6 +167,7 @@ module arequipa_agc (
     .ack           (ack),
     .rsp_rdata     (rsp_rdata),
     .core_ready    (core_ready),
+    .fab_rst_n_q   (fab_rst_n_q),
     .scan_enable   (scan_enable)
   );
 
@@ -174,7 +176,7 @@ module arequipa_agc (
     .rst_n           (rst_n),
     .init            (init),
     .scan_enable     (scan_enable),
-    .fab_rst_n       (fab_rst_n),
+    .fab_rst_n_q     (fab_rst_n_q),
     .req             (req),
     .req_write       (req_write),
     .req_addr        (req_addr),

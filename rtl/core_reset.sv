@@ -29,15 +29,24 @@ module core_reset (
   // Initialization counter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      init       <= 1'b1;
-      init_addr  <= 8'd0;
-      core_ready <= 1'b0;
+      init      <= 1'b1;
+      init_addr <= 8'd0;
     end else if (init) begin
       init_addr <= init_addr + 8'd1;
       if (init_addr == 8'd255) begin
-        init       <= 1'b0;
-        core_ready <= 1'b1;
+        init <= 1'b0;
       end
+    end
+  end
+
+  // Core ready
+  // Every unit registers rst_n and init once before use, so core_ready
+  // follows init by one cycle and rises with the units' own copies.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= !init;
     end
   end
 

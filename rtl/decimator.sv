@@ -34,6 +34,19 @@ module decimator (
   output logic [63:0]  dco_rdata
 );
 
+  // ==========================================================================
+  // Local reset copy
+  // ==========================================================================
+
+  // u_reset_core sits at the west end of the strip, so its outputs are
+  // registered here beside the logic they control. Every unit takes exactly
+  // one such stage, which keeps reset release and initialization in step.
+  logic       rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // Coefficient word j is read COEF_WAIT + 1 cycles after the job command,
   // so that it reaches the input registers together with history word j.
   localparam int COEF_WAIT = 8;
@@ -47,6 +60,51 @@ module decimator (
     sum   = a ^ b ^ c;
     carry = (a[38:0] & b[38:0]) | (a[38:0] & c[38:0]) | (b[38:0] & c[38:0]);
     return {carry, 1'b0, sum};
+  endfunction
+
+  // 3:2 compressor on the 32-bit product rows. Every row is non-negative and
+  // the rows of one product sum to less than 2^32, so no carry leaves bit 31.
+  function automatic logic [63:0] compress_row(input logic [31:0] a,
+                                               input logic [31:0] b,
+                                               input logic [31:0] c);
+    logic [31:0] sum;
+    logic [30:0] carry;
+    sum   = a ^ b ^ c;
+    carry = (a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]);
+    return {carry, 1'b0, sum};
+  endfunction
+
+  // Signed 16x16 product as a carry-save pair {carry, sum}. The rows are the
+  // Baugh-Wooley form, so sum + carry = x * h + 2^31 - 2^16 and both words
+  // stay unsigned.
+  function automatic logic [63:0] product_pair(input logic [15:0] x,
+                                               input logic [15:0] h);
+    logic [31:0] row [16];
+    logic [63:0] level1 [5];
+    logic [63:0] level2 [3];
+    logic [63:0] level3 [2];
+    logic [63:0] level4 [2];
+    logic [63:0] level5;
+
+    // Partial product rows
+    for (int k = 0; k < 15; k++) begin
+      row[k] = 32'({!(h[k] && x[15]), x[14:0] & {15{h[k]}}}) << k;
+    end
+    row[15] = 32'({h[15] && x[15], ~(x[14:0] & {15{h[15]}})}) << 15;
+
+    // Sixteen rows to two in six levels
+    for (int group = 0; group < 5; group++) begin
+      level1[group] = compress_row(row[3*group], row[3*group+1], row[3*group+2]);
+    end
+    level2[0] = compress_row(level1[0][31:0], level1[0][63:32], level1[1][31:0]);
+    level2[1] = compress_row(level1[1][63:32], level1[2][31:0], level1[2][63:32]);
+    level2[2] = compress_row(level1[3][31:0], level1[3][63:32], level1[4][31:0]);
+    level3[0] = compress_row(level2[0][31:0], level2[0][63:32], level2[1][31:0]);
+    level3[1] = compress_row(level2[1][63:32], level2[2][31:0], level2[2][63:32]);
+    level4[0] = compress_row(level3[0][31:0], level3[0][63:32], level3[1][31:0]);
+    level4[1] = compress_row(level3[1][63:32], level1[4][63:32], row[15]);
+    level5    = compress_row(level4[0][31:0], level4[0][63:32], level4[1][31:0]);
+    return compress_row(level5[31:0], level5[63:32], level4[1][63:32]);
   endfunction
 
   // ==========================================================================
@@ -70,7 +128,7 @@ module decimator (
   logic        coef_read;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       dco_req_q      <= 1'b0;
       dco_busy_q     <= 1'b0;
       dco_ack_q      <= 1'b0;
@@ -111,7 +169,7 @@ module decimator (
   logic       pending_fire;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       pending_valid_q <= 1'b0;
     end else if (job_valid) begin
       pending_valid_q <= 1'b1;
@@ -142,7 +200,7 @@ module decimator (
   assign coef_addr     = pending_fire ? {pending_proto_q, 7'd0} : sequence_addr_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       sequence_active_q <= 1'b0;
     end else if (pending_fire) begin
       sequence_active_q <= 1'b1;
@@ -195,8 +253,8 @@ module decimator (
   // Tap control
   // ==========================================================================
 
-  // Stage 1 macro read, 2 input registers, 3 products, 4 carry-save sums,
-  // 5 accumulators
+  // Stage 1 macro read, 2 input registers, 3 product pairs, 4 carry-save
+  // sums, 5 accumulators
   logic       macro_read_q;
   logic [4:2] tap_valid_q;
   logic       tap_first_q1;
@@ -205,7 +263,7 @@ module decimator (
   logic       tap_valid_q1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       macro_read_q <= 1'b0;
       tap_valid_q1 <= 1'b0;
       tap_valid_q  <= '0;
@@ -260,11 +318,12 @@ module decimator (
   // Partial products
   // ==========================================================================
 
-  // Each 16x16 product is split at coefficient bit 8 into a signed high
-  // and an unsigned low partial product, which the next stage adds.
+  // Each product leaves this stage as a carry-save pair. Its carry
+  // propagation waits for the accumulator's adder.
   logic              product_gclk;
-  logic [7:0][23:0]  product_high_q;
-  logic [7:0][23:0]  product_low_q;
+  logic [7:0][31:0]  product_sum_q;
+  logic [7:0][31:0]  product_carry_q;
+  logic [7:0][63:0]  product;
 
   clock_gate u_gate_product (
     .clk         (clk),
@@ -273,14 +332,18 @@ module decimator (
     .gclk        (product_gclk)
   );
 
-  always_ff @(posedge product_gclk) begin
+  always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int part = 0; part < 2; part++) begin
-        product_high_q[2*lane+part] <= 24'($signed(history_q[32*lane+16*part +: 16])
-                                         * $signed(coef_q[16*lane+8 +: 8]));
-        product_low_q[2*lane+part]  <= 24'($signed(history_q[32*lane+16*part +: 16])
-                                         * $signed({1'b0, coef_q[16*lane +: 8]}));
+        product[2*lane+part] = product_pair(history_q[32*lane+16*part +: 16], coef_q[16*lane +: 16]);
       end
+    end
+  end
+
+  always_ff @(posedge product_gclk) begin
+    for (int index = 0; index < 8; index++) begin
+      product_sum_q[index]   <= product[index][31:0];
+      product_carry_q[index] <= product[index][63:32];
     end
   end
 
@@ -299,10 +362,14 @@ module decimator (
     .gclk        (sum_gclk)
   );
 
-  // Eight terms per part, reduced to two in four levels
+  // Four pairs and the row bias per part, reduced to two in four levels.
+  // PRODUCT_BIAS removes the 2^31 - 2^16 that each pair carries.
+  localparam logic [39:0] PRODUCT_BIAS = 40'hFE_0004_0000;
+
   logic [39:0] term       [2][8];
   logic [79:0] level1_a   [2];
   logic [79:0] level1_b   [2];
+  logic [79:0] level1_c   [2];
   logic [79:0] level2_a   [2];
   logic [79:0] level2_b   [2];
   logic [79:0] level3     [2];
@@ -311,13 +378,14 @@ module decimator (
   always_comb begin
     for (int part = 0; part < 2; part++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        term[part][2*lane]   = {{8{product_high_q[2*lane+part][23]}}, product_high_q[2*lane+part], 8'd0};
-        term[part][2*lane+1] = {{16{product_low_q[2*lane+part][23]}}, product_low_q[2*lane+part]};
+        term[part][2*lane]   = 40'(product_sum_q[2*lane+part]);
+        term[part][2*lane+1] = 40'(product_carry_q[2*lane+part]);
       end
       level1_a[part] = compress(term[part][0], term[part][1], term[part][2]);
       level1_b[part] = compress(term[part][3], term[part][4], term[part][5]);
+      level1_c[part] = compress(term[part][6], term[part][7], PRODUCT_BIAS);
       level2_a[part] = compress(level1_a[part][39:0], level1_a[part][79:40], level1_b[part][39:0]);
-      level2_b[part] = compress(level1_b[part][79:40], term[part][6], term[part][7]);
+      level2_b[part] = compress(level1_b[part][79:40], level1_c[part][39:0], level1_c[part][79:40]);
       level3[part]   = compress(level2_a[part][39:0], level2_a[part][79:40], level2_b[part][39:0]);
       level4[part]   = compress(level3[part][39:0], level3[part][79:40], level2_b[part][79:40]);
     end
@@ -378,7 +446,7 @@ module decimator (
   assign take = nb_valid && nb_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       job_entry_valid_q <= 2'b00;
       job_write_q       <= 1'b0;
       job_read_q        <= 1'b0;
@@ -443,22 +511,22 @@ module decimator (
   // ==========================================================================
 
   // History word arrives with its coefficient word
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     tap_valid_q1 == (west_valid || east_valid))
     else $error("history word and coefficient word out of step");
 
   // One bus half at a time
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     !(west_valid && east_valid))
     else $error("history words from both bus halves in one cycle");
 
   // Job start only with a free result slot
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     !(job_valid && &job_entry_valid_q))
     else $error("job started with both result slots in use");
 
   // Coefficient sequences do not overlap
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     !(pending_fire && sequence_active_q))
     else $error("coefficient sequence started while one runs");
 
@@ -467,11 +535,11 @@ module decimator (
   logic [54:0] stalled_result_q;
 
   always_ff @(posedge clk) begin
-    stalled_q        <= rst_n && nb_valid && !nb_ready;
+    stalled_q        <= rst_n_q && nb_valid && !nb_ready;
     stalled_result_q <= {nb_chan, nb_i, nb_q};
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     !stalled_q || (nb_valid && {nb_chan, nb_i, nb_q} == stalled_result_q))
     else $error("narrowband result changed before it was taken");
 

@@ -44,6 +44,23 @@ module gain_loop (
 );
 
   // ---------------------------------------------------------------------------
+  // Local reset and initialization copy
+  // ---------------------------------------------------------------------------
+
+  // u_reset_core sits at the west end of the strip, so its outputs are
+  // registered here beside the logic they control. Every unit takes exactly
+  // one such stage, which keeps reset release and initialization in step.
+  logic       rst_n_q;
+  logic       init_q;
+  logic [7:0] init_addr_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q     <= rst_n;
+    init_q      <= init;
+    init_addr_q <= init_addr;
+  end
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
@@ -80,7 +97,7 @@ module gain_loop (
       IDLE: begin
         if (accept) begin
           step_next = SAMPLE_READ;
-        end else if (sto_req && !sto_ack && !init) begin
+        end else if (sto_req && !sto_ack && !init_q) begin
           step_next = STATE_READ;
         end
       end
@@ -100,7 +117,7 @@ module gain_loop (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       step          <= IDLE;
       nb_ready      <= 1'b0;
       sample_active <= 1'b0;
@@ -108,7 +125,7 @@ module gain_loop (
       sto_ack       <= 1'b0;
     end else begin
       step     <= step_next;
-      nb_ready <= !init && step_next == IDLE && !sto_req && !sample_active;
+      nb_ready <= !init_q && step_next == IDLE && !sto_req && !sample_active;
 
       if (accept) begin
         sample_active <= 1'b1;
@@ -210,10 +227,10 @@ module gain_loop (
     state_we    = 1'b0;
     state_addr  = chan_q;
     state_wdata = {27'd0, open_next_q, hang_next_q, detect_next_q, gain_next_q};
-    if (init) begin
-      state_ce    = init_addr[7:5] == 3'd0;
+    if (init_q) begin
+      state_ce    = init_addr_q[7:5] == 3'd0;
       state_we    = 1'b1;
-      state_addr  = init_addr[4:0];
+      state_addr  = init_addr_q[4:0];
       state_wdata = RESET_STATE;
     end else if (step == SAMPLE_READ) begin
       state_ce = 1'b1;
@@ -487,7 +504,7 @@ module gain_loop (
   logic [15:0] last_gain;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       write_due  <= 1'b0;
       last_valid <= 1'b0;
     end else begin
@@ -507,22 +524,22 @@ module gain_loop (
 
   // State read only after the previous write
   assert property (@(posedge clk)
-    !rst_n || !(step == SAMPLE_READ || step == STATE_READ) || !write_due)
+    !rst_n_q || !(step == SAMPLE_READ || step == STATE_READ) || !write_due)
     else $error("state read issued before the previous sample was written back");
 
   // Next sample of a channel sees its new gain
   assert property (@(posedge clk)
-    !rst_n || step != SCALE || !last_valid || chan_q != last_chan || gain_q == last_gain)
+    !rst_n_q || step != SCALE || !last_valid || chan_q != last_chan || gain_q == last_gain)
     else $error("sample scaled with a gain older than the one last written");
 
   // One sample at a time
   assert property (@(posedge clk)
-    !rst_n || !accept || !sample_active)
+    !rst_n_q || !accept || !sample_active)
     else $error("sample accepted while another is in the gain loop");
 
   // zb_* held until taken
   assert property (@(posedge clk)
-    !rst_n || !zb_valid || step == WRITE_BACK || step == IDLE
+    !rst_n_q || !zb_valid || step == WRITE_BACK || step == IDLE
     || step == STATE_READ || step == STATE_WAIT)
     else $error("zb_valid raised while the sample is still being computed");
 

@@ -21,6 +21,19 @@ module history_bank #(
 );
 
   // ==========================================================================
+  // Local reset copy
+  // ==========================================================================
+
+  // u_reset_core sits at the west end of the strip, so its outputs are
+  // registered here beside the logic they control. Every unit takes exactly
+  // one such stage, which keeps reset release and initialization in step.
+  logic       rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  // ==========================================================================
   // Command bus stage
   // ==========================================================================
 
@@ -36,7 +49,7 @@ module history_bank #(
       logic [4:0]  jcmd_fields_q;
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
           wcmd_control_q <= 2'b00;
           jcmd_valid_q   <= 1'b0;
         end else begin
@@ -111,7 +124,7 @@ module history_bank #(
   logic [31:0] merge_data_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       merge_valid_q <= 1'b0;
     end else begin
       merge_valid_q <= write_hit;
@@ -152,7 +165,7 @@ module history_bank #(
   logic       pending_fire;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       pending_valid_q <= 1'b0;
     end else if (job_hit) begin
       pending_valid_q <= 1'b1;
@@ -185,7 +198,7 @@ module history_bank #(
   assign read_addr = pending_fire ? pending_addr_q : read_addr_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       read_active_q <= 1'b0;
     end else if (pending_fire) begin
       read_active_q <= 1'b1;
@@ -271,7 +284,7 @@ module history_bank #(
   logic read_data_last_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       read_data_q      <= 1'b0;
       read_data_last_q <= 1'b0;
     end else begin
@@ -286,7 +299,7 @@ module history_bank #(
   logic [READ_WAIT+1:0] report_half_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       report_valid_q <= '0;
     end else begin
       report_valid_q <= {report_valid_q[READ_WAIT:0], group_done};
@@ -313,7 +326,7 @@ module history_bank #(
       logic [127:0] rbus_data_q;
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
           rbus_control_q <= '0;
         end else begin
           rbus_control_q <= rbus_merge[134:128];
@@ -359,7 +372,7 @@ module history_bank #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       window_held_q <= 2'b00;
     end else begin
       for (int half = 0; half < 2; half++) begin
@@ -373,30 +386,30 @@ module history_bank #(
   end
 
   // Hazard rule 1: oldest word of a queued or running job
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     !(write_hit && window_held_q[write_addr[7]]
       && write_addr[6:0] == last_word_q[write_addr[7]] + 7'd1))
     else $error("bank %0d: sample written over the oldest word of a held window", BANK);
 
   // Hazard rule 2: no write while a job owns the bank
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     !(write_hit && (job_hit || pending_valid_q || read_active_q)))
     else $error("bank %0d: write command during a job", BANK);
 
   // R1: last word of a job holds the sample that completed the group
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     !read_data_last_q || mem_rdata[127:96] == last_sample_q[job_half_q])
     else $error("bank %0d: job read a window without its newest sample", BANK);
 
   // One macro access per cycle
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     !(write_init && (write_hit || merge_valid_q || read_now))
     && !(write_hit && (merge_valid_q || read_now))
     && !(merge_valid_q && read_now))
     else $error("bank %0d: macro access conflict", BANK);
 
   // One job at a time
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     !(job_hit && (pending_valid_q || read_active_q)))
     else $error("bank %0d: job command while a job is running", BANK);
 

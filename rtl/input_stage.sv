@@ -27,6 +27,23 @@ module input_stage (
 );
 
   // ==========================================================================
+  // Local reset and initialization copy
+  // ==========================================================================
+
+  // u_reset_core sits at the west end of the strip, so its outputs are
+  // registered here beside the logic they control. Every unit takes exactly
+  // one such stage, which keeps reset release and initialization in step.
+  logic       rst_n_q;
+  logic       init_q;
+  logic [7:0] init_addr_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q     <= rst_n;
+    init_q      <= init;
+    init_addr_q <= init_addr;
+  end
+
+  // ==========================================================================
   // Port and skid registers
   // ==========================================================================
 
@@ -49,12 +66,12 @@ module input_stage (
   assign skid_valid_next = !head_free && (skid_valid_q || accept);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       in_ready_q   <= 1'b0;
       head_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
-      in_ready_q   <= !init && !skid_valid_next;
+      in_ready_q   <= !init_q && !skid_valid_next;
       skid_valid_q <= skid_valid_next;
       if (head_free) begin
         head_valid_q <= skid_valid_q || accept;
@@ -110,7 +127,7 @@ module input_stage (
   logic       frame_tick_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       frame_count_q <= 5'd0;
       frame_tick_q  <= 1'b0;
     end else begin
@@ -149,7 +166,7 @@ module input_stage (
 
   always_ff @(posedge clk) begin
     for (int chan = 0; chan < 32; chan++) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         pointer_q[chan] <= 9'(chan % 16);
       end else if (issue && head_chan_q == 5'(chan)) begin
         pointer_q[chan] <= pointer_q[chan] + 9'd1;
@@ -159,7 +176,7 @@ module input_stage (
 
   always_ff @(posedge clk) begin
     for (int chan = 0; chan < 32; chan++) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         busy_q[chan] <= 1'b0;
       end else if (issue && head_completes && head_chan_q == 5'(chan)) begin
         busy_q[chan] <= 1'b1;
@@ -182,26 +199,26 @@ module input_stage (
   logic [31:0] wcmd_data_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       wcmd_valid_q <= 1'b0;
       wcmd_init_q  <= 1'b0;
     end else begin
       wcmd_valid_q <= issue;
-      wcmd_init_q  <= init;
+      wcmd_init_q  <= init_q;
     end
   end
 
   clock_gate u_gate_wcmd (
     .clk         (clk),
-    .enable      (issue || init),
+    .enable      (issue || init_q),
     .test_enable (scan_enable),
     .gclk        (wcmd_gclk)
   );
 
-  // Initialization writes zeros at init_addr in every bank
+  // Initialization writes zeros at init_addr_q in every bank
   always_ff @(posedge wcmd_gclk) begin
     wcmd_bank_q <= head_bank;
-    wcmd_addr_q <= init ? init_addr : {head_chan_q[4], head_pointer[8:2]};
+    wcmd_addr_q <= init_q ? init_addr_q : {head_chan_q[4], head_pointer[8:2]};
     wcmd_lane_q <= head_pointer[1:0];
     wcmd_data_q <= head_data_q;
   end
@@ -213,12 +230,12 @@ module input_stage (
   // ==========================================================================
 
   // Port accepts nothing in reset or initialization
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !(init && in_ready_q))
+  assert property (@(posedge clk) disable iff (!rst_n_q)
+    !(init_q && in_ready_q))
     else $error("in_ready high during initialization");
 
   // Release only for a busy channel
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     !release_valid || busy_q[release_chan])
     else $error("release of channel %0d that is not busy", release_chan);
 

@@ -35,6 +35,23 @@ module interpolator (
 );
 
   // ---------------------------------------------------------------------------
+  // Local reset and initialization copy
+  // ---------------------------------------------------------------------------
+
+  // u_reset_core sits at the west end of the strip, so its outputs are
+  // registered here beside the logic they control. Every unit takes exactly
+  // one such stage, which keeps reset release and initialization in step.
+  logic       rst_n_q;
+  logic       init_q;
+  logic [7:0] init_addr_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q     <= rst_n;
+    init_q      <= init;
+    init_addr_q <= init_addr;
+  end
+
+  // ---------------------------------------------------------------------------
   // Slot kinds
   // ---------------------------------------------------------------------------
 
@@ -78,7 +95,7 @@ module interpolator (
   logic [31:0] held_sample;
   logic        zb_accept;
 
-  assign zb_ready  = !init && !held_valid && !pending_any[zb_chan];
+  assign zb_ready  = !init_q && !held_valid && !pending_any[zb_chan];
   assign zb_accept = zb_valid && zb_ready;
 
   always_ff @(posedge clk) begin
@@ -121,7 +138,7 @@ module interpolator (
   // The choice is one cycle old when used. Nothing that clears eligibility
   // can happen in that cycle, since only a start spends credit or phases.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       choice_valid_q <= 1'b0;
     end else begin
       choice_valid_q <= eligible != 32'd0;
@@ -200,7 +217,7 @@ module interpolator (
       issue_word_next = issue_word + 3'd1;
     end else if (issue_kind == SLOT_HIST_READ) begin
       issue_kind_next = SLOT_HIST_WRITE;
-    end else if (init) begin
+    end else if (init_q) begin
       issue_kind_next = SLOT_NONE;
     end else if (ico_req && !ico_busy) begin
       issue_kind_next = SLOT_COEF;
@@ -219,7 +236,7 @@ module interpolator (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       issue_kind <= SLOT_NONE;
     end else begin
       issue_kind <= issue_kind_next;
@@ -240,7 +257,7 @@ module interpolator (
   assign hist_write_issue = issue_kind == SLOT_HIST_READ;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       for (int c = 0; c < 32; c++) begin
         newest_q[c]  <= 5'd31;
         pending_q[c] <= 5'd0;
@@ -278,7 +295,7 @@ module interpolator (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       held_valid  <= 1'b0;
       held_issued <= 1'b0;
     end else if (zb_accept) begin
@@ -356,7 +373,7 @@ module interpolator (
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       fetch_kind     <= SLOT_NONE;
       read_kind      <= SLOT_NONE;
       rotate_valid   <= 1'b0;
@@ -424,10 +441,10 @@ module interpolator (
     hist_addr  = {read_chan, read_index[4:2]};
     hist_wdata = hist_rdata;
 
-    if (init) begin
+    if (init_q) begin
       hist_ce    = 1'b1;
       hist_we    = 1'b1;
-      hist_addr  = init_addr;
+      hist_addr  = init_addr_q;
       hist_wdata = 128'd0;
     end else begin
       case (read_kind)
@@ -549,34 +566,7 @@ module interpolator (
   end
 
   // ---------------------------------------------------------------------------
-  // Partial products
-  // ---------------------------------------------------------------------------
-
-  logic               product_clk;
-  logic signed [23:0] low_i_q  [4];
-  logic signed [23:0] high_i_q [4];
-  logic signed [23:0] low_q_q  [4];
-  logic signed [23:0] high_q_q [4];
-
-  clock_gate u_product_gate (
-    .clk         (clk),
-    .enable      (multiply_valid),
-    .test_enable (scan_enable),
-    .gclk        (product_clk)
-  );
-
-  // Each 16x16 product is split at the coefficient's byte boundary
-  always_ff @(posedge product_clk) begin
-    for (int l = 0; l < 4; l++) begin
-      low_i_q[l]  <= $signed(hist_q[32*l +: 16])      * $signed({1'b0, coef_rot_q[16*l +: 8]});
-      high_i_q[l] <= $signed(hist_q[32*l +: 16])      * $signed(coef_rot_q[16*l + 8 +: 8]);
-      low_q_q[l]  <= $signed(hist_q[32*l + 16 +: 16]) * $signed({1'b0, coef_rot_q[16*l +: 8]});
-      high_q_q[l] <= $signed(hist_q[32*l + 16 +: 16]) * $signed(coef_rot_q[16*l + 8 +: 8]);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Carry-save sum
+  // Product pairs
   // ---------------------------------------------------------------------------
 
   function automatic logic [79:0] carry_save(input logic [39:0] a,
@@ -589,16 +579,99 @@ module interpolator (
     return {carry, sum};
   endfunction
 
+  // 3:2 compressor on the 32-bit product rows. Every row is non-negative and
+  // the rows of one product sum to less than 2^32, so no carry leaves bit 31.
+  function automatic logic [63:0] carry_save_row(input logic [31:0] a,
+                                                 input logic [31:0] b,
+                                                 input logic [31:0] c);
+    logic [31:0] sum;
+    logic [31:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // Signed 16x16 product as a carry-save pair {carry, sum}. The rows are the
+  // Baugh-Wooley form, so sum + carry = z * f + 2^31 - 2^16 and both words
+  // stay unsigned.
+  function automatic logic [63:0] product_pair(input logic [15:0] z,
+                                               input logic [15:0] f);
+    logic [31:0] row [16];
+    logic [63:0] level1 [5];
+    logic [63:0] level2 [3];
+    logic [63:0] level3 [2];
+    logic [63:0] level4 [2];
+    logic [63:0] level5;
+
+    // Partial product rows
+    for (int k = 0; k < 15; k++) begin
+      row[k] = 32'({!(f[k] && z[15]), z[14:0] & {15{f[k]}}}) << k;
+    end
+    row[15] = 32'({f[15] && z[15], ~(z[14:0] & {15{f[15]}})}) << 15;
+
+    // Sixteen rows to two in six levels
+    for (int group = 0; group < 5; group++) begin
+      level1[group] = carry_save_row(row[3*group], row[3*group+1], row[3*group+2]);
+    end
+    level2[0] = carry_save_row(level1[0][31:0], level1[0][63:32], level1[1][31:0]);
+    level2[1] = carry_save_row(level1[1][63:32], level1[2][31:0], level1[2][63:32]);
+    level2[2] = carry_save_row(level1[3][31:0], level1[3][63:32], level1[4][31:0]);
+    level3[0] = carry_save_row(level2[0][31:0], level2[0][63:32], level2[1][31:0]);
+    level3[1] = carry_save_row(level2[1][63:32], level2[2][31:0], level2[2][63:32]);
+    level4[0] = carry_save_row(level3[0][31:0], level3[0][63:32], level3[1][31:0]);
+    level4[1] = carry_save_row(level3[1][63:32], level1[4][63:32], row[15]);
+    level5    = carry_save_row(level4[0][31:0], level4[0][63:32], level4[1][31:0]);
+    return carry_save_row(level5[31:0], level5[63:32], level4[1][63:32]);
+  endfunction
+
+  logic        product_clk;
+  logic [63:0] pair_i   [4];
+  logic [63:0] pair_q   [4];
+  logic [63:0] pair_i_q [4];
+  logic [63:0] pair_q_q [4];
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (multiply_valid),
+    .test_enable (scan_enable),
+    .gclk        (product_clk)
+  );
+
+  // The carry propagation of each product waits for the accumulator's adder
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      pair_i[l] = product_pair(hist_q[32*l +: 16], coef_rot_q[16*l +: 16]);
+      pair_q[l] = product_pair(hist_q[32*l + 16 +: 16], coef_rot_q[16*l +: 16]);
+    end
+  end
+
+  always_ff @(posedge product_clk) begin
+    for (int l = 0; l < 4; l++) begin
+      pair_i_q[l] <= pair_i[l];
+      pair_q_q[l] <= pair_q[l];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Carry-save sum
+  // ---------------------------------------------------------------------------
+
+  // Four pairs and the row bias, reduced to two in four levels. PRODUCT_BIAS
+  // removes the 2^31 - 2^16 that each pair carries.
+  localparam logic [39:0] PRODUCT_BIAS = 40'hFE_0004_0000;
+
   function automatic logic [79:0] sum_terms(input logic [319:0] terms);
     logic [79:0] level1a;
     logic [79:0] level1b;
+    logic [79:0] level1c;
     logic [79:0] level2a;
     logic [79:0] level2b;
     logic [79:0] level3;
     level1a = carry_save(terms[0 +: 40], terms[40 +: 40], terms[80 +: 40]);
     level1b = carry_save(terms[120 +: 40], terms[160 +: 40], terms[200 +: 40]);
+    level1c = carry_save(terms[240 +: 40], terms[280 +: 40], PRODUCT_BIAS);
     level2a = carry_save(level1a[39:0], level1a[79:40], level1b[39:0]);
-    level2b = carry_save(level1b[79:40], terms[240 +: 40], terms[280 +: 40]);
+    level2b = carry_save(level1b[79:40], level1c[39:0], level1c[79:40]);
     level3  = carry_save(level2a[39:0], level2a[79:40], level2b[39:0]);
     return carry_save(level3[39:0], level3[79:40], level2b[79:40]);
   endfunction
@@ -618,10 +691,10 @@ module interpolator (
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      terms_i[80*l      +: 40] = 40'(low_i_q[l]);
-      terms_i[80*l + 40 +: 40] = 40'(high_i_q[l]) << 8;
-      terms_q[80*l      +: 40] = 40'(low_q_q[l]);
-      terms_q[80*l + 40 +: 40] = 40'(high_q_q[l]) << 8;
+      terms_i[80*l      +: 40] = 40'(pair_i_q[l][31:0]);
+      terms_i[80*l + 40 +: 40] = 40'(pair_i_q[l][63:32]);
+      terms_q[80*l      +: 40] = 40'(pair_q_q[l][31:0]);
+      terms_q[80*l + 40 +: 40] = 40'(pair_q_q[l][63:32]);
     end
   end
 
@@ -693,7 +766,7 @@ module interpolator (
   assign queue_slot   = queue_count == 2'd2 || (queue_count == 2'd1 && !queue_pop);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       out_valid   <= 1'b0;
       queue_count <= 2'd0;
     end else begin
@@ -721,7 +794,7 @@ module interpolator (
 
   // Outputs started and not yet taken never exceed the three output registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       outstanding <= 2'd0;
     end else begin
       outstanding <= outstanding + 2'(output_start) - 2'(output_taken);
@@ -733,7 +806,7 @@ module interpolator (
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       ico_busy <= 1'b0;
       ico_ack  <= 1'b0;
     end else begin
@@ -757,7 +830,7 @@ module interpolator (
   assign pending_proto0 = pending_any & ~proto_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       int_proto_busy <= 2'b00;
     end else begin
       int_proto_busy[0] <= pending_proto0 != 32'd0
@@ -777,38 +850,38 @@ module interpolator (
 
   // Eight array cycles per output
   assert property (@(posedge clk)
-    !rst_n || issue_kind != SLOT_OUTPUT || issue_word == 3'd7
+    !rst_n_q || issue_kind != SLOT_OUTPUT || issue_word == 3'd7
     || (issue_kind_next == SLOT_OUTPUT && issue_word_next == issue_word + 3'd1))
     else $error("interpolated output did not take eight consecutive array cycles");
 
   // Outputs start on their first word
   assert property (@(posedge clk)
-    !rst_n || !output_start || issue_word_next == 3'd0)
+    !rst_n_q || !output_start || issue_word_next == 3'd0)
     else $error("interpolated output started away from its first coefficient word");
 
   // No history write to a channel with pending phases
   assert property (@(posedge clk)
-    !rst_n || issue_kind != SLOT_HIST_READ || !pending_any[issue_chan])
+    !rst_n_q || issue_kind != SLOT_HIST_READ || !pending_any[issue_chan])
     else $error("history write issued to a channel with pending phases");
 
   // No sample taken over pending phases
   assert property (@(posedge clk)
-    !rst_n || !zb_accept || !pending_any[zb_chan])
+    !rst_n_q || !zb_accept || !pending_any[zb_chan])
     else $error("narrowband sample accepted while its channel has pending phases");
 
   // Credit or waiting sample for every output
   assert property (@(posedge clk)
-    !rst_n || !output_start || credit_q[choice_q] || sample_waiting[choice_q])
+    !rst_n_q || !output_start || credit_q[choice_q] || sample_waiting[choice_q])
     else $error("output started without credit and without a waiting sample");
 
   // Output started only on a pending phase
   assert property (@(posedge clk)
-    !rst_n || !output_start || pending_any[choice_q])
+    !rst_n_q || !output_start || pending_any[choice_q])
     else $error("output started for a channel without pending phases");
 
   // No result lost at the output
   assert property (@(posedge clk)
-    !rst_n || !queue_push || queue_count != 2'd2 || queue_pop)
+    !rst_n_q || !queue_push || queue_count != 2'd2 || queue_pop)
     else $error("interpolated output arrived with every output register full");
 
 endmodule

@@ -7,7 +7,7 @@ module register_bank (
   input  logic         rst_n,
   input  logic         init,
   input  logic         scan_enable,
-  input  logic         fab_rst_n,
+  input  logic         fab_rst_n_q,
   input  logic         req,
   input  logic         req_write,
   // Byte address bits unused
@@ -54,6 +54,21 @@ module register_bank (
 );
 
   // ==========================================================================
+  // Local reset and initialization copy
+  // ==========================================================================
+
+  // Every unit registers the outputs of u_reset_core once before use, the
+  // far ones for distance. This unit takes the same stage so that its reset
+  // release and initialization stay in step with the others.
+  logic       rst_n_q;
+  logic       init_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+    init_q  <= init;
+  end
+
+  // ==========================================================================
   // Crossing and access sequence
   // ==========================================================================
 
@@ -84,7 +99,7 @@ module register_bank (
 
   sync2 u_sync_fab_rst (
     .clk (clk),
-    .d   (fab_rst_n),
+    .d   (fab_rst_n_q),
     .q   (fab_rst_sync_n)
   );
 
@@ -92,10 +107,10 @@ module register_bank (
   // A request is taken only after req has been seen low since the last one,
   // so a level left over from before a reset of either domain is never
   // served twice.
-  assign access_start = (state == ST_IDLE) && req_sync && req_armed && fab_rst_sync_n && !init;
+  assign access_start = (state == ST_IDLE) && req_sync && req_armed && fab_rst_sync_n && !init_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       req_armed <= 1'b0;
     end else if (!req_sync) begin
       req_armed <= 1'b1;
@@ -165,7 +180,7 @@ module register_bank (
 
   // Access sequence
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       state     <= ST_IDLE;
       abandoned <= 1'b0;
       ack       <= 1'b0;
@@ -228,13 +243,13 @@ module register_bank (
 
   clock_gate u_gate_config (
     .clk         (clk),
-    .enable      (control_write || !rst_n),
+    .enable      (control_write || !rst_n_q),
     .test_enable (scan_enable),
     .gclk        (config_clk)
   );
 
   always_ff @(posedge config_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       cfg_agc_en    <= 1'b1;
       cfg_sq_en     <= 1'b1;
       cfg_proto_sel <= 32'h0000_0000;
@@ -284,9 +299,14 @@ module register_bank (
   end
 
   // Prototype idle flags
+  // u_scheduler uses PROTO_SEL one cycle late, from its own register, so the
+  // flags take a copy of the same age.
+  logic [31:0] proto_sel_q;
+
   always_ff @(posedge clk) begin
-    proto_idle[0] <= (&cfg_proto_sel) && !dec_proto_busy[0] && !gain_proto_busy[0] && !int_proto_busy[0];
-    proto_idle[1] <= !(|cfg_proto_sel) && !dec_proto_busy[1] && !gain_proto_busy[1] && !int_proto_busy[1];
+    proto_sel_q   <= cfg_proto_sel;
+    proto_idle[0] <= (&proto_sel_q) && !dec_proto_busy[0] && !gain_proto_busy[0] && !int_proto_busy[0];
+    proto_idle[1] <= !(|proto_sel_q) && !dec_proto_busy[1] && !gain_proto_busy[1] && !int_proto_busy[1];
   end
 
   // ==========================================================================
@@ -399,7 +419,7 @@ module register_bank (
 
   // Request levels
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       dco_req <= 1'b0;
       ico_req <= 1'b0;
       sto_req <= 1'b0;
@@ -427,30 +447,30 @@ module register_bank (
   // ==========================================================================
 
   // No memory request during initialization
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !init || (!dco_req && !ico_req && !sto_req))
+  assert property (@(posedge clk) disable iff (!rst_n_q)
+    !init_q || (!dco_req && !ico_req && !sto_req))
     else $error("memory request raised during initialization");
 
   // One memory request at a time
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     $onehot0({dco_req, ico_req, sto_req}))
     else $error("more than one memory request raised");
 
   // Requests held until acknowledged
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     !$past(dco_req && !dco_ack) || (dco_req && $stable(dco_we) && $stable(dco_addr) && $stable(dco_wdata)))
     else $error("dco request changed before its acknowledge");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     !$past(ico_req && !ico_ack) || (ico_req && $stable(ico_we) && $stable(ico_addr) && $stable(ico_wdata)))
     else $error("ico request changed before its acknowledge");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     !$past(sto_req && !sto_ack) || (sto_req && $stable(sto_addr)))
     else $error("sto request changed before its acknowledge");
 
   // Response held while acknowledged
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     !(ack && $past(ack)) || $stable(rsp_rdata))
     else $error("rsp_rdata changed while ack was high");
 

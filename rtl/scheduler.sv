@@ -31,6 +31,28 @@ module scheduler (
   output logic [1:0]  dec_proto_busy
 );
 
+  // ==========================================================================
+  // Local reset copy
+  // ==========================================================================
+
+  // u_reset_core sits at the west end of the strip, so its outputs are
+  // registered here beside the logic they control. Every unit takes exactly
+  // one such stage, which keeps reset release and initialization in step.
+  logic       rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  // Prototype select copy
+  // PROTO_SEL comes from u_config at the west end and is registered here on
+  // arrival. u_config computes PROTO_IDLE from a copy of the same age.
+  logic [31:0] proto_sel_q;
+
+  always_ff @(posedge clk) begin
+    proto_sel_q <= cfg_proto_sel;
+  end
+
   // Jobs start at least 128 cycles apart. A job owns its bank from its
   // command to cycle OWN_LAST after it, which covers the last read of the
   // nearest pair (command at +1, wait 6, 128 reads) plus one cycle of write
@@ -46,7 +68,7 @@ module scheduler (
   logic [4:0] report_chan_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       report_valid_q <= 1'b0;
     end else begin
       report_valid_q <= report_west[5] || report_east[5];
@@ -79,7 +101,7 @@ module scheduler (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       queue_write_q <= 5'd0;
       queue_read_q  <= 5'd0;
       queue_count_q <= 6'd0;
@@ -109,7 +131,7 @@ module scheduler (
   // Queued channels
   always_ff @(posedge clk) begin
     for (int chan = 0; chan < 32; chan++) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         queued_q[chan] <= 1'b0;
       end else if (report_valid_q && report_chan_q == 5'(chan)) begin
         queued_q[chan] <= 1'b1;
@@ -139,7 +161,7 @@ module scheduler (
   assign job_start_bank = next_bank;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       since_start_q <= 8'hff;
     end else if (job_start) begin
       since_start_q <= 8'd0;
@@ -154,7 +176,7 @@ module scheduler (
   logic       job_proto_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       job_valid_q <= 1'b0;
     end else begin
       job_valid_q <= job_start;
@@ -164,7 +186,7 @@ module scheduler (
   always_ff @(posedge clk) begin
     if (job_start) begin
       job_chan_q  <= next_chan_q;
-      job_proto_q <= cfg_proto_sel[next_chan_q];
+      job_proto_q <= proto_sel_q[next_chan_q];
     end
   end
 
@@ -195,7 +217,7 @@ module scheduler (
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         slot_valid_q[slot] <= 1'b0;
       end else if (job_start && slot_pick == 1'(slot)) begin
         slot_valid_q[slot] <= 1'b1;
@@ -221,7 +243,7 @@ module scheduler (
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 16; bank++) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         bank_owned_q[bank] <= 1'b0;
       end else if (job_start && next_bank == 4'(bank)) begin
         bank_owned_q[bank] <= 1'b1;
@@ -240,11 +262,11 @@ module scheduler (
   logic [1:0] proto_busy_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       proto_busy_q <= 2'b00;
     end else begin
-      proto_busy_q[0] <= |(queued_q & ~cfg_proto_sel) || (job_valid_q && !job_proto_q) || dec_proto_active[0];
-      proto_busy_q[1] <= |(queued_q & cfg_proto_sel) || (job_valid_q && job_proto_q) || dec_proto_active[1];
+      proto_busy_q[0] <= |(queued_q & ~proto_sel_q) || (job_valid_q && !job_proto_q) || dec_proto_active[0];
+      proto_busy_q[1] <= |(queued_q & proto_sel_q) || (job_valid_q && job_proto_q) || dec_proto_active[1];
     end
   end
 
@@ -255,28 +277,28 @@ module scheduler (
   // ==========================================================================
 
   // One job per channel in the queue
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     !(report_valid_q && queued_q[report_chan_q]))
     else $error("channel %0d queued twice", report_chan_q);
 
   // No report for a channel whose job still owns its bank
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     !(report_valid_q && slot_valid_q[0] && slot_chan_q[0] == report_chan_q)
     && !(report_valid_q && slot_valid_q[1] && slot_chan_q[1] == report_chan_q))
     else $error("channel %0d reported while its job runs", report_chan_q);
 
   // Reports arrive one at a time
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     !(report_west[5] && report_east[5]))
     else $error("write reports from both bus halves in one cycle");
 
   // Queue never overflows
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     !(report_valid_q && queue_count_q == 6'd32))
     else $error("decimation queue overflow");
 
   // Two ownership slots suffice
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
     !(job_start && &slot_valid_q))
     else $error("job start with both ownership slots in use");
 
