@@ -142,3 +142,18 @@ signoff-early: flow-place
 	  --out $(SIGNOFF_OUT)/early
 
 ci: test-model test-cases signoff-function ci-flow signoff-early
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+PICTURE_ODB ?= $(RESULTS)/3_place.odb
+
+.PHONY: picture
+
+# Writes build/pictures/layout.png, which is copied to runs/ by hand
+picture:
+	mkdir -p $(BUILD)/pictures
+	cd $(PROJECT_DIR) && PICTURE_ODB=$(PICTURE_ODB) PICTURE_DUMP=$(BUILD)/pictures/layout.txt \
+	  openroad -no_init -no_splash -exit tools/layout_picture.tcl > $(BUILD)/pictures/layout.log 2>&1
+	python3 $(PROJECT_DIR)/tools/layout_picture.py $(BUILD)/pictures/layout.txt $(BUILD)/pictures/layout.png

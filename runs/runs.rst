@@ -21,8 +21,10 @@ Run     Commits (RTL, flow)        Stage      WNS (ps)  TNS (ns)   Hold (ps)  Ov
 R001    fd96794, 82e78e5           synthesis  -         -          -          -         -      9,265            first synthesis, cell
                                                                                                                 count over the threshold
 R002    fd96794, 82e78e5           placement  -53.5     -2.74      7.7        -         -      10,752           trial placement
+R003    f6149e5, f6149e5           placement  -4.0      -0.008     9.8        -         -      9,823            trial placement after the
+                                                                                                                RTL changes (CI run)
 ======  =========================  =========  ========  =========  =========  ========  =====  ===============  =========================
 
-The record of R001 and R002 is trial_placement.rst. The TNS of R002 adds
+The record of R001 to R003 is trial_placement.rst. The TNS of R002 adds
 the core_clk endpoints and the fab_rst_n crossing path, which misses its
 bound by 1,097 ps for a reason given in the record.

@@ -88,9 +88,56 @@ register in u_interpolator                            into a half-cycle path
 The paths are RTL depth rather than wire length. The fix is to register
 fab_rst_n in the fab_clk domain before the crossing, to move the pipeline
 register ahead of the partial products, and to give each unit a local copy
-of init. The picture trial_place.png shows the placement.
+of init. 
 
-4. Not run
+4. After the RTL changes (R003)
+===============================
+
+Commit f6149e5 made the three changes. The multiplier stage now forms the
+Baugh-Wooley partial-product rows and reduces them to carry-save words,
+with the final add moved into the existing accumulate, so the product
+registers see 20 generic gate levels instead of 45. Each unit registers
+rst_n, init and init_addr on arrival, and fab_rst_n is registered in u_ahb
+before the core's synchronizer. The CI run of that commit printed:
+
+::
+
+    cells 70110, cell area 9823.2 um2
+    worst slack max -4.0
+    tns max -7.6
+    worst slack min 9.8
+
+and the sign-off size check of its synthesis:
+
+::
+
+    pass cells: 66442 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+    figures: synth_cells=70880 logic_cells=66442 registers=10315
+
+The table compares the two placements.
+
+==============================  ===========  ===========
+Figure                          R002         R003
+==============================  ===========  ===========
+Setup WNS on core_clk (ps)      -53.5        -4.0
+Crossing bound (ps)             -1097        met
+Hold WNS (ps)                   7.7          9.8
+Logic cells at synthesis        73,933       66,442
+Placed cells                    80,894       70,110
+Cell area (um2)                 10,752       9,823
+Core (um)                       623.81 x     618.19 x
+                                124.74       123.66
+SLVT share of cells             9.4%         9.5%
+==============================  ===========  ===========
+
+The worst remaining paths end at u_decimator/coef_addr_n, a falling-edge
+coefficient address register (-4.0 ps on a half-cycle path with the 75 ps
+duty-cycle allowance). The placed design is within the plan's acceptance of
+about 5% of the period. The cell count is still above the threshold of
+57,000, so the tap count remains with the architects. The picture
+placement.png shows this placement.
+
+5. Not run
 ==========
 
 Clock tree synthesis, routing and sign-off were not run on this netlist,

@@ -10,9 +10,14 @@ patience = 3
 # Results
 # ----------------------------------------------------------------------------
 
+# The final database by default; -D stage=3_place judges the placed one
+# early with the checks that need no routing.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/arequipa_agc/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/arequipa_agc/base/6_final.odb"
+odb   = "build/flow/results/asap7/arequipa_agc/base/$stage.odb"
 gds   = "build/flow/results/asap7/arequipa_agc/base/6_final.gds"
 
 # ----------------------------------------------------------------------------

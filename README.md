@@ -8,9 +8,9 @@ is idle, and interpolated by 16 back to the combiner. The block runs at
 1.0625 GHz in ASAP7, with 21 SRAM macros, and is built from SystemVerilog
 RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Trial placement](runs/trial_place.png)
+![Trial placement](runs/placement.png)
 
-The picture is the trial placement (run R002): sixteen history banks in
+The picture is the trial placement (run R003): sixteen history banks in
 facing pairs along the north edge, the decimator in the centre and the
 interpolator and gain loop at the east end.
 
@@ -20,8 +20,9 @@ The design is not signed off. The RTL of every unit passes its testbench,
 coverage and the sign-off function checks that have run. The first
 synthesis counted 73,933 logic cells at four taps per cycle, above the
 plan's threshold of 57,000, so the tap count is referred back to the
-architects and layout work has stopped after the trial placement. The
-record is runs/trial_placement.rst.
+architects and layout work has stopped after the trial placement. Shorter
+multiplier stages later brought the count to 66,442 and the placed setup
+slack at SS to -4.0 ps. The record is runs/trial_placement.rst.
 
 ## Targets and results
 
@@ -31,20 +32,23 @@ paths rest on typical-only SRAM views, so they are estimates.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Throughput, round-robin workload | at least 102.4 Msps | 121.59 Msps | 2ffc186, signoff bench |
-| Exact rate, in_ready never falls | 102.4 Msps | held | 2ffc186, signoff bench (rate run) |
+| Throughput, round-robin workload | at least 102.4 Msps | 121.59 Msps | f6149e5, CI signoff bench |
+| Exact rate, in_ready never falls | 102.4 Msps | held | f6149e5, CI signoff bench (rate run) |
 | Cells at first synthesis | under 57,000 for 4 taps | 73,933 logic (78,930 total) | fd96794, R001 |
-| Cells, sign-off size check | at most 150,000 | 73,933 | fd96794, R001 |
-| Core clock setup at SS | 0 ps or better at 941 ps | -53.5 ps (placement, estimate) | fd96794, R002 |
-| fab_rst_n crossing bound | 941 ps | missed by 1,097 ps | fd96794, R002 |
-| Hold at FF | 0 ps or better | 7.7 ps (placement, ideal clocks) | fd96794, R002 |
-| Starting utilization | 46% | 46.19% | fd96794, R002 |
-| Outline | 5:1 | 623.81 x 124.74 um core | fd96794, R002 |
-| SLVT share | at most 35% | 9.4% | fd96794, R002 |
-| Pin edges, macro pairs, keep-outs, layers | plan, section 7 | floorplan check passed | fd96794, R002 |
-| Scan | full scan, 8 chains | 10,041 scan flip-flops in 8 chains | fd96794, R002 |
+| Cells, current RTL | under 57,000 for 4 taps | 66,442 logic (70,880 total) | f6149e5, R003 |
+| Cells, sign-off size check | at most 150,000 | 66,442 | f6149e5, R003 |
+| Core clock setup at SS | 0 ps or better at 941 ps | -4.0 ps (placement, estimate) | f6149e5, R003 |
+| Crossing bound | 941 ps | met (placement) | f6149e5, R003 |
+| Hold at FF | 0 ps or better | 9.8 ps (placement, ideal clocks) | f6149e5, R003 |
+| Starting utilization | 46% | 46.12% | f6149e5, R003 |
+| Outline | 5:1 | 618.19 x 123.66 um core | f6149e5, R003 |
+| SLVT share | at most 35% | 9.5% | f6149e5, R003 |
+| Pin edges, macro pairs, keep-outs, layers | plan, section 7 | floorplan check passed | f6149e5, R003 |
+| Scan | full scan, 8 chains | 8 chains stitched, floorplan check passed | f6149e5, R003 |
+| Constraints (sdc, constrained, exceptions), both modes | limits file | passed (signoff --early) | f6149e5, CI |
+| Mutants | 26 of 30, 14 of 20 in control | passed, 5 survivors listed | f6149e5, CI |
 | Line and branch coverage | at least 90% | passed | 2ffc186, signoff coverage |
-| Port-register skew, clock tree, routing, IR drop, DRC, LVS | limits file | not run | layout stopped |
+| Port-register skew, clock tree, routing, IR drop, DRC, LVS, power | limits file | not run | layout stopped |
 
 ## Building and testing
 
