@@ -250,6 +250,12 @@ def sample_word(channel, i, q):
     return (channel << 32) | ((i & 0xFFFF) << 16) | (q & 0xFFFF)
 
 
+# Channel number above the 92-bit state word of the specification, section 4.1
+def state_word(channel, record):
+    return ((channel << 96) | (record.open << 64) | (record.hang << 48)
+            | (record.detector << 16) | record.next_gain)
+
+
 def write_hex(path, values, digits):
     with open(path, "w", newline="\n") as handle:
         handle.write(HEADER)
@@ -262,8 +268,10 @@ def write_case(folder, stream, writes, parameter, words, results):
     decimator_words, interpolator_words = words
 
     expected = []
+    states = []
     for channel, result in sorted(results.items()):
         expected.extend(sample_word(channel, i, q) for i, q in result.outputs)
+        states.extend(state_word(channel, record) for record in result.records)
 
     write_hex(folder / "sizes.hex", [len(stream), len(expected), len(writes), parameter], 8)
     write_hex(folder / "regs.hex", [(address << 32) | data for address, data in writes], 12)
@@ -271,6 +279,7 @@ def write_case(folder, stream, writes, parameter, words, results):
     write_hex(folder / "icoef.hex", interpolator_words, 16)
     write_hex(folder / "in.hex", [sample_word(*sample) for sample in stream], 10)
     write_hex(folder / "out.hex", expected, 10)
+    write_hex(folder / "state.hex", states, 26)
 
 
 # -----------------------------------------------------------------------------

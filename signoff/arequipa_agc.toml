@@ -62,3 +62,37 @@ hold   = { scan_enable = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are inserted on the placed database"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.req", "u_config.ack", "u_reset_core.core_ready", "u_ahb.fab_rst_n_q"]
+reason = "request and acknowledge levels of the four-phase handshake, the core-ready level and the registered fabric reset, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "asynchronous core reset, synchronized by u_reset_core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.req_write", "u_ahb.req_addr", "u_ahb.req_wdata"]
+reason = "held in fab_clk while req is high; the core loads them only after its synchronized req rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.rsp_rdata"]
+reason = "held in core_clk while ack is high; u_ahb loads it only after its synchronized ack rises"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "only word transfers are accepted, so the byte address is not decoded, and a slave without burst handling treats SEQ like NONSEQ"

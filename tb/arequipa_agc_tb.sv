@@ -250,12 +250,13 @@ module arequipa_agc_tb;
   // Case data
   // ==========================================================================
 
-  logic [31:0] case_sizes [0:3];
-  logic [47:0] case_regs  [0:MAX_REGISTER_WRITES-1];
-  logic [63:0] case_dcoef [0:255];
-  logic [63:0] case_icoef [0:255];
-  logic [39:0] input_memory  [0:MAX_INPUTS-1];
-  logic [39:0] output_memory [0:MAX_OUTPUTS-1];
+  logic [31:0]  case_sizes [0:3];
+  logic [47:0]  case_regs  [0:MAX_REGISTER_WRITES-1];
+  logic [63:0]  case_dcoef [0:255];
+  logic [63:0]  case_icoef [0:255];
+  logic [39:0]  input_memory  [0:MAX_INPUTS-1];
+  logic [39:0]  output_memory [0:MAX_OUTPUTS-1];
+  logic [100:0] state_memory  [0:MAX_OUTPUTS/16-1];
 
   string case_name;
   int    input_total;
@@ -266,6 +267,8 @@ module arequipa_agc_tb;
   int    expected_total  [CHANNELS];
   int    channel_samples [CHANNELS];
   int    channel_index   [CHANNELS][MAX_PER_CHANNEL];
+  int    state_first     [CHANNELS];
+  int    state_total     [CHANNELS];
 
   function automatic int phase_of(input int channel);
     return channel % 16;
@@ -316,6 +319,11 @@ module arequipa_agc_tb;
       expected_total[channel]++;
       previous = channel;
     end
+
+    for (int c = 0; c < channel_count; c++) begin
+      state_first[c] = expected_first[c] / 16;
+      state_total[c] = expected_total[c] / 16;
+    end
   endtask
 
   task automatic load_case(input string name);
@@ -344,8 +352,15 @@ module arequipa_agc_tb;
     end
     if (output_total > 0) begin
       $readmemh({root, "out.hex"}, output_memory, 0, output_total - 1);
+      $readmemh({root, "state.hex"}, state_memory, 0, output_total / 16 - 1);
     end
     index_case();
+    for (int c = 0; c < channel_count; c++) begin
+      if (state_total[c] > 0 && (int'(state_memory[state_first[c]][100:96]) != c ||
+                                 int'(state_memory[state_first[c] + state_total[c] - 1][100:96]) != c)) begin
+        fail($sformatf("case %s: state.hex does not follow out.hex for channel %0d", name, c));
+      end
+    end
     note($sformatf("case %s: %0d inputs, %0d outputs, %0d register writes, parameter %0d",
                    name, input_total, output_total, register_total, case_parameter));
   endtask
@@ -1284,8 +1299,9 @@ module arequipa_agc_tb;
   // ==========================================================================
 
   // These cases are computed here from the specification, sections 2.2 to
-  // 2.4, with the register reset values and prototype 0: a DC case whose
-  // state registers are checked exactly after traffic, and a noise case.
+  // 2.4, with the register reset values and the prototypes that
+  // sample_prototype gives: a DC case whose state registers are checked
+  // exactly after traffic, and a noise case.
 
   bit          synthetic_squelch_enable;
   logic [31:0] synthetic_gain    [CHANNELS];
@@ -1327,6 +1343,7 @@ module arequipa_agc_tb;
     longint level_q [CHANNELS];
     longint z_i [64];
     longint z_q [64];
+    int     prototype [64];
     longint tap;
     longint y_i;
     longint y_q;
@@ -1379,10 +1396,11 @@ module arequipa_agc_tb;
       open = 1'b0;
       for (int m = 0; m < formed; m++) begin
         n = 16 * m + 15 - phase_of(c);
+        prototype[m] = sample_prototype(c, m);
         acc_i = 0;
         acc_q = 0;
         for (int k = 0; k <= n && k < 512; k++) begin
-          tap = decimator_tap(0, k);
+          tap = decimator_tap(prototype[m], k);
           acc_i += tap * sample_part((n - k) * CHANNELS + c, 1'b0);
           acc_q += tap * sample_part((n - k) * CHANNELS + c, 1'b1);
         end
@@ -1431,8 +1449,8 @@ module arequipa_agc_tb;
           acc_i = 0;
           acc_q = 0;
           for (int q = 0; q < 32 && q <= m; q++) begin
-            acc_i += interpolator_tap(0, q, phase) * z_i[m - q];
-            acc_q += interpolator_tap(0, q, phase) * z_q[m - q];
+            acc_i += interpolator_tap(prototype[m], q, phase) * z_i[m - q];
+            acc_q += interpolator_tap(prototype[m], q, phase) * z_q[m - q];
           end
           output_memory[output_total] = {3'b000, 5'(c), 16'(saturate16(acc_i >>> 15)), 16'(saturate16(acc_q >>> 15))};
           output_total++;
@@ -1487,7 +1505,8 @@ module arequipa_agc_tb;
     return 1'b0;
   endfunction
 
-  int status_checks;
+  int          status_checks;
+  logic [31:0] status_data;
 
   task automatic check_status(input string what);
     bit          busy_before [2];
@@ -1499,6 +1518,7 @@ module arequipa_agc_tb;
       free_before[p] = !prototype_selected(p) && !prototype_pending(p, 1'b0);
     end
     ahb_read(ADDR_STATUS, data);
+    status_data = data;
     if (data[31:2] != 0) begin
       fail($sformatf("%s: STATUS reserved bits read %h", what, data));
     end
@@ -1565,6 +1585,96 @@ module arequipa_agc_tb;
       end
       check_status("under load");
     end
+  endtask
+
+  // ==========================================================================
+  // Channel state reads
+  // ==========================================================================
+
+  localparam int FIELD_GAIN    = 0;
+  localparam int FIELD_DETECT  = 1;
+  localparam int FIELD_SQUELCH = 2;
+
+  int state_seen [CHANNELS];
+  int state_reads;
+
+  function automatic void state_clear();
+    for (int c = 0; c < channel_count; c++) begin
+      state_seen[c] = 0;
+    end
+    state_reads = 0;
+  endfunction
+
+  function automatic string field_name(input int field);
+    case (field)
+      FIELD_GAIN:   return "CH_GAIN";
+      FIELD_DETECT: return "CH_DETECT";
+      default:      return "CH_SQUELCH";
+    endcase
+  endfunction
+
+  // state after the first count narrowband samples of a channel, from state.hex
+  function automatic logic [31:0] state_field(input int channel, input int count, input int field);
+    logic [100:0] word;
+    word = (count == 0) ? 101'h1000 : state_memory[state_first[channel] + count - 1];
+    case (field)
+      FIELD_GAIN:   return {16'b0, word[15:0]};
+      FIELD_DETECT: return word[47:16];
+      default:      return {15'b0, word[64], word[63:48]};
+    endcase
+  endfunction
+
+  // An output of a narrowband sample leaves only after the sample's state
+  // is written, so these samples are written for certain.
+  function automatic int state_written(input int channel);
+    return (received_count[channel] + 15) / 16;
+  endfunction
+
+  // The read must return the state after some count of samples, from those
+  // written when it was issued (or seen by an earlier read) to those formed
+  // when it completed.
+  function automatic void check_state_read(input int channel, input int field, input int low, input int high,
+                                           input logic [31:0] data, input string what);
+    int first;
+    int last;
+    int found;
+
+    first = (low > state_seen[channel]) ? low : state_seen[channel];
+    last  = (high < state_total[channel]) ? high : state_total[channel];
+    found = -1;
+    for (int count = first; count <= last; count++) begin
+      if (state_field(channel, count, field) == data) begin
+        found = count;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("%s: %s[%0d] reads %h, which is not its state after %0d to %0d narrowband samples",
+                     what, field_name(field), channel, data, first, last));
+    end else begin
+      state_seen[channel] = found;
+    end
+    state_reads++;
+  endfunction
+
+  task automatic check_final_state(input string what);
+    logic [31:0] gain    [CHANNELS];
+    logic [31:0] detect  [CHANNELS];
+    logic [31:0] squelch [CHANNELS];
+    int          count;
+
+    for (int c = 0; c < channel_count; c++) begin
+      count = formed_samples(c);
+      if (count > state_total[c]) begin
+        fail($sformatf("%s: channel %0d formed %0d narrowband samples, state.hex has %0d",
+                       what, c, count, state_total[c]));
+        count = state_total[c];
+      end
+      gain[c]    = state_field(c, count, FIELD_GAIN);
+      detect[c]  = state_field(c, count, FIELD_DETECT);
+      squelch[c] = state_field(c, count, FIELD_SQUELCH);
+    end
+    check_channel_registers(gain, detect, squelch, what);
   endtask
 
   // ==========================================================================
@@ -2070,6 +2180,62 @@ module arequipa_agc_tb;
     end
   endtask
 
+  // Every channel leaves prototype 1 in mid-stream. PROTO_IDLE[1] must read
+  // 0 while an output of a sample decimated with it can still leave, and 1
+  // once the last one has left, with traffic on prototype 0 going on.
+  task automatic test_proto_release();
+    int frames;
+    int pause_position;
+    int busy_reads;
+    int idle_reads;
+
+    ahb_write(ADDR_CTRL, 32'h0000_0001);
+    ahb_write(ADDR_PROTO_SEL, 32'hFFFF_FFFF);
+    select_first  = 32'hFFFF_FFFF;
+    select_now    = select_first;
+    switch_case   = 1'b1;
+    switch_sample = 5;
+    synthetic_squelch_enable = 1'b0;
+    frames = 160;
+    build_synthetic_case(frames, 1'b1);
+    order_clear();
+    order_frames(ORDER_ROUND, frames);
+    pause_position = 32 * 16 * (switch_sample + 1);
+
+    stream_start(pause_position, 1'b0);
+    wait_position(pause_position);
+    wait_core(2000);
+    check_status("before the release of prototype 1");
+    ahb_write(ADDR_PROTO_SEL, 32'h0);
+    select_now = 32'h0;
+
+    busy_reads = 0;
+    idle_reads = 0;
+    drive_limit = order_length;
+    while (drive_position < order_length) begin
+      check_status("release of prototype 1");
+      if (status_data[1]) begin
+        idle_reads++;
+      end else if (prototype_pending(1, 1'b0)) begin
+        busy_reads++;
+      end
+    end
+    wait_drain();
+    stream_stop();
+    check_status("after the release of prototype 1");
+    check_complete("prototype release");
+    note($sformatf("prototype release: %0d STATUS reads with outputs of prototype 1 pending, %0d with PROTO_IDLE[1] set",
+                   busy_reads, idle_reads));
+    if (busy_reads == 0) begin
+      fail("prototype release: no STATUS read while outputs of prototype 1 were pending");
+    end
+    if (idle_reads == 0) begin
+      fail("prototype release: PROTO_IDLE[1] never read 1 during traffic on prototype 0");
+    end
+    switch_case = 1'b0;
+    synthetic_squelch_enable = 1'b1;
+  endtask
+
   task automatic test_ahb();
     test_register_map();
     load_case("protoswitch");
@@ -2085,6 +2251,10 @@ module arequipa_agc_tb;
     core_reset_pulse(1'b1);
     wait_ready();
     test_protoswitch();
+
+    core_reset_pulse(1'b1);
+    wait_ready();
+    test_proto_release();
   endtask
 
   // ==========================================================================
@@ -2200,6 +2370,45 @@ module arequipa_agc_tb;
     check_coefficient(ADDR_DCOEF, word, clamp_word(case_dcoef[word]), "coefficient restored after sweep");
   endtask
 
+  task automatic check_ready_held(input int cycles, input string what);
+    repeat (cycles) begin
+      @(posedge core_clk);
+      if (!in_ready) begin
+        fail($sformatf("%s: in_ready low on an idle core", what));
+        break;
+      end
+    end
+  endtask
+
+  // With scan_mode high and scan_enable low, core_rst_n drives the core
+  // reset directly, and the core runs as usual while it is high.
+  task automatic scan_mode_reset(input int frames);
+    logic [31:0] select;
+    logic [31:0] data;
+    logic        error;
+
+    select = case_register(ADDR_PROTO_SEL, 32'h0);
+    scan_enable = 1'b0;
+    scan_mode   = 1'b1;
+    check_ready_held(300, "scan_mode raised");
+    ahb_expect(ADDR_PROTO_SEL, select, "PROTO_SEL after scan_mode rose");
+
+    core_reset_pulse(1'b1);
+    wait_core(100);
+    ahb_access(1'b0, ADDR_AGC_REF, 32'h0, SIZE_WORD, data, error);
+    if (!error) begin
+      fail("scan_mode: access during initialization not ended with ERROR");
+    end
+    wait_ready();
+    ahb_expect(ADDR_PROTO_SEL, 32'h0, "PROTO_SEL after a core reset in scan_mode");
+    load_registers();
+    run_order(32 * frames, 1'b0, "scan_mode traffic after core reset");
+
+    scan_mode = 1'b0;
+    check_ready_held(300, "scan_mode lowered");
+    ahb_expect(ADDR_PROTO_SEL, select, "PROTO_SEL after scan_mode fell");
+  endtask
+
   task automatic test_core_reset();
     int      frames;
     int      reset_position;
@@ -2239,6 +2448,8 @@ module arequipa_agc_tb;
 
     load_registers();
     run_order(32 * frames, 1'b0, "after core reset sweeps");
+
+    scan_mode_reset(frames);
     if (ahb_probes == 0) begin
       fail("core_reset: no access was made in the first cycle after core_rst_n");
     end
@@ -2432,6 +2643,7 @@ module arequipa_agc_tb;
     logic [31:0] gain_low  [CHANNELS];
     logic [31:0] gain_high [CHANNELS];
     int          squelch_phase [CHANNELS];
+    int          written       [CHANNELS];
     bit          floor_seen;
     bit          ceiling_seen;
     bit          reopen_seen;
@@ -2449,6 +2661,7 @@ module arequipa_agc_tb;
       squelch_phase[c] = 0;
     end
 
+    state_clear();
     order_clear();
     order_frames(ORDER_ROUND, case_frames());
     stream_start(order_length, 1'b1);
@@ -2458,6 +2671,7 @@ module arequipa_agc_tb;
       for (int c = 0; c < channel_count; c++) begin
         transfer_add(1'b0, ADDR_CH_GAIN + 14'(16 * c), 32'h0);
         transfer_add(1'b0, ADDR_CH_SQUELCH + 14'(16 * c), 32'h0);
+        written[c] = state_written(c);
       end
       ahb_run_list();
       sweeps++;
@@ -2466,6 +2680,9 @@ module arequipa_agc_tb;
         squelch = transfer_rdata[2 * c + 1];
         if (transfer_error[2 * c] || transfer_error[2 * c + 1]) begin
           fail($sformatf("%s: channel %0d state read ended with ERROR", name, c));
+        end else begin
+          check_state_read(c, FIELD_GAIN, written[c], formed_samples(c), gain, name);
+          check_state_read(c, FIELD_SQUELCH, written[c], formed_samples(c), squelch, name);
         end
         if (gain != RESET_CH_GAIN && (gain < floor_value || gain > ceiling_value)) begin
           fail($sformatf("%s: CH_GAIN[%0d] reads %h outside %h..%h", name, c, gain, floor_value, ceiling_value));
@@ -2486,6 +2703,7 @@ module arequipa_agc_tb;
     wait_drain();
     stream_stop();
     check_complete(name);
+    check_final_state({name, ": state after traffic"});
 
     floor_seen = 1'b0;
     ceiling_seen = 1'b0;
@@ -2505,11 +2723,45 @@ module arequipa_agc_tb;
     end
   endtask
 
+  // Single reads of random channels and fields, back to back while the
+  // workload runs at full rate
+  task automatic run_state_reads(input string name);
+    int          channel;
+    int          field;
+    int          written;
+    logic [31:0] data;
+
+    load_case(name);
+    load_all();
+    state_clear();
+    order_clear();
+    order_frames(ORDER_ROUND, case_frames());
+    stream_start(order_length, 1'b0);
+    while (drive_position < order_length) begin
+      channel = random_range(0, CHANNELS - 1);
+      field   = random_range(FIELD_GAIN, FIELD_SQUELCH);
+      written = state_written(channel);
+      ahb_read(ADDR_CH_GAIN + 14'(16 * channel + 4 * field), data);
+      check_state_read(channel, field, written, formed_samples(channel), data, {name, " state reads"});
+    end
+    wait_drain();
+    stream_stop();
+    check_complete({name, " state reads"});
+    check_final_state({name, ": state after traffic"});
+    note($sformatf("%s: %0d channel state reads during traffic", name, state_reads));
+    if (state_reads < 1000) begin
+      fail($sformatf("%s: only %0d channel state reads during traffic", name, state_reads));
+    end
+  endtask
+
   task automatic test_agc();
     run_agc_case("agc");
     core_reset_pulse(1'b1);
     wait_ready();
     run_agc_case("fullscale");
+    core_reset_pulse(1'b1);
+    wait_ready();
+    run_state_reads("workload");
   endtask
 
   // ==========================================================================
