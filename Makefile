@@ -120,7 +120,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/arequipa_agc.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 
-.PHONY: test-model test-cases signoff-function signoff-early ci
+.PHONY: test-model test-cases signoff-function signoff-early xcheck scan-sim ci
 
 # Model checks against hand-computed values
 test-model:
@@ -141,7 +141,15 @@ signoff-early: flow-place
 	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb \
 	  --out $(SIGNOFF_OUT)/early
 
-ci: test-model test-cases signoff-function ci-flow signoff-early
+# No control output unknown after reset (four-state, Icarus)
+xcheck:
+	cd $(PROJECT_DIR) && bash tools/xcheck_sim.sh
+
+# A pattern through every scan chain of the newest flow database
+scan-sim: flow-place
+	cd $(PROJECT_DIR) && bash tools/scan_shift_sim.sh
+
+ci: test-model test-cases xcheck signoff-function ci-flow signoff-early scan-sim
 
 # ----------------------------------------------------------------------------
 # Layout picture
