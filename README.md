@@ -46,19 +46,26 @@ paths rest on typical-only SRAM views, so they are estimates.
 | Pin edges, macro pairs, keep-outs, layers | plan, section 7 | floorplan check passed | f6149e5, R003 |
 | Scan | full scan, 8 chains | 8 chains stitched, floorplan check passed | f6149e5, R003 |
 | Constraints (sdc, constrained, exceptions), both modes | limits file | passed (signoff --early) | f6149e5, CI |
-| Mutants | 26 of 30, 14 of 20 in control | passed, 5 survivors listed | f6149e5, CI |
-| Line and branch coverage | at least 90% | passed | 2ffc186, signoff coverage |
+| Mutants | 26 of 30, 14 of 20 in control | passed, 4 survivors (specification, section 10.6) | 8d5b20f, signoff mutants |
+| Line and branch coverage | at least 90% | passed | 8d5b20f, signoff coverage |
+| Gate-level simulation, synthesized and placed netlists | every run, four starts | passed (20 of 20) | 8d5b20f, signoff gatesim on R003 |
+| Equivalence, placed netlist against synthesis | proved | passed (func mode) | 8d5b20f, signoff equiv on R003 |
+| Crossings and structure | listed schemes, clean netlist | passed | 8d5b20f, signoff on R003 |
+| Four-state simulation | no control output unknown after reset | passed | bd60d9d, tools/xcheck_sim.sh |
+| Scan shift | every chain | 8 of 8 chains passed | bd60d9d, tools/scan_shift_sim.sh on R003 |
 | Port-register skew, clock tree, routing, IR drop, DRC, LVS, power | limits file | not run | layout stopped |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model
 checks, checks that the committed test vectors equal the generator's output,
-runs `signoff run signoff/arequipa_agc.toml --only lock,design,bench,mutants`,
+runs the four-state simulation, runs
+`signoff run signoff/arequipa_agc.toml --only lock,design,bench,mutants`,
 runs the flow through placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supply connections, and the
-floorplan and scan check), and runs `signoff run --early` on the placed
-database.
+floorplan and scan check), runs `signoff run --early` on the placed
+database, and shifts a pattern through every scan chain of it. It takes
+about 30 minutes on 15 cores.
 
 Other targets:
 
@@ -66,6 +73,11 @@ Other targets:
   stages, each saving its database under build/flow and rerun only when the
   content of its inputs changes.
 - `bash tb/run_local.sh all`: the testbench's ten runs on the RTL.
+- `make xcheck`, `make scan-sim`: the four-state and scan shift
+  simulations.
+- `make picture`: the layout picture of the placed database.
+- `signoff run signoff/arequipa_agc.toml -D stage=3_place --only ...`:
+  sign-off checks that need no routing, on the placed database.
 - `python3 model/gen_cases.py`: regenerates tests/cases.
 
 build/ is the output folder and is not committed.
