@@ -352,8 +352,8 @@ module decimator (
   // ==========================================================================
 
   logic        sum_gclk;
-  logic [39:0] sum_q   [2];
-  logic [39:0] carry_q [2];
+  logic [1:0][39:0] sum_q;
+  logic [1:0][39:0] carry_q;
 
   clock_gate u_gate_sum (
     .clk         (clk),
@@ -403,7 +403,7 @@ module decimator (
   // ==========================================================================
 
   logic        accumulator_gclk;
-  logic [39:0] accumulator_q [2];
+  logic [1:0][39:0] accumulator_q;
   logic [79:0] merge         [2];
 
   clock_gate u_gate_accumulator (
@@ -431,17 +431,17 @@ module decimator (
 
   // At most two jobs are started and not yet taken, so two entries of job
   // and result data never overflow.
-  logic [1:0]  job_entry_valid_q;
-  logic [4:0]  job_entry_chan_q  [2];
-  logic        job_entry_proto_q [2];
-  logic        job_write_q;
-  logic        job_read_q;
-  logic [1:0]  result_count_q;
-  logic        result_write_q;
-  logic        result_read_q;
-  logic [24:0] result_i_q [2];
-  logic [24:0] result_q_q [2];
-  logic        take;
+  logic [1:0]       job_entry_valid_q;
+  logic [1:0][4:0]  job_entry_chan_q;
+  logic [1:0]       job_entry_proto_q;
+  logic             job_write_q;
+  logic             job_read_q;
+  logic [1:0]       result_count_q;
+  logic             result_write_q;
+  logic             result_read_q;
+  logic [1:0][24:0] result_i_q;
+  logic [1:0][24:0] result_q_q;
+  logic             take;
 
   assign take = nb_valid && nb_ready;
 

@@ -627,8 +627,8 @@ module interpolator (
   logic        product_clk;
   logic [63:0] pair_i   [4];
   logic [63:0] pair_q   [4];
-  logic [63:0] pair_i_q [4];
-  logic [63:0] pair_q_q [4];
+  logic [3:0][63:0] pair_i_q;
+  logic [3:0][63:0] pair_q_q;
 
   clock_gate u_product_gate (
     .clk         (clk),
