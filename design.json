@@ -1,6 +1,7 @@
 {
   "top": "arequipa_agc",
   "files": [
+    "rtl/arithmetic_pkg.sv",
     "rtl/sync2.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x128.sv",

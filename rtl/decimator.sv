@@ -51,62 +51,6 @@ module decimator (
   // so that it reaches the input registers together with history word j.
   localparam int COEF_WAIT = 8;
 
-  // 3:2 compressor on 40-bit vectors, carry returned already shifted
-  function automatic logic [79:0] compress(input logic [39:0] a,
-                                            input logic [39:0] b,
-                                            input logic [39:0] c);
-    logic [39:0] sum;
-    logic [38:0] carry;
-    sum   = a ^ b ^ c;
-    carry = (a[38:0] & b[38:0]) | (a[38:0] & c[38:0]) | (b[38:0] & c[38:0]);
-    return {carry, 1'b0, sum};
-  endfunction
-
-  // 3:2 compressor on the 32-bit product rows. Every row is non-negative and
-  // the rows of one product sum to less than 2^32, so no carry leaves bit 31.
-  function automatic logic [63:0] compress_row(input logic [31:0] a,
-                                               input logic [31:0] b,
-                                               input logic [31:0] c);
-    logic [31:0] sum;
-    logic [30:0] carry;
-    sum   = a ^ b ^ c;
-    carry = (a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]);
-    return {carry, 1'b0, sum};
-  endfunction
-
-  // Signed 16x16 product as a carry-save pair {carry, sum}. The rows are the
-  // Baugh-Wooley form, so sum + carry = x * h + 2^31 - 2^16 and both words
-  // stay unsigned.
-  function automatic logic [63:0] product_pair(input logic [15:0] x,
-                                               input logic [15:0] h);
-    logic [31:0] row [16];
-    logic [63:0] level1 [5];
-    logic [63:0] level2 [3];
-    logic [63:0] level3 [2];
-    logic [63:0] level4 [2];
-    logic [63:0] level5;
-
-    // Partial product rows
-    for (int k = 0; k < 15; k++) begin
-      row[k] = 32'({!(h[k] && x[15]), x[14:0] & {15{h[k]}}}) << k;
-    end
-    row[15] = 32'({h[15] && x[15], ~(x[14:0] & {15{h[15]}})}) << 15;
-
-    // Sixteen rows to two in six levels
-    for (int group = 0; group < 5; group++) begin
-      level1[group] = compress_row(row[3*group], row[3*group+1], row[3*group+2]);
-    end
-    level2[0] = compress_row(level1[0][31:0], level1[0][63:32], level1[1][31:0]);
-    level2[1] = compress_row(level1[1][63:32], level1[2][31:0], level1[2][63:32]);
-    level2[2] = compress_row(level1[3][31:0], level1[3][63:32], level1[4][31:0]);
-    level3[0] = compress_row(level2[0][31:0], level2[0][63:32], level2[1][31:0]);
-    level3[1] = compress_row(level2[1][63:32], level2[2][31:0], level2[2][63:32]);
-    level4[0] = compress_row(level3[0][31:0], level3[0][63:32], level3[1][31:0]);
-    level4[1] = compress_row(level3[1][63:32], level1[4][63:32], row[15]);
-    level5    = compress_row(level4[0][31:0], level4[0][63:32], level4[1][31:0]);
-    return compress_row(level5[31:0], level5[63:32], level4[1][63:32]);
-  endfunction
-
   // ==========================================================================
   // Coefficient access port
   // ==========================================================================
@@ -335,7 +279,7 @@ module decimator (
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int part = 0; part < 2; part++) begin
-        product[2*lane+part] = product_pair(history_q[32*lane+16*part +: 16], coef_q[16*lane +: 16]);
+        product[2*lane+part] = arithmetic_pkg::product_pair(history_q[32*lane+16*part +: 16], coef_q[16*lane +: 16]);
       end
     end
   end
@@ -381,13 +325,13 @@ module decimator (
         term[part][2*lane]   = 40'(product_sum_q[2*lane+part]);
         term[part][2*lane+1] = 40'(product_carry_q[2*lane+part]);
       end
-      level1_a[part] = compress(term[part][0], term[part][1], term[part][2]);
-      level1_b[part] = compress(term[part][3], term[part][4], term[part][5]);
-      level1_c[part] = compress(term[part][6], term[part][7], PRODUCT_BIAS);
-      level2_a[part] = compress(level1_a[part][39:0], level1_a[part][79:40], level1_b[part][39:0]);
-      level2_b[part] = compress(level1_b[part][79:40], level1_c[part][39:0], level1_c[part][79:40]);
-      level3[part]   = compress(level2_a[part][39:0], level2_a[part][79:40], level2_b[part][39:0]);
-      level4[part]   = compress(level3[part][39:0], level3[part][79:40], level2_b[part][79:40]);
+      level1_a[part] = arithmetic_pkg::compress(term[part][0], term[part][1], term[part][2]);
+      level1_b[part] = arithmetic_pkg::compress(term[part][3], term[part][4], term[part][5]);
+      level1_c[part] = arithmetic_pkg::compress(term[part][6], term[part][7], PRODUCT_BIAS);
+      level2_a[part] = arithmetic_pkg::compress(level1_a[part][39:0], level1_a[part][79:40], level1_b[part][39:0]);
+      level2_b[part] = arithmetic_pkg::compress(level1_b[part][79:40], level1_c[part][39:0], level1_c[part][79:40]);
+      level3[part]   = arithmetic_pkg::compress(level2_a[part][39:0], level2_a[part][79:40], level2_b[part][39:0]);
+      level4[part]   = arithmetic_pkg::compress(level3[part][39:0], level3[part][79:40], level2_b[part][79:40]);
     end
   end
 
@@ -415,7 +359,7 @@ module decimator (
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      merge[part] = compress(tap_first_q[4] ? 40'd0 : accumulator_q[part], sum_q[part], carry_q[part]);
+      merge[part] = arithmetic_pkg::compress(tap_first_q[4] ? 40'd0 : accumulator_q[part], sum_q[part], carry_q[part]);
     end
   end
 

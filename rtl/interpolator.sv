@@ -569,61 +569,6 @@ module interpolator (
   // Product pairs
   // ---------------------------------------------------------------------------
 
-  function automatic logic [79:0] carry_save(input logic [39:0] a,
-                                             input logic [39:0] b,
-                                             input logic [39:0] c);
-    logic [39:0] sum;
-    logic [39:0] carry;
-    sum   = a ^ b ^ c;
-    carry = ((a & b) | (a & c) | (b & c)) << 1;
-    return {carry, sum};
-  endfunction
-
-  // 3:2 compressor on the 32-bit product rows. Every row is non-negative and
-  // the rows of one product sum to less than 2^32, so no carry leaves bit 31.
-  function automatic logic [63:0] carry_save_row(input logic [31:0] a,
-                                                 input logic [31:0] b,
-                                                 input logic [31:0] c);
-    logic [31:0] sum;
-    logic [31:0] carry;
-    sum   = a ^ b ^ c;
-    carry = ((a & b) | (a & c) | (b & c)) << 1;
-    return {carry, sum};
-  endfunction
-
-  // Signed 16x16 product as a carry-save pair {carry, sum}. The rows are the
-  // Baugh-Wooley form, so sum + carry = z * f + 2^31 - 2^16 and both words
-  // stay unsigned.
-  function automatic logic [63:0] product_pair(input logic [15:0] z,
-                                               input logic [15:0] f);
-    logic [31:0] row [16];
-    logic [63:0] level1 [5];
-    logic [63:0] level2 [3];
-    logic [63:0] level3 [2];
-    logic [63:0] level4 [2];
-    logic [63:0] level5;
-
-    // Partial product rows
-    for (int k = 0; k < 15; k++) begin
-      row[k] = 32'({!(f[k] && z[15]), z[14:0] & {15{f[k]}}}) << k;
-    end
-    row[15] = 32'({f[15] && z[15], ~(z[14:0] & {15{f[15]}})}) << 15;
-
-    // Sixteen rows to two in six levels
-    for (int group = 0; group < 5; group++) begin
-      level1[group] = carry_save_row(row[3*group], row[3*group+1], row[3*group+2]);
-    end
-    level2[0] = carry_save_row(level1[0][31:0], level1[0][63:32], level1[1][31:0]);
-    level2[1] = carry_save_row(level1[1][63:32], level1[2][31:0], level1[2][63:32]);
-    level2[2] = carry_save_row(level1[3][31:0], level1[3][63:32], level1[4][31:0]);
-    level3[0] = carry_save_row(level2[0][31:0], level2[0][63:32], level2[1][31:0]);
-    level3[1] = carry_save_row(level2[1][63:32], level2[2][31:0], level2[2][63:32]);
-    level4[0] = carry_save_row(level3[0][31:0], level3[0][63:32], level3[1][31:0]);
-    level4[1] = carry_save_row(level3[1][63:32], level1[4][63:32], row[15]);
-    level5    = carry_save_row(level4[0][31:0], level4[0][63:32], level4[1][31:0]);
-    return carry_save_row(level5[31:0], level5[63:32], level4[1][63:32]);
-  endfunction
-
   logic        product_clk;
   logic [63:0] pair_i   [4];
   logic [63:0] pair_q   [4];
@@ -640,8 +585,8 @@ module interpolator (
   // The carry propagation of each product waits for the accumulator's adder
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      pair_i[l] = product_pair(hist_q[32*l +: 16], coef_rot_q[16*l +: 16]);
-      pair_q[l] = product_pair(hist_q[32*l + 16 +: 16], coef_rot_q[16*l +: 16]);
+      pair_i[l] = arithmetic_pkg::product_pair(hist_q[32*l +: 16], coef_rot_q[16*l +: 16]);
+      pair_q[l] = arithmetic_pkg::product_pair(hist_q[32*l + 16 +: 16], coef_rot_q[16*l +: 16]);
     end
   end
 
@@ -667,13 +612,13 @@ module interpolator (
     logic [79:0] level2a;
     logic [79:0] level2b;
     logic [79:0] level3;
-    level1a = carry_save(terms[0 +: 40], terms[40 +: 40], terms[80 +: 40]);
-    level1b = carry_save(terms[120 +: 40], terms[160 +: 40], terms[200 +: 40]);
-    level1c = carry_save(terms[240 +: 40], terms[280 +: 40], PRODUCT_BIAS);
-    level2a = carry_save(level1a[39:0], level1a[79:40], level1b[39:0]);
-    level2b = carry_save(level1b[79:40], level1c[39:0], level1c[79:40]);
-    level3  = carry_save(level2a[39:0], level2a[79:40], level2b[39:0]);
-    return carry_save(level3[39:0], level3[79:40], level2b[79:40]);
+    level1a = arithmetic_pkg::compress(terms[0 +: 40], terms[40 +: 40], terms[80 +: 40]);
+    level1b = arithmetic_pkg::compress(terms[120 +: 40], terms[160 +: 40], terms[200 +: 40]);
+    level1c = arithmetic_pkg::compress(terms[240 +: 40], terms[280 +: 40], PRODUCT_BIAS);
+    level2a = arithmetic_pkg::compress(level1a[39:0], level1a[79:40], level1b[39:0]);
+    level2b = arithmetic_pkg::compress(level1b[79:40], level1c[39:0], level1c[79:40]);
+    level3  = arithmetic_pkg::compress(level2a[39:0], level2a[79:40], level2b[39:0]);
+    return arithmetic_pkg::compress(level3[39:0], level3[79:40], level2b[79:40]);
   endfunction
 
   logic         sum_clk;
@@ -720,8 +665,8 @@ module interpolator (
     .gclk        (acc_clk)
   );
 
-  assign merge_i = carry_save(acc_first ? 40'd0 : acc_i_q, partial_i_q[39:0], partial_i_q[79:40]);
-  assign merge_q = carry_save(acc_first ? 40'd0 : acc_q_q, partial_q_q[39:0], partial_q_q[79:40]);
+  assign merge_i = arithmetic_pkg::compress(acc_first ? 40'd0 : acc_i_q, partial_i_q[39:0], partial_i_q[79:40]);
+  assign merge_q = arithmetic_pkg::compress(acc_first ? 40'd0 : acc_q_q, partial_q_q[39:0], partial_q_q[79:40]);
 
   always_ff @(posedge acc_clk) begin
     acc_i_q <= merge_i[39:0] + merge_i[79:40];
