@@ -23,8 +23,11 @@ R001    fd96794, 82e78e5           synthesis  -         -          -          - 
 R002    fd96794, 82e78e5           placement  -53.5     -2.74      7.7        -         -      10,752           trial placement
 R003    f6149e5, f6149e5           placement  -4.0      -0.008     9.8        -         -      9,823            trial placement after the
                                                                                                                 RTL changes (CI run)
+R004    d4d7d59, d4d7d59           placement  -4.3      -0.008     10.9       -         -      9,846            packed register arrays
+                                                                                                                and one arithmetic
+                                                                                                                package (CI run)
 ======  =========================  =========  ========  =========  =========  ========  =====  ===============  =========================
 
-The record of R001 to R003 is trial_placement.rst. The TNS of R002 adds
+The record of R001 to R004 is trial_placement.rst. The TNS of R002 adds
 the core_clk endpoints and the fab_rst_n crossing path, which misses its
 bound by 1,097 ps for a reason given in the record.

@@ -134,10 +134,42 @@ The worst remaining paths end at u_decimator/coef_addr_n, a falling-edge
 coefficient address register (-4.0 ps on a half-cycle path with the 75 ps
 duty-cycle allowance). The placed design is within the plan's acceptance of
 about 5% of the period. The cell count is still above the threshold of
-57,000, so the tap count remains with the architects. The picture
-placement.png shows this placement.
+57,000, so the tap count remains with the architects.
 
-5. Not run
+5. Register names and the shared package (R004)
+================================================
+
+The sign-off rtl check on the R003 netlist failed:
+
+::
+
+    fail registers: 409 of 10475 registers' next states differ from the RTL:
+    u_decimator.accumulator_q[0][10], ...
+
+Synthesis had merged unpacked register arrays written as a whole (the
+accumulators, carry-save and result registers of the decimator and the
+product pairs of the interpolator) into single wide words, so their names
+no longer matched the RTL. Commit 6e9d201 declares them as packed arrays,
+and the rtl check then passed on the synthesized netlist. Commit d4d7d59
+moves the product tree, which stood in both arrays, into one package. The
+CI run of that commit printed:
+
+::
+
+    cells 70164, cell area 9846.1 um2
+    worst slack max -4.3
+    tns max -8.2
+    worst slack min 10.9
+    pass cells: 66572 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+
+The worst path now ends at a write pointer of u_input (-4.3 ps). SLVT cells
+are 12.6% of the total. On this placed netlist the sign-off checks size,
+structure, equiv, rtl (one of 33,399 points on random cycles), crossings,
+coverage and gatesim (20 of 20 runs on the synthesized and placed
+netlists) passed, and the scan shift simulation
+passed on all 8 chains. The picture placement.png shows this placement.
+
+6. Not run
 ==========
 
 Clock tree synthesis, routing and sign-off were not run on this netlist,

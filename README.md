@@ -10,7 +10,7 @@ RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Trial placement](runs/placement.png)
 
-The picture is the trial placement (run R003): sixteen history banks in
+The picture is the trial placement (run R004): sixteen history banks in
 facing pairs along the north edge, the decimator in the centre and the
 interpolator and gain loop at the east end.
 
@@ -21,8 +21,8 @@ coverage and the sign-off function checks that have run. The first
 synthesis counted 73,933 logic cells at four taps per cycle, above the
 plan's threshold of 57,000, so the tap count is referred back to the
 architects and layout work has stopped after the trial placement. Shorter
-multiplier stages later brought the count to 66,442 and the placed setup
-slack at SS to -4.0 ps. The record is runs/trial_placement.rst.
+multiplier stages later brought the count to 66,572 and the placed setup
+slack at SS to -4.3 ps. The record is runs/trial_placement.rst.
 
 ## Targets and results
 
@@ -32,27 +32,27 @@ paths rest on typical-only SRAM views, so they are estimates.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Throughput, round-robin workload | at least 102.4 Msps | 121.59 Msps | f6149e5, CI signoff bench |
-| Exact rate, in_ready never falls | 102.4 Msps | held | f6149e5, CI signoff bench (rate run) |
+| Throughput, round-robin workload | at least 102.4 Msps | 121.59 Msps | d4d7d59, CI signoff bench |
+| Exact rate, in_ready never falls | 102.4 Msps | held | d4d7d59, CI signoff bench (rate run) |
 | Cells at first synthesis | under 57,000 for 4 taps | 73,933 logic (78,930 total) | fd96794, R001 |
-| Cells, current RTL | under 57,000 for 4 taps | 66,442 logic (70,880 total) | f6149e5, R003 |
-| Cells, sign-off size check | at most 150,000 | 66,442 | f6149e5, R003 |
-| Core clock setup at SS | 0 ps or better at 941 ps | -4.0 ps (placement, estimate) | f6149e5, R003 |
-| Crossing bound | 941 ps | met (placement) | f6149e5, R003 |
-| Hold at FF | 0 ps or better | 9.8 ps (placement, ideal clocks) | f6149e5, R003 |
-| Starting utilization | 46% | 46.12% | f6149e5, R003 |
-| Outline | 5:1 | 618.19 x 123.66 um core | f6149e5, R003 |
-| SLVT share | at most 35% | 9.5% | f6149e5, R003 |
-| Pin edges, macro pairs, keep-outs, layers | plan, section 7 | floorplan check passed | f6149e5, R003 |
-| Scan | full scan, 8 chains | 8 chains stitched, floorplan check passed | f6149e5, R003 |
-| Constraints (sdc, constrained, exceptions), both modes | limits file | passed (signoff --early) | f6149e5, CI |
-| Mutants | 26 of 30, 14 of 20 in control | passed, 4 survivors (specification, section 10.6) | 8d5b20f, signoff mutants |
-| Line and branch coverage | at least 90% | passed | 8d5b20f, signoff coverage |
-| Gate-level simulation, synthesized and placed netlists | every run, four starts | passed (20 of 20) | 8d5b20f, signoff gatesim on R003 |
-| Equivalence, placed netlist against synthesis | proved | passed (func mode) | 8d5b20f, signoff equiv on R003 |
-| Crossings and structure | listed schemes, clean netlist | passed | 8d5b20f, signoff on R003 |
-| Four-state simulation | no control output unknown after reset | passed | bd60d9d, tools/xcheck_sim.sh |
-| Scan shift | every chain | 8 of 8 chains passed | bd60d9d, tools/scan_shift_sim.sh on R003 |
+| Cells, current RTL | under 57,000 for 4 taps | 66,572 logic (70,989 total), 10,313 registers | d4d7d59, R004 |
+| Cells, sign-off size check | at most 150,000 | 66,572 | d4d7d59, R004 |
+| Core clock setup at SS | 0 ps or better at 941 ps | -4.3 ps (placement, estimate) | d4d7d59, R004 |
+| Crossing bound | 941 ps | met (placement) | d4d7d59, R004 |
+| Hold at FF | 0 ps or better | 10.9 ps (placement, ideal clocks) | d4d7d59, R004 |
+| Starting utilization | 46% | 46.17% | d4d7d59, R004 |
+| Outline | 5:1 | 618.19 x 123.66 um core | d4d7d59, R004 |
+| SLVT share | at most 35% | 12.6% (placement) | d4d7d59, R004 |
+| Pin edges, macro pairs, keep-outs, layers | plan, section 7 | floorplan check passed | d4d7d59, R004 |
+| Scan | full scan, 8 chains | 10,274 scan flip-flops, shift simulation passed on 8 of 8 chains | d4d7d59, R004 |
+| Constraints (sdc, constrained, exceptions), both modes | limits file | passed (signoff --early) | d4d7d59, R004 |
+| Mutants | 26 of 30, 14 of 20 in control | passed, 4 survivors (specification, section 10.6) | d4d7d59, CI |
+| Line and branch coverage | at least 90% | passed | d4d7d59, R004 |
+| Gate-level simulation, synthesized and placed netlists | every run, four starts | passed (20 of 20) | d4d7d59, R004 |
+| Equivalence, placed netlist against synthesis | proved | passed (func mode) | d4d7d59, R004 |
+| Placed netlist against the RTL | proved | passed (1 of 33,399 points on 20,000 random cycles) | d4d7d59, R004 |
+| Crossings and structure | listed schemes, clean netlist | passed | d4d7d59, R004 |
+| Four-state simulation | no control output unknown after reset | passed | d4d7d59, CI |
 | Port-register skew, clock tree, routing, IR drop, DRC, LVS, power | limits file | not run | layout stopped |
 
 ## Building and testing
