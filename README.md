@@ -4,8 +4,8 @@ arequipa-agc is the 32-channel uplink channel filter, AGC and squelch block
 of a channel-selective public-safety repeater chip. Each channel arrives at
 3.2 Msps, is decimated by 16 through a 512-tap polyphase low-pass filter,
 levelled by a fast-attack, slow-decay gain loop, zeroed by squelch while it
-is idle, and interpolated by 16 back to the combiner. The block runs at
-1.0625 GHz in ASAP7, with 21 SRAM macros, and is built from SystemVerilog
+is idle, and interpolated by 16 back to the combiner. The block is built
+for 1.0625 GHz in ASAP7, with 21 SRAM macros, and is built from SystemVerilog
 RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Trial placement](runs/placement.png)
@@ -54,6 +54,19 @@ paths rest on typical-only SRAM views, so they are estimates.
 | Crossings and structure | listed schemes, clean netlist | passed | d4d7d59, R004 |
 | Four-state simulation | no control output unknown after reset | passed | d4d7d59, CI |
 | Port-register skew, clock tree, routing, IR drop, DRC, LVS, power | limits file | not run | layout stopped |
+
+## Open items
+
+- The tap count: the first synthesis is above the plan's threshold, and
+  by estimate three taps would still count about 59,000 logic cells,
+  because the sixteen history banks (about 24,900 cells) do not scale
+  with it (specification, section 9.3). signoff/pending lists the item.
+- Clock tree synthesis, routing, GDS, the whole sign-off run, power, IR
+  drop, DRC and LVS have not been run.
+- In shuffled frame order in_ready can fall for up to one decimation job
+  (design review, case C5), although the average rate holds.
+- Four mutants survive that no test at the ports can catch, and two
+  project checks have stated limits (specification, section 10.6).
 
 ## Building and testing
 
