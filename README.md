@@ -5,7 +5,7 @@ of a channel-selective public-safety repeater chip. Each channel arrives at
 3.2 Msps, is decimated by 16 through a 512-tap polyphase low-pass filter,
 levelled by a fast-attack, slow-decay gain loop, zeroed by squelch while it
 is idle, and interpolated by 16 back to the combiner. The block is built
-for 1.0625 GHz in ASAP7, with 21 SRAM macros, and is built from SystemVerilog
+for 1.0625 GHz in ASAP7, with 21 SRAM macros, and is made from SystemVerilog
 RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Trial placement](runs/placement.png)
