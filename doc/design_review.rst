@@ -91,10 +91,10 @@ C4    The half-cycle paths of the falling-edge      high      The duty cycle of 
       an ideal 50% duty cycle. At 45% half a                  is added on rise-to-fall and fall-to-rise
       cycle is 47 ps shorter, which the                       paths on top of 28 ps.
       read-modify-write merge cannot spare.
-C5    In frame order, a channel's group-completing  medium    Open. The full rate holds on average over     orders run (accepted rate
-      sample ends one frame and its next sample               frames, and the interface states that         and longest in_ready-low
-      starts the next, or channel c + 16 stands               in_ready may fall for up to one job. A write  time printed)
-      beside it. The write waits for the job that             buffer in each bank would remove the stall.
-      owns the bank, so in_ready falls for up to
-      one job although the order is legal.
+C5    In frame order, a channel's group-completing  medium    A twelve-entry write buffer in u_input        orders run (shuffled frames
+      sample ends one frame and its next sample               holds samples whose bank is owned or whose    at exactly 102.4 Msps with
+      starts the next, or channel c + 16 stands               channel is busy, and issues the oldest free   in_ready high), hazard rule
+      beside it. The write waits for the job that             write each cycle, keeping each bank's order.  1 and 2 assertions
+      owns the bank, so in_ready falls for up to              A cycle model finds at most seven samples
+      one job although the order is legal.                    waiting in frame order.
 ====  ============================================  ========  ============================================  ============================

@@ -100,16 +100,11 @@ which the Liberty view gives. The plan holds that delay to 400 ps at SS.
 
 The full rate of 102.4 Msps is specified for frame order, in which every
 32 consecutive samples hold one sample of each channel in any order. In
-round-robin order (0, 1, 2, ... 31) at 102.4 Msps in_ready stays high once
-initialization has ended. In other frame orders in_ready can fall while a
-hazard rule holds a sample at the head of the stream, for instance when one
-channel's samples stand close together across a frame boundary. The block
-then takes the held-back samples at up to one per cycle, so the full rate
-is kept on average as long as the channelizer holds the samples that it
-could not deliver. The longest in_ready low time in frame order is to be
-measured by the testbench's orders run, and the channelizer's buffer is
-sized from that figure. Orders that are not frame orders, such as bursts
-of one channel, are processed correctly at a lower rate.
+frame order at 102.4 Msps in_ready stays high once initialization has
+ended, so the channelizer needs no buffer for the block. Samples that wait
+for a decimation job are held in the block's write buffer. Orders that are
+not frame orders, such as bursts of one channel, fill that buffer and are
+then accepted at a lower rate, and they are processed correctly.
 
 3.2 Combiner stream and output pacing
 -------------------------------------

@@ -57,21 +57,16 @@ complex value of two 16-bit two's complement words.
 2.1 Channelizer stream
 ----------------------
 
-The channelizer may present samples in any channel order. The full rate is
-guaranteed in frame order, where every 32 consecutive samples hold one
-sample of each channel, as an average over frames. When a channel's
-group-completing sample and its next sample, or a sample of the channel
-that shares its bank, stand close together across a frame boundary, the
-write waits for the decimation job that owns the bank and in_ready falls
-for up to one job (140 cycles). The channelizer absorbs this in its own
-output buffer. In the orders run (seed 3), shuffled frames offered at
-exactly 102.4 Msps left a backlog of at most 22 samples at the source.
+The channelizer may present samples in any channel order. In frame order,
+where every 32 consecutive samples hold one sample of each channel in any
+order, the block accepts 102.4 Msps with in_ready held high after
+initialization. Other orders are processed correctly, and in_ready may fall
+while the write buffer waits for a decimation job (the specification,
+section 3.7).
 
-in_ready is low during reset and initialization, and while a hazard rule
-holds the sample at the head of the stream (the specification, section
-3.7). Input staging holds two samples, the head and a skid register, and
-in_ready comes from a flip-flop. One more sample can therefore be accepted
-behind a held sample before in_ready falls. in_valid may rise and fall
+in_ready is low during reset and initialization, and while the write buffer
+is full. in_ready comes from a flip-flop and falls while the buffer can
+still take the samples that it has allowed. in_valid may rise and fall
 freely, and in_chan, in_i and in_q are read only when in_valid and in_ready
 are both high.
 

@@ -44,77 +44,41 @@ module input_stage (
   end
 
   // ==========================================================================
-  // Port and skid registers
+  // Port register
   // ==========================================================================
+
+  // Depth of the write buffer. In frame order at 102.4 Msps it holds at most
+  // seven samples (specification, section 3.7), and in_ready falls only when
+  // it is full.
+  localparam int DEPTH = 12;
 
   logic        in_ready_q;
   logic        accept;
-
   logic        head_valid_q;
   logic [4:0]  head_chan_q;
   logic [31:0] head_data_q;
-  logic        skid_valid_q;
-  logic [4:0]  skid_chan_q;
-  logic [31:0] skid_data_q;
+  logic        head_gclk;
 
-  logic        issue;
-  logic        head_free;
-  logic        skid_valid_next;
-
-  assign accept          = in_valid && in_ready_q;
-  assign head_free       = !head_valid_q || issue;
-  assign skid_valid_next = !head_free && (skid_valid_q || accept);
+  assign accept = in_valid && in_ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      in_ready_q   <= 1'b0;
       head_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
     end else begin
-      in_ready_q   <= !init_q && !skid_valid_next;
-      skid_valid_q <= skid_valid_next;
-      if (head_free) begin
-        head_valid_q <= skid_valid_q || accept;
-      end
+      head_valid_q <= accept;
     end
   end
 
-  // Head and skid data
-  logic head_gclk;
-  logic skid_gclk;
-  logic head_load;
-  logic skid_load;
-
-  assign head_load = head_free && (skid_valid_q || accept);
-  assign skid_load = !head_free && accept;
-
   clock_gate u_gate_head (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (accept),
     .test_enable (scan_enable),
     .gclk        (head_gclk)
   );
 
-  clock_gate u_gate_skid (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_enable),
-    .gclk        (skid_gclk)
-  );
-
   always_ff @(posedge head_gclk) begin
-    if (skid_valid_q) begin
-      head_chan_q <= skid_chan_q;
-      head_data_q <= skid_data_q;
-    end else begin
-      head_chan_q <= in_chan;
-      head_data_q <= {in_q, in_i};
-    end
-  end
-
-  always_ff @(posedge skid_gclk) begin
-    skid_chan_q <= in_chan;
-    skid_data_q <= {in_q, in_i};
+    head_chan_q <= in_chan;
+    head_data_q <= {in_q, in_i};
   end
 
   assign in_ready = in_ready_q;
@@ -141,44 +105,215 @@ module input_stage (
   assign frame_tick = frame_tick_q;
 
   // ==========================================================================
-  // Write pointers and channel hold
+  // Write pointers
   // ==========================================================================
 
   logic [8:0]  pointer_q [32];
-  logic [31:0] busy_q;
   logic [8:0]  head_pointer;
-  logic [3:0]  head_bank;
-  logic        head_completes;
-  logic        hold;
 
-  assign head_pointer   = pointer_q[head_chan_q];
-  assign head_bank      = head_chan_q[3:0];
-  assign head_completes = head_pointer[3:0] == 4'd15;
-
-  // A channel stays busy from its group-completing write until the last
-  // history read of its job, so no sample lands on the job's oldest word.
-  assign hold = busy_q[head_chan_q]
-             || bank_owned[head_bank]
-             || (wcmd_out[47] && wcmd_out[45:42] == head_bank)
-             || (job_start && job_start_bank == head_bank);
-
-  assign issue = head_valid_q && !hold;
+  assign head_pointer = pointer_q[head_chan_q];
 
   always_ff @(posedge clk) begin
     for (int chan = 0; chan < 32; chan++) begin
       if (!rst_n_q) begin
         pointer_q[chan] <= 9'(chan % 16);
-      end else if (issue && head_chan_q == 5'(chan)) begin
+      end else if (head_valid_q && head_chan_q == 5'(chan)) begin
         pointer_q[chan] <= pointer_q[chan] + 9'd1;
       end
     end
   end
 
+  // ==========================================================================
+  // Write buffer
+  // ==========================================================================
+
+  // Entries are kept oldest first in positions 0 .. DEPTH-1, and the valid
+  // bits form a thermometer code. An entry holds bank, channel half, word,
+  // lane and sample.
+  logic [DEPTH-1:0]       entry_valid_q;
+  logic [DEPTH-1:0][3:0]  entry_bank_q;
+  logic [DEPTH-1:0]       entry_half_q;
+  logic [DEPTH-1:0][6:0]  entry_word_q;
+  logic [DEPTH-1:0][1:0]  entry_lane_q;
+  logic [DEPTH-1:0][31:0] entry_data_q;
+
+  logic [31:0]            busy_q;
+  logic [DEPTH-1:0]       older_same_bank;
+  logic [DEPTH-1:0]       eligible;
+  logic [DEPTH-1:0]       select;
+  logic [DEPTH-1:0]       shift;
+  logic [DEPTH-1:0]       valid_kept;
+  logic [DEPTH-1:0]       insert;
+  logic [DEPTH-1:0]       valid_next;
+  logic                   issue;
+
+  // Each bank's writes leave in the order accepted
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      older_same_bank[entry] = 1'b0;
+      for (int older = 0; older < entry; older++) begin
+        if (entry_valid_q[older] && entry_bank_q[older] == entry_bank_q[entry]) begin
+          older_same_bank[entry] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // A write waits while its bank is owned or about to be, while its bank
+  // took a write in the previous cycle, and while its channel is busy. A
+  // channel is busy from its group-completing write until the last history
+  // read of its job, so no sample lands on the job's oldest word.
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      eligible[entry] = entry_valid_q[entry]
+                     && !older_same_bank[entry]
+                     && !busy_q[{entry_half_q[entry], entry_bank_q[entry]}]
+                     && !bank_owned[entry_bank_q[entry]]
+                     && !(job_start && job_start_bank == entry_bank_q[entry])
+                     && !(wcmd_out[47] && wcmd_out[45:42] == entry_bank_q[entry]);
+    end
+  end
+
+  // Oldest eligible entry
+  always_comb begin
+    select = '0;
+    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+      if (eligible[entry]) begin
+        select = '0;
+        select[entry] = 1'b1;
+      end
+    end
+  end
+
+  assign issue = |eligible;
+
+  // Entries above the issued one move down by one
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      shift[entry] = 1'b0;
+      for (int below = 0; below <= entry; below++) begin
+        shift[entry] = shift[entry] | select[below];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (shift[entry]) begin
+        valid_kept[entry] = entry < DEPTH - 1 ? entry_valid_q[(entry + 1) % DEPTH] : 1'b0;
+      end else begin
+        valid_kept[entry] = entry_valid_q[entry];
+      end
+    end
+  end
+
+  // The new sample takes the first free position
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      insert[entry] = head_valid_q && !valid_kept[entry]
+                   && (entry == 0 || valid_kept[(entry + DEPTH - 1) % DEPTH]);
+    end
+  end
+
+  assign valid_next = valid_kept | insert;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      entry_valid_q <= '0;
+    end else begin
+      entry_valid_q <= valid_next;
+    end
+  end
+
+  // Entry fields, each position on its own gated clock
+  generate
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+      logic entry_gclk;
+      logic entry_load;
+      logic from_above;
+
+      assign from_above = entry < DEPTH - 1 && shift[entry] && entry_valid_q[(entry + 1) % DEPTH];
+      assign entry_load = insert[entry] || from_above;
+
+      clock_gate u_gate_entry (
+        .clk         (clk),
+        .enable      (entry_load),
+        .test_enable (scan_enable),
+        .gclk        (entry_gclk)
+      );
+
+      logic [3:0]  bank_q;
+      logic        half_q;
+      logic [6:0]  word_q;
+      logic [1:0]  lane_q;
+      logic [31:0] data_q;
+
+      always_ff @(posedge entry_gclk) begin
+        if (insert[entry]) begin
+          bank_q <= head_chan_q[3:0];
+          half_q <= head_chan_q[4];
+          word_q <= head_pointer[8:2];
+          lane_q <= head_pointer[1:0];
+          data_q <= head_data_q;
+        end else begin
+          bank_q <= entry_bank_q[(entry + 1) % DEPTH];
+          half_q <= entry_half_q[(entry + 1) % DEPTH];
+          word_q <= entry_word_q[(entry + 1) % DEPTH];
+          lane_q <= entry_lane_q[(entry + 1) % DEPTH];
+          data_q <= entry_data_q[(entry + 1) % DEPTH];
+        end
+      end
+
+      assign entry_bank_q[entry] = bank_q;
+      assign entry_half_q[entry] = half_q;
+      assign entry_word_q[entry] = word_q;
+      assign entry_lane_q[entry] = lane_q;
+      assign entry_data_q[entry] = data_q;
+    end
+  endgenerate
+
+  // Port ready
+  // A sample accepted now enters the buffer two cycles later, so in_ready
+  // counts the port register and the sample that may arrive next.
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      in_ready_q <= 1'b0;
+    end else begin
+      in_ready_q <= !init_q && !valid_next[DEPTH-1] && !(accept && valid_next[DEPTH-2]);
+    end
+  end
+
+  // Issued entry
+  logic [3:0]  issue_bank;
+  logic        issue_half;
+  logic [6:0]  issue_word;
+  logic [1:0]  issue_lane;
+  logic [31:0] issue_data;
+  logic        issue_completes;
+
+  always_comb begin
+    issue_bank = '0;
+    issue_half = '0;
+    issue_word = '0;
+    issue_lane = '0;
+    issue_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      issue_bank = issue_bank | ({4{select[entry]}} & entry_bank_q[entry]);
+      issue_half = issue_half | (select[entry] & entry_half_q[entry]);
+      issue_word = issue_word | ({7{select[entry]}} & entry_word_q[entry]);
+      issue_lane = issue_lane | ({2{select[entry]}} & entry_lane_q[entry]);
+      issue_data = issue_data | ({32{select[entry]}} & entry_data_q[entry]);
+    end
+  end
+
+  assign issue_completes = issue_word[1:0] == 2'b11 && issue_lane == 2'b11;
+
+  // Busy channels
   always_ff @(posedge clk) begin
     for (int chan = 0; chan < 32; chan++) begin
       if (!rst_n_q) begin
         busy_q[chan] <= 1'b0;
-      end else if (issue && head_completes && head_chan_q == 5'(chan)) begin
+      end else if (issue && issue_completes && {issue_half, issue_bank} == 5'(chan)) begin
         busy_q[chan] <= 1'b1;
       end else if (release_valid && release_chan == 5'(chan)) begin
         busy_q[chan] <= 1'b0;
@@ -217,10 +352,10 @@ module input_stage (
 
   // Initialization writes zeros at init_addr_q in every bank
   always_ff @(posedge wcmd_gclk) begin
-    wcmd_bank_q <= head_bank;
-    wcmd_addr_q <= init_q ? init_addr_q : {head_chan_q[4], head_pointer[8:2]};
-    wcmd_lane_q <= head_pointer[1:0];
-    wcmd_data_q <= head_data_q;
+    wcmd_bank_q <= issue_bank;
+    wcmd_addr_q <= init_q ? init_addr_q : {issue_half, issue_word};
+    wcmd_lane_q <= issue_lane;
+    wcmd_data_q <= issue_data;
   end
 
   assign wcmd_out = {wcmd_valid_q, wcmd_init_q, wcmd_bank_q, wcmd_addr_q, wcmd_lane_q, wcmd_data_q};
@@ -238,5 +373,10 @@ module input_stage (
   assert property (@(posedge clk) disable iff (!rst_n_q)
     !release_valid || busy_q[release_chan])
     else $error("release of channel %0d that is not busy", release_chan);
+
+  // The buffer has room for every accepted sample
+  assert property (@(posedge clk) disable iff (!rst_n_q)
+    !(head_valid_q && &valid_kept))
+    else $error("write buffer overflow");
 
 endmodule

@@ -120,10 +120,17 @@ module interpolator (
   logic        choice_valid_q;
 
   // A channel without credit may still go when its next sample waits, so
-  // that the sample can be taken once the old phases are out.
-  assign eligible       = pending_any & (credit_q | sample_waiting);
-  assign eligible_upper = eligible & ~((32'd2 << last_served_q) - 32'd1);
-  assign eligible_pick  = (eligible_upper != 32'd0) ? eligible_upper : eligible;
+  // that the sample can be taken once the old phases are out. That channel
+  // goes first, because u_gain and the decimator behind it stop until the
+  // sample is taken.
+  logic [31:0] eligible_waiting;
+
+  assign eligible         = pending_any & (credit_q | sample_waiting);
+  assign eligible_waiting = pending_any & sample_waiting;
+  assign eligible_upper   = eligible & ~((32'd2 << last_served_q) - 32'd1);
+  assign eligible_pick    = (eligible_waiting != 32'd0) ? eligible_waiting
+                          : (eligible_upper != 32'd0)   ? eligible_upper
+                          : eligible;
   assign eligible_first = eligible_pick & (~eligible_pick + 32'd1);
 
   always_comb begin

@@ -21,12 +21,7 @@ module arequipa_agc_tb;
   localparam int  RESET_GRACE         = 4;
   localparam int  INIT_FIRST_READY    = 257;
   localparam int  INIT_LAST_READY     = 263;
-  localparam int  HAZARD_GAP          = 128;
   localparam int  PACING_SLACK        = 64;
-  localparam int  JOB_CYCLES          = 144;
-  localparam int  BANK_SLACK          = 32;
-  localparam int  PATH_SAMPLES        = 4;
-  localparam int  STALL_BUBBLE        = 2;
   localparam int  FORMED_SETTLE       = 64;
   localparam int  ACCESS_BOUND_CORE   = 160;
   localparam int  ACCESS_BOUND_FAB    = 8;
@@ -34,6 +29,7 @@ module arequipa_agc_tb;
   localparam int  PROGRESS_LIMIT      = 200000;
   localparam int  DRAIN_QUIET         = 2000;
   localparam int  DRAIN_LIMIT         = 60000;
+  localparam int  IDLE_CYCLES         = 20480;
 
   localparam int  CORE_RESET_EDGES    = 16;
   localparam real CORE_RESET_NS       = 16.0;
@@ -84,11 +80,12 @@ module arequipa_agc_tb;
   localparam int ORDER_ROUND    = 0;
   localparam int ORDER_PAIRED   = 1;
   localparam int ORDER_SHUFFLED = 2;
+  localparam int ORDER_MIRRORED = 3;
+  localparam int ORDER_COUPLED  = 4;
 
   // input stall rules
-  localparam int STALL_FREE      = 0;
-  localparam int STALL_NEVER     = 1;
-  localparam int STALL_EXPLAINED = 2;
+  localparam int STALL_FREE  = 0;
+  localparam int STALL_NEVER = 1;
 
   // ==========================================================================
   // Ports and design
@@ -175,7 +172,6 @@ module arequipa_agc_tb;
   real         core_period_ns;
   int          error_count;
   int          error_limit;
-  bit          debug_stalls;
 
   function automatic void fail(input string message);
     error_count++;
@@ -226,7 +222,7 @@ module arequipa_agc_tb;
     if ($value$plusargs("period_ns=%f", period_plusarg)) begin
       core_period_ns = period_plusarg;
     end
-    period_ps = int'(core_period_ns * 1000.0 + 0.5);
+    period_ps = int'(core_period_ns * 1000.0);
     high_ns = real'(period_ps / 2) / 1000.0;
     low_ns  = real'(period_ps - period_ps / 2) / 1000.0;
     forever begin
@@ -400,29 +396,109 @@ module arequipa_agc_tb;
     end
   endfunction
 
-  function automatic void order_frames(input int kind, input int frames);
-    int slots [CHANNELS];
+  int frame_slots [CHANNELS];
+  int frames_shuffled;
+  int frames_mirrored;
+  int frames_coupled;
+
+  function automatic void frame_shuffle(input int count);
     int pick;
     int swap;
 
+    for (int position = count - 1; position > 0; position--) begin
+      pick = random_range(0, position);
+      swap = frame_slots[position];
+      frame_slots[position] = frame_slots[pick];
+      frame_slots[pick] = swap;
+    end
+  endfunction
+
+  function automatic void frame_take(input bit reversed);
+    for (int position = 0; position < channel_count; position++) begin
+      order_take(frame_slots[reversed ? channel_count - 1 - position : position]);
+    end
+  endfunction
+
+  function automatic void order_frames(input int kind, input int frames);
     for (int frame = 0; frame < frames; frame++) begin
       for (int position = 0; position < channel_count; position++) begin
         if (kind == ORDER_PAIRED) begin
-          slots[position] = (position >> 1) + 16 * (position & 1);
+          frame_slots[position] = (position >> 1) + 16 * (position & 1);
         end else begin
-          slots[position] = position;
+          frame_slots[position] = position;
         end
       end
       if (kind == ORDER_SHUFFLED) begin
-        for (int position = channel_count - 1; position > 0; position--) begin
-          pick = random_range(0, position);
-          swap = slots[position];
-          slots[position] = slots[pick];
-          slots[pick] = swap;
-        end
+        frame_shuffle(channel_count);
       end
-      for (int position = 0; position < channel_count; position++) begin
-        order_take(slots[position]);
+      frame_take(1'b0);
+    end
+  endfunction
+
+  // Channels c and c + 16 share a bank. Each pair stands together, and the
+  // pair whose next samples complete groups ends the frame, so the reversed
+  // frame after it puts both channels' following samples right behind them.
+  function automatic void frame_coupled();
+    int  pairs;
+    int  pair;
+    int  upper;
+    int  swap;
+    bit  placed;
+
+    pairs = channel_count / 2;
+    for (int position = 0; position < pairs; position++) begin
+      frame_slots[position] = position;
+    end
+    frame_shuffle(pairs);
+
+    placed = 1'b0;
+    for (int position = 0; position < pairs; position++) begin
+      pair = frame_slots[position];
+      if (!placed && (order_next[pair] + phase_of(pair)) % 16 == 15) begin
+        swap = frame_slots[pairs - 1];
+        frame_slots[pairs - 1] = pair;
+        frame_slots[position] = swap;
+        placed = 1'b1;
+      end
+    end
+
+    for (int position = pairs - 1; position >= 0; position--) begin
+      pair  = frame_slots[position];
+      upper = random_range(0, 1);
+      frame_slots[2 * position]     = pair + pairs * upper;
+      frame_slots[2 * position + 1] = pair + pairs * (1 - upper);
+    end
+  endfunction
+
+  // shuffled frames, mixed with frames followed by their own reverse
+  function automatic void order_mixed(input int frames);
+    int kind;
+    int frame;
+
+    frames_shuffled = 0;
+    frames_mirrored = 0;
+    frames_coupled  = 0;
+    frame = 0;
+    while (frame < frames) begin
+      kind = (frame == frames - 1) ? ORDER_SHUFFLED : random_range(ORDER_SHUFFLED, ORDER_COUPLED);
+      if (kind == ORDER_SHUFFLED) begin
+        order_frames(ORDER_SHUFFLED, 1);
+        frames_shuffled++;
+        frame++;
+      end else begin
+        if (kind == ORDER_MIRRORED) begin
+          for (int position = 0; position < channel_count; position++) begin
+            frame_slots[position] = position;
+          end
+          frame_shuffle(channel_count);
+          frames_mirrored += 2;
+        end else begin
+          frame_coupled();
+          frames_coupled += 2;
+        end
+        frame_take(1'b0);
+        frame_take(1'b1);
+        frame += 2;
       end
     end
   endfunction
@@ -571,16 +647,6 @@ module arequipa_agc_tb;
   int     credit_outputs   [CHANNELS];
   longint last_credit      [CHANNELS];
   longint group_cycle      [CHANNELS];
-  longint group_last       [CHANNELS];
-  longint bank_busy_until  [16];
-  longint job_end_estimate;
-  int     recent_channel   [PATH_SAMPLES];
-  int     unexplained_run;
-  longint hold_until;
-  int     hold_channel;
-  int     hold_spare;
-  int     held_samples;
-  int     last_channel;
   int     total_accepted;
   int     total_received;
   int     frame_ticks;
@@ -612,53 +678,13 @@ module arequipa_agc_tb;
       credit_outputs[c] = 0;
       last_credit[c]    = -1;
       group_cycle[c]    = -1;
-      group_last[c]     = -1;
     end
-    for (int bank = 0; bank < 16; bank++) begin
-      bank_busy_until[bank] = -1;
-    end
-    for (int k = 0; k < PATH_SAMPLES; k++) begin
-      recent_channel[k] = 0;
-    end
-    job_end_estimate  = 0;
-    unexplained_run   = 0;
     total_accepted    = 0;
     total_received    = 0;
     frame_ticks       = 0;
     last_tick_cycle   = -1;
     stall_cycles      = 0;
     previous_valid    = 1'b0;
-    hold_until        = -1;
-    hold_channel      = 0;
-    hold_spare        = 0;
-    held_samples      = 0;
-    last_channel      = 0;
-  endfunction
-
-  // Jobs are estimated to run one after another in the order their groups
-  // complete, JOB_CYCLES each. A job owns the bank of its channel, which it
-  // shares with channel c + 16, and a write waiting for that bank anywhere
-  // in the last PATH_SAMPLES accepted samples may stop the stream.
-  function automatic void estimate_job(input int channel);
-    longint start;
-    start = (job_end_estimate > core_cycle) ? job_end_estimate : core_cycle;
-    job_end_estimate = start + JOB_CYCLES;
-    bank_busy_until[channel % 16] = job_end_estimate + BANK_SLACK;
-  endfunction
-
-  function automatic bit stall_explained();
-    if (core_cycle < hold_until) begin
-      return 1'b1;
-    end
-    if (core_cycle <= bank_busy_until[int'(in_chan) % 16]) begin
-      return 1'b1;
-    end
-    for (int k = 0; k < PATH_SAMPLES; k++) begin
-      if (core_cycle <= bank_busy_until[recent_channel[k] % 16]) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
   endfunction
 
   function automatic int formed_samples(input int channel);
@@ -711,40 +737,17 @@ module arequipa_agc_tb;
     last_progress_cycle = core_cycle;
   endfunction
 
-  // The next sample of a channel whose job has not read its window may
-  // enter the input skid buffer. in_ready comes from a flop, so one more
-  // sample may follow it into the buffer, and then nothing is accepted until
-  // the job's last history read, at least HAZARD_GAP cycles after the
-  // group-completing sample.
+  // The hazard rules hold samples in the write buffer behind the port, so
+  // acceptance itself is only counted. The output comparison shows that no
+  // held sample was lost, reordered or written early.
   function automatic void check_accept();
     int channel;
 
     channel = int'(in_chan);
-    if (core_cycle < hold_until) begin
-      if (hold_spare > 0) begin
-        hold_spare--;
-      end else begin
-        fail($sformatf("channel %0d sample accepted as the second behind a held sample of channel %0d, %0d cycles after its group completed",
-                       channel, hold_channel, core_cycle - (hold_until - HAZARD_GAP)));
-      end
-    end
-    if (group_cycle[channel] >= 0 && core_cycle - group_cycle[channel] < HAZARD_GAP) begin
-      hold_until   = group_cycle[channel] + HAZARD_GAP;
-      hold_channel = channel;
-      hold_spare   = 1;
-      held_samples++;
-    end
     accepted_count[channel]++;
     total_accepted++;
-    last_channel = channel;
-    for (int k = PATH_SAMPLES - 1; k > 0; k--) begin
-      recent_channel[k] = recent_channel[k - 1];
-    end
-    recent_channel[0] = channel;
     if ((accepted_count[channel] + phase_of(channel)) % 16 == 0) begin
       group_cycle[channel] = core_cycle;
-      group_last[channel]  = core_cycle;
-      estimate_job(channel);
     end else begin
       group_cycle[channel] = -1;
     end
@@ -807,31 +810,16 @@ module arequipa_agc_tb;
         end
 
         if (stall_rule == STALL_NEVER && !in_ready) begin
-          fail("in_ready fell after initialization");
+          if (in_valid) begin
+            fail($sformatf("in_ready low after initialization, channel %0d sample offered at stream position %0d",
+                           in_chan, drive_position));
+          end else begin
+            fail("in_ready low after initialization");
+          end
         end
 
         if (in_valid && !in_ready && !drive_probe) begin
           stall_cycles++;
-          if (stall_rule == STALL_EXPLAINED) begin
-            if (stall_explained()) begin
-              unexplained_run = 0;
-            end else begin
-              unexplained_run++;
-            end
-            if (unexplained_run == STALL_BUBBLE + 1) begin
-              fail($sformatf("in_ready low %0d cycles for channel %0d, no job holds a bank of the last %0d samples",
-                             unexplained_run, in_chan, PATH_SAMPLES));
-              if (debug_stalls) begin
-                for (int c = 0; c < channel_count; c++) begin
-                  if (group_last[c] >= 0 && core_cycle - group_last[c] < 2000) begin
-                    $display("  channel %0d completed a group %0d cycles ago", c, core_cycle - group_last[c]);
-                  end
-                end
-              end
-            end
-          end
-        end else begin
-          unexplained_run = 0;
         end
 
         if (out_valid && out_ready) begin
@@ -1283,8 +1271,8 @@ module arequipa_agc_tb;
         missing++;
       end
     end
-    note($sformatf("%s: %0d inputs accepted, %0d outputs checked, %0d input stall cycles, %0d samples held",
-                   what, total_accepted, total_received, stall_cycles, held_samples));
+    note($sformatf("%s: %0d inputs accepted, %0d outputs checked, %0d input stall cycles",
+                   what, total_accepted, total_received, stall_cycles));
   endtask
 
   task automatic run_order(input int limit, input bit rate, input string what);
@@ -1727,38 +1715,55 @@ module arequipa_agc_tb;
   // ==========================================================================
 
   task automatic test_orders();
-    int paired_frames;
-    int shuffled_frames;
-    int paired_end;
+    int      paired_frames;
+    int      mixed_frames;
+    int      paired_end;
+    longint  start;
+    real     msps;
 
     load_case("workload");
     load_all();
-    paired_frames   = frames_for(64);
-    shuffled_frames = frames_for(paired_frames + 192) - paired_frames;
+    paired_frames = frames_for(64);
+    mixed_frames  = frames_for(paired_frames + 448) - paired_frames;
     order_clear();
     order_frames(ORDER_PAIRED, paired_frames);
     paired_end = order_length;
-    order_frames(ORDER_SHUFFLED, shuffled_frames);
+    order_mixed(mixed_frames);
 
+    // paired order as fast as in_ready allows
+    start = core_cycle;
     stream_start(paired_end, 1'b0);
     wait_position(paired_end);
-    note($sformatf("orders: %0d paired frames accepted, %0d stall cycles", paired_frames, stall_cycles));
+    msps = real'(paired_end) * 1000.0 / core_period_ns / real'(core_cycle - start);
+    note($sformatf("orders: %0d paired frames accepted at %0.2f Msps, %0d stall cycles",
+                   paired_frames, msps, stall_cycles));
 
-    stall_rule = STALL_EXPLAINED;
-    stall_cycles = 0;
+    // Once input stops, at most one job per channel and one per buffered
+    // sample remain. Each holds its bank for 133 cycles and waits in u_gain
+    // for at most 47 outputs of 8 cycles, so 40 jobs of 512 cycles leave the
+    // write buffer and the job queue empty.
+    wait_drain();
+    while (core_cycle - last_accept_cycle < IDLE_CYCLES) begin
+      @(posedge core_clk);
+    end
+    note($sformatf("orders: idle after the paired frames, %0d outputs checked", total_received));
+
+    // mixed frame orders at exactly 102.4 Msps
+    stall_rule       = STALL_NEVER;
+    stall_cycles     = 0;
     rate_accumulator = 0;
-    rate_backlog = 0;
+    rate_backlog     = 0;
     rate_backlog_max = 0;
-    drive_limit = order_length;
-    drive_rate = 1'b1;
+    start            = core_cycle;
+    drive_limit      = order_length;
+    drive_rate       = 1'b1;
+    wait_position(order_length);
+    msps = real'(order_length - paired_end) * 1000.0 / core_period_ns / real'(core_cycle - start);
     wait_drain();
     stream_stop();
     stall_rule = STALL_FREE;
-    if (rate_backlog_max > 128) begin
-      fail($sformatf("shuffled frames at 102.4 Msps fell %0d samples behind", rate_backlog_max));
-    end
-    note($sformatf("orders: shuffled frames: %0d stall cycles, largest backlog %0d samples",
-                   stall_cycles, rate_backlog_max));
+    note($sformatf("orders: %0d shuffled, %0d mirrored and %0d coupled frames accepted at %0.2f Msps, %0d stall cycles, largest backlog %0d samples",
+                   frames_shuffled, frames_mirrored, frames_coupled, msps, stall_cycles, rate_backlog_max));
     check_complete("orders");
   endtask
 
@@ -2866,7 +2871,6 @@ module arequipa_agc_tb;
     frames_override = 0;
     void'($value$plusargs("frames=%d", frames_override));
     error_limit = 20;
-    debug_stalls = $test$plusargs("debug_stalls");
     void'($value$plusargs("error_limit=%d", error_limit));
     watchdog_limit_ns = 5_000_000;
 
