@@ -60,7 +60,8 @@ complex value of two 16-bit two's complement words.
 The channelizer may present samples in any channel order. In frame order,
 where every 32 consecutive samples hold one sample of each channel in any
 order, the block accepts 102.4 Msps with in_ready held high after
-initialization. Other orders are processed correctly, and in_ready may fall
+initialization, while out_ready is high and no AHB-Lite access to a
+coefficient or state memory is waiting. Other orders are processed correctly, and in_ready may fall
 while the write buffer waits for a decimation job (the specification,
 section 3.7).
 
@@ -75,7 +76,8 @@ are both high.
 
 out_valid stays high with the same sample until out_ready takes it. The
 samples of one channel leave in order, 16 phases per narrowband sample. The
-order between channels is round robin, paced by the channelizer stream
+order between channels is round robin, paced by the channelizer stream,
+except that a channel whose next narrowband sample is waiting goes first
 (the specification, section 3.6). A combiner that is never ready stops the
 interpolator, which in turn stops the decimator and then in_ready.
 

@@ -10,9 +10,9 @@ import random
 CHANNELS = 32
 BANKS = 16
 CYCLES_PER_SAMPLE = 1062.5 / 102.4
-REPORT_DELAY = 11
+JOB_DELAY = 14
 JOB_SPACING = 128
-OWN_CYCLES = 134
+OWN_CYCLES = 135
 
 
 # -----------------------------------------------------------------------------
@@ -26,10 +26,12 @@ def frame_order(kind, frames, seed):
     for frame in range(frames):
         if kind == "round_robin":
             current = list(range(CHANNELS))
-        elif kind in ("mirrored", "coupled") and frame % 2 == 1:
+        elif kind in ("mirrored", "coupled", "split") and frame % 2 == 1:
             current = previous[::-1]
         elif kind == "coupled":
-            current = coupled_frame(frame, generator)
+            current = coupled_frame(frame, generator, 0)
+        elif kind == "split":
+            current = coupled_frame(frame, generator, 1 + generator.randrange(2))
         else:
             current = list(range(CHANNELS))
             generator.shuffle(current)
@@ -38,18 +40,21 @@ def frame_order(kind, frames, seed):
     return order
 
 
-def coupled_frame(frame, generator):
+def coupled_frame(frame, generator, gap):
     """Channels c and c + 16 side by side, and the pair that completes its
-    groups in this frame at its end."""
+    groups in this frame at its end, split by gap other samples."""
     completing = 15 - frame % 16
     banks = [bank for bank in range(BANKS) if bank != completing]
     generator.shuffle(banks)
     current = []
-    for bank in banks + [completing]:
+    for bank in banks:
         pair = [bank, bank + BANKS]
         generator.shuffle(pair)
         current.extend(pair)
-    return current
+    pair = [completing, completing + BANKS]
+    generator.shuffle(pair)
+    tail = current[len(current) - gap:] if gap else []
+    return current[:len(current) - gap] + [pair[0]] + tail + [pair[1]]
 
 
 # -----------------------------------------------------------------------------
@@ -110,7 +115,7 @@ def run(order, depth):
             last_write_bank = channel % BANKS
             if completes:
                 busy[channel] = True
-                reports.setdefault(cycle + REPORT_DELAY, []).append(channel)
+                reports.setdefault(cycle + JOB_DELAY, []).append(channel)
 
         # Port register into the buffer
         while port and len(entries) < depth:
@@ -139,7 +144,7 @@ def search(frames, steps, seed, depth):
     """Swap channels within frames and keep any change that does not lower
     the largest occupancy."""
     generator = random.Random(seed)
-    order = frame_order("coupled", frames, seed)
+    order = frame_order("split", frames, seed)
     best = run(order, depth)[0]
     for step in range(steps):
         frame = generator.randrange(frames)
@@ -162,7 +167,7 @@ def main():
     parser.add_argument("--depth", type=int, default=64)
     arguments = parser.parse_args()
 
-    for kind in ("round_robin", "shuffled", "mirrored", "coupled"):
+    for kind in ("round_robin", "shuffled", "mirrored", "coupled", "split"):
         seeds = 1 if kind == "round_robin" else arguments.seeds
         largest = 0
         stalls = 0
