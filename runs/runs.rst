@@ -26,8 +26,11 @@ R003    f6149e5, f6149e5           placement  -4.0      -0.008     9.8        - 
 R004    d4d7d59, d4d7d59           placement  -4.3      -0.008     10.9       -         -      9,846            packed register arrays
                                                                                                                 and one arithmetic
                                                                                                                 package (CI run)
+R005    f2957d2, bd60d9d           placement  +13.7     0.0        6.8        -         -      10,319           write buffer in input
+                                                                                                                staging (C5)
 ======  =========================  =========  ========  =========  =========  ========  =====  ===============  =========================
 
-The record of R001 to R004 is trial_placement.rst. The TNS of R002 adds
+The record of R001 to R004 is trial_placement.rst, and that of R005 is
+write_buffer.rst. The TNS of R002 adds
 the core_clk endpoints and the fab_rst_n crossing path, which misses its
 bound by 1,097 ps for a reason given in the record.
