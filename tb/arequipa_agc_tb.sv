@@ -82,6 +82,7 @@ module arequipa_agc_tb;
   localparam int ORDER_SHUFFLED = 2;
   localparam int ORDER_MIRRORED = 3;
   localparam int ORDER_COUPLED  = 4;
+  localparam int ORDER_SPLIT    = 5;
 
   // input stall rules
   localparam int STALL_FREE  = 0;
@@ -377,12 +378,26 @@ module arequipa_agc_tb;
   // Stream order
   // ==========================================================================
 
-  int order_list [MAX_INPUTS];
-  int order_length;
-  int order_next [CHANNELS];
+  int  order_list [MAX_INPUTS];
+  byte order_kind [MAX_INPUTS];
+  int  order_length;
+  int  order_next [CHANNELS];
+  int  order_kind_now;
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      ORDER_PAIRED:   return "paired";
+      ORDER_SHUFFLED: return "shuffled";
+      ORDER_MIRRORED: return "mirrored";
+      ORDER_COUPLED:  return "coupled";
+      ORDER_SPLIT:    return "split-pair";
+      default:        return "round-robin";
+    endcase
+  endfunction
 
   function automatic void order_clear();
-    order_length = 0;
+    order_length   = 0;
+    order_kind_now = ORDER_ROUND;
     for (int c = 0; c < channel_count; c++) begin
       order_next[c] = 0;
     end
@@ -391,6 +406,7 @@ module arequipa_agc_tb;
   function automatic void order_take(input int channel);
     if (order_next[channel] < channel_samples[channel]) begin
       order_list[order_length] = channel_index[channel][order_next[channel]];
+      order_kind[order_length] = byte'(order_kind_now);
       order_length++;
       order_next[channel]++;
     end
@@ -400,6 +416,7 @@ module arequipa_agc_tb;
   int frames_shuffled;
   int frames_mirrored;
   int frames_coupled;
+  int frames_split;
 
   function automatic void frame_shuffle(input int count);
     int pick;
@@ -420,6 +437,7 @@ module arequipa_agc_tb;
   endfunction
 
   function automatic void order_frames(input int kind, input int frames);
+    order_kind_now = kind;
     for (int frame = 0; frame < frames; frame++) begin
       for (int position = 0; position < channel_count; position++) begin
         if (kind == ORDER_PAIRED) begin
@@ -435,31 +453,48 @@ module arequipa_agc_tb;
     end
   endfunction
 
+  // move the pair whose groups complete due frames from now (modulo 16)
+  function automatic void pair_place(input int due, input int target);
+    int pair;
+    for (int position = 0; position < channel_count / 2; position++) begin
+      pair = frame_slots[position];
+      if ((order_next[pair] + phase_of(pair) + due) % 16 == 15) begin
+        frame_slots[position] = frame_slots[target];
+        frame_slots[target]   = pair;
+        return;
+      end
+    end
+    fail($sformatf("no channel pair completes its groups %0d frames ahead", due));
+  endfunction
+
   // Channels c and c + 16 share a bank. Each pair stands together, and the
   // pair whose next samples complete groups ends the frame, so the reversed
   // frame after it puts both channels' following samples right behind them.
-  function automatic void frame_coupled();
-    int  pairs;
-    int  pair;
-    int  upper;
-    int  swap;
-    bit  placed;
+  //
+  // A split-pair frame has one or two other samples (gap) between the
+  // completing channels, so the first one's job holds the bank while the
+  // second one's write waits, and the next frame's pair, placed just ahead,
+  // queues its two jobs before the second. A split-pair frame that follows
+  // another one opens with the two banks still held from it.
+  function automatic void frame_coupled(input int gap, input bit follows);
+    int pairs;
+    int pair;
+    int upper;
+    int first;
 
     pairs = channel_count / 2;
     for (int position = 0; position < pairs; position++) begin
       frame_slots[position] = position;
     end
     frame_shuffle(pairs);
-
-    placed = 1'b0;
-    for (int position = 0; position < pairs; position++) begin
-      pair = frame_slots[position];
-      if (!placed && (order_next[pair] + phase_of(pair)) % 16 == 15) begin
-        swap = frame_slots[pairs - 1];
-        frame_slots[pairs - 1] = pair;
-        frame_slots[position] = swap;
-        placed = 1'b1;
-      end
+    pair_place(0, pairs - 1);
+    if (gap > 0) begin
+      pair_place(1, pairs - 3);
+    end
+    if (gap > 0 && follows) begin
+      upper = random_range(0, 1);
+      pair_place(14, upper);
+      pair_place(15, 1 - upper);
     end
 
     for (int position = pairs - 1; position >= 0; position--) begin
@@ -468,37 +503,62 @@ module arequipa_agc_tb;
       frame_slots[2 * position]     = pair + pairs * upper;
       frame_slots[2 * position + 1] = pair + pairs * (1 - upper);
     end
+
+    // split the completing pair
+    first = frame_slots[channel_count - 2];
+    for (int position = channel_count - 2; position > channel_count - 2 - gap; position--) begin
+      frame_slots[position] = frame_slots[position - 1];
+    end
+    frame_slots[channel_count - 2 - gap] = first;
   endfunction
 
-  // shuffled frames, mixed with frames followed by their own reverse
+  // Shuffled frames, mixed with frames followed by their own reverse.
+  // Split-pair frames come in runs of up to four pairs.
   function automatic void order_mixed(input int frames);
     int kind;
     int frame;
+    int repeats;
+    bit follows;
 
     frames_shuffled = 0;
     frames_mirrored = 0;
     frames_coupled  = 0;
+    frames_split    = 0;
     frame = 0;
     while (frame < frames) begin
-      kind = (frame == frames - 1) ? ORDER_SHUFFLED : random_range(ORDER_SHUFFLED, ORDER_COUPLED);
+      kind = (frame == frames - 1) ? ORDER_SHUFFLED : random_range(ORDER_SHUFFLED, ORDER_SPLIT);
+      order_kind_now = kind;
       if (kind == ORDER_SHUFFLED) begin
         order_frames(ORDER_SHUFFLED, 1);
         frames_shuffled++;
         frame++;
-      end else begin
-        if (kind == ORDER_MIRRORED) begin
-          for (int position = 0; position < channel_count; position++) begin
-            frame_slots[position] = position;
+      end
+
+      repeats = (kind == ORDER_SPLIT) ? random_range(1, 4) : 1;
+      follows = 1'b0;
+      while (kind != ORDER_SHUFFLED && repeats > 0 && frame + 2 <= frames) begin
+        case (kind)
+          ORDER_MIRRORED: begin
+            for (int position = 0; position < channel_count; position++) begin
+              frame_slots[position] = position;
+            end
+            frame_shuffle(channel_count);
+            frames_mirrored += 2;
           end
-          frame_shuffle(channel_count);
-          frames_mirrored += 2;
-        end else begin
-          frame_coupled();
-          frames_coupled += 2;
-        end
+          ORDER_COUPLED: begin
+            frame_coupled(0, 1'b0);
+            frames_coupled += 2;
+          end
+          default: begin
+            frame_coupled(random_range(1, 2), follows);
+            frames_split += 2;
+          end
+        endcase
         frame_take(1'b0);
         frame_take(1'b1);
         frame += 2;
+        repeats--;
+        follows = 1'b1;
       end
     end
   endfunction
@@ -811,10 +871,11 @@ module arequipa_agc_tb;
 
         if (stall_rule == STALL_NEVER && !in_ready) begin
           if (in_valid) begin
-            fail($sformatf("in_ready low after initialization, channel %0d sample offered at stream position %0d",
-                           in_chan, drive_position));
+            fail($sformatf("in_ready low after initialization, channel %0d sample offered at stream position %0d in a %s frame",
+                           in_chan, drive_position, kind_name(order_kind[drive_position])));
           end else begin
-            fail("in_ready low after initialization");
+            fail($sformatf("in_ready low after initialization, next sample at stream position %0d in a %s frame",
+                           drive_position, kind_name(order_kind[drive_position])));
           end
         end
 
@@ -1749,6 +1810,8 @@ module arequipa_agc_tb;
     note($sformatf("orders: idle after the paired frames, %0d outputs checked", total_received));
 
     // mixed frame orders at exactly 102.4 Msps
+    note($sformatf("orders: offering %0d shuffled, %0d mirrored, %0d coupled and %0d split-pair frames",
+                   frames_shuffled, frames_mirrored, frames_coupled, frames_split));
     stall_rule       = STALL_NEVER;
     stall_cycles     = 0;
     rate_accumulator = 0;
@@ -1762,8 +1825,8 @@ module arequipa_agc_tb;
     wait_drain();
     stream_stop();
     stall_rule = STALL_FREE;
-    note($sformatf("orders: %0d shuffled, %0d mirrored and %0d coupled frames accepted at %0.2f Msps, %0d stall cycles, largest backlog %0d samples",
-                   frames_shuffled, frames_mirrored, frames_coupled, msps, stall_cycles, rate_backlog_max));
+    note($sformatf("orders: %0d mixed frames accepted at %0.2f Msps, %0d stall cycles, largest backlog %0d samples",
+                   mixed_frames, msps, stall_cycles, rate_backlog_max));
     check_complete("orders");
   endtask
 
