@@ -10,7 +10,7 @@ RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Trial placement](runs/placement.png)
 
-The picture is the trial placement (run R004): sixteen history banks in
+The picture is the trial placement (run R005): sixteen history banks in
 facing pairs along the north edge, the decimator in the centre and the
 interpolator and gain loop at the east end.
 
@@ -20,9 +20,11 @@ The design is not signed off. The RTL of every unit passes its testbench,
 coverage and the sign-off function checks that have run. The first
 synthesis counted 73,933 logic cells at four taps per cycle, above the
 plan's threshold of 57,000, so the tap count is referred back to the
-architects and layout work has stopped after the trial placement. Shorter
-multiplier stages later brought the count to 66,572 and the placed setup
-slack at SS to -4.3 ps. The record is runs/trial_placement.rst.
+architects and layout work has stopped after the trial placement. The RTL
+now counts 69,546 logic cells, with a write buffer in input staging that
+keeps in_ready high in every frame order at 102.4 Msps, and places with
++13.7 ps of setup slack at SS. The records are runs/trial_placement.rst
+and runs/write_buffer.rst.
 
 ## Targets and results
 
@@ -32,40 +34,42 @@ paths rest on typical-only SRAM views, so they are estimates.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Throughput, round-robin workload | at least 102.4 Msps | 121.59 Msps | d4d7d59, CI signoff bench |
-| Exact rate, in_ready never falls | 102.4 Msps | held | d4d7d59, CI signoff bench (rate run) |
+| Throughput, round-robin workload | at least 102.4 Msps | 129.34 Msps | f2957d2, signoff bench |
+| Exact rate, in_ready never falls | 102.4 Msps | held | f2957d2, signoff bench (rate run) |
+| Frame orders at 102.4 Msps, in_ready never falls | design review R5, C5 | held (448 shuffled, mirrored, coupled and split-pair frames) | b1d3188, orders run |
 | Cells at first synthesis | under 57,000 for 4 taps | 73,933 logic (78,930 total) | fd96794, R001 |
-| Cells, current RTL | under 57,000 for 4 taps | 66,572 logic (70,989 total), 10,313 registers | d4d7d59, R004 |
-| Cells, sign-off size check | at most 150,000 | 66,572 | d4d7d59, R004 |
-| Core clock setup at SS | 0 ps or better at 941 ps | -4.3 ps (placement, estimate) | d4d7d59, R004 |
-| Crossing bound | 941 ps | met (placement) | d4d7d59, R004 |
-| Hold at FF | 0 ps or better | 10.9 ps (placement, ideal clocks) | d4d7d59, R004 |
-| Starting utilization | 46% | 46.17% | d4d7d59, R004 |
-| Outline | 5:1 | 618.19 x 123.66 um core | d4d7d59, R004 |
-| SLVT share | at most 35% | 12.6% (placement) | d4d7d59, R004 |
-| Pin edges, macro pairs, keep-outs, layers | plan, section 7 | floorplan check passed | d4d7d59, R004 |
-| Scan | full scan, 8 chains | 10,274 scan flip-flops, shift simulation passed on 8 of 8 chains | d4d7d59, R004 |
+| Cells, current RTL | under 57,000 for 4 taps | 69,546 logic (74,391 total), 10,839 registers | f2957d2, R005 |
+| Cells, sign-off size check | at most 150,000 | 69,546 | f2957d2, R005 |
+| Core clock setup at SS | 0 ps or better at 941 ps | +13.7 ps (placement, estimate) | f2957d2, R005 |
+| Crossing bound | 941 ps | met (placement) | f2957d2, R005 |
+| Hold at FF | 0 ps or better | 6.8 ps (placement, ideal clocks) | f2957d2, R005 |
+| Starting utilization | 46% | 46.00% synthesized, 46.32% placed | f2957d2, R005 |
+| Outline | 5:1 | 623.81 x 124.74 um core | f2957d2, R005 |
+| SLVT share | at most 35% | 9.6% (placement) | f2957d2, R005 |
+| Pin edges, macro pairs, keep-outs, layers | plan, section 7 | floorplan check passed | f2957d2, R005 |
+| Scan | full scan, 8 chains | 10,800 scan flip-flops in 8 chains | f2957d2, R005 |
 | Constraints (sdc, constrained, exceptions), both modes | limits file | passed (signoff --early) | d4d7d59, R004 |
-| Mutants | 26 of 30, 14 of 20 in control | passed, 4 survivors (specification, section 10.6) | d4d7d59, CI |
-| Line and branch coverage | at least 90% | passed | d4d7d59, R004 |
-| Gate-level simulation, synthesized and placed netlists | every run, four starts | passed (20 of 20) | d4d7d59, R004 |
-| Equivalence, placed netlist against synthesis | proved | passed (func mode) | d4d7d59, R004 |
-| Placed netlist against the RTL | proved | passed (1 of 33,399 points on 20,000 random cycles) | d4d7d59, R004 |
-| Crossings and structure | listed schemes, clean netlist | passed | d4d7d59, R004 |
+| Mutants | at least 85%, 70% in control | 26 of 30, 18 of 20 in control, 6 survivors (specification, section 10.6) | f2957d2, signoff mutants |
+| Line and branch coverage | at least 90% | 99.7% lines, 99.3% branches | f2957d2, signoff coverage |
+| Gate-level simulation, synthesized and placed netlists | every run, four starts | passed (20 of 20) | f2957d2, R005 |
+| Equivalence, placed netlist against synthesis | proved | passed (func mode) | f2957d2, R005 |
+| Placed netlist against the RTL | proved | passed (1 of 34,977 points on 20,000 random cycles) | f2957d2, R005 |
+| Crossings and structure | listed schemes, clean netlist | passed | f2957d2, R005 |
 | Four-state simulation | no control output unknown after reset | passed | d4d7d59, CI |
 | Port-register skew, clock tree, routing, IR drop, DRC, LVS, power | limits file | not run | layout stopped |
 
 ## Open items
 
 - The tap count: the first synthesis is above the plan's threshold, and
-  by estimate three taps would still count about 59,000 logic cells,
-  because the sixteen history banks (about 24,900 cells) do not scale
-  with it (specification, section 9.3). signoff/pending lists the item.
+  by estimate three taps would still count about 61,000 logic cells,
+  because the sixteen history banks (about 24,900 cells) and the write
+  buffer do not scale with it (specification, section 9.3).
+  signoff/pending lists the item.
 - Clock tree synthesis, routing, GDS, the whole sign-off run, power, IR
   drop, DRC and LVS have not been run.
-- In shuffled frame order in_ready can fall for up to one decimation job
-  (design review, case C5), although the average rate holds.
-- Four mutants survive that no test at the ports can catch, and two
+- The write buffer's depth rests on a cycle model and on the testbench's
+  frame orders, not on a proof of the worst frame order.
+- Six mutants survive that no test at the ports can catch, and two
   project checks have stated limits (specification, section 10.6).
 
 ## Building and testing
