@@ -14,8 +14,10 @@ coverage.
 1. Cases
 ========
 
-Cases R1 to R11 come from the first review and C1 to C4 from a second
-reading of the plan. Run names are those of the specification, section
+Cases R1 to R11 come from the first review, C1 to C4 from a second
+reading of the plan and C5 from the testbench's orders run. Cases W1 to W5
+come from a review of the write buffer that closes C5, by an engineer who
+had no part in it. Run names are those of the specification, section
 10.1, and the assertions are those of its section 10.2.
 
 ====  ============================================  ========  ============================================  ============================
@@ -97,4 +99,24 @@ C5    In frame order, a channel's group-completing  medium    A twelve-entry wri
       beside it. The write waits for the job that             write each cycle, keeping each bank's order.  1 and 2 assertions
       owns the bank, so in_ready falls for up to              A cycle model finds at most seven samples
       one job although the order is legal.                    waiting in frame order.
+W1    The buffer's cycle model started a job 11     medium    The model takes the RTL's latencies (job      orders run (split-pair
+      cycles after the group-completing write and             start 14 cycles after the write, bank free    frames), cycle model
+      freed the bank after 134, against 14 and                135 cycles after the job start) and the       (specification, section
+      135 in the RTL. Its worst order held 3                  split-pair orders, which reach seven          3.7)
+      samples in the RTL, while a pair split by               samples. Nine entries are needed, and the
+      one sample at the frame's end reached 7.                buffer has twelve.
+W2    No run exercised the buffer's sizing. The     medium    The orders run adds split-pair frames, which  orders run
+      whole testbench passed with six or eight                drop in_ready with six or seven entries in
+      entries.                                                every seed.
+W3    The interface still gave the order between    low       Interface, section 2.2 now states the         ahb and workload runs
+      channels on the combiner stream as round                priority.                                     (output order per channel)
+      robin after the interpolator began to serve
+      a channel with a waiting sample first.
+W4    The full rate was stated without its          low       Interface, section 2.1 states the full rate   rate and orders runs
+      conditions. With out_ready low for long                 while out_ready is high and no coefficient
+      stretches, in_ready stays low for as long.              or state access waits.
+W5    Twelve entries cost about 3,600 cells where   low       Not adopted. The cycle model is not a proof   sign-off size check
+      the model asks for nine entries.                        of the worst order, and the three spare
+                                                              entries cost about 1,000 cells, 1.5% of the
+                                                              count.
 ====  ============================================  ========  ============================================  ============================
