@@ -47,15 +47,15 @@ paths rest on typical-only SRAM views, so they are estimates.
 | Outline | 5:1 | 623.81 x 124.74 um core | f2957d2, R005 |
 | SLVT share | at most 35% | 9.6% (placement) | f2957d2, R005 |
 | Pin edges, macro pairs, keep-outs, layers | plan, section 7 | floorplan check passed | f2957d2, R005 |
-| Scan | full scan, 8 chains | 10,800 scan flip-flops in 8 chains | f2957d2, R005 |
-| Constraints (sdc, constrained, exceptions), both modes | limits file | passed (signoff --early) | d4d7d59, R004 |
+| Scan | full scan, 8 chains | 10,800 scan flip-flops, shift simulation passed on 8 of 8 chains | 21e0669, CI |
+| Constraints (sdc, constrained, exceptions), both modes | limits file | passed (signoff --early, 48,667 timed endpoints) | 21e0669, CI |
 | Mutants | at least 85%, 70% in control | 26 of 30, 18 of 20 in control, 6 survivors (specification, section 10.6) | f2957d2, signoff mutants |
 | Line and branch coverage | at least 90% | 99.7% lines, 99.3% branches | f2957d2, signoff coverage |
 | Gate-level simulation, synthesized and placed netlists | every run, four starts | passed (20 of 20) | f2957d2, R005 |
 | Equivalence, placed netlist against synthesis | proved | passed (func mode) | f2957d2, R005 |
 | Placed netlist against the RTL | proved | passed (1 of 34,977 points on 20,000 random cycles) | f2957d2, R005 |
 | Crossings and structure | listed schemes, clean netlist | passed | f2957d2, R005 |
-| Four-state simulation | no control output unknown after reset | passed | d4d7d59, CI |
+| Four-state simulation | no control output unknown after reset | passed | 21e0669, CI |
 | Port-register skew, clock tree, routing, IR drop, DRC, LVS, power | limits file | not run | layout stopped |
 
 ## Open items
@@ -82,7 +82,7 @@ runs the flow through placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supply connections, and the
 floorplan and scan check), runs `signoff run --early` on the placed
 database, and shifts a pattern through every scan chain of it. It takes
-about 30 minutes on 15 cores.
+about 27 minutes on 15 cores.
 
 Other targets:
 
