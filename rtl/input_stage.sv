@@ -47,9 +47,8 @@ module input_stage (
   // Port register
   // ==========================================================================
 
-  // Depth of the write buffer. In frame order at 102.4 Msps it holds at most
-  // seven samples (specification, section 3.7), and in_ready falls only when
-  // it is full.
+  // Write buffer depth. In frame order at 102.4 Msps at most seven samples
+  // wait, and in_ready falls only when the buffer is full.
   localparam int DEPTH = 12;
 
   logic        in_ready_q;
