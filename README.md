@@ -49,7 +49,7 @@ paths rest on typical-only SRAM views, so they are estimates.
 | Pin edges, macro pairs, keep-outs, layers | plan, section 7 | floorplan check passed | f2957d2, R005 |
 | Scan | full scan, 8 chains | 10,800 scan flip-flops, shift simulation passed on 8 of 8 chains | 21e0669, CI |
 | Constraints (sdc, constrained, exceptions), both modes | limits file | passed (signoff --early, 48,667 timed endpoints) | 21e0669, CI |
-| Mutants | at least 85%, 70% in control | 26 of 30, 18 of 20 in control, 6 survivors (specification, section 10.6) | f2957d2, signoff mutants |
+| Mutants | at least 85%, 70% in control | 26 of 30, 19 of 20 in control (2 proved equivalent), 5 survivors (specification, section 10.6) | 78e291e, signoff mutants |
 | Line and branch coverage | at least 90% | 99.7% lines, 99.3% branches | f2957d2, signoff coverage |
 | Gate-level simulation, synthesized and placed netlists | every run, four starts | passed (20 of 20) | f2957d2, R005 |
 | Equivalence, placed netlist against synthesis | proved | passed (func mode) | f2957d2, R005 |
@@ -69,7 +69,7 @@ paths rest on typical-only SRAM views, so they are estimates.
   drop, DRC and LVS have not been run.
 - The write buffer's depth rests on a cycle model and on the testbench's
   frame orders, not on a proof of the worst frame order.
-- Six mutants survive that no test at the ports can catch, and two
+- Five mutants survive that no test at the ports can catch, and two
   project checks have stated limits (specification, section 10.6).
 
 ## Building and testing
