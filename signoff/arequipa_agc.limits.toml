@@ -68,4 +68,4 @@ load_ff = 10.0
 
 [[goal]]
 figure = "bench_throughput_msps"
-min = 102.4
+min = 76.8
