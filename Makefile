@@ -120,7 +120,8 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/arequipa_agc.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 
-.PHONY: test-model test-cases signoff-function signoff-early xcheck scan-sim ci
+.PHONY: test-model test-cases signoff-function signoff-early early-run xcheck scan-sim scan-run \
+        ci ci-function ci-layout
 
 # Model checks against hand-computed values
 test-model:
@@ -138,6 +139,9 @@ signoff-function:
 
 # Constraints and taps of the placed database in both modes
 signoff-early: flow-place
+	$(MAKE) --no-print-directory early-run
+
+early-run:
 	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb \
 	  --out $(SIGNOFF_OUT)/early
 
@@ -147,9 +151,21 @@ xcheck:
 
 # A pattern through every scan chain of the newest flow database
 scan-sim: flow-place
+	$(MAKE) --no-print-directory scan-run
+
+scan-run:
 	cd $(PROJECT_DIR) && bash tools/scan_shift_sim.sh
 
-ci: test-model test-cases xcheck signoff-function ci-flow signoff-early scan-sim
+# The function checks and the layout checks share no file, so they run side
+# by side: the flow at NUM_CORES threads, the function group on the rest.
+# Each group stops at its first failure, and the target fails if either does.
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-layout
+
+ci-function: test-model test-cases xcheck signoff-function
+
+ci-layout: ci-flow
+	$(MAKE) --no-print-directory -j2 --output-sync=target early-run scan-run
 
 # ----------------------------------------------------------------------------
 # Layout picture
