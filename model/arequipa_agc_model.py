@@ -4,7 +4,8 @@
 
 from dataclasses import dataclass, field
 
-CHANNELS = 32
+CHANNELS = 24
+CHANNEL_TAGS = 32
 TAPS = 512
 DECIMATION = 16
 INTERPOLATION_TAPS = TAPS // DECIMATION
@@ -35,8 +36,20 @@ def stored_coefficient(value):
     return signed16(0x8001 if value == 0x8000 else value)
 
 
+# Channels 16 to 23 take the odd phases, so that frames of two jobs and
+# frames of one job alternate.
 def channel_phase(channel):
+    if channel < 16:
+        return channel
+    return 2 * (channel - 16) + 1
+
+
+def history_bank(channel):
     return channel % 16
+
+
+def completion_frame(channel):
+    return (15 - channel_phase(channel)) % DECIMATION
 
 
 # -----------------------------------------------------------------------------
@@ -78,7 +91,7 @@ class Registers:
             self.agc_enable = data & 1
             self.squelch_enable = (data >> 1) & 1
         elif address == PROTO_SEL:
-            self.proto_select = data
+            self.proto_select = data & ((1 << CHANNELS) - 1)
         elif address == AGC_REF:
             self.agc_reference = data & 0xFFFF
         elif address == AGC_SHIFT:
@@ -110,6 +123,24 @@ def registers_after(writes):
     for address, data in writes:
         registers.write(address, data)
     return registers
+
+
+STATUS_PROTO_IDLE = 0
+STATUS_CHAN_DROP = 2
+
+
+def status_word(proto_idle, chan_drop):
+    return proto_idle[0] | (proto_idle[1] << 1) | (chan_drop << STATUS_CHAN_DROP)
+
+
+# CHAN_DROP for one core_clk cycle. A set and a clear in the same cycle leave
+# the bit set.
+def next_chan_drop(chan_drop, dropped, status_write):
+    if dropped:
+        return 1
+    if status_write is not None and (status_write >> STATUS_CHAN_DROP) & 1:
+        return 0
+    return chan_drop
 
 
 # -----------------------------------------------------------------------------
@@ -278,6 +309,40 @@ def interpolate(z, m, f, phase):
 
 
 # -----------------------------------------------------------------------------
+# Input staging
+# -----------------------------------------------------------------------------
+
+def is_dropped(channel):
+    return channel >= CHANNELS
+
+
+def split_channels(stream):
+    per_channel = {}
+    for channel, i, q in stream:
+        if is_dropped(channel):
+            continue
+        per_channel.setdefault(channel, []).append((signed16(i), signed16(q)))
+    return per_channel
+
+
+def dropped_samples(stream):
+    return sum(1 for channel, _, _ in stream if is_dropped(channel))
+
+
+# Positions in the stream of the samples that raise a frame tick
+def frame_ticks(stream):
+    ticks = []
+    count = 0
+    for position, (channel, _, _) in enumerate(stream):
+        if is_dropped(channel):
+            continue
+        count = (count + 1) % CHANNELS
+        if count == 0:
+            ticks.append(position)
+    return ticks
+
+
+# -----------------------------------------------------------------------------
 # Channel and block
 # -----------------------------------------------------------------------------
 
@@ -326,13 +391,6 @@ def run_channel(channel, samples, decimator, interpolator, registers, switch_aft
             result.outputs.append((interpolate(z_i, m, f, phase), interpolate(z_q, m, f, phase)))
 
     return result
-
-
-def split_channels(stream):
-    per_channel = {}
-    for channel, i, q in stream:
-        per_channel.setdefault(channel, []).append((signed16(i), signed16(q)))
-    return per_channel
 
 
 def run_block(stream, decimator_words, interpolator_words, register_writes, switch_after=None):

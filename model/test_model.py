@@ -24,7 +24,7 @@ def zero_prototypes():
 
 def test_impulse_gives_coefficients():
     h = [(k * 37) % 2001 - 1000 for k in range(model.TAPS)]
-    for channel, phase in ((0, 0), (21, 5)):
+    for channel, phase in ((0, 0), (13, 13), (21, 11)):
         samples = [(-32768, 0)] + [(0, 0)] * 639
         result = model.run_channel(channel, samples, [h, h], zero_prototypes(),
                                    open_path_registers())
@@ -40,10 +40,45 @@ def test_impulse_gives_coefficients():
 def test_first_narrowband_sample_position():
     h = zero_prototypes()
     registers = open_path_registers()
-    assert len(model.run_channel(21, [(0, 0)] * 10, h, h, registers).records) == 0
-    assert len(model.run_channel(21, [(0, 0)] * 11, h, h, registers).records) == 1
+    assert len(model.run_channel(21, [(0, 0)] * 4, h, h, registers).records) == 0
+    assert len(model.run_channel(21, [(0, 0)] * 5, h, h, registers).records) == 1
     assert len(model.run_channel(15, [(0, 0)] * 1, h, h, registers).records) == 1
-    assert len(model.run_channel(16, [(0, 0)] * 16, h, h, registers).records) == 1
+    assert len(model.run_channel(16, [(0, 0)] * 14, h, h, registers).records) == 0
+    assert len(model.run_channel(16, [(0, 0)] * 15, h, h, registers).records) == 1
+    assert len(model.run_channel(23, [(0, 0)] * 1, h, h, registers).records) == 1
+    assert len(model.run_channel(0, [(0, 0)] * 16, h, h, registers).records) == 1
+
+
+# -----------------------------------------------------------------------------
+# Stagger
+# -----------------------------------------------------------------------------
+
+def test_phases():
+    phases = [model.channel_phase(channel) for channel in range(model.CHANNELS)]
+    assert phases == list(range(16)) + [1, 3, 5, 7, 9, 11, 13, 15]
+
+
+def test_jobs_per_frame_alternate():
+    jobs = [0] * 16
+    for channel in range(model.CHANNELS):
+        jobs[model.completion_frame(channel)] += 1
+    assert jobs == [2, 1] * 8
+
+    # Round-robin frames of one sample per channel, counted from reset
+    for frame in range(48):
+        completing = [channel for channel in range(model.CHANNELS)
+                      if model.completes_group(channel, frame)]
+        assert len(completing) == (2 if frame % 2 == 0 else 1)
+
+
+def test_same_phase_pairs_use_different_banks():
+    pairs = []
+    for first in range(model.CHANNELS):
+        for second in range(first + 1, model.CHANNELS):
+            if model.channel_phase(first) == model.channel_phase(second):
+                pairs.append((first, second))
+    assert pairs == [(1, 16), (3, 17), (5, 18), (7, 19), (9, 20), (11, 21), (13, 22), (15, 23)]
+    assert all(model.history_bank(a) != model.history_bank(b) for a, b in pairs)
 
 
 # -----------------------------------------------------------------------------
@@ -168,8 +203,60 @@ def test_register_fields():
     assert (registers.agc_enable, registers.squelch_enable) == (0, 1)
 
 
+def test_proto_select_width():
+    registers = model.registers_after([(model.PROTO_SEL, 0xFFFFFFFF)])
+    assert registers.proto_select == 0x00FFFFFF
+
+
 def test_prototype_switch():
     h = zero_prototypes()
     registers = model.registers_after([(model.PROTO_SEL, 1 << 6)])
     result = model.run_channel(6, [(0, 0)] * 80, h, h, registers, switch_after=2)
     assert [record.proto for record in result.records] == [1, 1, 1, 0, 0]
+
+
+# -----------------------------------------------------------------------------
+# Tags 24 to 31
+# -----------------------------------------------------------------------------
+
+def test_tags_above_23_are_dropped():
+    h = [(k * 53) % 1999 - 999 for k in range(model.TAPS)]
+    f = [(k * 29) % 1001 - 500 for k in range(model.TAPS)]
+    words = (model.pack_decimator([h, h]), model.pack_interpolator([f, f]))
+    writes = [(model.CTRL, 0x0)]
+
+    clean = []
+    for index in range(64):
+        for channel in (3, 16, 23):
+            clean.append((channel, (index * 977) & 0xFFFF, (index * 311) & 0xFFFF))
+
+    mixed = []
+    for position, sample in enumerate(clean):
+        if position % 5 == 0:
+            mixed.append((24 + position % 8, 0x8000, 0x7FFF))
+        mixed.append(sample)
+    mixed.append((31, 0x1234, 0x5678))
+
+    expected = model.run_block(clean, *words, writes)
+    results = model.run_block(mixed, *words, writes)
+    assert sorted(results) == [3, 16, 23]
+    assert all(results[c].outputs == expected[c].outputs for c in expected)
+    assert model.dropped_samples(mixed) == len(mixed) - len(clean) == 40
+
+
+def test_dropped_samples_do_not_count_toward_frames():
+    frame = [(channel, 0, 0) for channel in range(model.CHANNELS)]
+    stream = frame[:10] + [(27, 0, 0), (24, 0, 0)] + frame[10:] + frame + [(31, 0, 0)]
+    assert model.frame_ticks(stream) == [25, 49]
+
+
+def test_chan_drop_flag():
+    clear = 1 << model.STATUS_CHAN_DROP
+    assert model.next_chan_drop(0, False, None) == 0
+    assert model.next_chan_drop(0, True, None) == 1
+    assert model.next_chan_drop(1, False, None) == 1
+    assert model.next_chan_drop(1, False, 0x3) == 1
+    assert model.next_chan_drop(1, False, clear) == 0
+    assert model.next_chan_drop(1, True, clear) == 1
+    assert model.next_chan_drop(0, True, clear) == 1
+    assert model.status_word((0, 1), 1) == 0x6
