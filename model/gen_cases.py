@@ -134,10 +134,10 @@ def constant(amplitude):
 
 def workload_case(random):
     narrowband = 38
-    proto_select = 0xA5C30F96
+    proto_select = 0x00C30F96
 
     # L loud, M medium, W weak, I idle
-    kinds = "LMMLMIML" "WMLMLMIM" "LMMLMLIM" "LMMIMLWM"
+    kinds = "LMMLMIML" "WMLMLMIM" "LMMLWLIM"
     levels = {"L": (18000, 26000, 1000, 3000),
               "M": (1500, 6000, 300, 1500),
               "W": (200, 300, 300, 300),
@@ -154,7 +154,7 @@ def workload_case(random):
                                                frequency, noise, constant(amplitude))
 
     writes = [(model.PROTO_SEL, proto_select)]
-    return per_channel, writes, 0, design_words()
+    return frame_order(per_channel), writes, 0, design_words()
 
 
 def agc_case(random):
@@ -194,7 +194,7 @@ def agc_case(random):
         per_channel[channel] = channel_samples(random, narrowband * model.DECIMATION,
                                                frequency, 40, envelope)
 
-    return per_channel, writes, 0, design_words()
+    return frame_order(per_channel), writes, 0, design_words()
 
 
 def fullscale_case(random):
@@ -203,18 +203,18 @@ def fullscale_case(random):
     per_channel = {0: [(-32768, -32768)] * length,
                    9: [(-32768, -32768)] * length,
                    15: [(-32768, -32768)] * length,
-                   31: [(32767, -32768)] * length}
+                   23: [(32767, -32768)] * length}
 
-    writes = [(model.PROTO_SEL, (1 << 31) | (1 << 9))]
+    writes = [(model.PROTO_SEL, (1 << 23) | (1 << 9))]
     full = model.pack_lanes([0x8000] * 4)
     words = ([full] * model.COEFFICIENT_WORDS, [full] * model.COEFFICIENT_WORDS)
-    return per_channel, writes, 0, words
+    return frame_order(per_channel), writes, 0, words
 
 
 def protoswitch_case(random):
     narrowband = 30
     switch_after = 14
-    proto_select = 0x3C5A96E1
+    proto_select = 0x005A96E1
 
     # Tones between the two cutoffs, where the prototypes differ most
     per_channel = {}
@@ -228,18 +228,64 @@ def protoswitch_case(random):
     # Full-scale channels saturate the scaled and interpolated samples
     length = narrowband * model.DECIMATION
     per_channel[7] = channel_samples(random, length, 300, 1500, constant(32767))
-    per_channel[24] = [(-32768, 32767)] * length
+    per_channel[23] = [(-32768, 32767)] * length
 
     # AGC and squelch off, so idle channels reach the output
     writes = [(model.PROTO_SEL, proto_select),
               (model.CTRL, 0x0)]
-    return per_channel, writes, switch_after, design_words()
+    return frame_order(per_channel), writes, switch_after, design_words()
+
+
+def random_taps(random, limit):
+    return [random.uniform(-limit, limit) for _ in range(model.TAPS)]
+
+
+def chandrop_case(random):
+    narrowband = 12
+    proto_select = 0x00935A6C
+
+    # Noise-like coefficients weigh every history position and every
+    # narrowband sample from the first output on, where a low-pass would
+    # still be filling. A sample that reached a bank, a write pointer or the
+    # frame count would then change the outputs.
+    decimators = [random_taps(random, 1024) for _ in range(2)]
+    interpolators = [random_taps(random, 32767) for _ in range(2)]
+    words = (model.pack_decimator(decimators), model.pack_interpolator(interpolators))
+
+    per_channel = {}
+    for channel in range(model.CHANNELS):
+        amplitude = random.uniform(2000, 20000)
+        noise = random.uniform(1000, 6000)
+        frequency = random.uniform(-6000, 6000)
+        per_channel[channel] = channel_samples(random, narrowband * model.DECIMATION,
+                                               frequency, noise, constant(amplitude))
+
+    # Tags 24 to 31 between the samples of channels 0 to 23. Every eighth
+    # frame opens with all eight tags in a row, and about one sample in
+    # eight has a single tag ahead of it.
+    def dropped(channel):
+        return (channel, random.uniform(-32768, 32767), random.uniform(-32768, 32767))
+
+    stream = []
+    for position, sample in enumerate(frame_order(per_channel)):
+        if position % (8 * model.CHANNELS) == 0:
+            stream.extend(dropped(channel) for channel in range(model.CHANNELS, model.CHANNEL_TAGS))
+        elif random.uniform(0, 7) == 0:
+            stream.append(dropped(random.uniform(model.CHANNELS, model.CHANNEL_TAGS - 1)))
+        stream.append(sample)
+    stream.append(dropped(model.CHANNEL_TAGS - 1))
+
+    # Squelch off, because the detector would open late in so short a case
+    writes = [(model.PROTO_SEL, proto_select),
+              (model.CTRL, 0x1)]
+    return stream, writes, model.dropped_samples(stream), words
 
 
 CASES = {"workload": workload_case,
          "agc": agc_case,
          "fullscale": fullscale_case,
-         "protoswitch": protoswitch_case}
+         "protoswitch": protoswitch_case,
+         "chandrop": chandrop_case}
 
 
 # -----------------------------------------------------------------------------
@@ -312,7 +358,7 @@ def summarize(name, stream, writes, parameter, results):
 
     print(f"{name}")
     print(f"  channels            {len(results)}")
-    print(f"  input samples       {len(stream)}")
+    print(f"  input samples       {len(stream)}, tagged 24 to 31 {model.dropped_samples(stream)}")
     print(f"  narrowband/channel  {min(counts)} to {max(counts)}")
     print(f"  register writes     {len(writes)}")
     print(f"  case parameter      {parameter}")
@@ -337,10 +383,14 @@ def main():
 
     for name in arguments.cases:
         random = Xorshift(SEED + sum(ord(character) for character in name))
-        per_channel, writes, parameter, words = CASES[name](random)
-        stream = frame_order(per_channel)
+        stream, writes, parameter, words = CASES[name](random)
         switch_after = parameter if name == "protoswitch" else None
         results = model.run_block(stream, words[0], words[1], writes, switch_after)
+
+        # Samples tagged 24 to 31 must leave every output unchanged
+        kept = [sample for sample in stream if not model.is_dropped(sample[0])]
+        if len(kept) != len(stream):
+            assert model.run_block(kept, words[0], words[1], writes, switch_after) == results
         write_case(arguments.out / name, stream, writes, parameter, words, results)
         summarize(name, stream, writes, parameter, results)
 
