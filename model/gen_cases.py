@@ -260,20 +260,21 @@ def chandrop_case(random):
         per_channel[channel] = channel_samples(random, narrowband * model.DECIMATION,
                                                frequency, noise, constant(amplitude))
 
-    # Tags 24 to 31 between the samples of channels 0 to 23. Every eighth
-    # frame opens with all eight tags in a row, and about one sample in
-    # eight has a single tag ahead of it.
+    # Tags 24 to 31 between the samples of channels 0 to 23. Even frames end
+    # with all eight tags in a row, as the channelizer's own 32-carrier order
+    # would send them, and in odd frames about one sample in four has a
+    # single tag ahead of it.
     def dropped(channel):
         return (channel, random.uniform(-32768, 32767), random.uniform(-32768, 32767))
 
     stream = []
     for position, sample in enumerate(frame_order(per_channel)):
-        if position % (8 * model.CHANNELS) == 0:
-            stream.extend(dropped(channel) for channel in range(model.CHANNELS, model.CHANNEL_TAGS))
-        elif random.uniform(0, 7) == 0:
+        frame, slot = divmod(position, model.CHANNELS)
+        if frame % 2 == 1 and random.uniform(0, 3) == 0:
             stream.append(dropped(random.uniform(model.CHANNELS, model.CHANNEL_TAGS - 1)))
         stream.append(sample)
-    stream.append(dropped(model.CHANNEL_TAGS - 1))
+        if frame % 2 == 0 and slot == model.CHANNELS - 1:
+            stream.extend(dropped(channel) for channel in range(model.CHANNELS, model.CHANNEL_TAGS))
 
     # Squelch off, because the detector would open late in so short a case
     writes = [(model.PROTO_SEL, proto_select),
