@@ -7,7 +7,7 @@
 arequipa-agc documents
 ======================
 
-arequipa-agc is the 32-channel uplink channel filter, AGC and squelch block
+arequipa-agc is the 24-channel uplink channel filter, AGC and squelch block
 of a channel-selective repeater chip, built in ASAP7 for a 1.0625 GHz core
 clock. Its documents are listed below.
 

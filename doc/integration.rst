@@ -98,21 +98,30 @@ which the Liberty view gives. The plan holds that delay to 400 ps at SS.
 3.1 Channelizer stream and frame order
 --------------------------------------
 
-The full rate of 102.4 Msps is specified for frame order, in which every
-32 consecutive samples hold one sample of each channel in any order. In
-frame order at 102.4 Msps in_ready stays high once initialization has
-ended, so the channelizer needs no buffer for the block. Samples that wait
-for a decimation job are held in the block's write buffer. Orders that are
-not frame orders, such as bursts of one channel, fill that buffer and are
-then accepted at a lower rate, and they are processed correctly.
+The block filters 24 channels, tagged 0 to 23, at 3.2 Msps each. The full
+rate of 76.8 Msps is specified for frame order, in which every 24
+consecutive samples of these channels hold one sample of each channel in
+any order. In frame order at 76.8 Msps in_ready stays high once
+initialization has ended, so the channelizer needs no buffer for the block.
+Samples that wait for a decimation job are held in the block's write
+buffer. Orders that are not frame orders, such as bursts of one channel,
+fill that buffer and are then accepted at a lower rate, and they are
+processed correctly.
+
+Samples tagged 24 to 31 are accepted whenever in_ready is high, never make
+it fall, and are discarded. They produce no output, and the carriers that
+the channelizer sends on those tags must be served elsewhere in the chip.
+Each one sets STATUS.CHAN_DROP, which software can poll to find a
+channelizer that is configured for more carriers than the block serves.
 
 3.2 Combiner stream and output pacing
 -------------------------------------
 
 Outputs are paced by the channelizer stream. In frame order each channel
-emits one output for every 32 input samples, at its own 3.2 Msps, and the
-16 phases of a narrowband sample are spread over the 16 frames that form
-the next narrowband sample. out_valid stays high with the same sample until
+emits one output for every 24 input samples of channels 0 to 23, at its
+own 3.2 Msps, and the 16 phases of a narrowband sample are spread over the
+16 frames that form the next narrowband sample. Samples tagged 24 to 31
+do not count toward these frames. out_valid stays high with the same sample until
 out_ready takes it. When the channelizer stops, each channel keeps its
 remaining phases until input resumes, so the combiner should not expect
 the block to drain by itself. A combiner that is never ready stops the
@@ -166,6 +175,15 @@ coefficients of a prototype that channels use, software takes these steps:
 
 Coefficient writes to a prototype in use are accepted, but the outputs
 that read the words while they change may use a mix of old and new values.
+
+5.3 Dropped carriers
+--------------------
+
+STATUS.CHAN_DROP (bit 2) is set when a sample tagged 24 to 31 arrives and
+stays set. Software clears it by writing 1 to bit 2 of STATUS. The other
+STATUS bits are read-only, so the clearing write needs no read before it.
+If a tagged sample arrives in the cycle of the clear, the bit stays set.
+A core reset also clears it.
 
 6. Power
 ========
