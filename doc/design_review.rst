@@ -17,7 +17,10 @@ coverage.
 Cases R1 to R11 come from the first review, C1 to C4 from a second
 reading of the plan and C5 from the testbench's orders run. Cases W1 to W5
 come from a review of the write buffer that closes C5, by an engineer who
-had no part in it. Run names are those of the specification, section
+had no part in it. Cases D1 to D4 come from the review of the move to
+three taps and 24 channels (specification, section 1.1). The earlier cases
+keep their wording at four taps and 32 channels, and their tests run on
+the three-tap design. Run names are those of the specification, section
 10.1, and the assertions are those of its section 10.2.
 
 ====  ============================================  ========  ============================================  ============================
@@ -119,4 +122,25 @@ W5    Twelve entries cost about 3,600 cells where   low       Not adopted. The c
       the model asks for nine entries.                        of the worst order, and the three spare
                                                               entries cost about 1,000 cells, 1.5% of the
                                                               count.
+D1    One channel sends 64 samples in a row. Its    high      Already handled by the pacing rule: a         burst run (64 samples of
+      first narrowband sample leaves 16 phases                channel whose next narrowband sample waits    one channel), backpressure
+      pending and hazard rule 1 stops the stream,             at the interpolator is eligible without a     run (out_ready low for
+      so no frame tick comes and u_gain holds the             credit (specification, section 3.6).          several frames), both
+      next sample for ever. A combiner stall of                                                             bit-exact
+      several frames closes the same loop.
+D2    Two jobs take 342 cycles, more than the 332   high      The stagger gives channels 16 to 23 the odd   orders run (same-phase
+      cycles between two samples of one channel.              phases, so two-job and one-job frames         pairs side by side at
+      With two same-phase channels side by side               alternate and no same-phase pair shares a     exactly 76.8 Msps),
+      in the stream, the second one's next sample             bank. The waiting sample stays in the write   write-buffer cycle model
+      arrives while its job runs, and a rule that             buffer, sized by the cycle model with such    (specification, section
+      held the stream would drop in_ready.                    pairs and the worst frame orders.             3.7)
+D3    The revision raised the cell ceiling to       medium    The ceiling stays at the specification's      sign-off size check,
+      twice the three-tap count, above the                    100,000 cells, and the three-tap count is     README size row
+      specification's 100,000, and dropped the                reported against the requirements' 50,000.
+      57,000 rule that R11's reason relied on.
+D4    The revision let writes use a bank's idle     low       Removed. Writes wait for the job's last       11-cycle assertion of the
+      cycles during a job. Those cycles are                   read, and the interpolator history keeps a    interpolator, workload run
+      single (3, 7, 11 of the job), and a                     slot between outputs for the write from       (throughput figure)
+      read-modify-write needs two in a row, so no             u_gain.
+      write fits.
 ====  ============================================  ========  ============================================  ============================
