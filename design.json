@@ -1,6 +1,7 @@
 {
   "top": "arequipa_agc",
   "files": [
+    "rtl/arequipa_pkg.sv",
     "rtl/arithmetic_pkg.sv",
     "rtl/sync2.sv",
     "rtl/clock_gate.sv",

@@ -2,7 +2,9 @@
 // arequipa_agc.sv : channel filter, AGC and squelch top level
 // ============================================================================
 
-module arequipa_agc (
+module arequipa_agc
+  import arequipa_pkg::*;
+(
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         fab_clk,
@@ -59,7 +61,7 @@ module arequipa_agc (
   logic         fab_rst_n_q;
 
   // Configuration
-  logic [31:0]  cfg_proto_sel;
+  logic [CHANNELS-1:0] cfg_proto_sel;
   logic         cfg_agc_en;
   logic         cfg_sq_en;
   logic [15:0]  cfg_agc_ref;
@@ -95,6 +97,7 @@ module arequipa_agc (
 
   // Input staging and scheduling
   logic         frame_tick;
+  logic         chan_drop;
   logic         job_start;
   logic [3:0]   job_start_bank;
   logic [15:0]  bank_owned;
@@ -198,6 +201,7 @@ module arequipa_agc (
     .dec_proto_busy  (dec_proto_busy),
     .gain_proto_busy (gain_proto_busy),
     .int_proto_busy  (int_proto_busy),
+    .chan_drop       (chan_drop),
     .dco_req         (dco_req),
     .dco_we          (dco_we),
     .dco_addr        (dco_addr),
@@ -232,6 +236,7 @@ module arequipa_agc (
     .in_i           (in_i),
     .in_q           (in_q),
     .frame_tick     (frame_tick),
+    .chan_drop      (chan_drop),
     .job_start      (job_start),
     .job_start_bank (job_start_bank),
     .bank_owned     (bank_owned),

@@ -61,4 +61,23 @@ package arithmetic_pkg;
     return compress_row(level5[31:0], level5[63:32], level4[1][63:32]);
   endfunction
 
+  // Bias of one tap cycle's products
+  // Every pair carries 2^31 - 2^16, so the sum of a tap cycle carries
+  // TAPS_PER_CYCLE times that, removed as a constant row.
+  localparam logic [39:0] PRODUCT_BIAS =
+    40'(-(longint'(arequipa_pkg::TAPS_PER_CYCLE) * (64'sd2147483648 - 64'sd65536)));
+
+  // Three product pairs and the bias, seven rows to two in four levels
+  function automatic logic [79:0] sum_products(input logic [6:0][39:0] rows);
+    logic [79:0] level1_a;
+    logic [79:0] level1_b;
+    logic [79:0] level2;
+    logic [79:0] level3;
+    level1_a = compress(rows[0], rows[1], rows[2]);
+    level1_b = compress(rows[3], rows[4], rows[5]);
+    level2   = compress(level1_a[39:0], level1_a[79:40], level1_b[39:0]);
+    level3   = compress(level2[39:0], level2[79:40], level1_b[79:40]);
+    return compress(level3[39:0], level3[79:40], rows[6]);
+  endfunction
+
 endpackage

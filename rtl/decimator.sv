@@ -2,7 +2,9 @@
 // decimator.sv : decimating tap array with coefficient memory
 // ============================================================================
 
-module decimator (
+module decimator
+  import arequipa_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_enable,
@@ -133,14 +135,23 @@ module decimator (
 
   assign pending_fire = pending_valid_q && pending_count_q == 4'd0;
 
+  // One tap cycle a clock for JOB_CYCLES clocks. A word is read in the
+  // cycles that need one, up to LAST_READ_CYCLE.
   logic       sequence_active_q;
-  logic [6:0] sequence_left_q;
+  logic [7:0] sequence_cycle_q;
+  logic [1:0] sequence_position_q;
   logic [7:0] sequence_addr_q;
   logic       sequence_last;
+  logic       tap_read;
+  logic [1:0] tap_position;
   logic [7:0] coef_addr;
 
   assign coef_read     = pending_fire || sequence_active_q;
-  assign sequence_last = sequence_active_q && sequence_left_q == 7'd0;
+  assign tap_position  = pending_fire ? 2'd0 : sequence_position_q;
+  assign sequence_last = sequence_active_q && sequence_cycle_q == 8'(JOB_CYCLES - 1);
+  assign tap_read      = pending_fire
+                      || (sequence_active_q && reads_word(sequence_position_q)
+                          && sequence_cycle_q <= 8'(LAST_READ_CYCLE));
   assign coef_addr     = pending_fire ? {pending_proto_q, 7'd0} : sequence_addr_q;
 
   always_ff @(posedge clk) begin
@@ -155,14 +166,16 @@ module decimator (
 
   always_ff @(posedge clk) begin
     if (pending_fire) begin
-      sequence_left_q <= 7'd126;
+      sequence_cycle_q    <= 8'd1;
+      sequence_position_q <= 2'(TAPS_PER_CYCLE);
     end else if (sequence_active_q) begin
-      sequence_left_q <= sequence_left_q - 7'd1;
+      sequence_cycle_q    <= sequence_cycle_q + 8'd1;
+      sequence_position_q <= sequence_position_q + 2'(TAPS_PER_CYCLE);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (coef_read) begin
+    if (tap_read) begin
       sequence_addr_q <= {coef_addr[7], coef_addr[6:0] + 7'd1};
     end
   end
@@ -178,7 +191,7 @@ module decimator (
   logic [63:0] coef_rdata;
 
   always_ff @(negedge clk) begin
-    coef_ce_n    <= coef_read || dco_go;
+    coef_ce_n    <= tap_read || dco_go;
     coef_we_n    <= dco_go && dco_we_q;
     coef_addr_n  <= dco_go ? dco_addr_q : coef_addr;
     coef_wdata_n <= dco_wdata_q;
@@ -197,42 +210,57 @@ module decimator (
   // Tap control
   // ==========================================================================
 
-  // Stage 1 macro read, 2 input registers, 3 product pairs, 4 carry-save
-  // sums, 5 accumulators
+  // Stage 1 macro read, 2 word registers, 3 window, 4 product pairs,
+  // 5 carry-save sums, 6 accumulators
   logic       macro_read_q;
-  logic [4:2] tap_valid_q;
-  logic       tap_first_q1;
-  logic [4:2] tap_first_q;
-  logic [5:1] tap_last_q;
+  logic       word_read_q;
   logic       tap_valid_q1;
+  logic       tap_first_q1;
+  logic       tap_last_q1;
+  logic [5:2] tap_valid_q;
+  logic [5:2] tap_first_q;
+  logic [6:2] tap_last_q;
+  logic [1:0] tap_position_q1;
+  logic [2:0] window_start_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       macro_read_q <= 1'b0;
+      word_read_q  <= 1'b0;
       tap_valid_q1 <= 1'b0;
+      tap_last_q1  <= 1'b0;
       tap_valid_q  <= '0;
       tap_last_q   <= '0;
     end else begin
-      macro_read_q <= coef_read || dco_go;
+      macro_read_q <= tap_read || dco_go;
+      word_read_q  <= tap_read;
       tap_valid_q1 <= coef_read;
-      tap_valid_q  <= {tap_valid_q[3:2], tap_valid_q1};
-      tap_last_q   <= {tap_last_q[4:1], sequence_last};
+      tap_last_q1  <= sequence_last;
+      tap_valid_q  <= {tap_valid_q[4:2], tap_valid_q1};
+      tap_last_q   <= {tap_last_q[5:2], tap_last_q1};
     end
   end
 
   always_ff @(posedge clk) begin
-    tap_first_q1 <= pending_fire;
-    tap_first_q  <= {tap_first_q[3:2], tap_first_q1};
+    tap_first_q1    <= pending_fire;
+    tap_first_q     <= {tap_first_q[4:2], tap_first_q1};
+    tap_position_q1 <= tap_position;
+    window_start_q  <= window_start(tap_position_q1, word_read_q);
   end
 
   // ==========================================================================
-  // Input registers
+  // Word registers
   // ==========================================================================
 
+  // Each array keeps the word before the newest one, since a tap cycle can
+  // take lanes from both.
   logic         history_gclk;
   logic         coef_gclk;
+  logic         coef_prev_gclk;
   logic [127:0] history_q;
+  logic [127:0] history_prev_q;
   logic [63:0]  coef_q;
+  logic [63:0]  coef_prev_q;
 
   clock_gate u_gate_history (
     .clk         (clk),
@@ -242,7 +270,8 @@ module decimator (
   );
 
   always_ff @(posedge history_gclk) begin
-    history_q <= west_valid ? west_data : east_data;
+    history_q      <= west_valid ? west_data : east_data;
+    history_prev_q <= history_q;
   end
 
   clock_gate u_gate_coef (
@@ -256,7 +285,57 @@ module decimator (
     coef_q <= coef_rdata;
   end
 
+  clock_gate u_gate_coef_prev (
+    .clk         (clk),
+    .enable      (word_read_q),
+    .test_enable (scan_enable),
+    .gclk        (coef_prev_gclk)
+  );
+
+  always_ff @(posedge coef_prev_gclk) begin
+    coef_prev_q <= coef_q;
+  end
+
   assign dco_rdata = coef_q;
+
+  // ==========================================================================
+  // Window
+  // ==========================================================================
+
+  // Lanes above the newest word read zero and fill the empty slot of a
+  // job's last tap cycle.
+  localparam int WINDOW_LANES = 2 * LANES + TAPS_PER_CYCLE - 1;
+
+  logic                            window_gclk;
+  logic [WINDOW_LANES-1:0][31:0]   history_lanes;
+  logic [WINDOW_LANES-1:0][15:0]   coef_lanes;
+  logic [TAPS_PER_CYCLE-1:0][31:0] history_window_q;
+  logic [TAPS_PER_CYCLE-1:0][15:0] coef_window_q;
+
+  always_comb begin
+    history_lanes = '0;
+    coef_lanes    = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      history_lanes[lane]         = history_prev_q[32*lane +: 32];
+      history_lanes[LANES + lane] = history_q[32*lane +: 32];
+      coef_lanes[lane]            = coef_prev_q[16*lane +: 16];
+      coef_lanes[LANES + lane]    = coef_q[16*lane +: 16];
+    end
+  end
+
+  clock_gate u_gate_window (
+    .clk         (clk),
+    .enable      (tap_valid_q[2]),
+    .test_enable (scan_enable),
+    .gclk        (window_gclk)
+  );
+
+  always_ff @(posedge window_gclk) begin
+    for (int tap = 0; tap < TAPS_PER_CYCLE; tap++) begin
+      history_window_q[tap] <= history_lanes[int'(window_start_q) + tap];
+      coef_window_q[tap]    <= coef_lanes[int'(window_start_q) + tap];
+    end
+  end
 
   // ==========================================================================
   // Partial products
@@ -264,28 +343,30 @@ module decimator (
 
   // Each product leaves this stage as a carry-save pair. Its carry
   // propagation waits for the accumulator's adder.
-  logic              product_gclk;
-  logic [7:0][31:0]  product_sum_q;
-  logic [7:0][31:0]  product_carry_q;
-  logic [7:0][63:0]  product;
+  localparam int PRODUCTS = 2 * TAPS_PER_CYCLE;
+
+  logic                      product_gclk;
+  logic [PRODUCTS-1:0][31:0] product_sum_q;
+  logic [PRODUCTS-1:0][31:0] product_carry_q;
+  logic [PRODUCTS-1:0][63:0] product;
 
   clock_gate u_gate_product (
     .clk         (clk),
-    .enable      (tap_valid_q[2]),
+    .enable      (tap_valid_q[3]),
     .test_enable (scan_enable),
     .gclk        (product_gclk)
   );
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int tap = 0; tap < TAPS_PER_CYCLE; tap++) begin
       for (int part = 0; part < 2; part++) begin
-        product[2*lane+part] = arithmetic_pkg::product_pair(history_q[32*lane+16*part +: 16], coef_q[16*lane +: 16]);
+        product[2*tap+part] = arithmetic_pkg::product_pair(history_window_q[tap][16*part +: 16], coef_window_q[tap]);
       end
     end
   end
 
   always_ff @(posedge product_gclk) begin
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < PRODUCTS; index++) begin
       product_sum_q[index]   <= product[index][31:0];
       product_carry_q[index] <= product[index][63:32];
     end
@@ -295,50 +376,36 @@ module decimator (
   // Carry-save sums
   // ==========================================================================
 
-  logic        sum_gclk;
-  logic [1:0][39:0] sum_q;
-  logic [1:0][39:0] carry_q;
+  // The pairs of each part and PRODUCT_BIAS, which removes the 2^31 - 2^16
+  // that each pair carries
+  logic                  sum_gclk;
+  logic [1:0][39:0]      sum_q;
+  logic [1:0][39:0]      carry_q;
+  logic [1:0][6:0][39:0] rows;
+  logic [1:0][79:0]      reduced;
 
   clock_gate u_gate_sum (
     .clk         (clk),
-    .enable      (tap_valid_q[3]),
+    .enable      (tap_valid_q[4]),
     .test_enable (scan_enable),
     .gclk        (sum_gclk)
   );
 
-  // Four pairs and the row bias per part, reduced to two in four levels.
-  // PRODUCT_BIAS removes the 2^31 - 2^16 that each pair carries.
-  localparam logic [39:0] PRODUCT_BIAS = 40'hFE_0004_0000;
-
-  logic [39:0] term       [2][8];
-  logic [79:0] level1_a   [2];
-  logic [79:0] level1_b   [2];
-  logic [79:0] level1_c   [2];
-  logic [79:0] level2_a   [2];
-  logic [79:0] level2_b   [2];
-  logic [79:0] level3     [2];
-  logic [79:0] level4     [2];
-
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        term[part][2*lane]   = 40'(product_sum_q[2*lane+part]);
-        term[part][2*lane+1] = 40'(product_carry_q[2*lane+part]);
+      for (int tap = 0; tap < TAPS_PER_CYCLE; tap++) begin
+        rows[part][2*tap]   = 40'(product_sum_q[2*tap+part]);
+        rows[part][2*tap+1] = 40'(product_carry_q[2*tap+part]);
       end
-      level1_a[part] = arithmetic_pkg::compress(term[part][0], term[part][1], term[part][2]);
-      level1_b[part] = arithmetic_pkg::compress(term[part][3], term[part][4], term[part][5]);
-      level1_c[part] = arithmetic_pkg::compress(term[part][6], term[part][7], PRODUCT_BIAS);
-      level2_a[part] = arithmetic_pkg::compress(level1_a[part][39:0], level1_a[part][79:40], level1_b[part][39:0]);
-      level2_b[part] = arithmetic_pkg::compress(level1_b[part][79:40], level1_c[part][39:0], level1_c[part][79:40]);
-      level3[part]   = arithmetic_pkg::compress(level2_a[part][39:0], level2_a[part][79:40], level2_b[part][39:0]);
-      level4[part]   = arithmetic_pkg::compress(level3[part][39:0], level3[part][79:40], level2_b[part][79:40]);
+      rows[part][2*TAPS_PER_CYCLE] = arithmetic_pkg::PRODUCT_BIAS;
+      reduced[part] = arithmetic_pkg::sum_products(rows[part]);
     end
   end
 
   always_ff @(posedge sum_gclk) begin
     for (int part = 0; part < 2; part++) begin
-      sum_q[part]   <= level4[part][39:0];
-      carry_q[part] <= level4[part][79:40];
+      sum_q[part]   <= reduced[part][39:0];
+      carry_q[part] <= reduced[part][79:40];
     end
   end
 
@@ -346,20 +413,20 @@ module decimator (
   // Accumulators
   // ==========================================================================
 
-  logic        accumulator_gclk;
+  logic             accumulator_gclk;
   logic [1:0][39:0] accumulator_q;
-  logic [79:0] merge         [2];
+  logic [79:0]      merge [2];
 
   clock_gate u_gate_accumulator (
     .clk         (clk),
-    .enable      (tap_valid_q[4]),
+    .enable      (tap_valid_q[5]),
     .test_enable (scan_enable),
     .gclk        (accumulator_gclk)
   );
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      merge[part] = arithmetic_pkg::compress(tap_first_q[4] ? 40'd0 : accumulator_q[part], sum_q[part], carry_q[part]);
+      merge[part] = arithmetic_pkg::compress(tap_first_q[5] ? 40'd0 : accumulator_q[part], sum_q[part], carry_q[part]);
     end
   end
 
@@ -412,10 +479,10 @@ module decimator (
         job_read_q    <= !job_read_q;
         result_read_q <= !result_read_q;
       end
-      if (tap_last_q[5]) begin
+      if (tap_last_q[6]) begin
         result_write_q <= !result_write_q;
       end
-      result_count_q <= result_count_q + 2'(tap_last_q[5]) - 2'(take);
+      result_count_q <= result_count_q + 2'(tap_last_q[6]) - 2'(take);
     end
   end
 
@@ -427,7 +494,7 @@ module decimator (
   end
 
   always_ff @(posedge clk) begin
-    if (tap_last_q[5]) begin
+    if (tap_last_q[6]) begin
       result_i_q[result_write_q] <= accumulator_q[0][39:15];
       result_q_q[result_write_q] <= accumulator_q[1][39:15];
     end
@@ -456,7 +523,7 @@ module decimator (
 
   // History word arrives with its coefficient word
   assert property (@(posedge clk) disable iff (!rst_n_q)
-    tap_valid_q1 == (west_valid || east_valid))
+    word_read_q == (west_valid || east_valid))
     else $error("history word and coefficient word out of step");
 
   // One bus half at a time

@@ -2,7 +2,9 @@
 // history_bank.sv : decimator history bank with bus stages
 // ============================================================================
 
-module history_bank #(
+module history_bank
+  import arequipa_pkg::*;
+#(
   parameter int BANK      = 0,
   parameter bit BUS_STAGE = 1'b1,
   parameter int READ_WAIT = 0
@@ -85,6 +87,11 @@ module history_bank #(
   assign jcmd_out = jcmd;
 
   // Command fields
+  // Banks from SHARED_BANKS up hold one channel, and their upper half is
+  // only ever written by initialization.
+  localparam bit SHARED = BANK < SHARED_BANKS;
+  localparam int HALVES = SHARED ? 2 : 1;
+
   logic        write_valid;
   logic        write_init;
   logic [3:0]  write_bank;
@@ -94,6 +101,7 @@ module history_bank #(
   logic        job_valid;
   logic [3:0]  job_bank;
   logic        job_half;
+  logic        write_half;
 
   assign write_valid = wcmd[47];
   assign write_init  = wcmd[46];
@@ -103,7 +111,8 @@ module history_bank #(
   assign write_data  = wcmd[31:0];
   assign job_valid   = jcmd[5];
   assign job_bank    = jcmd[4:1];
-  assign job_half    = jcmd[0];
+  assign job_half    = SHARED ? jcmd[0] : 1'b0;
+  assign write_half  = SHARED ? write_addr[7] : 1'b0;
 
   logic write_hit;
   logic job_hit;
@@ -145,11 +154,11 @@ module history_bank #(
   end
 
   // Newest word of each channel
-  logic [1:0][6:0] last_word_q;
+  logic [HALVES-1:0][6:0] last_word_q;
 
   always_ff @(posedge clk) begin
     if (write_hit) begin
-      last_word_q[write_addr[7]] <= write_addr[6:0];
+      last_word_q[write_half] <= write_addr[6:0];
     end
   end
 
@@ -186,15 +195,18 @@ module history_bank #(
   assign pending_fire = pending_valid_q && pending_count_q == 4'd0;
 
   // Read sequence
+  // The sequence follows the decimator's tap cycles. A word is read only in
+  // the cycles whose taps run past the previous word, three of every four.
   logic       read_active_q;
-  logic [6:0] read_left_q;
+  logic [7:0] read_cycle_q;
+  logic [1:0] read_position_q;
   logic [7:0] read_addr_q;
   logic       read_now;
   logic       read_last;
   logic [7:0] read_addr;
 
-  assign read_now  = pending_fire || read_active_q;
-  assign read_last = read_active_q && read_left_q == 7'd0;
+  assign read_now  = pending_fire || (read_active_q && reads_word(read_position_q));
+  assign read_last = read_active_q && read_cycle_q == 8'(LAST_READ_CYCLE);
   assign read_addr = pending_fire ? pending_addr_q : read_addr_q;
 
   always_ff @(posedge clk) begin
@@ -209,9 +221,11 @@ module history_bank #(
 
   always_ff @(posedge clk) begin
     if (pending_fire) begin
-      read_left_q <= 7'd126;
+      read_cycle_q    <= 8'd1;
+      read_position_q <= 2'(TAPS_PER_CYCLE);
     end else if (read_active_q) begin
-      read_left_q <= read_left_q - 7'd1;
+      read_cycle_q    <= read_cycle_q + 8'd1;
+      read_position_q <= read_position_q + 2'(TAPS_PER_CYCLE);
     end
   end
 
@@ -307,7 +321,7 @@ module history_bank #(
   end
 
   always_ff @(posedge clk) begin
-    report_half_q <= {report_half_q[READ_WAIT:0], write_addr[7]};
+    report_half_q <= {report_half_q[READ_WAIT:0], write_half};
   end
 
   // Bus merge
@@ -355,13 +369,13 @@ module history_bank #(
   // ==========================================================================
 
   // Reference copies of the newest sample and open windows
-  logic [1:0][31:0] last_sample_q;
-  logic [1:0]  window_held_q;
-  logic        job_half_q;
+  logic [HALVES-1:0][31:0] last_sample_q;
+  logic [HALVES-1:0]       window_held_q;
+  logic                    job_half_q;
 
   always_ff @(posedge clk) begin
     if (write_hit) begin
-      last_sample_q[write_addr[7]] <= write_data;
+      last_sample_q[write_half] <= write_data;
     end
   end
 
@@ -373,10 +387,10 @@ module history_bank #(
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      window_held_q <= 2'b00;
+      window_held_q <= '0;
     end else begin
-      for (int half = 0; half < 2; half++) begin
-        if (group_done && write_addr[7] == 1'(half)) begin
+      for (int half = 0; half < HALVES; half++) begin
+        if (group_done && write_half == 1'(half)) begin
           window_held_q[half] <= 1'b1;
         end else if (read_last && job_half_q == 1'(half)) begin
           window_held_q[half] <= 1'b0;
@@ -387,8 +401,8 @@ module history_bank #(
 
   // Hazard rule 1: oldest word of a queued or running job
   assert property (@(posedge clk) disable iff (!rst_n_q)
-    !(write_hit && window_held_q[write_addr[7]]
-      && write_addr[6:0] == last_word_q[write_addr[7]] + 7'd1))
+    !(write_hit && window_held_q[write_half]
+      && write_addr[6:0] == last_word_q[write_half] + 7'd1))
     else $error("bank %0d: sample written over the oldest word of a held window", BANK);
 
   // Hazard rule 2: no write while a job owns the bank

@@ -2,7 +2,9 @@
 // input_stage.sv : channelizer port and history write commands
 // ============================================================================
 
-module input_stage (
+module input_stage
+  import arequipa_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        init,
@@ -16,6 +18,7 @@ module input_stage (
   input  logic [15:0] in_q,
 
   output logic        frame_tick,
+  output logic        chan_drop,
 
   input  logic        job_start,
   input  logic [3:0]  job_start_bank,
@@ -47,30 +50,39 @@ module input_stage (
   // Port register
   // ==========================================================================
 
-  // Write buffer depth. In frame order at 102.4 Msps at most seven samples
-  // wait, and in_ready falls only when the buffer is full.
+  // Write buffer depth, sized by model/write_buffer.py. in_ready falls only
+  // when the buffer is full.
   localparam int DEPTH = 12;
 
   logic        in_ready_q;
   logic        accept;
+  logic        accept_kept;
   logic        head_valid_q;
+  logic        chan_drop_q;
   logic [4:0]  head_chan_q;
   logic [31:0] head_data_q;
   logic        head_gclk;
 
-  assign accept = in_valid && in_ready_q;
+  // Tags from CHANNELS up are taken and dropped here, before any pointer
+  // or bank, and only flag STATUS.CHAN_DROP.
+  assign accept      = in_valid && in_ready_q;
+  assign accept_kept = accept && in_chan < 5'(CHANNELS);
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       head_valid_q <= 1'b0;
+      chan_drop_q  <= 1'b0;
     end else begin
-      head_valid_q <= accept;
+      head_valid_q <= accept_kept;
+      chan_drop_q  <= accept && !accept_kept;
     end
   end
 
+  assign chan_drop = chan_drop_q;
+
   clock_gate u_gate_head (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (accept_kept),
     .test_enable (scan_enable),
     .gclk        (head_gclk)
   );
@@ -94,9 +106,9 @@ module input_stage (
       frame_count_q <= 5'd0;
       frame_tick_q  <= 1'b0;
     end else begin
-      frame_tick_q <= accept && frame_count_q == 5'd31;
-      if (accept) begin
-        frame_count_q <= frame_count_q + 5'd1;
+      frame_tick_q <= accept_kept && frame_count_q == 5'(FRAME_SAMPLES - 1);
+      if (accept_kept) begin
+        frame_count_q <= (frame_count_q == 5'(FRAME_SAMPLES - 1)) ? 5'd0 : frame_count_q + 5'd1;
       end
     end
   end
@@ -107,15 +119,15 @@ module input_stage (
   // Write pointers
   // ==========================================================================
 
-  logic [8:0]  pointer_q [32];
+  logic [8:0]  pointer_q [CHANNELS];
   logic [8:0]  head_pointer;
 
   assign head_pointer = pointer_q[head_chan_q];
 
   always_ff @(posedge clk) begin
-    for (int chan = 0; chan < 32; chan++) begin
+    for (int chan = 0; chan < CHANNELS; chan++) begin
       if (!rst_n_q) begin
-        pointer_q[chan] <= 9'(chan % 16);
+        pointer_q[chan] <= 9'(stagger(chan));
       end else if (head_valid_q && head_chan_q == 5'(chan)) begin
         pointer_q[chan] <= pointer_q[chan] + 9'd1;
       end
@@ -136,7 +148,7 @@ module input_stage (
   logic [DEPTH-1:0][1:0]  entry_lane_q;
   logic [DEPTH-1:0][31:0] entry_data_q;
 
-  logic [31:0]            busy_q;
+  logic [CHANNELS-1:0]    busy_q;
   logic [DEPTH-1:0]       older_same_bank;
   logic [DEPTH-1:0]       eligible;
   logic [DEPTH-1:0]       select;
@@ -145,6 +157,10 @@ module input_stage (
   logic [DEPTH-1:0]       insert;
   logic [DEPTH-1:0]       valid_next;
   logic                   issue;
+
+  function automatic int channel_of(input logic half, input logic [3:0] bank);
+    return half ? BANKS + int'(bank) : int'(bank);
+  endfunction
 
   // Each bank's writes leave in the order accepted
   always_comb begin
@@ -166,7 +182,7 @@ module input_stage (
     for (int entry = 0; entry < DEPTH; entry++) begin
       eligible[entry] = entry_valid_q[entry]
                      && !older_same_bank[entry]
-                     && !busy_q[{entry_half_q[entry], entry_bank_q[entry]}]
+                     && !busy_q[channel_of(entry_half_q[entry], entry_bank_q[entry])]
                      && !bank_owned[entry_bank_q[entry]]
                      && !(job_start && job_start_bank == entry_bank_q[entry])
                      && !(wcmd_out[47] && wcmd_out[45:42] == entry_bank_q[entry]);
@@ -278,7 +294,7 @@ module input_stage (
     if (!rst_n_q) begin
       in_ready_q <= 1'b0;
     end else begin
-      in_ready_q <= !init_q && !valid_next[DEPTH-1] && !(accept && valid_next[DEPTH-2]);
+      in_ready_q <= !init_q && !valid_next[DEPTH-1] && !(accept_kept && valid_next[DEPTH-2]);
     end
   end
 
@@ -309,7 +325,7 @@ module input_stage (
 
   // Busy channels
   always_ff @(posedge clk) begin
-    for (int chan = 0; chan < 32; chan++) begin
+    for (int chan = 0; chan < CHANNELS; chan++) begin
       if (!rst_n_q) begin
         busy_q[chan] <= 1'b0;
       end else if (issue && issue_completes && {issue_half, issue_bank} == 5'(chan)) begin

@@ -2,7 +2,9 @@
 // interpolator.sv : interpolating tap array and combiner stream
 // ============================================================================
 
-module interpolator (
+module interpolator
+  import arequipa_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         init,
@@ -52,12 +54,13 @@ module interpolator (
   end
 
   // ---------------------------------------------------------------------------
-  // Slot kinds
+  // Slot kinds and output schedule
   // ---------------------------------------------------------------------------
 
-  // A slot is one array cycle. Coefficient reads happen in the issue slot and
-  // history reads two cycles later, because each history word needs the
-  // coefficient word after the one read with it.
+  // A slot is one array cycle, and an output takes OUTPUT_CYCLES slots. Slot
+  // s computes tap cycle s - 1, and the output's last tap cycle rides on the
+  // slot after it, which reads no history. Both macros are read in the
+  // issue slot.
   typedef enum logic [2:0] {
     SLOT_NONE,
     SLOT_OUTPUT,
@@ -66,19 +69,59 @@ module interpolator (
     SLOT_HIST_WRITE
   } slot_t;
 
+  localparam int LAST_SLOT       = OUTPUT_CYCLES - 1;
+  localparam int LAST_READ_TAP   = (OUTPUT_WORDS - 1) * LANES / TAPS_PER_CYCLE;
+  localparam int WINDOW_LANES    = 2 * LANES + TAPS_PER_CYCLE - 1;
+  localparam int COEF_WORDS_HELD = 3;
+  localparam int COEF_ZERO_LANE  = COEF_WORDS_HELD * LANES;
+
+  // Coefficient window lane of one product
+  // History lane l of output word w pairs with tap q = 4 (w + 1) + r - l,
+  // where r is the lane of the newest sample. Coefficient word w + 1 lands
+  // with history word w, word 0 one slot before, and the kept word 0 again
+  // with history word 7, so a tap cycle finds its taps among the three
+  // latest words. Window lanes 8 to 11 hold the latest word, and lane 12
+  // reads zero. extra marks a last tap cycle whose next slot landed a word.
+  function automatic logic [3:0] coef_select(input logic [3:0] tap,
+                                             input logic [1:0] newest_lane,
+                                             input logic       extra,
+                                             input int         product);
+    int flat;
+    int coef_tap;
+    int latest;
+    int age;
+    flat = TAPS_PER_CYCLE * int'(tap) + product;
+    if (flat >= INTERPOLATION_TAPS) begin
+      return 4'(COEF_ZERO_LANE);
+    end
+    coef_tap = LANES * (flat / LANES + 1) + int'(newest_lane) - flat % LANES;
+    latest   = (TAPS_PER_CYCLE * int'(tap) + TAPS_PER_CYCLE - 1 < INTERPOLATION_TAPS
+                ? TAPS_PER_CYCLE * int'(tap) + TAPS_PER_CYCLE - 1
+                : INTERPOLATION_TAPS - 1) / LANES + 1 + int'(extra);
+    age      = latest - coef_tap / LANES;
+    return 4'(LANES * (COEF_WORDS_HELD - 1 - age) + coef_tap % LANES);
+  endfunction
+
+  // History window start of a tap cycle
+  function automatic logic [2:0] history_select(input logic [3:0] tap);
+    logic [1:0] position;
+    position = 2'(TAPS_PER_CYCLE * int'(tap));
+    return window_start(position, reads_word(position) && int'(tap) <= LAST_READ_TAP);
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Channel state
   // ---------------------------------------------------------------------------
 
-  logic [4:0]  newest_q  [32];
-  logic [4:0]  pending_q [32];
-  logic [31:0] credit_q;
-  logic [31:0] proto_q;
-  logic [31:0] pending_any;
-  logic [31:0] sample_waiting;
+  logic [4:0]          newest_q  [CHANNELS];
+  logic [4:0]          pending_q [CHANNELS];
+  logic [CHANNELS-1:0] credit_q;
+  logic [CHANNELS-1:0] proto_q;
+  logic [CHANNELS-1:0] pending_any;
+  logic [CHANNELS-1:0] sample_waiting;
 
   always_comb begin
-    for (int c = 0; c < 32; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       pending_any[c]    = pending_q[c] != 5'd0;
       sample_waiting[c] = zb_valid && zb_chan == 5'(c);
     end
@@ -110,32 +153,32 @@ module interpolator (
   // Round-robin choice
   // ---------------------------------------------------------------------------
 
-  logic [31:0] eligible;
-  logic [31:0] eligible_upper;
-  logic [31:0] eligible_pick;
-  logic [31:0] eligible_first;
-  logic [4:0]  choice_index;
-  logic [4:0]  last_served_q;
-  logic [4:0]  choice_q;
-  logic        choice_valid_q;
+  logic [CHANNELS-1:0] eligible;
+  logic [CHANNELS-1:0] eligible_upper;
+  logic [CHANNELS-1:0] eligible_pick;
+  logic [CHANNELS-1:0] eligible_first;
+  logic [4:0]          choice_index;
+  logic [4:0]          last_served_q;
+  logic [4:0]          choice_q;
+  logic                choice_valid_q;
 
   // A channel without credit may still go when its next sample waits, so
   // that the sample can be taken once the old phases are out. That channel
   // goes first, because u_gain and the decimator behind it stop until the
   // sample is taken.
-  logic [31:0] eligible_waiting;
+  logic [CHANNELS-1:0] eligible_waiting;
 
   assign eligible         = pending_any & (credit_q | sample_waiting);
   assign eligible_waiting = pending_any & sample_waiting;
-  assign eligible_upper   = eligible & ~((32'd2 << last_served_q) - 32'd1);
-  assign eligible_pick    = (eligible_waiting != 32'd0) ? eligible_waiting
-                          : (eligible_upper != 32'd0)   ? eligible_upper
+  assign eligible_upper   = eligible & ~((CHANNELS'(2) << last_served_q) - CHANNELS'(1));
+  assign eligible_pick    = (eligible_waiting != '0) ? eligible_waiting
+                          : (eligible_upper != '0)   ? eligible_upper
                           : eligible;
-  assign eligible_first = eligible_pick & (~eligible_pick + 32'd1);
+  assign eligible_first = eligible_pick & (~eligible_pick + CHANNELS'(1));
 
   always_comb begin
     choice_index = 5'd0;
-    for (int c = 0; c < 32; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       if (eligible_first[c]) begin
         choice_index = choice_index | 5'(c);
       end
@@ -148,7 +191,7 @@ module interpolator (
     if (!rst_n_q) begin
       choice_valid_q <= 1'b0;
     end else begin
-      choice_valid_q <= eligible != 32'd0;
+      choice_valid_q <= eligible != '0;
     end
     choice_q <= choice_index;
   end
@@ -158,48 +201,20 @@ module interpolator (
   // ---------------------------------------------------------------------------
 
   slot_t       issue_kind;
-  logic [2:0]  issue_word;
+  logic [3:0]  issue_slot;
+  logic [1:0]  issue_position;
+  logic        issue_hist_read;
+  logic [2:0]  issue_hist_word;
   logic [4:0]  issue_chan;
   logic        issue_proto;
   logic [3:0]  issue_phase;
   logic [4:0]  issue_index;
 
-  slot_t       fetch_kind;
-  logic [2:0]  fetch_word;
-  logic [4:0]  fetch_chan;
-  logic [4:0]  fetch_index;
-
-  slot_t       read_kind;
-  logic [2:0]  read_word;
-  logic [4:0]  read_chan;
-  logic [4:0]  read_index;
-
-  logic        rotate_valid;
-  logic        rotate_first;
-  logic        rotate_last;
-  logic [1:0]  rotate_lane;
-  logic [4:0]  rotate_chan;
-
-  logic        multiply_valid;
-  logic        multiply_first;
-  logic        multiply_last;
-  logic [4:0]  multiply_chan;
-
-  logic        compress_valid;
-  logic        compress_first;
-  logic        compress_last;
-  logic [4:0]  compress_chan;
-
-  logic        acc_valid;
-  logic        acc_first;
-  logic        acc_last;
-  logic [4:0]  acc_chan;
-
-  logic        result_valid;
-  logic [4:0]  result_chan;
-
   slot_t       issue_kind_next;
-  logic [2:0]  issue_word_next;
+  logic [3:0]  issue_slot_next;
+  logic [1:0]  issue_position_next;
+  logic        issue_hist_read_next;
+  logic [2:0]  issue_hist_word_next;
   logic [4:0]  issue_chan_next;
   logic        issue_proto_next;
   logic [3:0]  issue_phase_next;
@@ -210,18 +225,24 @@ module interpolator (
   logic        output_start;
   logic        output_taken;
 
+  // issue_position is the lane position of the slot's tap cycle, so slot 0
+  // starts one step before lane 0.
   always_comb begin
-    issue_kind_next  = SLOT_NONE;
-    issue_word_next  = 3'd0;
-    issue_chan_next  = issue_chan;
-    issue_proto_next = issue_proto;
-    issue_phase_next = issue_phase;
-    issue_index_next = issue_index;
-    output_start     = 1'b0;
+    issue_kind_next      = SLOT_NONE;
+    issue_slot_next      = 4'd0;
+    issue_position_next  = 2'(LANES - TAPS_PER_CYCLE);
+    issue_hist_word_next = 3'd0;
+    issue_chan_next      = issue_chan;
+    issue_proto_next     = issue_proto;
+    issue_phase_next     = issue_phase;
+    issue_index_next     = issue_index;
+    output_start         = 1'b0;
 
-    if (issue_kind == SLOT_OUTPUT && issue_word != 3'd7) begin
-      issue_kind_next = SLOT_OUTPUT;
-      issue_word_next = issue_word + 3'd1;
+    if (issue_kind == SLOT_OUTPUT && issue_slot != 4'(LAST_SLOT)) begin
+      issue_kind_next      = SLOT_OUTPUT;
+      issue_slot_next      = issue_slot + 4'd1;
+      issue_position_next  = issue_position + 2'(TAPS_PER_CYCLE);
+      issue_hist_word_next = issue_hist_word + 3'(issue_hist_read);
     end else if (issue_kind == SLOT_HIST_READ) begin
       issue_kind_next = SLOT_HIST_WRITE;
     end else if (init_q) begin
@@ -236,24 +257,45 @@ module interpolator (
       issue_kind_next  = SLOT_OUTPUT;
       issue_chan_next  = choice_q;
       issue_proto_next = proto_q[choice_q];
-      issue_phase_next = 4'(5'd16 - pending_q[choice_q]);
+      issue_phase_next = 4'(5'(DECIMATION) - pending_q[choice_q]);
       issue_index_next = newest_q[choice_q];
       output_start     = 1'b1;
     end
+
+    issue_hist_read_next = issue_kind_next == SLOT_OUTPUT && issue_slot_next != 4'd0
+                        && reads_word(issue_position_next)
+                        && issue_slot_next <= 4'(LAST_READ_TAP + 1);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      issue_kind <= SLOT_NONE;
+      issue_kind      <= SLOT_NONE;
+      issue_hist_read <= 1'b0;
     end else begin
-      issue_kind <= issue_kind_next;
+      issue_kind      <= issue_kind_next;
+      issue_hist_read <= issue_hist_read_next;
     end
-    issue_word  <= issue_word_next;
-    issue_chan  <= issue_chan_next;
-    issue_proto <= issue_proto_next;
-    issue_phase <= issue_phase_next;
-    issue_index <= issue_index_next;
+    issue_slot      <= issue_slot_next;
+    issue_position  <= issue_position_next;
+    issue_hist_word <= issue_hist_word_next;
+    issue_chan      <= issue_chan_next;
+    issue_proto     <= issue_proto_next;
+    issue_phase     <= issue_phase_next;
+    issue_index     <= issue_index_next;
   end
+
+  // Coefficient words of an output slot
+  // Word 0 is read in slot 0 and word w + 1 with history word w. The slot of
+  // history word 7 takes the kept word 0 instead.
+  logic       output_slot;
+  logic       coef_fetch;
+  logic       coef_reuse;
+  logic [2:0] coef_word;
+
+  assign output_slot = issue_kind == SLOT_OUTPUT;
+  assign coef_fetch  = output_slot && (issue_slot == 4'd0 || (issue_hist_read && issue_hist_word != 3'(OUTPUT_WORDS - 1)));
+  assign coef_reuse  = output_slot && issue_hist_read && issue_hist_word == 3'(OUTPUT_WORDS - 1);
+  assign coef_word   = (issue_slot == 4'd0) ? 3'd0 : issue_hist_word + 3'd1;
 
   // ---------------------------------------------------------------------------
   // Channel state update
@@ -265,18 +307,18 @@ module interpolator (
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      for (int c = 0; c < 32; c++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
         newest_q[c]  <= 5'd31;
         pending_q[c] <= 5'd0;
       end
-      credit_q      <= 32'd0;
-      last_served_q <= 5'd31;
+      credit_q      <= '0;
+      last_served_q <= 5'(CHANNELS - 1);
     end else begin
-      for (int c = 0; c < 32; c++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
         if (output_start && choice_q == 5'(c)) begin
           pending_q[c] <= pending_q[c] - 5'd1;
         end else if (hist_write_issue && issue_chan == 5'(c)) begin
-          pending_q[c] <= 5'd16;
+          pending_q[c] <= 5'(DECIMATION);
           newest_q[c]  <= issue_index;
         end
 
@@ -294,7 +336,7 @@ module interpolator (
   end
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 32; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       if (hist_write_issue && issue_chan == 5'(c)) begin
         proto_q[c] <= held_proto;
       end
@@ -312,7 +354,7 @@ module interpolator (
       if (issue_kind_next == SLOT_HIST_READ) begin
         held_issued <= 1'b1;
       end
-      if (read_kind == SLOT_HIST_WRITE) begin
+      if (issue_kind == SLOT_HIST_WRITE) begin
         held_valid <= 1'b0;
       end
     end
@@ -355,9 +397,9 @@ module interpolator (
   logic [63:0] coef_wdata_n;
   logic [63:0] coef_rdata;
 
-  assign coef_ce   = issue_kind == SLOT_OUTPUT || issue_kind == SLOT_COEF;
+  assign coef_ce   = coef_fetch || issue_kind == SLOT_COEF;
   assign coef_we   = issue_kind == SLOT_COEF && request_we_q;
-  assign coef_addr = (issue_kind == SLOT_COEF) ? request_addr_q : {issue_proto, issue_phase, issue_word};
+  assign coef_addr = (issue_kind == SLOT_COEF) ? request_addr_q : {issue_proto, issue_phase, coef_word};
 
   always_ff @(negedge clk) begin
     coef_ce_n    <= coef_ce;
@@ -376,57 +418,6 @@ module interpolator (
   );
 
   // ---------------------------------------------------------------------------
-  // Slot pipeline
-  // ---------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
-      fetch_kind     <= SLOT_NONE;
-      read_kind      <= SLOT_NONE;
-      rotate_valid   <= 1'b0;
-      multiply_valid <= 1'b0;
-      compress_valid <= 1'b0;
-      acc_valid      <= 1'b0;
-      result_valid   <= 1'b0;
-    end else begin
-      fetch_kind     <= issue_kind;
-      read_kind      <= fetch_kind;
-      rotate_valid   <= read_kind == SLOT_OUTPUT;
-      multiply_valid <= rotate_valid;
-      compress_valid <= multiply_valid;
-      acc_valid      <= compress_valid;
-      result_valid   <= acc_valid && acc_last;
-    end
-
-    fetch_word  <= issue_word;
-    fetch_chan  <= issue_chan;
-    fetch_index <= issue_index;
-
-    read_word  <= fetch_word;
-    read_chan  <= fetch_chan;
-    read_index <= fetch_index;
-
-    rotate_first <= read_word == 3'd0;
-    rotate_last  <= read_word == 3'd7;
-    rotate_lane  <= read_index[1:0];
-    rotate_chan  <= read_chan;
-
-    multiply_first <= rotate_first;
-    multiply_last  <= rotate_last;
-    multiply_chan  <= rotate_chan;
-
-    compress_first <= multiply_first;
-    compress_last  <= multiply_last;
-    compress_chan  <= multiply_chan;
-
-    acc_first <= compress_first;
-    acc_last  <= compress_last;
-    acc_chan  <= compress_chan;
-
-    result_chan <= acc_chan;
-  end
-
-  // ---------------------------------------------------------------------------
   // History macro
   // ---------------------------------------------------------------------------
 
@@ -440,12 +431,13 @@ module interpolator (
   logic [127:0] hist_wdata_n;
   logic [127:0] hist_rdata;
 
-  // Output reads go newest word first but start one word in, at k = 1, and
-  // end with k = 0, which pairs with the kept first coefficient word.
+  // Output reads go from the newest slot back, starting one word in at
+  // k = 1 and ending with the newest slot itself at k = 8, whose old lanes
+  // pair with the kept coefficient word 0. ~issue_hist_word is -1 - w.
   always_comb begin
     hist_ce    = 1'b0;
     hist_we    = 1'b0;
-    hist_addr  = {read_chan, read_index[4:2]};
+    hist_addr  = {issue_chan, issue_index[4:2]};
     hist_wdata = hist_rdata;
 
     if (init_q) begin
@@ -454,10 +446,10 @@ module interpolator (
       hist_addr  = init_addr_q;
       hist_wdata = 128'd0;
     end else begin
-      case (read_kind)
+      case (issue_kind)
         SLOT_OUTPUT: begin
-          hist_ce   = 1'b1;
-          hist_addr = {read_chan, read_index[4:2] - (read_word + 3'd1)};
+          hist_ce   = issue_hist_read;
+          hist_addr = {issue_chan, issue_index[4:2] + ~issue_hist_word};
         end
         SLOT_HIST_READ: begin
           hist_ce = 1'b1;
@@ -465,8 +457,8 @@ module interpolator (
         SLOT_HIST_WRITE: begin
           hist_ce = 1'b1;
           hist_we = 1'b1;
-          for (int l = 0; l < 4; l++) begin
-            if (read_index[1:0] == 2'(l)) begin
+          for (int l = 0; l < LANES; l++) begin
+            if (issue_index[1:0] == 2'(l)) begin
               hist_wdata[32*l +: 32] = held_sample;
             end
           end
@@ -494,93 +486,233 @@ module interpolator (
   );
 
   // ---------------------------------------------------------------------------
-  // Coefficient window
+  // Slot pipeline
   // ---------------------------------------------------------------------------
 
-  logic        coef_clk;
-  logic        prev_clk;
-  logic        first_clk;
-  logic [63:0] coef_q;
-  logic [63:0] coef_prev_q;
-  logic [63:0] coef_first_q;
+  // Stages: issue, fetch (macro data), select, multiply, compress,
+  // accumulate, result
+  slot_t       fetch_kind;
+  logic [3:0]  fetch_slot;
+  logic        fetch_hist_read;
+  logic        fetch_coef_land;
+  logic        fetch_coef_reuse;
+  logic [1:0]  fetch_lane;
+  logic [4:0]  fetch_chan;
+
+  logic        select_output;
+  logic [3:0]  select_slot;
+  logic [1:0]  select_lane;
+  logic [4:0]  select_chan;
+
+  logic        tap_valid;
+  logic [3:0]  tap;
+  logic [1:0]  tap_lane;
+  logic [4:0]  tap_chan;
+  logic        tap_extra;
+
+  logic        select_valid;
+  logic        select_first;
+  logic        select_last;
+  logic [4:0]  select_tap_chan;
+  logic [2:0]  select_history;
+  logic [TAPS_PER_CYCLE-1:0][3:0] select_coef;
+
+  logic        multiply_valid;
+  logic        multiply_first;
+  logic        multiply_last;
+  logic [4:0]  multiply_chan;
+
+  logic        compress_valid;
+  logic        compress_first;
+  logic        compress_last;
+  logic [4:0]  compress_chan;
+
+  logic        acc_valid;
+  logic        acc_first;
+  logic        acc_last;
+  logic [4:0]  acc_chan;
+
+  logic        result_valid;
+  logic [4:0]  result_chan;
+
+  // Tap cycle entering the select stage
+  // An output slot s >= 1 carries tap cycle s - 1. The output's last tap
+  // cycle follows its last slot, whatever the next slot is, and sees one
+  // more coefficient word if that slot landed one.
+  always_comb begin
+    tap_valid = 1'b0;
+    tap       = fetch_slot - 4'd1;
+    tap_lane  = fetch_lane;
+    tap_chan  = fetch_chan;
+    tap_extra = 1'b0;
+    if (fetch_kind == SLOT_OUTPUT && fetch_slot != 4'd0) begin
+      tap_valid = 1'b1;
+    end else if (select_output && select_slot == 4'(LAST_SLOT)) begin
+      tap_valid = 1'b1;
+      tap       = 4'(OUTPUT_CYCLES - 1);
+      tap_lane  = select_lane;
+      tap_chan  = select_chan;
+      tap_extra = fetch_coef_land;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      fetch_kind      <= SLOT_NONE;
+      fetch_hist_read <= 1'b0;
+      fetch_coef_land <= 1'b0;
+      select_output   <= 1'b0;
+      select_valid    <= 1'b0;
+      multiply_valid  <= 1'b0;
+      compress_valid  <= 1'b0;
+      acc_valid       <= 1'b0;
+      result_valid    <= 1'b0;
+    end else begin
+      fetch_kind      <= issue_kind;
+      fetch_hist_read <= output_slot && issue_hist_read;
+      fetch_coef_land <= coef_ce || coef_reuse;
+      select_output   <= fetch_kind == SLOT_OUTPUT;
+      select_valid    <= tap_valid;
+      multiply_valid  <= select_valid;
+      compress_valid  <= multiply_valid;
+      acc_valid       <= compress_valid;
+      result_valid    <= acc_valid && acc_last;
+    end
+
+    fetch_slot       <= issue_slot;
+    fetch_coef_reuse <= coef_reuse;
+    fetch_lane       <= issue_index[1:0];
+    fetch_chan       <= issue_chan;
+
+    select_slot <= fetch_slot;
+    select_lane <= fetch_lane;
+    select_chan <= fetch_chan;
+
+    select_first    <= tap == 4'd0;
+    select_last     <= tap == 4'(OUTPUT_CYCLES - 1);
+    select_tap_chan <= tap_chan;
+    select_history  <= history_select(tap);
+    for (int product = 0; product < TAPS_PER_CYCLE; product++) begin
+      select_coef[product] <= coef_select(tap, tap_lane, tap_extra, product);
+    end
+
+    multiply_first <= select_first;
+    multiply_last  <= select_last;
+    multiply_chan  <= select_tap_chan;
+
+    compress_first <= multiply_first;
+    compress_last  <= multiply_last;
+    compress_chan  <= multiply_chan;
+
+    acc_first <= compress_first;
+    acc_last  <= compress_last;
+    acc_chan  <= compress_chan;
+
+    result_chan <= acc_chan;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Word registers
+  // ---------------------------------------------------------------------------
+
+  // The three latest coefficient words shift on every word that lands,
+  // including an AHB-Lite access, which the last tap cycle's extra allows
+  // for. The history pair shifts on output reads only.
+  logic         coef_clk;
+  logic         first_clk;
+  logic         hist_clk;
+  logic [63:0]  coef_q;
+  logic [63:0]  coef_prev_q;
+  logic [63:0]  coef_oldest_q;
+  logic [63:0]  coef_first_q;
+  logic [127:0] hist_q;
+  logic [127:0] hist_prev_q;
 
   clock_gate u_coef_gate (
     .clk         (clk),
-    .enable      (fetch_kind == SLOT_OUTPUT || fetch_kind == SLOT_COEF),
+    .enable      (fetch_coef_land),
     .test_enable (scan_enable),
     .gclk        (coef_clk)
   );
 
-  clock_gate u_prev_gate (
-    .clk         (clk),
-    .enable      (read_kind == SLOT_OUTPUT || read_kind == SLOT_COEF),
-    .test_enable (scan_enable),
-    .gclk        (prev_clk)
-  );
-
   clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (read_kind == SLOT_OUTPUT && read_word == 3'd0),
+    .enable      (fetch_kind == SLOT_OUTPUT && fetch_slot == 4'd0),
     .test_enable (scan_enable),
     .gclk        (first_clk)
   );
 
-  always_ff @(posedge coef_clk) begin
-    coef_q <= coef_rdata;
-  end
+  clock_gate u_hist_gate (
+    .clk         (clk),
+    .enable      (fetch_hist_read),
+    .test_enable (scan_enable),
+    .gclk        (hist_clk)
+  );
 
-  always_ff @(posedge prev_clk) begin
-    coef_prev_q <= coef_q;
+  always_ff @(posedge coef_clk) begin
+    coef_q        <= fetch_coef_reuse ? coef_first_q : coef_rdata;
+    coef_prev_q   <= coef_q;
+    coef_oldest_q <= coef_prev_q;
   end
 
   always_ff @(posedge first_clk) begin
-    coef_first_q <= coef_q;
+    coef_first_q <= coef_rdata;
+  end
+
+  always_ff @(posedge hist_clk) begin
+    hist_q      <= hist_rdata;
+    hist_prev_q <= hist_q;
   end
 
   assign ico_rdata = coef_q;
 
   // ---------------------------------------------------------------------------
-  // Coefficient rotation
+  // Window select
   // ---------------------------------------------------------------------------
 
-  logic         rotate_clk;
-  logic [127:0] window;
-  logic [63:0]  coef_rotated;
-  logic [63:0]  coef_rot_q;
-  logic [127:0] hist_q;
-
-  clock_gate u_rotate_gate (
-    .clk         (clk),
-    .enable      (rotate_valid),
-    .test_enable (scan_enable),
-    .gclk        (rotate_clk)
-  );
-
-  // Lanes 0 to 3 of the window hold the previous word and lanes 4 to 7 the
-  // current one. History lane l takes window lane 4 + r - l, where r is the
-  // newest sample's lane.
-  assign window = {rotate_last ? coef_first_q : coef_q, coef_prev_q};
+  // One registered selection does both the three-lane window and the
+  // rotation by the newest sample's lane.
+  logic                                 window_clk;
+  logic [WINDOW_LANES-1:0][31:0]        hist_lanes;
+  logic [COEF_ZERO_LANE:0][15:0]        coef_lanes;
+  logic [TAPS_PER_CYCLE-1:0][31:0]      hist_window_q;
+  logic [TAPS_PER_CYCLE-1:0][15:0]      coef_window_q;
 
   always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      coef_rotated[16*l +: 16] = window[16*(4 + int'(rotate_lane) - l) +: 16];
+    hist_lanes = '0;
+    coef_lanes = '0;
+    for (int l = 0; l < LANES; l++) begin
+      hist_lanes[l]             = hist_prev_q[32*l +: 32];
+      hist_lanes[LANES + l]     = hist_q[32*l +: 32];
+      coef_lanes[l]             = coef_oldest_q[16*l +: 16];
+      coef_lanes[LANES + l]     = coef_prev_q[16*l +: 16];
+      coef_lanes[2 * LANES + l] = coef_q[16*l +: 16];
     end
   end
 
-  always_ff @(posedge rotate_clk) begin
-    coef_rot_q <= coef_rotated;
-    hist_q     <= hist_rdata;
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (select_valid),
+    .test_enable (scan_enable),
+    .gclk        (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    for (int product = 0; product < TAPS_PER_CYCLE; product++) begin
+      hist_window_q[product] <= hist_lanes[int'(select_history) + product];
+      coef_window_q[product] <= coef_lanes[select_coef[product]];
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Product pairs
   // ---------------------------------------------------------------------------
 
-  logic        product_clk;
-  logic [63:0] pair_i   [4];
-  logic [63:0] pair_q   [4];
-  logic [3:0][63:0] pair_i_q;
-  logic [3:0][63:0] pair_q_q;
+  logic                            product_clk;
+  logic [TAPS_PER_CYCLE-1:0][63:0] pair_i;
+  logic [TAPS_PER_CYCLE-1:0][63:0] pair_q;
+  logic [TAPS_PER_CYCLE-1:0][63:0] pair_i_q;
+  logic [TAPS_PER_CYCLE-1:0][63:0] pair_q_q;
 
   clock_gate u_product_gate (
     .clk         (clk),
@@ -591,48 +723,26 @@ module interpolator (
 
   // The carry propagation of each product waits for the accumulator's adder
   always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      pair_i[l] = arithmetic_pkg::product_pair(hist_q[32*l +: 16], coef_rot_q[16*l +: 16]);
-      pair_q[l] = arithmetic_pkg::product_pair(hist_q[32*l + 16 +: 16], coef_rot_q[16*l +: 16]);
+    for (int product = 0; product < TAPS_PER_CYCLE; product++) begin
+      pair_i[product] = arithmetic_pkg::product_pair(hist_window_q[product][15:0], coef_window_q[product]);
+      pair_q[product] = arithmetic_pkg::product_pair(hist_window_q[product][31:16], coef_window_q[product]);
     end
   end
 
   always_ff @(posedge product_clk) begin
-    for (int l = 0; l < 4; l++) begin
-      pair_i_q[l] <= pair_i[l];
-      pair_q_q[l] <= pair_q[l];
-    end
+    pair_i_q <= pair_i;
+    pair_q_q <= pair_q;
   end
 
   // ---------------------------------------------------------------------------
   // Carry-save sum
   // ---------------------------------------------------------------------------
 
-  // Four pairs and the row bias, reduced to two in four levels. PRODUCT_BIAS
-  // removes the 2^31 - 2^16 that each pair carries.
-  localparam logic [39:0] PRODUCT_BIAS = 40'hFE_0004_0000;
-
-  function automatic logic [79:0] sum_terms(input logic [319:0] terms);
-    logic [79:0] level1a;
-    logic [79:0] level1b;
-    logic [79:0] level1c;
-    logic [79:0] level2a;
-    logic [79:0] level2b;
-    logic [79:0] level3;
-    level1a = arithmetic_pkg::compress(terms[0 +: 40], terms[40 +: 40], terms[80 +: 40]);
-    level1b = arithmetic_pkg::compress(terms[120 +: 40], terms[160 +: 40], terms[200 +: 40]);
-    level1c = arithmetic_pkg::compress(terms[240 +: 40], terms[280 +: 40], PRODUCT_BIAS);
-    level2a = arithmetic_pkg::compress(level1a[39:0], level1a[79:40], level1b[39:0]);
-    level2b = arithmetic_pkg::compress(level1b[79:40], level1c[39:0], level1c[79:40]);
-    level3  = arithmetic_pkg::compress(level2a[39:0], level2a[79:40], level2b[39:0]);
-    return arithmetic_pkg::compress(level3[39:0], level3[79:40], level2b[79:40]);
-  endfunction
-
-  logic         sum_clk;
-  logic [319:0] terms_i;
-  logic [319:0] terms_q;
-  logic [79:0]  partial_i_q;
-  logic [79:0]  partial_q_q;
+  logic             sum_clk;
+  logic [6:0][39:0] rows_i;
+  logic [6:0][39:0] rows_q;
+  logic [79:0]      partial_i_q;
+  logic [79:0]      partial_q_q;
 
   clock_gate u_sum_gate (
     .clk         (clk),
@@ -642,17 +752,19 @@ module interpolator (
   );
 
   always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      terms_i[80*l      +: 40] = 40'(pair_i_q[l][31:0]);
-      terms_i[80*l + 40 +: 40] = 40'(pair_i_q[l][63:32]);
-      terms_q[80*l      +: 40] = 40'(pair_q_q[l][31:0]);
-      terms_q[80*l + 40 +: 40] = 40'(pair_q_q[l][63:32]);
+    for (int product = 0; product < TAPS_PER_CYCLE; product++) begin
+      rows_i[2*product]     = 40'(pair_i_q[product][31:0]);
+      rows_i[2*product + 1] = 40'(pair_i_q[product][63:32]);
+      rows_q[2*product]     = 40'(pair_q_q[product][31:0]);
+      rows_q[2*product + 1] = 40'(pair_q_q[product][63:32]);
     end
+    rows_i[2*TAPS_PER_CYCLE] = arithmetic_pkg::PRODUCT_BIAS;
+    rows_q[2*TAPS_PER_CYCLE] = arithmetic_pkg::PRODUCT_BIAS;
   end
 
   always_ff @(posedge sum_clk) begin
-    partial_i_q <= sum_terms(terms_i);
-    partial_q_q <= sum_terms(terms_q);
+    partial_i_q <= arithmetic_pkg::sum_products(rows_i);
+    partial_q_q <= arithmetic_pkg::sum_products(rows_q);
   end
 
   // ---------------------------------------------------------------------------
@@ -709,8 +821,8 @@ module interpolator (
   assign result_entry = {result_chan, result_q, result_i};
 
   // The output registers and a two-entry queue behind them hold three
-  // results, one more than the two outputs in flight when the combiner
-  // stops, so the array can issue back to back at full rate.
+  // results, as many as outputs may be started and not taken, so the array
+  // can issue back to back at full rate.
   assign head_free    = !out_valid || out_ready;
   assign output_taken = out_valid && out_ready;
   assign queue_pop    = head_free && queue_count != 2'd0;
@@ -775,8 +887,8 @@ module interpolator (
   // Prototype usage
   // ---------------------------------------------------------------------------
 
-  logic [31:0] pending_proto1;
-  logic [31:0] pending_proto0;
+  logic [CHANNELS-1:0] pending_proto1;
+  logic [CHANNELS-1:0] pending_proto0;
 
   assign pending_proto1 = pending_any & proto_q;
   assign pending_proto0 = pending_any & ~proto_q;
@@ -785,11 +897,11 @@ module interpolator (
     if (!rst_n_q) begin
       int_proto_busy <= 2'b00;
     end else begin
-      int_proto_busy[0] <= pending_proto0 != 32'd0
+      int_proto_busy[0] <= pending_proto0 != '0
                         || (zb_valid && !zb_proto)
                         || (held_valid && !held_proto)
                         || (issue_kind == SLOT_OUTPUT && !issue_proto);
-      int_proto_busy[1] <= pending_proto1 != 32'd0
+      int_proto_busy[1] <= pending_proto1 != '0
                         || (zb_valid && zb_proto)
                         || (held_valid && held_proto)
                         || (issue_kind == SLOT_OUTPUT && issue_proto);
@@ -800,15 +912,21 @@ module interpolator (
   // Assertions
   // ---------------------------------------------------------------------------
 
-  // Eight array cycles per output
+  // OUTPUT_CYCLES array cycles per output
   assert property (@(posedge clk)
-    !rst_n_q || issue_kind != SLOT_OUTPUT || issue_word == 3'd7
-    || (issue_kind_next == SLOT_OUTPUT && issue_word_next == issue_word + 3'd1))
-    else $error("interpolated output did not take eight consecutive array cycles");
+    !rst_n_q || issue_kind != SLOT_OUTPUT || issue_slot == 4'(LAST_SLOT)
+    || (issue_kind_next == SLOT_OUTPUT && issue_slot_next == issue_slot + 4'd1))
+    else $error("interpolated output did not take %0d consecutive array cycles", OUTPUT_CYCLES);
+
+  // Every output reads all its history and coefficient words
+  assert property (@(posedge clk)
+    !rst_n_q || issue_kind != SLOT_OUTPUT || issue_slot != 4'(LAST_SLOT)
+    || (issue_hist_read && issue_hist_word == 3'(OUTPUT_WORDS - 1) && coef_reuse))
+    else $error("interpolated output ended before its last history word");
 
   // Outputs start on their first word
   assert property (@(posedge clk)
-    !rst_n_q || !output_start || issue_word_next == 3'd0)
+    !rst_n_q || !output_start || issue_slot_next == 4'd0)
     else $error("interpolated output started away from its first coefficient word");
 
   // No history write to a channel with pending phases

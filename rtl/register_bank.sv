@@ -2,7 +2,9 @@
 // register_bank.sv : control registers and memory access for AHB-Lite
 // ============================================================================
 
-module register_bank (
+module register_bank
+  import arequipa_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         init,
@@ -17,7 +19,7 @@ module register_bank (
   input  logic [31:0]  req_wdata,
   output logic         ack,
   output logic [31:0]  rsp_rdata,
-  output logic [31:0]  cfg_proto_sel,
+  output logic [CHANNELS-1:0] cfg_proto_sel,
   output logic         cfg_agc_en,
   output logic         cfg_sq_en,
   output logic [15:0]  cfg_agc_ref,
@@ -32,6 +34,7 @@ module register_bank (
   input  logic [1:0]   dec_proto_busy,
   input  logic [1:0]   gain_proto_busy,
   input  logic [1:0]   int_proto_busy,
+  input  logic         chan_drop,
   output logic         dco_req,
   output logic         dco_we,
   output logic [7:0]   dco_addr,
@@ -153,7 +156,7 @@ module register_bank (
   logic        macro_done;
 
   assign is_control    = access_addr[13:6] == 8'h00;
-  assign is_channel    = access_addr[13:9] == 5'b00010;
+  assign is_channel    = access_addr[13:9] == 5'b00010 && access_addr[8:4] < 5'(CHANNELS);
   assign is_dcoef      = access_addr[13:11] == 3'b010;
   assign is_icoef      = access_addr[13:11] == 3'b100;
   assign control_index = access_addr[5:2];
@@ -252,7 +255,7 @@ module register_bank (
     if (!rst_n_q) begin
       cfg_agc_en    <= 1'b1;
       cfg_sq_en     <= 1'b1;
-      cfg_proto_sel <= 32'h0000_0000;
+      cfg_proto_sel <= '0;
       cfg_agc_ref   <= 16'h2000;
       cfg_attack    <= 4'd2;
       cfg_decay     <= 4'd8;
@@ -269,7 +272,7 @@ module register_bank (
           cfg_sq_en  <= access_wdata[1];
         end
         4'h3: begin
-          cfg_proto_sel <= access_wdata;
+          cfg_proto_sel <= access_wdata[CHANNELS-1:0];
         end
         4'h4: begin
           cfg_agc_ref <= access_wdata[15:0];
@@ -298,10 +301,26 @@ module register_bank (
     end
   end
 
+  // Dropped channel flag
+  // A drop in the same cycle as a write of 1 to STATUS.CHAN_DROP sets the
+  // flag, so no drop goes unseen.
+  logic chan_drop_q;
+  logic chan_drop_clear;
+
+  assign chan_drop_clear = control_write && control_index == 4'h1 && access_wdata[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      chan_drop_q <= 1'b0;
+    end else begin
+      chan_drop_q <= chan_drop || (chan_drop_q && !chan_drop_clear);
+    end
+  end
+
   // Prototype idle flags
   // u_scheduler uses PROTO_SEL one cycle late, from its own register, so the
   // flags take a copy of the same age.
-  logic [31:0] proto_sel_q;
+  logic [CHANNELS-1:0] proto_sel_q;
 
   always_ff @(posedge clk) begin
     proto_sel_q   <= cfg_proto_sel;
@@ -323,9 +342,9 @@ module register_bank (
   always_comb begin
     case (control_index)
       4'h0:    control_rdata = {30'd0, cfg_sq_en, cfg_agc_en};
-      4'h1:    control_rdata = {30'd0, proto_idle};
+      4'h1:    control_rdata = {29'd0, chan_drop_q, proto_idle};
       4'h2:    control_rdata = 32'd0;
-      4'h3:    control_rdata = cfg_proto_sel;
+      4'h3:    control_rdata = 32'(cfg_proto_sel);
       4'h4:    control_rdata = {16'd0, cfg_agc_ref};
       4'h5:    control_rdata = {12'd0, cfg_detect, 4'd0, cfg_decay, 4'd0, cfg_attack};
       4'h6:    control_rdata = {cfg_ceiling, cfg_floor};

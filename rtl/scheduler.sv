@@ -2,11 +2,13 @@
 // scheduler.sv : decimation job queue and bank ownership
 // ============================================================================
 
-module scheduler (
+module scheduler
+  import arequipa_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic [31:0] cfg_proto_sel,
+  input  logic [CHANNELS-1:0] cfg_proto_sel,
 
   input  logic [5:0]  report_west,
   input  logic [5:0]  report_east,
@@ -47,18 +49,17 @@ module scheduler (
   // Prototype select copy
   // PROTO_SEL comes from u_config at the west end and is registered here on
   // arrival. u_config computes PROTO_IDLE from a copy of the same age.
-  logic [31:0] proto_sel_q;
+  logic [CHANNELS-1:0] proto_sel_q;
 
   always_ff @(posedge clk) begin
     proto_sel_q <= cfg_proto_sel;
   end
 
-  // Jobs start at least 128 cycles apart. A job owns its bank from its
+  // Jobs start at least JOB_CYCLES apart. A job owns its bank from its
   // command to cycle OWN_LAST after it, which covers the last read of the
-  // nearest pair (command at +1, wait 6, 128 reads) plus one cycle of write
-  // command issue.
-  localparam int JOB_CYCLES = 128;
-  localparam int OWN_LAST   = 133;
+  // nearest pair (command at +1, wait 6, reads to LAST_READ_CYCLE) plus one
+  // cycle of write command issue.
+  localparam int OWN_LAST = LAST_READ_CYCLE + 6;
 
   // ==========================================================================
   // Write reports
@@ -83,16 +84,21 @@ module scheduler (
   // Job queue
   // ==========================================================================
 
-  logic [4:0] queue_q [32];
-  logic [4:0] queue_write_q;
-  logic [4:0] queue_read_q;
-  logic [5:0] queue_count_q;
-  logic       next_valid_q;
-  logic [4:0] next_chan_q;
-  logic       queue_pop;
-  logic [31:0] queued_q;
+  // A channel is queued at most once, so CHANNELS entries always suffice
+  logic [4:0]          queue_q [CHANNELS];
+  logic [4:0]          queue_write_q;
+  logic [4:0]          queue_read_q;
+  logic [4:0]          queue_count_q;
+  logic                next_valid_q;
+  logic [4:0]          next_chan_q;
+  logic                queue_pop;
+  logic [CHANNELS-1:0] queued_q;
 
-  assign queue_pop = (!next_valid_q || job_start) && queue_count_q != 6'd0;
+  function automatic logic [4:0] queue_next(input logic [4:0] position);
+    return (position == 5'(CHANNELS - 1)) ? 5'd0 : position + 5'd1;
+  endfunction
+
+  assign queue_pop = (!next_valid_q || job_start) && queue_count_q != 5'd0;
 
   always_ff @(posedge clk) begin
     if (report_valid_q) begin
@@ -104,16 +110,16 @@ module scheduler (
     if (!rst_n_q) begin
       queue_write_q <= 5'd0;
       queue_read_q  <= 5'd0;
-      queue_count_q <= 6'd0;
+      queue_count_q <= 5'd0;
       next_valid_q  <= 1'b0;
     end else begin
       if (report_valid_q) begin
-        queue_write_q <= queue_write_q + 5'd1;
+        queue_write_q <= queue_next(queue_write_q);
       end
       if (queue_pop) begin
-        queue_read_q <= queue_read_q + 5'd1;
+        queue_read_q <= queue_next(queue_read_q);
       end
-      queue_count_q <= queue_count_q + 6'(report_valid_q) - 6'(queue_pop);
+      queue_count_q <= queue_count_q + 5'(report_valid_q) - 5'(queue_pop);
       if (queue_pop) begin
         next_valid_q <= 1'b1;
       end else if (job_start) begin
@@ -130,7 +136,7 @@ module scheduler (
 
   // Queued channels
   always_ff @(posedge clk) begin
-    for (int chan = 0; chan < 32; chan++) begin
+    for (int chan = 0; chan < CHANNELS; chan++) begin
       if (!rst_n_q) begin
         queued_q[chan] <= 1'b0;
       end else if (report_valid_q && report_chan_q == 5'(chan)) begin
@@ -146,7 +152,7 @@ module scheduler (
   // ==========================================================================
 
   logic [7:0]  since_start_q;
-  logic [15:0] bank_owned_q;
+  logic [BANKS-1:0] bank_owned_q;
   logic [3:0]  next_bank;
 
   assign next_bank = next_chan_q[3:0];
@@ -199,7 +205,7 @@ module scheduler (
   // Bank ownership
   // ==========================================================================
 
-  // Two slots suffice, since a job starts at least 128 cycles after the
+  // Two slots suffice, since a job starts at least JOB_CYCLES after the
   // previous one and owns its bank for OWN_LAST + 1 cycles.
   logic [1:0] slot_valid_q;
   logic [1:0][4:0] slot_chan_q;
@@ -242,7 +248,7 @@ module scheduler (
   assign release_chan  = slot_release[1] ? slot_chan_q[1] : slot_chan_q[0];
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 16; bank++) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
       if (!rst_n_q) begin
         bank_owned_q[bank] <= 1'b0;
       end else if (job_start && next_bank == 4'(bank)) begin
@@ -294,7 +300,7 @@ module scheduler (
 
   // Queue never overflows
   assert property (@(posedge clk) disable iff (!rst_n_q)
-    !(report_valid_q && queue_count_q == 6'd32))
+    !(report_valid_q && queue_count_q == 5'(CHANNELS)))
     else $error("decimation queue overflow");
 
   // Two ownership slots suffice
