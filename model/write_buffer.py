@@ -7,12 +7,23 @@ import argparse
 import math
 import random
 
-CHANNELS = 32
+# Sizes and RTL latencies in core cycles
+CHANNELS = 24
 BANKS = 16
-CYCLES_PER_SAMPLE = 1062.5 / 102.4
+CYCLES_PER_SAMPLE = 1062.5 / 76.8
 JOB_DELAY = 14
-JOB_SPACING = 128
-OWN_CYCLES = 135
+JOB_SPACING = 171
+OWN_CYCLES = 177
+
+
+def stagger(channel):
+    return channel if channel < BANKS else 2 * (channel - BANKS) + 1
+
+
+def completing(frame):
+    """Channels whose group-completing sample falls in this frame of a
+    frame order, one in odd frames and a same-phase pair in even ones."""
+    return [channel for channel in range(CHANNELS) if (stagger(channel) + frame) % 16 == 15]
 
 
 # -----------------------------------------------------------------------------
@@ -26,12 +37,14 @@ def frame_order(kind, frames, seed):
     for frame in range(frames):
         if kind == "round_robin":
             current = list(range(CHANNELS))
-        elif kind in ("mirrored", "coupled", "split") and frame % 2 == 1:
+        elif kind in ("mirrored", "coupled", "split", "adjacent") and frame % 2 == 1:
             current = previous[::-1]
         elif kind == "coupled":
-            current = coupled_frame(frame, generator, 0)
+            current = grouped_frame(generator, [(bank, bank + BANKS) for bank in range(CHANNELS - BANKS)])
+        elif kind == "adjacent":
+            current = grouped_frame(generator, [(2 * pair + 1, BANKS + pair) for pair in range(CHANNELS - BANKS)])
         elif kind == "split":
-            current = coupled_frame(frame, generator, 1 + generator.randrange(2))
+            current = split_frame(frame, generator, 1 + generator.randrange(2))
         else:
             current = list(range(CHANNELS))
             generator.shuffle(current)
@@ -40,21 +53,28 @@ def frame_order(kind, frames, seed):
     return order
 
 
-def coupled_frame(frame, generator, gap):
-    """Channels c and c + 16 side by side, and the pair that completes its
-    groups in this frame at its end, split by gap other samples."""
-    completing = 15 - frame % 16
-    banks = [bank for bank in range(BANKS) if bank != completing]
-    generator.shuffle(banks)
+def grouped_frame(generator, pairs):
+    """The given pairs side by side and the other channels alone, all in a
+    random order."""
+    paired = {channel for pair in pairs for channel in pair}
+    units = [list(pair) for pair in pairs] + [[channel] for channel in range(CHANNELS) if channel not in paired]
+    generator.shuffle(units)
     current = []
-    for bank in banks:
-        pair = [bank, bank + BANKS]
-        generator.shuffle(pair)
-        current.extend(pair)
-    pair = [completing, completing + BANKS]
-    generator.shuffle(pair)
+    for unit in units:
+        generator.shuffle(unit)
+        current.extend(unit)
+    return current
+
+
+def split_frame(frame, generator, gap):
+    """Channels c and c + 16 side by side, and the channels that complete
+    their groups in this frame at its end, split by gap other samples."""
+    due = completing(frame)
+    current = grouped_frame(generator, [(bank, bank + BANKS) for bank in range(CHANNELS - BANKS)])
+    current = [channel for channel in current if channel not in due]
+    generator.shuffle(due)
     tail = current[len(current) - gap:] if gap else []
-    return current[:len(current) - gap] + [pair[0]] + tail + [pair[1]]
+    return current[:len(current) - gap] + due[:1] + tail + due[1:]
 
 
 # -----------------------------------------------------------------------------
@@ -62,10 +82,11 @@ def coupled_frame(frame, generator, gap):
 # -----------------------------------------------------------------------------
 
 def run(order, depth):
-    """Offer the frames at 102.4 Msps and return the largest buffer
-    occupancy and the number of cycles with in_ready low."""
+    """Offer the frames at 76.8 Msps and return the largest buffer
+    occupancy, the number of cycles with in_ready low and the largest
+    number of jobs waiting to start."""
     samples = [channel for frame in order for channel in frame]
-    pointer = [channel % 16 for channel in range(CHANNELS)]
+    pointer = [stagger(channel) for channel in range(CHANNELS)]
     busy = [False] * CHANNELS
     owned = [False] * BANKS
     entries = []
@@ -79,12 +100,14 @@ def run(order, depth):
     cycle = 0
     largest = 0
     stalls = 0
+    waiting = 0
 
     while offered < len(samples) or entries or port or queue or releases:
         for channel in releases.pop(cycle, []):
             busy[channel] = False
             owned[channel % BANKS] = False
         queue.extend(reports.pop(cycle, []))
+        waiting = max(waiting, len(queue))
 
         # Job start
         start_bank = None
@@ -122,7 +145,7 @@ def run(order, depth):
             entries.append(port.pop(0))
         largest = max(largest, len(entries))
 
-        # Source at exactly 102.4 Msps
+        # Source at exactly 76.8 Msps
         if offered < len(samples) and cycle >= math.ceil(offered * CYCLES_PER_SAMPLE):
             if not port:
                 channel = samples[offered]
@@ -133,18 +156,18 @@ def run(order, depth):
                 stalls += 1
         cycle += 1
 
-    return largest, stalls
+    return largest, stalls, waiting
 
 
 # -----------------------------------------------------------------------------
 # Search
 # -----------------------------------------------------------------------------
 
-def search(frames, steps, seed, depth):
+def search(kind, frames, steps, seed, depth):
     """Swap channels within frames and keep any change that does not lower
     the largest occupancy."""
     generator = random.Random(seed)
-    order = frame_order("split", frames, seed)
+    order = frame_order(kind, frames, seed)
     best = run(order, depth)[0]
     for step in range(steps):
         frame = generator.randrange(frames)
@@ -167,18 +190,21 @@ def main():
     parser.add_argument("--depth", type=int, default=64)
     arguments = parser.parse_args()
 
-    for kind in ("round_robin", "shuffled", "mirrored", "coupled", "split"):
+    for kind in ("round_robin", "shuffled", "mirrored", "coupled", "split", "adjacent"):
         seeds = 1 if kind == "round_robin" else arguments.seeds
         largest = 0
         stalls = 0
+        jobs = 0
         for seed in range(seeds):
-            occupancy, stalled = run(frame_order(kind, arguments.frames, seed), arguments.depth)
+            occupancy, stalled, waiting = run(frame_order(kind, arguments.frames, seed), arguments.depth)
             largest = max(largest, occupancy)
             stalls = max(stalls, stalled)
-        print(f"{kind:12s} {seeds:4d} orders  largest occupancy {largest}  stall cycles {stalls}")
+            jobs = max(jobs, waiting)
+        print(f"{kind:12s} {seeds:4d} orders  largest occupancy {largest}  stall cycles {stalls}  jobs waiting {jobs}")
 
-    best = search(arguments.frames, arguments.steps, 7, arguments.depth)
-    print(f"search       {arguments.steps:4d} steps   largest occupancy {best}")
+    for kind in ("split", "adjacent"):
+        best = search(kind, arguments.frames, arguments.steps, 7, arguments.depth)
+        print(f"search from {kind:8s} {arguments.steps:4d} steps  largest occupancy {best}")
 
 
 if __name__ == "__main__":

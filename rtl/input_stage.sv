@@ -50,9 +50,11 @@ module input_stage
   // Port register
   // ==========================================================================
 
-  // Write buffer depth, sized by model/write_buffer.py. in_ready falls only
-  // when the buffer is full.
-  localparam int DEPTH = 12;
+  // Write buffer depth. The cycle model in model/write_buffer.py finds at
+  // most six samples waiting in frame order at 76.8 Msps. Two entries cover
+  // the samples that in_ready lets in as it falls, and three are margin for
+  // what the model leaves out.
+  localparam int DEPTH = 11;
 
   logic        in_ready_q;
   logic        accept;
