@@ -7,7 +7,8 @@
 #   all        every plusargs entry of design.json (default)
 #   NAME       the entry whose test is NAME, for example "ahb"
 #   +args...   one run with the given plusargs
-# Set BUILD=0 to rerun without building. Output goes to build/tb/.
+# Set BUILD=0 to rerun without building, and JOBS to change the thread
+# count (default 3). Output goes to build/tb/.
 
 set -euo pipefail
 
@@ -26,8 +27,9 @@ period=$(read_design "d['clocks'][0]['period_ns']")
 mapfile -t plusargs < <(read_design "'\n'.join(d['bench']['plusargs'])")
 
 # Build
+jobs=${JOBS:-3}
 if [ "${BUILD:-1}" != 0 ]; then
-  verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j "$jobs" --build-jobs "$jobs" -Wno-fatal -Wno-lint -Wno-style \
     --top-module "$bench_top" -Mdir "$out/obj" -o sim \
     $rtl_files tb/models/*.sv $bench_files > "$out/build.log" 2>&1 || {
       tail -40 "$out/build.log"
