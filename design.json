@@ -44,7 +44,8 @@
       "+test=core_reset +seed=11",
       "+test=fab_reset +seed=13",
       "+test=resets +seed=17 +verilator+rand+reset+2 +verilator+seed+17",
-      "+test=agc"
+      "+test=agc",
+      "+test=chandrop +seed=19"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,7 +10,8 @@ module arequipa_agc_tb;
   // Constants
   // ==========================================================================
 
-  localparam int  CHANNELS            = 32;
+  localparam int  CHANNELS            = 24;
+  localparam int  CHANNEL_TAGS        = 32;
   localparam int  MAX_INPUTS          = 131072;
   localparam int  MAX_OUTPUTS         = 131072;
   localparam int  MAX_REGISTER_WRITES = 256;
@@ -22,6 +23,10 @@ module arequipa_agc_tb;
   localparam int  INIT_FIRST_READY    = 257;
   localparam int  INIT_LAST_READY     = 263;
   localparam int  PACING_SLACK        = 64;
+  localparam int  DROP_MARGIN         = 16;
+  localparam int  CLEAR_LEAD          = 24;
+  localparam int  CLEAR_SWEEP         = 48;
+  localparam int  FRAME_CYCLES        = 332;
   localparam int  FORMED_SETTLE       = 64;
   localparam int  ACCESS_BOUND_CORE   = 160;
   localparam int  ACCESS_BOUND_FAB    = 8;
@@ -37,8 +42,11 @@ module arequipa_agc_tb;
   localparam real FAB_PERIOD_NS       = 4.0;
   localparam real FAB_SKEW_NS         = 0.5;
 
-  localparam int  RATE_STEP           = 1024;
-  localparam int  RATE_WRAP           = 10625;
+  // 76.8 Msps is one sample every 10^7 / 768 ps, so the rate accumulator
+  // adds 768 times the clock period in ps and wraps at 10^7.
+  localparam int  RATE_SCALE          = 768;
+  localparam int  RATE_WRAP           = 10_000_000;
+  localparam real RATE_MSPS           = 76.8;
 
   localparam logic [1:0] TRANS_IDLE   = 2'b00;
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
@@ -83,6 +91,9 @@ module arequipa_agc_tb;
   localparam int ORDER_MIRRORED = 3;
   localparam int ORDER_COUPLED  = 4;
   localparam int ORDER_SPLIT    = 5;
+  localparam int ORDER_SAME     = 6;
+  localparam int ORDER_SWAPPED  = 7;
+  localparam int ORDER_CASE     = 8;
 
   // input stall rules
   localparam int STALL_FREE  = 0;
@@ -266,9 +277,12 @@ module arequipa_agc_tb;
   int    channel_index   [CHANNELS][MAX_PER_CHANNEL];
   int    state_first     [CHANNELS];
   int    state_total     [CHANNELS];
+  int    dropped_total;
 
+  // Channels 16 to 23 take the odd phases, so channel 2k + 1 and channel
+  // 16 + k complete their groups in the same frame.
   function automatic int phase_of(input int channel);
-    return channel % 16;
+    return (channel < 16) ? channel : 2 * (channel - 16) + 1;
   endfunction
 
   function automatic logic [15:0] clamp_lane(input logic [15:0] value);
@@ -294,8 +308,13 @@ module arequipa_agc_tb;
       expected_total[c]  = 0;
     end
 
+    dropped_total = 0;
     for (int index = 0; index < input_total; index++) begin
       channel = int'(input_memory[index][36:32]);
+      if (channel >= CHANNELS) begin
+        dropped_total++;
+        continue;
+      end
       if (channel_samples[channel] >= MAX_PER_CHANNEL) begin
         fail($sformatf("case %s: more than %0d samples on channel %0d", case_name, MAX_PER_CHANNEL, channel));
         finish_run();
@@ -307,6 +326,10 @@ module arequipa_agc_tb;
     previous = -1;
     for (int index = 0; index < output_total; index++) begin
       channel = int'(output_memory[index][36:32]);
+      if (channel >= CHANNELS) begin
+        fail($sformatf("case %s: out.hex holds an output tagged %0d at line %0d", case_name, channel, index));
+        finish_run();
+      end
       if (channel < previous) begin
         fail($sformatf("case %s: out.hex is not grouped by channel at line %0d", case_name, index));
       end
@@ -358,8 +381,8 @@ module arequipa_agc_tb;
         fail($sformatf("case %s: state.hex does not follow out.hex for channel %0d", name, c));
       end
     end
-    note($sformatf("case %s: %0d inputs, %0d outputs, %0d register writes, parameter %0d",
-                   name, input_total, output_total, register_total, case_parameter));
+    note($sformatf("case %s: %0d inputs (%0d tagged 24 to 31), %0d outputs, %0d register writes, parameter %0d",
+                   name, input_total, dropped_total, output_total, register_total, case_parameter));
   endtask
 
   // last value that regs.hex writes to an address
@@ -391,6 +414,9 @@ module arequipa_agc_tb;
       ORDER_MIRRORED: return "mirrored";
       ORDER_COUPLED:  return "coupled";
       ORDER_SPLIT:    return "split-pair";
+      ORDER_SAME:     return "same-phase";
+      ORDER_SWAPPED:  return "swapped round-robin";
+      ORDER_CASE:     return "case";
       default:        return "round-robin";
     endcase
   endfunction
@@ -412,11 +438,25 @@ module arequipa_agc_tb;
     end
   endfunction
 
+  // in.hex as it stands, tags 24 to 31 included
+  function automatic void order_case();
+    order_kind_now = ORDER_CASE;
+    for (int index = 0; index < input_total; index++) begin
+      order_list[order_length] = index;
+      order_kind[order_length] = byte'(ORDER_CASE);
+      order_length++;
+    end
+    for (int c = 0; c < channel_count; c++) begin
+      order_next[c] = channel_samples[c];
+    end
+  endfunction
+
   int frame_slots [CHANNELS];
   int frames_shuffled;
   int frames_mirrored;
   int frames_coupled;
   int frames_split;
+  int frames_same;
 
   function automatic void frame_shuffle(input int count);
     int pick;
@@ -436,12 +476,18 @@ module arequipa_agc_tb;
     end
   endfunction
 
+  function automatic void frame_round();
+    for (int position = 0; position < channel_count; position++) begin
+      frame_slots[position] = position;
+    end
+  endfunction
+
   function automatic void order_frames(input int kind, input int frames);
     order_kind_now = kind;
     for (int frame = 0; frame < frames; frame++) begin
       for (int position = 0; position < channel_count; position++) begin
         if (kind == ORDER_PAIRED) begin
-          frame_slots[position] = (position >> 1) + 16 * (position & 1);
+          frame_slots[position] = (position < 16) ? (position >> 1) + 16 * (position & 1) : position - 8;
         end else begin
           frame_slots[position] = position;
         end
@@ -453,58 +499,138 @@ module arequipa_agc_tb;
     end
   endfunction
 
-  // move the pair whose groups complete due frames from now (modulo 16)
-  function automatic void pair_place(input int due, input int target);
-    int pair;
-    for (int position = 0; position < channel_count / 2; position++) begin
-      pair = frame_slots[position];
-      if ((order_next[pair] + phase_of(pair) + due) % 16 == 15) begin
-        frame_slots[position] = frame_slots[target];
-        frame_slots[target]   = pair;
-        return;
+  // Round-robin frames with the same-phase pair of channel 2k + 1 made
+  // adjacent by swapping channel 16 + k with channel 2k + 2, or every pair
+  // adjacent at once (k < 0).
+  function automatic void order_swapped(input int pair, input int frames);
+    int swap;
+
+    order_kind_now = ORDER_SWAPPED;
+    for (int frame = 0; frame < frames; frame++) begin
+      if (pair >= 0) begin
+        frame_round();
+        swap = frame_slots[2 * pair + 2];
+        frame_slots[2 * pair + 2] = 16 + pair;
+        frame_slots[16 + pair] = swap;
+      end else begin
+        for (int k = 0; k < 8; k++) begin
+          frame_slots[3 * k]     = 2 * k;
+          frame_slots[3 * k + 1] = 2 * k + 1;
+          frame_slots[3 * k + 2] = 16 + k;
+        end
       end
+      frame_take(1'b0);
     end
-    fail($sformatf("no channel pair completes its groups %0d frames ahead", due));
   endfunction
 
-  // Channels c and c + 16 share a bank. Each pair stands together, and the
-  // pair whose next samples complete groups ends the frame, so the reversed
-  // frame after it puts both channels' following samples right behind them.
-  //
-  // A split-pair frame has one or two other samples (gap) between the
-  // completing channels, so the first one's job holds the bank while the
-  // second one's write waits, and the next frame's pair, placed just ahead,
-  // queues its two jobs before the second. A split-pair frame that follows
-  // another one opens with the two banks still held from it.
-  function automatic void frame_coupled(input int gap, input bit follows);
-    int pairs;
-    int pair;
-    int upper;
-    int first;
+  // ==========================================================================
+  // Frame units
+  // ==========================================================================
 
-    pairs = channel_count / 2;
-    for (int position = 0; position < pairs; position++) begin
-      frame_slots[position] = position;
+  // A coupled frame keeps bank partners (k, 16 + k) together, and a
+  // same-phase or split-pair frame keeps the pairs (2k + 1, 16 + k) that
+  // complete their groups in the same frame together. Other channels stand
+  // alone.
+  int unit_first  [CHANNELS];
+  int unit_second [CHANNELS];
+  int unit_total;
+
+  function automatic void units_build(input int kind);
+    unit_total = 0;
+    for (int k = 0; k < 8; k++) begin
+      unit_first[unit_total]  = (kind == ORDER_COUPLED) ? k : 2 * k + 1;
+      unit_second[unit_total] = 16 + k;
+      unit_total++;
     end
-    frame_shuffle(pairs);
-    pair_place(0, pairs - 1);
+    for (int k = 0; k < 8; k++) begin
+      unit_first[unit_total]  = (kind == ORDER_COUPLED) ? 8 + k : 2 * k;
+      unit_second[unit_total] = -1;
+      unit_total++;
+    end
+  endfunction
+
+  function automatic bit completes(input int channel, input int due);
+    return channel >= 0 && (order_next[channel] + phase_of(channel) + due) % 16 == 15;
+  endfunction
+
+  function automatic void unit_swap(input int first, input int second);
+    int swap;
+    swap = unit_first[first];
+    unit_first[first] = unit_first[second];
+    unit_first[second] = swap;
+    swap = unit_second[first];
+    unit_second[first] = unit_second[second];
+    unit_second[second] = swap;
+  endfunction
+
+  function automatic void units_shuffle();
+    for (int position = unit_total - 1; position > 0; position--) begin
+      unit_swap(position, random_range(0, position));
+    end
+  endfunction
+
+  // Move the unit that completes a group due frames from now (modulo 16)
+  // to position target, searching from position start. Odd frames have no
+  // pair, so the search may find nothing.
+  function automatic bit unit_place(input int due, input int target, input int start);
+    for (int position = start; position < unit_total; position++) begin
+      if (completes(unit_first[position], due) || completes(unit_second[position], due)) begin
+        unit_swap(position, target);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Expand the units into the frame, each pair in a random order
+  function automatic void units_expand();
+    int position;
+    bit upper;
+
+    position = 0;
+    for (int unit = 0; unit < unit_total; unit++) begin
+      if (unit_second[unit] < 0) begin
+        frame_slots[position] = unit_first[unit];
+        position++;
+      end else begin
+        upper = random_range(0, 1);
+        frame_slots[position]     = upper ? unit_second[unit] : unit_first[unit];
+        frame_slots[position + 1] = upper ? unit_first[unit] : unit_second[unit];
+        position += 2;
+      end
+    end
+  endfunction
+
+  // Units shuffled, the unit completing in this frame at its end, so the
+  // reversed frame after it puts the same channels' next samples right
+  // behind them. A same-phase frame also opens with the unit that completes
+  // in the next frame, which then ends the reversed frame.
+  //
+  // A split-pair frame has one or two other samples (gap) between the two
+  // channels of the completing pair, so the first one's job starts while
+  // the second one's write waits, and the unit of the next frame, placed
+  // just ahead, queues its job before the second. A split-pair frame that
+  // follows another one opens with the units of the two frames before it.
+  function automatic void frame_units(input int kind, input int gap, input bit follows);
+    int first;
+    int last;
+
+    units_build(kind);
+    units_shuffle();
+    last = unit_total - 1;
+    void'(unit_place(0, last, 0));
+    if (kind == ORDER_SAME) begin
+      void'(unit_place(1, 0, 0));
+    end
     if (gap > 0) begin
-      pair_place(1, pairs - 3);
+      void'(unit_place(1, last - 2, 0));
     end
     if (gap > 0 && follows) begin
-      upper = random_range(0, 1);
-      pair_place(14, upper);
-      pair_place(15, 1 - upper);
+      void'(unit_place(14, 0, 0));
+      void'(unit_place(15, 1, 1));
     end
+    units_expand();
 
-    for (int position = pairs - 1; position >= 0; position--) begin
-      pair  = frame_slots[position];
-      upper = random_range(0, 1);
-      frame_slots[2 * position]     = pair + pairs * upper;
-      frame_slots[2 * position + 1] = pair + pairs * (1 - upper);
-    end
-
-    // split the completing pair
     first = frame_slots[channel_count - 2];
     for (int position = channel_count - 2; position > channel_count - 2 - gap; position--) begin
       frame_slots[position] = frame_slots[position - 1];
@@ -513,7 +639,7 @@ module arequipa_agc_tb;
   endfunction
 
   // Shuffled frames, mixed with frames followed by their own reverse.
-  // Split-pair frames come in runs of up to four pairs.
+  // Split-pair and same-phase frames come in runs of up to four couples.
   function automatic void order_mixed(input int frames);
     int kind;
     int frame;
@@ -524,9 +650,10 @@ module arequipa_agc_tb;
     frames_mirrored = 0;
     frames_coupled  = 0;
     frames_split    = 0;
+    frames_same     = 0;
     frame = 0;
     while (frame < frames) begin
-      kind = (frame == frames - 1) ? ORDER_SHUFFLED : random_range(ORDER_SHUFFLED, ORDER_SPLIT);
+      kind = (frame == frames - 1) ? ORDER_SHUFFLED : random_range(ORDER_SHUFFLED, ORDER_SAME);
       order_kind_now = kind;
       if (kind == ORDER_SHUFFLED) begin
         order_frames(ORDER_SHUFFLED, 1);
@@ -534,23 +661,25 @@ module arequipa_agc_tb;
         frame++;
       end
 
-      repeats = (kind == ORDER_SPLIT) ? random_range(1, 4) : 1;
+      repeats = (kind == ORDER_SPLIT || kind == ORDER_SAME) ? random_range(1, 4) : 1;
       follows = 1'b0;
       while (kind != ORDER_SHUFFLED && repeats > 0 && frame + 2 <= frames) begin
         case (kind)
           ORDER_MIRRORED: begin
-            for (int position = 0; position < channel_count; position++) begin
-              frame_slots[position] = position;
-            end
+            frame_round();
             frame_shuffle(channel_count);
             frames_mirrored += 2;
           end
           ORDER_COUPLED: begin
-            frame_coupled(0, 1'b0);
+            frame_units(ORDER_COUPLED, 0, 1'b0);
             frames_coupled += 2;
           end
+          ORDER_SAME: begin
+            frame_units(ORDER_SAME, 0, 1'b0);
+            frames_same += 2;
+          end
           default: begin
-            frame_coupled(random_range(1, 2), follows);
+            frame_units(ORDER_SPLIT, random_range(1, 2), follows);
             frames_split += 2;
           end
         endcase
@@ -565,12 +694,20 @@ module arequipa_agc_tb;
 
   // 16 samples of one channel, channel after channel
   function automatic void order_bursts(input int groups);
+    order_kind_now = ORDER_ROUND;
     for (int group = 0; group < groups; group++) begin
       for (int c = 0; c < channel_count; c++) begin
         for (int sample = 0; sample < 16; sample++) begin
           order_take(c);
         end
       end
+    end
+  endfunction
+
+  function automatic void order_burst(input int channel, input int samples);
+    order_kind_now = ORDER_ROUND;
+    for (int sample = 0; sample < samples; sample++) begin
+      order_take(channel);
     end
   endfunction
 
@@ -600,25 +737,38 @@ module arequipa_agc_tb;
   // Channelizer stream driver
   // ==========================================================================
 
-  bit     drive_enable;
-  bit     drive_rate;
-  bit     drive_probe;
-  int     drive_position;
-  int     drive_limit;
-  int     rate_accumulator;
-  int     rate_backlog;
-  int     rate_backlog_max;
+  bit          drive_enable;
+  bit          drive_rate;
+  bit          drive_probe;
+  bit          drive_fill;
+  bit          drive_filler;
+  bit          drive_stray;
+  int          drive_position;
+  int          drive_limit;
+  int          rate_step;
+  int          rate_accumulator;
+  int          rate_backlog;
+  int          rate_backlog_max;
+  int unsigned filler_state;
 
+  function automatic bit dropped_at(input int position);
+    return int'(input_memory[order_list[position]][36:32]) >= CHANNELS;
+  endfunction
+
+  // Samples tagged 24 to 31 need no rate token: they go out as soon as they
+  // are next in the order. With drive_fill, every cycle without a due sample
+  // carries a filler tagged 24 to 31, and drive_stray puts one filler on
+  // the port for one cycle.
   always @(posedge core_clk) begin
-    if (in_valid && in_ready && !drive_probe) begin
-      drive_position++;
-      if (drive_rate && rate_backlog > 0) begin
+    if (in_valid && in_ready && !drive_probe && !drive_filler) begin
+      if (drive_rate && rate_backlog > 0 && !dropped_at(drive_position)) begin
         rate_backlog--;
       end
+      drive_position++;
     end
 
     if (drive_rate && drive_enable && drive_position + rate_backlog < drive_limit) begin
-      rate_accumulator += RATE_STEP;
+      rate_accumulator += rate_step;
       if (rate_accumulator >= RATE_WRAP) begin
         rate_accumulator -= RATE_WRAP;
         rate_backlog++;
@@ -628,18 +778,32 @@ module arequipa_agc_tb;
       end
     end
 
+    filler_state = filler_state ^ (filler_state << 13);
+    filler_state = filler_state ^ (filler_state >> 17);
+    filler_state = filler_state ^ (filler_state << 5);
+
+    drive_filler <= 1'b0;
     if (drive_probe) begin
       in_valid <= 1'b1;
       {in_chan, in_i, in_q} <= input_memory[order_list[0]][36:0];
-    end else if (drive_enable && drive_position < drive_limit && (!drive_rate || rate_backlog > 0)) begin
+    end else if (drive_enable && drive_position < drive_limit &&
+                 (!drive_rate || rate_backlog > 0 || dropped_at(drive_position))) begin
       in_valid <= 1'b1;
       {in_chan, in_i, in_q} <= input_memory[order_list[drive_position]][36:0];
+    end else if (drive_stray || (drive_fill && drive_enable && drive_position < drive_limit)) begin
+      in_valid     <= 1'b1;
+      in_chan      <= 5'(CHANNELS + int'(filler_state % (CHANNEL_TAGS - CHANNELS)));
+      in_i         <= filler_state[31:16];
+      in_q         <= filler_state[15:0] ^ 16'h5A5A;
+      drive_filler <= 1'b1;
+      drive_stray  =  1'b0;
     end else begin
       in_valid <= 1'b0;
     end
   end
 
   task automatic stream_start(input int limit, input bit rate);
+    rate_step        = int'(core_period_ns * 1000.0 + 0.5) * RATE_SCALE;
     drive_position   = 0;
     drive_limit      = limit;
     drive_rate       = rate;
@@ -652,6 +816,7 @@ module arequipa_agc_tb;
   task automatic stream_stop();
     drive_enable = 1'b0;
     drive_rate   = 1'b0;
+    drive_fill   = 1'b0;
   endtask
 
   task automatic wait_position(input int position);
@@ -665,11 +830,14 @@ module arequipa_agc_tb;
   // ==========================================================================
 
   bit ready_random;
+  bit ready_stall;
   int ready_segment;
   int ready_kind;
 
   always @(posedge core_clk) begin
-    if (!ready_random) begin
+    if (ready_stall) begin
+      out_ready <= 1'b0;
+    end else if (!ready_random) begin
       out_ready <= 1'b1;
     end else begin
       if (ready_segment == 0) begin
@@ -715,6 +883,13 @@ module arequipa_agc_tb;
   longint last_output_cycle;
   longint last_progress_cycle;
 
+  // samples tagged 24 to 31 and STATUS.CHAN_DROP
+  int     dropped_accepted;
+  longint last_drop_cycle;
+  longint drop_after_clear;
+  longint clear_start_cycle;
+  longint clear_end_cycle;
+
   bit     pace_strict;
   int     stall_rule;
   int     stall_cycles;
@@ -759,6 +934,10 @@ module arequipa_agc_tb;
     logic [36:0] expected;
 
     channel = int'(out_chan);
+    if (channel >= CHANNELS) begin
+      fail($sformatf("output tagged %0d (i %h q %h): no channel above %0d has outputs", channel, out_i, out_q, CHANNELS - 1));
+      return;
+    end
     index   = received_count[channel];
     if (index >= expected_total[channel]) begin
       fail($sformatf("output %0d of channel %0d was not expected (i %h q %h), case %s has %0d for it",
@@ -804,6 +983,15 @@ module arequipa_agc_tb;
     int channel;
 
     channel = int'(in_chan);
+    if (channel >= CHANNELS) begin
+      dropped_accepted++;
+      last_drop_cycle = core_cycle;
+      if (drop_after_clear < 0 && clear_end_cycle >= 0) begin
+        drop_after_clear = core_cycle;
+      end
+      last_progress_cycle = core_cycle;
+      return;
+    end
     accepted_count[channel]++;
     total_accepted++;
     if ((accepted_count[channel] + phase_of(channel)) % 16 == 0) begin
@@ -811,7 +999,7 @@ module arequipa_agc_tb;
     end else begin
       group_cycle[channel] = -1;
     end
-    if (total_accepted % 32 == 0) begin
+    if (total_accepted % CHANNELS == 0) begin
       frame_ticks++;
       last_tick_cycle = core_cycle;
     end
@@ -833,6 +1021,9 @@ module arequipa_agc_tb;
 
     if (!core_rst_n) begin
       reset_edges++;
+      if (reset_edges == 1) begin
+        clear_start_cycle = core_cycle;
+      end
       core_in_init = 1'b1;
       core_ready   = 1'b0;
       init_edges   = 0;
@@ -859,8 +1050,10 @@ module arequipa_agc_tb;
           if (init_edges < INIT_FIRST_READY) begin
             fail($sformatf("in_ready rose %0d core cycles after core_rst_n, before initialization can end", init_edges));
           end
-          core_in_init = 1'b0;
-          core_ready   = 1'b1;
+          core_in_init     = 1'b0;
+          core_ready       = 1'b1;
+          clear_end_cycle  = core_cycle;
+          drop_after_clear = -1;
         end else if (init_edges == INIT_LAST_READY + 1) begin
           fail($sformatf("in_ready still low %0d core cycles after core_rst_n rose", INIT_LAST_READY));
         end
@@ -1147,12 +1340,20 @@ module arequipa_agc_tb;
     end
   endtask
 
+  // A write of 1 to STATUS.CHAN_DROP is recorded for the flag's expectation
   task automatic ahb_write(input logic [13:0] address, input logic [31:0] data);
     logic [31:0] unused;
     logic        error;
+    longint      start;
+
+    start = core_cycle;
     ahb_access(1'b1, address, data, SIZE_WORD, unused, error);
     if (error) begin
       fail($sformatf("AHB-Lite write %h to %h: ERROR", data, address));
+    end else if (address == ADDR_STATUS && data[2]) begin
+      clear_start_cycle = start;
+      clear_end_cycle   = core_cycle;
+      drop_after_clear  = -1;
     end
   endtask
 
@@ -1312,8 +1513,9 @@ module arequipa_agc_tb;
     end
   endtask
 
-  // Every channel must have received its expected outputs up to the last
-  // 32, which stay pending without further frame ticks.
+  // Once input stops, only the 16 phases of each channel's last narrowband
+  // sample may wait for frame ticks. Every earlier phase leaves, because the
+  // sample behind it waits at the interpolator's input.
   task automatic check_complete(input string what);
     int minimum;
     int missing;
@@ -1325,7 +1527,7 @@ module arequipa_agc_tb;
                        case_name, c, expected_total[c], formed_samples(c)));
         minimum = expected_total[c];
       end
-      minimum -= 32;
+      minimum -= 16;
       if (received_count[c] < minimum) begin
         fail($sformatf("%s: channel %0d received %0d outputs, at least %0d expected",
                        what, c, received_count[c], minimum));
@@ -1422,8 +1624,8 @@ module arequipa_agc_tb;
     level_i[2]  = 12000;   level_q[2]  = -9000;
     level_i[9]  = -30000;  level_q[9]  = 25000;
     level_i[17] = 3000;    level_q[17] = 1000;
-    level_i[27] = 400;     level_q[27] = -300;
-    level_i[30] = -32768;  level_q[30] = -32768;
+    level_i[20] = 400;     level_q[20] = -300;
+    level_i[23] = -32768;  level_q[23] = -32768;
 
     input_total = frames * CHANNELS;
     for (int frame = 0; frame < frames; frame++) begin
@@ -1557,19 +1759,49 @@ module arequipa_agc_tb;
   int          status_checks;
   logic [31:0] status_data;
 
+  // STATUS.CHAN_DROP must read 1 once a sample tagged 24 to 31 was taken
+  // after the last clear ended and DROP_MARGIN cycles before the read, and 0
+  // when none was taken from DROP_MARGIN cycles before the last clear (or
+  // core reset) began. The margin covers the flag's latency behind the port.
+  int drop_reads_set;
+  int drop_reads_clear;
+
+  function automatic int drop_expected(input longint read_start);
+    if (drop_after_clear >= 0 && drop_after_clear <= read_start - DROP_MARGIN) begin
+      return 1;
+    end
+    if (clear_end_cycle >= 0 && last_drop_cycle < clear_start_cycle - DROP_MARGIN) begin
+      return 0;
+    end
+    return -1;
+  endfunction
+
   task automatic check_status(input string what);
     bit          busy_before [2];
     bit          free_before [2];
     logic [31:0] data;
+    longint      start;
+    int          drop;
 
     for (int p = 0; p < 2; p++) begin
       busy_before[p] = prototype_selected(p) || prototype_pending(p, 1'b1);
       free_before[p] = !prototype_selected(p) && !prototype_pending(p, 1'b0);
     end
+    start = core_cycle;
     ahb_read(ADDR_STATUS, data);
     status_data = data;
-    if (data[31:2] != 0) begin
+    if (data[31:3] != 0) begin
       fail($sformatf("%s: STATUS reserved bits read %h", what, data));
+    end
+    drop = drop_expected(start);
+    if (drop >= 0 && int'(data[2]) != drop) begin
+      fail($sformatf("%s: STATUS.CHAN_DROP reads %0d, expected %0d (last tag 24 to 31 at core cycle %0d, last clear %0d to %0d, read from %0d)",
+                     what, data[2], drop, last_drop_cycle, clear_start_cycle, clear_end_cycle, start));
+    end
+    if (drop == 1) begin
+      drop_reads_set++;
+    end else if (drop == 0) begin
+      drop_reads_clear++;
     end
     for (int p = 0; p < 2; p++) begin
       if (busy_before[p] && (prototype_selected(p) || prototype_pending(p, 1'b0)) && data[p]) begin
@@ -1747,8 +1979,8 @@ module arequipa_agc_tb;
     if (window_end_time > window_start_time && window_start_time > 0.0) begin
       msps = real'(window_end_outputs - window_start_outputs) * 1000.0 / (window_end_time - window_start_time);
       $display("FIGURE throughput_msps %0.2f", msps);
-      if (msps < 102.4) begin
-        fail($sformatf("combiner stream rate %0.2f Msps is below 102.4 Msps", msps));
+      if (msps < RATE_MSPS) begin
+        fail($sformatf("combiner stream rate %0.2f Msps is below %0.1f Msps", msps, RATE_MSPS));
       end
     end else begin
       fail("no throughput window measured");
@@ -1761,22 +1993,44 @@ module arequipa_agc_tb;
   // ==========================================================================
 
   task automatic test_rate();
+    real msps;
+    longint start;
+
     load_case("workload");
     load_all();
     order_clear();
     order_frames(ORDER_ROUND, frames_for(320));
     stall_rule = STALL_NEVER;
-    run_order(order_length, 1'b1, "rate");
+    start = core_cycle;
+    stream_start(order_length, 1'b1);
+    wait_position(order_length);
+    msps = real'(order_length) * 1000.0 / core_period_ns / real'(core_cycle - start);
+    wait_drain();
+    stream_stop();
     stall_rule = STALL_FREE;
-    note($sformatf("rate: largest backlog %0d samples", rate_backlog_max));
+    check_complete("rate");
+    note($sformatf("rate: %0d samples offered at %0.2f Msps, largest backlog %0d samples",
+                   order_length, msps, rate_backlog_max));
   endtask
 
   // ==========================================================================
   // Run: orders
   // ==========================================================================
 
+  // Moves the end of the running stream to the end of the order list
+  task automatic stream_extend(input bit rate);
+    drive_limit      = order_length;
+    drive_rate       = rate;
+    rate_accumulator = 0;
+    rate_backlog     = 0;
+    rate_backlog_max = 0;
+    drive_enable     = 1'b1;
+  endtask
+
   task automatic test_orders();
     int      paired_frames;
+    int      swapped_frames;
+    int      swapped_each;
     int      mixed_frames;
     int      paired_end;
     longint  start;
@@ -1784,11 +2038,17 @@ module arequipa_agc_tb;
 
     load_case("workload");
     load_all();
-    paired_frames = frames_for(64);
-    mixed_frames  = frames_for(paired_frames + 448) - paired_frames;
+    paired_frames  = frames_for(64);
+    swapped_frames = frames_for(paired_frames + 96) - paired_frames;
+    swapped_each   = swapped_frames / 12;
+    mixed_frames   = frames_for(paired_frames + swapped_frames + 448) - paired_frames - swapped_frames;
     order_clear();
     order_frames(ORDER_PAIRED, paired_frames);
     paired_end = order_length;
+    for (int pair = 0; pair < 8; pair++) begin
+      order_swapped(pair, swapped_each);
+    end
+    order_swapped(-1, swapped_frames - 8 * swapped_each);
     order_mixed(mixed_frames);
 
     // paired order as fast as in_ready allows
@@ -1800,39 +2060,54 @@ module arequipa_agc_tb;
                    paired_frames, msps, stall_cycles));
 
     // Once input stops, at most one job per channel and one per buffered
-    // sample remain. Each holds its bank for 133 cycles and waits in u_gain
-    // for at most 47 outputs of 8 cycles, so 40 jobs of 512 cycles leave the
-    // write buffer and the job queue empty.
+    // sample remain, each holding its bank for about 176 cycles and waiting
+    // in u_gain for at most 16 outputs of 11 cycles, so 20,480 cycles leave
+    // the write buffer and the job queue empty.
     wait_drain();
     while (core_cycle - last_accept_cycle < IDLE_CYCLES) begin
       @(posedge core_clk);
     end
     note($sformatf("orders: idle after the paired frames, %0d outputs checked", total_received));
 
-    // mixed frame orders at exactly 102.4 Msps
-    note($sformatf("orders: offering %0d shuffled, %0d mirrored, %0d coupled and %0d split-pair frames",
-                   frames_shuffled, frames_mirrored, frames_coupled, frames_split));
-    stall_rule       = STALL_NEVER;
-    stall_cycles     = 0;
-    rate_accumulator = 0;
-    rate_backlog     = 0;
-    rate_backlog_max = 0;
-    start            = core_cycle;
-    drive_limit      = order_length;
-    drive_rate       = 1'b1;
+    // same-phase pairs in round-robin frames, then mixed frame orders, all
+    // at exactly 76.8 Msps
+    note($sformatf("orders: offering %0d round-robin frames with same-phase pairs adjacent, then %0d shuffled, %0d mirrored, %0d coupled, %0d split-pair and %0d same-phase frames",
+                   swapped_frames, frames_shuffled, frames_mirrored, frames_coupled, frames_split, frames_same));
+    stall_rule   = STALL_NEVER;
+    stall_cycles = 0;
+    start        = core_cycle;
+    stream_extend(1'b1);
     wait_position(order_length);
     msps = real'(order_length - paired_end) * 1000.0 / core_period_ns / real'(core_cycle - start);
     wait_drain();
     stream_stop();
     stall_rule = STALL_FREE;
-    note($sformatf("orders: %0d mixed frames accepted at %0.2f Msps, %0d stall cycles, largest backlog %0d samples",
-                   mixed_frames, msps, stall_cycles, rate_backlog_max));
+    note($sformatf("orders: %0d frames accepted at %0.2f Msps, %0d stall cycles, largest backlog %0d samples",
+                   swapped_frames + mixed_frames, msps, stall_cycles, rate_backlog_max));
     check_complete("orders");
   endtask
 
   // ==========================================================================
   // Run: burst
   // ==========================================================================
+
+  // After a burst of one channel with no input behind it, every phase but
+  // those of each channel's last narrowband sample must leave (design
+  // review D1).
+  task automatic one_channel_burst(input int channel, input int frames_before, input int frames_after,
+                                   input string what);
+    longint start;
+
+    order_frames(ORDER_ROUND, frames_before);
+    order_burst(channel, 64);
+    order_frames(ORDER_ROUND, frames_after);
+    start = core_cycle;
+    stream_extend(1'b0);
+    wait_drain();
+    note($sformatf("%s: channel %0d sent 64 samples in a row, stream of %0d samples done in %0d cycles",
+                   what, channel, order_length, core_cycle - start));
+    check_complete(what);
+  endtask
 
   task automatic test_burst();
     int      groups;
@@ -1849,11 +2124,14 @@ module arequipa_agc_tb;
     wait_position(order_length);
     msps = real'(order_length) * 1000.0 / ($realtime - start);
     wait_drain();
-    stream_stop();
     note($sformatf("burst: %0d samples in bursts of 16 at %0.2f Msps, %0d stall cycles",
                    order_length, msps, stall_cycles));
     $display("burst rate %0.2f Msps", msps);
     check_complete("burst");
+
+    one_channel_burst(19, 24, 0, "burst at the end of the stream");
+    one_channel_burst(4, 24, 24, "burst in mid-stream");
+    stream_stop();
 
     // The cases leave the last taps at zero, which hides a sample written
     // over the oldest word of a window. Noise bursts with a nonzero h[511]
@@ -1874,7 +2152,22 @@ module arequipa_agc_tb;
   // Run: backpressure
   // ==========================================================================
 
+  task automatic combiner_stall(input int frames, input string what);
+    longint start;
+    int     position;
+
+    position = drive_position;
+    ready_stall = 1'b1;
+    start = core_cycle;
+    wait_core(frames * FRAME_CYCLES);
+    ready_stall = 1'b0;
+    note($sformatf("%s: out_ready low for %0d frames (%0d cycles), %0d samples taken meanwhile",
+                   what, frames, core_cycle - start, drive_position - position));
+  endtask
+
   task automatic test_backpressure();
+    int last_frame;
+
     load_case("workload");
     load_all();
     order_clear();
@@ -1888,8 +2181,177 @@ module arequipa_agc_tb;
     end
     ready_random = 1'b0;
     wait_drain();
-    stream_stop();
     check_complete("backpressure");
+
+    // Combiner stalls of several frames at 76.8 Msps, the last one over
+    // the end of the stream (design review D1)
+    order_frames(ORDER_ROUND, frames_for(128 + 96) - 128);
+    last_frame = order_length - CHANNELS;
+    stream_extend(1'b1);
+    wait_position(drive_position + 6 * CHANNELS);
+    combiner_stall(3, "stall");
+    wait_position(drive_position + 12 * CHANNELS);
+    combiner_stall(8, "stall");
+    wait_position(drive_position + 12 * CHANNELS);
+    combiner_stall(20, "stall");
+    wait_position(last_frame);
+    combiner_stall(12, "stall over the end of the stream");
+    wait_drain();
+    stream_stop();
+    check_complete("combiner stalls");
+  endtask
+
+  // ==========================================================================
+  // Run: chandrop
+  // ==========================================================================
+
+  // STATUS read whose CHAN_DROP the bench must be able to judge
+  task automatic expect_drop(input int value, input string what);
+    int set_before;
+    int clear_before;
+
+    set_before   = drop_reads_set;
+    clear_before = drop_reads_clear;
+    check_status(what);
+    if ((value == 1 && drop_reads_set == set_before) || (value == 0 && drop_reads_clear == clear_before)) begin
+      fail($sformatf("%s: STATUS.CHAN_DROP cannot be judged as %0d here", what, value));
+    end
+  endtask
+
+  task automatic send_stray();
+    drive_stray = 1'b1;
+    wait (drive_stray == 1'b0);
+    wait_core(2 * DROP_MARGIN);
+  endtask
+
+  // STATUS polled and cleared now and then while traffic runs
+  task automatic poll_drop(input string what);
+    int polls;
+    polls = 0;
+    while (drive_position < drive_limit) begin
+      check_status(what);
+      if (polls % 3 == 2) begin
+        ahb_write(ADDR_STATUS, 32'h0000_0004);
+      end
+      polls++;
+    end
+  endtask
+
+  task automatic test_chandrop();
+    int     zeros;
+    int     ones;
+    int     first_one;
+    int     last_zero;
+    int     started;
+    longint start;
+    real    msps;
+
+    select_now = 32'h0;
+    expect_drop(0, "after the first reset");
+
+    load_case("chandrop");
+    load_all();
+    select_now = case_register(ADDR_PROTO_SEL, 32'h0) & 32'h00FF_FFFF;
+    if (dropped_total != case_parameter) begin
+      fail($sformatf("chandrop: %0d samples tagged 24 to 31, the case states %0d", dropped_total, case_parameter));
+    end
+
+    // the case's own order at exactly 76.8 Msps of channels 0 to 23, each
+    // tag sent as soon as it is next
+    order_clear();
+    order_case();
+    stall_rule = STALL_NEVER;
+    start = core_cycle;
+    stream_start(order_length, 1'b1);
+    poll_drop("tags in case order");
+    msps = real'(order_length - dropped_total) * 1000.0 / core_period_ns / real'(core_cycle - start);
+    wait_drain();
+    stream_stop();
+    stall_rule = STALL_FREE;
+    check_complete("chandrop in case order");
+    note($sformatf("chandrop: %0d samples of channels 0 to 23 at %0.2f Msps with %0d tagged 24 to 31, %0d taken",
+                   order_length - dropped_total, msps, dropped_total, dropped_accepted));
+    if (dropped_accepted != dropped_total) begin
+      fail($sformatf("chandrop: %0d samples tagged 24 to 31 taken, %0d offered", dropped_accepted, dropped_total));
+    end
+
+    // writes of 0 to CHAN_DROP, and to the read-only bits, change nothing
+    send_stray();
+    expect_drop(1, "after a tag 24 to 31");
+    ahb_write(ADDR_STATUS, 32'h0000_0000);
+    expect_drop(1, "after a write of 0 to STATUS");
+    ahb_write(ADDR_STATUS, 32'hFFFF_FFFB);
+    expect_drop(1, "after a write of 1 to every other STATUS bit");
+    ahb_write(ADDR_STATUS, 32'h0000_0004);
+    expect_drop(0, "after a write of 1 to STATUS.CHAN_DROP");
+
+    // One tag sent in each core cycle around a clear write, from before its
+    // request to after its end. The cycle in which the clear acts cannot be
+    // seen at the ports, so the sweep shows that early tags are cleared and
+    // late ones kept, and passes through the cycle where set and clear meet
+    // without knowing which offset that is.
+    zeros     = 0;
+    ones      = 0;
+    first_one = -CLEAR_LEAD - 1;
+    last_zero = -CLEAR_LEAD - 1;
+    for (int offset = -CLEAR_LEAD; offset < CLEAR_SWEEP; offset++) begin
+      send_stray();
+      if (offset < 0) begin
+        drive_stray = 1'b1;
+        wait (drive_stray == 1'b0);
+        repeat (-offset) @(posedge core_clk);
+        ahb_write(ADDR_STATUS, 32'h0000_0004);
+      end else begin
+        started = start_count;
+        fork
+          ahb_write(ADDR_STATUS, 32'h0000_0004);
+          begin
+            wait (start_count != started);
+            repeat (offset) @(posedge core_clk);
+            drive_stray = 1'b1;
+          end
+        join
+      end
+      wait_core(2 * DROP_MARGIN);
+      check_status("tag against a clear");
+      if (status_data[2]) begin
+        ones++;
+        if (first_one < -CLEAR_LEAD) first_one = offset;
+      end else begin
+        zeros++;
+        last_zero = offset;
+      end
+    end
+    note($sformatf("chandrop: clear sweep, %0d kept and %0d cleared, cleared up to %0d cycles and kept from %0d cycles after the address phase",
+                   ones, zeros, last_zero, first_one));
+    if (zeros == 0 || ones == 0) begin
+      fail("chandrop: the clear sweep does not show both outcomes");
+    end
+
+    // a core reset clears the flag
+    send_stray();
+    expect_drop(1, "before a core reset");
+    core_reset_pulse(1'b1);
+    wait_ready();
+    select_now = 32'h0;
+    expect_drop(0, "after a core reset");
+
+    // round-robin order at exactly 76.8 Msps with a tag in every free cycle
+    load_registers();
+    select_now = case_register(ADDR_PROTO_SEL, 32'h0) & 32'h00FF_FFFF;
+    order_clear();
+    order_frames(ORDER_ROUND, case_frames());
+    stall_rule = STALL_NEVER;
+    dropped_accepted = 0;
+    stream_start(order_length, 1'b1);
+    drive_fill = 1'b1;
+    poll_drop("tags in every free cycle");
+    wait_drain();
+    stream_stop();
+    stall_rule = STALL_FREE;
+    check_complete("chandrop with tags in every free cycle");
+    note($sformatf("chandrop: %0d fillers tagged 24 to 31 taken; %0d STATUS reads judged set, %0d judged clear",
+                   dropped_accepted, drop_reads_set, drop_reads_clear));
   endtask
 
   // ==========================================================================
@@ -1904,9 +2366,9 @@ module arequipa_agc_tb;
 
   function automatic void register_table();
     register_address[0] = ADDR_CTRL;       register_reset[0] = RESET_CTRL;       register_mask[0] = 32'h0000_0003; register_writable[0] = 1;
-    register_address[1] = ADDR_STATUS;     register_reset[1] = 32'h0;            register_mask[1] = 32'h0000_0003; register_writable[1] = 0;
+    register_address[1] = ADDR_STATUS;     register_reset[1] = 32'h0;            register_mask[1] = 32'h0000_0007; register_writable[1] = 0;
     register_address[2] = ADDR_OVERLOAD;   register_reset[2] = 32'h0;            register_mask[2] = 32'h0;         register_writable[2] = 0;
-    register_address[3] = ADDR_PROTO_SEL;  register_reset[3] = 32'h0;            register_mask[3] = 32'hFFFF_FFFF; register_writable[3] = 1;
+    register_address[3] = ADDR_PROTO_SEL;  register_reset[3] = 32'h0;            register_mask[3] = 32'h00FF_FFFF; register_writable[3] = 1;
     register_address[4] = ADDR_AGC_REF;    register_reset[4] = RESET_AGC_REF;    register_mask[4] = 32'h0000_FFFF; register_writable[4] = 1;
     register_address[5] = ADDR_AGC_SHIFT;  register_reset[5] = RESET_AGC_SHIFT;  register_mask[5] = 32'h000F_0F0F; register_writable[5] = 1;
     register_address[6] = ADDR_GAIN_LIMIT; register_reset[6] = RESET_GAIN_LIMIT; register_mask[6] = 32'hFFFF_FFFF; register_writable[6] = 1;
@@ -2207,7 +2669,7 @@ module arequipa_agc_tb;
 
     order_clear();
     order_frames(ORDER_ROUND, case_frames());
-    pause_position = 32 * 16 * (case_parameter + 1);
+    pause_position = CHANNELS * 16 * (case_parameter + 1);
     if (pause_position > order_length) begin
       fail("protoswitch: the case is shorter than its switch point");
       pause_position = order_length;
@@ -2268,7 +2730,7 @@ module arequipa_agc_tb;
     build_synthetic_case(frames, 1'b1);
     order_clear();
     order_frames(ORDER_ROUND, frames);
-    pause_position = 32 * 16 * (switch_sample + 1);
+    pause_position = CHANNELS * 16 * (switch_sample + 1);
 
     stream_start(pause_position, 1'b0);
     wait_position(pause_position);
@@ -2470,7 +2932,7 @@ module arequipa_agc_tb;
     wait_ready();
     ahb_expect(ADDR_PROTO_SEL, 32'h0, "PROTO_SEL after a core reset in scan_mode");
     load_registers();
-    run_order(32 * frames, 1'b0, "scan_mode traffic after core reset");
+    run_order(CHANNELS * frames, 1'b0, "scan_mode traffic after core reset");
 
     scan_mode = 1'b0;
     check_ready_held(300, "scan_mode lowered");
@@ -2489,8 +2951,8 @@ module arequipa_agc_tb;
     order_frames(ORDER_ROUND, case_frames());
 
     // reset from a random point of the traffic
-    reset_position = random_range(32 * 20, 32 * 60);
-    stream_start(reset_position + 32 * 40, 1'b0);
+    reset_position = random_range(CHANNELS * 20, CHANNELS * 60);
+    stream_start(reset_position + CHANNELS * 40, 1'b0);
     wait_position(reset_position);
     wait_core(random_range(0, 9));
     #(core_period_ns * real'(random_range(5, 95)) / 100.0);
@@ -2510,12 +2972,12 @@ module arequipa_agc_tb;
     join
     wait_ready();
     load_registers();
-    run_order(32 * frames, 1'b0, "after mid-traffic core reset");
+    run_order(CHANNELS * frames, 1'b0, "after mid-traffic core reset");
 
     core_reset_sweeps();
 
     load_registers();
-    run_order(32 * frames, 1'b0, "after core reset sweeps");
+    run_order(CHANNELS * frames, 1'b0, "after core reset sweeps");
 
     scan_mode_reset(frames);
     if (ahb_probes == 0) begin
@@ -2564,7 +3026,7 @@ module arequipa_agc_tb;
     order_frames(ORDER_ROUND, frames_for(160));
     agc_ref = case_register(ADDR_AGC_REF, RESET_AGC_REF);
     stream_start(order_length, 1'b1);
-    wait_position(random_range(32 * 8, 32 * 24));
+    wait_position(random_range(CHANNELS * 8, CHANNELS * 24));
 
     // a pulse at a random point of the traffic
     repeat (random_range(1, 8)) fab_step();
@@ -2654,7 +3116,7 @@ module arequipa_agc_tb;
 
     // traffic after both resets from the start, then both in mid-traffic
     // with a read in flight
-    reset_position = random_range(32 * 24, 32 * 40);
+    reset_position = random_range(CHANNELS * 24, CHANNELS * 40);
     stream_start(order_length, 1'b0);
     wait_position(reset_position);
     note($sformatf("both resets after %0d samples, %0d outputs checked", reset_position, total_received));
@@ -2694,7 +3156,7 @@ module arequipa_agc_tb;
     wait_ready();
     ahb_expect(ADDR_AGC_REF, RESET_AGC_REF, "AGC_REF after both resets");
     load_registers();
-    run_order(32 * frames_for(64), 1'b0, "after both resets in mid-traffic");
+    run_order(CHANNELS * frames_for(64), 1'b0, "after both resets in mid-traffic");
   endtask
 
   // ==========================================================================
@@ -2865,6 +3327,20 @@ module arequipa_agc_tb;
     rate_backlog         = 0;
     rate_backlog_max     = 0;
     ready_random         = 1'b0;
+    ready_stall          = 1'b0;
+    drive_fill           = 1'b0;
+    drive_filler         = 1'b0;
+    drive_stray          = 1'b0;
+    rate_step            = 0;
+    dropped_total        = 0;
+    dropped_accepted     = 0;
+    last_drop_cycle      = -1_000_000;
+    drop_after_clear     = -1;
+    clear_start_cycle    = -1;
+    clear_end_cycle      = -1;
+    drop_reads_set       = 0;
+    drop_reads_clear     = 0;
+    frames_same          = 0;
     ready_segment        = 0;
     ready_kind           = 0;
     window_start_count   = -1;
@@ -2931,6 +3407,10 @@ module arequipa_agc_tb;
     if (random_state == 0) begin
       random_state = 1;
     end
+    filler_state = 32'h2545_F491 ^ (seed << 7);
+    if (filler_state == 0) begin
+      filler_state = 1;
+    end
     frames_override = 0;
     void'($value$plusargs("frames=%d", frames_override));
     error_limit = 20;
@@ -2955,6 +3435,7 @@ module arequipa_agc_tb;
       "fab_reset":    test_fab_reset();
       "resets":       test_resets();
       "agc":          test_agc();
+      "chandrop":     test_chandrop();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
