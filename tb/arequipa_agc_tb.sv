@@ -23,7 +23,7 @@ module arequipa_agc_tb;
   localparam int  INIT_FIRST_READY    = 257;
   localparam int  INIT_LAST_READY     = 263;
   localparam int  PACING_SLACK        = 64;
-  localparam int  DROP_MARGIN         = 16;
+  localparam int  DROP_SETTLE         = 8;
   localparam int  CLEAR_LEAD          = 24;
   localparam int  CLEAR_SWEEP         = 48;
   localparam int  FRAME_CYCLES        = 332;
@@ -829,10 +829,11 @@ module arequipa_agc_tb;
   // Combiner ready pattern
   // ==========================================================================
 
-  bit ready_random;
-  bit ready_stall;
-  int ready_segment;
-  int ready_kind;
+  bit     ready_random;
+  bit     ready_stall;
+  longint stall_end_cycle;
+  int     ready_segment;
+  int     ready_kind;
 
   always @(posedge core_clk) begin
     if (ready_stall) begin
@@ -1498,13 +1499,16 @@ module arequipa_agc_tb;
   // Traffic control
   // ==========================================================================
 
+  // The quiet time counts from the end of a combiner stall too, since no
+  // output can leave during one.
   task automatic wait_drain();
     longint start;
     while (drive_enable && drive_position < drive_limit) begin
       @(posedge core_clk);
     end
     start = core_cycle;
-    while (core_cycle - last_output_cycle < DRAIN_QUIET || core_cycle - last_accept_cycle < DRAIN_QUIET) begin
+    while (core_cycle - last_output_cycle < DRAIN_QUIET || core_cycle - last_accept_cycle < DRAIN_QUIET ||
+           core_cycle - stall_end_cycle < DRAIN_QUIET) begin
       @(posedge core_clk);
       if (core_cycle - start > DRAIN_LIMIT) begin
         fail("outputs keep coming long after the last input");
@@ -1760,17 +1764,17 @@ module arequipa_agc_tb;
   logic [31:0] status_data;
 
   // STATUS.CHAN_DROP must read 1 once a sample tagged 24 to 31 was taken
-  // after the last clear ended and DROP_MARGIN cycles before the read, and 0
-  // when none was taken from DROP_MARGIN cycles before the last clear (or
-  // core reset) began. The margin covers the flag's latency behind the port.
+  // after the last clear ended and before the read was issued, and 0 when
+  // none was taken from the issue of the last clear (or the start of the
+  // last core reset) to the end of the read. Other reads are not judged.
   int drop_reads_set;
   int drop_reads_clear;
 
   function automatic int drop_expected(input longint read_start);
-    if (drop_after_clear >= 0 && drop_after_clear <= read_start - DROP_MARGIN) begin
+    if (drop_after_clear >= 0 && drop_after_clear < read_start) begin
       return 1;
     end
-    if (clear_end_cycle >= 0 && last_drop_cycle < clear_start_cycle - DROP_MARGIN) begin
+    if (clear_end_cycle >= 0 && last_drop_cycle < clear_start_cycle) begin
       return 0;
     end
     return -1;
@@ -2161,6 +2165,7 @@ module arequipa_agc_tb;
     start = core_cycle;
     wait_core(frames * FRAME_CYCLES);
     ready_stall = 1'b0;
+    stall_end_cycle = core_cycle;
     note($sformatf("%s: out_ready low for %0d frames (%0d cycles), %0d samples taken meanwhile",
                    what, frames, core_cycle - start, drive_position - position));
   endtask
@@ -2180,6 +2185,7 @@ module arequipa_agc_tb;
       @(posedge core_clk);
     end
     ready_random = 1'b0;
+    stall_end_cycle = core_cycle;
     wait_drain();
     check_complete("backpressure");
 
@@ -2221,7 +2227,7 @@ module arequipa_agc_tb;
   task automatic send_stray();
     drive_stray = 1'b1;
     wait (drive_stray == 1'b0);
-    wait_core(2 * DROP_MARGIN);
+    wait_core(DROP_SETTLE);
   endtask
 
   // STATUS polled and cleared now and then while traffic runs
@@ -2312,7 +2318,7 @@ module arequipa_agc_tb;
           end
         join
       end
-      wait_core(2 * DROP_MARGIN);
+      wait_core(DROP_SETTLE);
       check_status("tag against a clear");
       if (status_data[2]) begin
         ones++;
@@ -2475,7 +2481,7 @@ module arequipa_agc_tb;
   task automatic test_register_map();
     logic [31:0] data;
     logic [31:0] patterns [4];
-    logic [13:0] unmapped [12];
+    logic [13:0] unmapped [16];
     logic [31:0] reset_gain    [CHANNELS];
     logic [31:0] reset_detect  [CHANNELS];
     logic [31:0] reset_squelch [CHANNELS];
@@ -2552,7 +2558,11 @@ module arequipa_agc_tb;
     unmapped[9]  = 14'h2800;
     unmapped[10] = 14'h3000;
     unmapped[11] = 14'h3FFC;
-    for (int index = 0; index < 12; index++) begin
+    unmapped[12] = ADDR_CH_GAIN + 14'(16 * CHANNELS);
+    unmapped[13] = ADDR_CH_DETECT + 14'(16 * (CHANNELS + 3));
+    unmapped[14] = ADDR_CH_SQUELCH + 14'(16 * (CHANNEL_TAGS - 1));
+    unmapped[15] = ADDR_CH_GAIN + 14'(16 * (CHANNEL_TAGS - 1));
+    for (int index = 0; index < 16; index++) begin
       ahb_write(unmapped[index], 32'hFFFF_FFFF);
       ahb_expect(unmapped[index], 32'h0, "unmapped address");
     end
@@ -3328,6 +3338,7 @@ module arequipa_agc_tb;
     rate_backlog_max     = 0;
     ready_random         = 1'b0;
     ready_stall          = 1'b0;
+    stall_end_cycle      = 0;
     drive_fill           = 1'b0;
     drive_filler         = 1'b0;
     drive_stray          = 1'b0;
