@@ -1,6 +1,7 @@
 {
   "top": "arequipa_agc",
   "files": [
+    "rtl/arequipa_pkg.sv",
     "rtl/arithmetic_pkg.sv",
     "rtl/sync2.sv",
     "rtl/clock_gate.sv",
@@ -44,7 +45,8 @@
       "+test=core_reset +seed=11",
       "+test=fab_reset +seed=13",
       "+test=resets +seed=17 +verilator+rand+reset+2 +verilator+seed+17",
-      "+test=agc"
+      "+test=agc",
+      "+test=chandrop +seed=19"
     ]
   },
   "spec": "doc/spec.rst",
