@@ -321,7 +321,19 @@ module gain_loop (
     .gclk        (product_clk)
   );
 
-  assign multiplicand = (step == SUM) ? sample_q_q : sample_i_q;
+  // The rail select is decoded a cycle early, so the state decode and its
+  // fanout stay out of the multiplier's input path.
+  logic rail_q_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      rail_q_select <= 1'b0;
+    end else begin
+      rail_q_select <= step_next == SUM;
+    end
+  end
+
+  assign multiplicand = rail_q_select ? sample_q_q : sample_i_q;
 
   // Four 25x4 slices of the gain
   always_ff @(posedge slice_clk) begin
