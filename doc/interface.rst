@@ -240,9 +240,9 @@ as when a same-phase pair stands side by side    until the job's last read.
 Write to a bank during a job on that bank        waits until the job's last
                                                  read
 Narrowband sample from u_gain and interpolator   the history write takes a
-reads of the history memory                      slot between two outputs, and
-                                                 each output keeps its 11
-                                                 cycles
+reads of the history memory                      read slot and a write slot
+                                                 between two outputs, and each
+                                                 output keeps its 11 cycles
 Sample tagged 24 to 31                           accepted and discarded, sets
                                                  STATUS.CHAN_DROP, in_ready
                                                  unchanged
