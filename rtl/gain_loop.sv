@@ -335,18 +335,68 @@ module gain_loop (
 
   assign multiplicand = rail_q_select ? sample_q_q : sample_i_q;
 
+  // Both stages reduce their rows with 3:2 compressors ahead of one carry
+  // propagate adder. Written as plain sums, the rows became chained adders
+  // that missed the period at SS.
+  function automatic logic [57:0] compress29(input logic [28:0] a,
+                                             input logic [28:0] b,
+                                             input logic [28:0] c);
+    logic [28:0] sum;
+    logic [28:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  function automatic logic [81:0] compress41(input logic [40:0] a,
+                                             input logic [40:0] b,
+                                             input logic [40:0] c);
+    logic [40:0] sum;
+    logic [40:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
   // Four 25x4 slices of the gain
-  always_ff @(posedge slice_clk) begin
+  logic [3:0][3:0][28:0] slice_rows;
+  logic [3:0][57:0]      slice_first;
+  logic [3:0][57:0]      slice_second;
+
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      slice_q[k] <= multiplicand * $signed({1'b0, gain_q[4*k +: 4]});
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        slice_rows[k][bit_index] = gain_q[4*k + bit_index]
+                                 ? 29'(multiplicand) << bit_index
+                                 : 29'd0;
+      end
+      slice_first[k]  = compress29(slice_rows[k][0], slice_rows[k][1], slice_rows[k][2]);
+      slice_second[k] = compress29(slice_first[k][28:0], slice_first[k][57:29],
+                                   slice_rows[k][3]);
     end
   end
 
+  always_ff @(posedge slice_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      slice_q[k] <= slice_second[k][28:0] + slice_second[k][57:29];
+    end
+  end
+
+  // Sum of the shifted slices
+  logic [3:0][40:0] product_rows;
+  logic [81:0]      product_first;
+  logic [81:0]      product_second;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      product_rows[k] = 41'(slice_q[k]) << (4 * k);
+    end
+    product_first  = compress41(product_rows[0], product_rows[1], product_rows[2]);
+    product_second = compress41(product_first[40:0], product_first[81:41], product_rows[3]);
+  end
+
   always_ff @(posedge product_clk) begin
-    product_q <= 41'(slice_q[0])
-               + (41'(slice_q[1]) <<< 4)
-               + (41'(slice_q[2]) <<< 8)
-               + (41'(slice_q[3]) <<< 12);
+    product_q <= product_second[40:0] + product_second[81:41];
   end
 
   // ---------------------------------------------------------------------------
