@@ -603,8 +603,7 @@ module arequipa_agc_tb;
 
   // Units shuffled, the unit completing in this frame at its end, so the
   // reversed frame after it puts the same channels' next samples right
-  // behind them. A same-phase frame also opens with the unit that completes
-  // in the next frame, which then ends the reversed frame.
+  // behind them.
   //
   // A split-pair frame has one or two other samples (gap) between the two
   // channels of the completing pair, so the first one's job starts while
@@ -619,9 +618,6 @@ module arequipa_agc_tb;
     units_shuffle();
     last = unit_total - 1;
     void'(unit_place(0, last, 0));
-    if (kind == ORDER_SAME) begin
-      void'(unit_place(1, 0, 0));
-    end
     if (gap > 0) begin
       void'(unit_place(1, last - 2, 0));
     end
@@ -636,6 +632,88 @@ module arequipa_agc_tb;
       frame_slots[position] = frame_slots[position - 1];
     end
     frame_slots[channel_count - 2 - gap] = first;
+  endfunction
+
+  function automatic int bank_partner(input int channel);
+    if (channel < 8) return channel + 16;
+    if (channel >= 16) return channel - 16;
+    return -1;
+  endfunction
+
+  function automatic bit pair_due();
+    int count;
+    count = 0;
+    for (int c = 0; c < channel_count; c++) begin
+      count += int'(completes(c, 0));
+    end
+    return count >= 2;
+  endfunction
+
+  // The same-phase pair that completes in this frame ends it, and the
+  // reversed frame behind it opens with the pair again, then the bank
+  // partners of the pair and the channel that completes in that frame.
+  // The pair's second job, the job queued behind it and every write to
+  // their banks then meet at once (design review D2).
+  function automatic void frame_same();
+    int  tail [8];
+    int  tail_total;
+    int  pair [2];
+    int  pair_total;
+    int  rest;
+    int  partner;
+    int  pick;
+    int  swap;
+    bit  placed [CHANNELS];
+
+    for (int c = 0; c < channel_count; c++) begin
+      placed[c] = 1'b0;
+    end
+    pair_total = 0;
+    tail_total = 0;
+    for (int c = 0; c < channel_count; c++) begin
+      if (completes(c, 0) && pair_total < 2) begin
+        pair[pair_total] = c;
+        pair_total++;
+        placed[c] = 1'b1;
+      end
+    end
+    for (int c = 0; c < channel_count; c++) begin
+      if (completes(c, 1) && !placed[c]) begin
+        tail[tail_total] = c;
+        tail_total++;
+        placed[c] = 1'b1;
+      end
+    end
+    for (int index = 0; index < pair_total + 1; index++) begin
+      partner = bank_partner(index < pair_total ? pair[index] : tail[0]);
+      if (partner >= 0 && !placed[partner]) begin
+        tail[tail_total] = partner;
+        tail_total++;
+        placed[partner] = 1'b1;
+      end
+    end
+
+    rest = 0;
+    for (int c = 0; c < channel_count; c++) begin
+      if (!placed[c]) begin
+        frame_slots[rest] = c;
+        rest++;
+      end
+    end
+    frame_shuffle(rest);
+    for (int index = tail_total - 1; index > 0; index--) begin
+      pick = random_range(0, index);
+      swap = tail[index];
+      tail[index] = tail[pick];
+      tail[pick] = swap;
+    end
+    for (int index = 0; index < tail_total; index++) begin
+      frame_slots[rest + index] = tail[index];
+    end
+    pick = random_range(0, 1);
+    for (int index = 0; index < pair_total; index++) begin
+      frame_slots[rest + tail_total + index] = pair[(index + pick) % pair_total];
+    end
   endfunction
 
   // Shuffled frames, mixed with frames followed by their own reverse.
@@ -663,6 +741,14 @@ module arequipa_agc_tb;
 
       repeats = (kind == ORDER_SPLIT || kind == ORDER_SAME) ? random_range(1, 4) : 1;
       follows = 1'b0;
+
+      // same-phase couples start on a frame that completes a pair
+      if (kind == ORDER_SAME && !pair_due() && frame + 3 <= frames) begin
+        order_frames(ORDER_SHUFFLED, 1);
+        order_kind_now = kind;
+        frames_shuffled++;
+        frame++;
+      end
       while (kind != ORDER_SHUFFLED && repeats > 0 && frame + 2 <= frames) begin
         case (kind)
           ORDER_MIRRORED: begin
@@ -675,7 +761,7 @@ module arequipa_agc_tb;
             frames_coupled += 2;
           end
           ORDER_SAME: begin
-            frame_units(ORDER_SAME, 0, 1'b0);
+            frame_same();
             frames_same += 2;
           end
           default: begin
@@ -2778,6 +2864,12 @@ module arequipa_agc_tb;
 
   task automatic test_ahb();
     test_register_map();
+
+    // CHAN_DROP on an idle core
+    send_stray();
+    expect_drop(1, "ahb: after a tag 24 to 31");
+    ahb_write(ADDR_STATUS, 32'h0000_0004);
+    expect_drop(0, "ahb: after a write of 1 to STATUS.CHAN_DROP");
     load_case("protoswitch");
     load_coefficients();
     test_coefficient_windows();
@@ -2990,6 +3082,16 @@ module arequipa_agc_tb;
     run_order(CHANNELS * frames, 1'b0, "after core reset sweeps");
 
     scan_mode_reset(frames);
+
+    // a core reset clears CHAN_DROP
+    select_now = case_register(ADDR_PROTO_SEL, 32'h0) & 32'h00FF_FFFF;
+    send_stray();
+    expect_drop(1, "core_reset: before the reset");
+    core_reset_pulse(1'b1);
+    wait_ready();
+    select_now = 32'h0;
+    expect_drop(0, "core_reset: after the reset");
+
     if (ahb_probes == 0) begin
       fail("core_reset: no access was made in the first cycle after core_rst_n");
     end
