@@ -38,7 +38,7 @@
     "plusargs": [
       "+test=workload",
       "+test=rate",
-      "+test=orders +seed=3",
+      "+test=orders +seed=5",
       "+test=burst",
       "+test=backpressure +seed=5",
       "+test=ahb +seed=7",

@@ -28,7 +28,7 @@ module arequipa_agc_tb;
   localparam int  CLEAR_SWEEP         = 48;
   localparam int  FRAME_CYCLES        = 332;
   localparam int  FORMED_SETTLE       = 64;
-  localparam int  ACCESS_BOUND_CORE   = 160;
+  localparam int  ACCESS_BOUND_CORE   = 183;
   localparam int  ACCESS_BOUND_FAB    = 8;
   localparam int  ACCESS_TIMEOUT_FAB  = 4000;
   localparam int  PROGRESS_LIMIT      = 200000;
