@@ -500,8 +500,8 @@ module arequipa_agc_tb;
   endfunction
 
   // Round-robin frames with the same-phase pair of channel 2k + 1 made
-  // adjacent by swapping channel 16 + k with channel 2k + 2, or every pair
-  // adjacent at once (k < 0).
+  // adjacent by swapping channel 16 + k with channel 2k + 2 (k = pair), or
+  // every pair adjacent at once (pair below 0).
   function automatic void order_swapped(input int pair, input int frames);
     int swap;
 
@@ -570,8 +570,7 @@ module arequipa_agc_tb;
   endfunction
 
   // Move the unit that completes a group due frames from now (modulo 16)
-  // to position target, searching from position start. Odd frames have no
-  // pair, so the search may find nothing.
+  // to position target, searching from position start
   function automatic bit unit_place(input int due, input int target, input int start);
     for (int position = start; position < unit_total; position++) begin
       if (completes(unit_first[position], due) || completes(unit_second[position], due)) begin
@@ -653,7 +652,7 @@ module arequipa_agc_tb;
   // reversed frame behind it opens with the pair again, then the bank
   // partners of the pair and the channel that completes in that frame.
   // The pair's second job, the job queued behind it and every write to
-  // their banks then meet at once (design review D2).
+  // their banks then meet at once.
   function automatic void frame_same();
     int  tail [8];
     int  tail_total;
@@ -2181,9 +2180,9 @@ module arequipa_agc_tb;
   // Run: burst
   // ==========================================================================
 
-  // After a burst of one channel with no input behind it, every phase but
-  // those of each channel's last narrowband sample must leave (design
-  // review D1).
+  // 64 samples of one channel in a row between round-robin frames. The
+  // burst stops the stream, so no frame tick comes until its channel's
+  // waiting samples have been served.
   task automatic one_channel_burst(input int channel, input int frames_before, input int frames_after,
                                    input string what);
     longint start;
@@ -2275,8 +2274,8 @@ module arequipa_agc_tb;
     wait_drain();
     check_complete("backpressure");
 
-    // Combiner stalls of several frames at 76.8 Msps, the last one over
-    // the end of the stream (design review D1)
+    // combiner stalls of several frames at 76.8 Msps, the last one over
+    // the end of the stream
     order_frames(ORDER_ROUND, frames_for(128 + 96) - 128);
     last_frame = order_length - CHANNELS;
     stream_extend(1'b1);
