@@ -888,7 +888,7 @@ module arequipa_agc_tb;
   end
 
   task automatic stream_start(input int limit, input bit rate);
-    rate_step        = int'(core_period_ns * 1000.0 + 0.5) * RATE_SCALE;
+    rate_step        = int'(core_period_ns * 1000.0) * RATE_SCALE;
     drive_position   = 0;
     drive_limit      = limit;
     drive_rate       = rate;
@@ -2355,7 +2355,7 @@ module arequipa_agc_tb;
     start = core_cycle;
     stream_start(order_length, 1'b1);
     poll_drop("tags in case order");
-    msps = real'(order_length - dropped_total) * 1000.0 / core_period_ns / real'(core_cycle - start);
+    msps = real'(order_length - dropped_total) * 1000.0 / core_period_ns / real'(last_accept_cycle - start);
     wait_drain();
     stream_stop();
     stall_rule = STALL_FREE;
