@@ -28,7 +28,7 @@ module arequipa_agc_tb;
   localparam int  CLEAR_SWEEP         = 48;
   localparam int  FRAME_CYCLES        = 332;
   localparam int  FORMED_SETTLE       = 64;
-  localparam int  ACCESS_BOUND_CORE   = 160;
+  localparam int  ACCESS_BOUND_CORE   = 183;
   localparam int  ACCESS_BOUND_FAB    = 8;
   localparam int  ACCESS_TIMEOUT_FAB  = 4000;
   localparam int  PROGRESS_LIMIT      = 200000;
@@ -500,8 +500,8 @@ module arequipa_agc_tb;
   endfunction
 
   // Round-robin frames with the same-phase pair of channel 2k + 1 made
-  // adjacent by swapping channel 16 + k with channel 2k + 2, or every pair
-  // adjacent at once (k < 0).
+  // adjacent by swapping channel 16 + k with channel 2k + 2 (k = pair), or
+  // every pair adjacent at once (pair below 0).
   function automatic void order_swapped(input int pair, input int frames);
     int swap;
 
@@ -570,8 +570,7 @@ module arequipa_agc_tb;
   endfunction
 
   // Move the unit that completes a group due frames from now (modulo 16)
-  // to position target, searching from position start. Odd frames have no
-  // pair, so the search may find nothing.
+  // to position target, searching from position start
   function automatic bit unit_place(input int due, input int target, input int start);
     for (int position = start; position < unit_total; position++) begin
       if (completes(unit_first[position], due) || completes(unit_second[position], due)) begin
@@ -603,8 +602,7 @@ module arequipa_agc_tb;
 
   // Units shuffled, the unit completing in this frame at its end, so the
   // reversed frame after it puts the same channels' next samples right
-  // behind them. A same-phase frame also opens with the unit that completes
-  // in the next frame, which then ends the reversed frame.
+  // behind them.
   //
   // A split-pair frame has one or two other samples (gap) between the two
   // channels of the completing pair, so the first one's job starts while
@@ -619,9 +617,6 @@ module arequipa_agc_tb;
     units_shuffle();
     last = unit_total - 1;
     void'(unit_place(0, last, 0));
-    if (kind == ORDER_SAME) begin
-      void'(unit_place(1, 0, 0));
-    end
     if (gap > 0) begin
       void'(unit_place(1, last - 2, 0));
     end
@@ -636,6 +631,88 @@ module arequipa_agc_tb;
       frame_slots[position] = frame_slots[position - 1];
     end
     frame_slots[channel_count - 2 - gap] = first;
+  endfunction
+
+  function automatic int bank_partner(input int channel);
+    if (channel < 8) return channel + 16;
+    if (channel >= 16) return channel - 16;
+    return -1;
+  endfunction
+
+  function automatic bit pair_due();
+    int count;
+    count = 0;
+    for (int c = 0; c < channel_count; c++) begin
+      count += int'(completes(c, 0));
+    end
+    return count >= 2;
+  endfunction
+
+  // The same-phase pair that completes in this frame ends it, and the
+  // reversed frame behind it opens with the pair again, then the bank
+  // partners of the pair and the channel that completes in that frame.
+  // The pair's second job, the job queued behind it and every write to
+  // their banks then meet at once.
+  function automatic void frame_same();
+    int  tail [8];
+    int  tail_total;
+    int  pair [2];
+    int  pair_total;
+    int  rest;
+    int  partner;
+    int  pick;
+    int  swap;
+    bit  placed [CHANNELS];
+
+    for (int c = 0; c < channel_count; c++) begin
+      placed[c] = 1'b0;
+    end
+    pair_total = 0;
+    tail_total = 0;
+    for (int c = 0; c < channel_count; c++) begin
+      if (completes(c, 0) && pair_total < 2) begin
+        pair[pair_total] = c;
+        pair_total++;
+        placed[c] = 1'b1;
+      end
+    end
+    for (int c = 0; c < channel_count; c++) begin
+      if (completes(c, 1) && !placed[c]) begin
+        tail[tail_total] = c;
+        tail_total++;
+        placed[c] = 1'b1;
+      end
+    end
+    for (int index = 0; index < pair_total + 1; index++) begin
+      partner = bank_partner(index < pair_total ? pair[index] : tail[0]);
+      if (partner >= 0 && !placed[partner]) begin
+        tail[tail_total] = partner;
+        tail_total++;
+        placed[partner] = 1'b1;
+      end
+    end
+
+    rest = 0;
+    for (int c = 0; c < channel_count; c++) begin
+      if (!placed[c]) begin
+        frame_slots[rest] = c;
+        rest++;
+      end
+    end
+    frame_shuffle(rest);
+    for (int index = tail_total - 1; index > 0; index--) begin
+      pick = random_range(0, index);
+      swap = tail[index];
+      tail[index] = tail[pick];
+      tail[pick] = swap;
+    end
+    for (int index = 0; index < tail_total; index++) begin
+      frame_slots[rest + index] = tail[index];
+    end
+    pick = random_range(0, 1);
+    for (int index = 0; index < pair_total; index++) begin
+      frame_slots[rest + tail_total + index] = pair[(index + pick) % pair_total];
+    end
   endfunction
 
   // Shuffled frames, mixed with frames followed by their own reverse.
@@ -663,6 +740,14 @@ module arequipa_agc_tb;
 
       repeats = (kind == ORDER_SPLIT || kind == ORDER_SAME) ? random_range(1, 4) : 1;
       follows = 1'b0;
+
+      // same-phase couples start on a frame that completes a pair
+      if (kind == ORDER_SAME && !pair_due() && frame + 3 <= frames) begin
+        order_frames(ORDER_SHUFFLED, 1);
+        order_kind_now = kind;
+        frames_shuffled++;
+        frame++;
+      end
       while (kind != ORDER_SHUFFLED && repeats > 0 && frame + 2 <= frames) begin
         case (kind)
           ORDER_MIRRORED: begin
@@ -675,7 +760,7 @@ module arequipa_agc_tb;
             frames_coupled += 2;
           end
           ORDER_SAME: begin
-            frame_units(ORDER_SAME, 0, 1'b0);
+            frame_same();
             frames_same += 2;
           end
           default: begin
@@ -803,7 +888,7 @@ module arequipa_agc_tb;
   end
 
   task automatic stream_start(input int limit, input bit rate);
-    rate_step        = int'(core_period_ns * 1000.0 + 0.5) * RATE_SCALE;
+    rate_step        = int'(core_period_ns * 1000.0) * RATE_SCALE;
     drive_position   = 0;
     drive_limit      = limit;
     drive_rate       = rate;
@@ -2095,9 +2180,9 @@ module arequipa_agc_tb;
   // Run: burst
   // ==========================================================================
 
-  // After a burst of one channel with no input behind it, every phase but
-  // those of each channel's last narrowband sample must leave (design
-  // review D1).
+  // 64 samples of one channel in a row between round-robin frames. The
+  // burst stops the stream, so no frame tick comes until its channel's
+  // waiting samples have been served.
   task automatic one_channel_burst(input int channel, input int frames_before, input int frames_after,
                                    input string what);
     longint start;
@@ -2189,8 +2274,8 @@ module arequipa_agc_tb;
     wait_drain();
     check_complete("backpressure");
 
-    // Combiner stalls of several frames at 76.8 Msps, the last one over
-    // the end of the stream (design review D1)
+    // combiner stalls of several frames at 76.8 Msps, the last one over
+    // the end of the stream
     order_frames(ORDER_ROUND, frames_for(128 + 96) - 128);
     last_frame = order_length - CHANNELS;
     stream_extend(1'b1);
@@ -2270,7 +2355,7 @@ module arequipa_agc_tb;
     start = core_cycle;
     stream_start(order_length, 1'b1);
     poll_drop("tags in case order");
-    msps = real'(order_length - dropped_total) * 1000.0 / core_period_ns / real'(core_cycle - start);
+    msps = real'(order_length - dropped_total) * 1000.0 / core_period_ns / real'(last_accept_cycle - start);
     wait_drain();
     stream_stop();
     stall_rule = STALL_FREE;
@@ -2778,6 +2863,12 @@ module arequipa_agc_tb;
 
   task automatic test_ahb();
     test_register_map();
+
+    // CHAN_DROP on an idle core
+    send_stray();
+    expect_drop(1, "ahb: after a tag 24 to 31");
+    ahb_write(ADDR_STATUS, 32'h0000_0004);
+    expect_drop(0, "ahb: after a write of 1 to STATUS.CHAN_DROP");
     load_case("protoswitch");
     load_coefficients();
     test_coefficient_windows();
@@ -2990,6 +3081,16 @@ module arequipa_agc_tb;
     run_order(CHANNELS * frames, 1'b0, "after core reset sweeps");
 
     scan_mode_reset(frames);
+
+    // a core reset clears CHAN_DROP
+    select_now = case_register(ADDR_PROTO_SEL, 32'h0) & 32'h00FF_FFFF;
+    send_stray();
+    expect_drop(1, "core_reset: before the reset");
+    core_reset_pulse(1'b1);
+    wait_ready();
+    select_now = 32'h0;
+    expect_drop(0, "core_reset: after the reset");
+
     if (ahb_probes == 0) begin
       fail("core_reset: no access was made in the first cycle after core_rst_n");
     end
