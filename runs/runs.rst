@@ -28,9 +28,15 @@ R004    d4d7d59, d4d7d59           placement  -4.3      -0.008     10.9       - 
                                                                                                                 package (CI run)
 R005    f2957d2, bd60d9d           placement  +13.7     0.0        6.8        -         -      10,319           write buffer in input
                                                                                                                 staging (C5)
+R006    f099cc1, ec61a91           placement  -59.4     -0.91      5.0        -         -      not measured     three taps, 24 channels:
+                                                                                                                gain slice paths
+R007    1bff9c5, ec61a91           placement  -88.1     -1.99      5.1        -         -      not measured     registered rail select:
+                                                                                                                gain product sum
+R008    1fc1a98, ec61a91           placement  +16.2     0.0        7.7        -         -      9,823            compressors in the gain
+                                                                                                                stage
 ======  =========================  =========  ========  =========  =========  ========  =====  ===============  =========================
 
-The record of R001 to R004 is trial_placement.rst, and that of R005 is
-write_buffer.rst. The TNS of R002 adds
+The record of R001 to R004 is trial_placement.rst, that of R005 is
+write_buffer.rst and that of R006 to R008 is three_taps.rst. The TNS of R002 adds
 the core_clk endpoints and the fab_rst_n crossing path, which misses its
 bound by 1,097 ps for a reason given in the record.
