@@ -1,30 +1,28 @@
 # arequipa-agc
 
-arequipa-agc is the 32-channel uplink channel filter, AGC and squelch block
-of a channel-selective public-safety repeater chip. Each channel arrives at
-3.2 Msps, is decimated by 16 through a 512-tap polyphase low-pass filter,
-levelled by a fast-attack, slow-decay gain loop, zeroed by squelch while it
-is idle, and interpolated by 16 back to the combiner. The block is built
-for 1.0625 GHz in ASAP7, with 21 SRAM macros, and is made from SystemVerilog
-RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
+arequipa-agc is the uplink channel filter, AGC and squelch block of a
+channel-selective public-safety repeater chip. It serves 24 channels
+(0 to 23) of the channelizer stream at 3.2 Msps each. Each channel is
+decimated by 16 through a 512-tap polyphase low-pass filter, levelled by a
+fast-attack, slow-decay gain loop, zeroed by squelch while it is idle, and
+interpolated by 16 back to the combiner. Both tap arrays compute three
+complex taps per cycle. Samples tagged 24 to 31 are accepted and
+discarded. The block is built for 1.0625 GHz in ASAP7, with 21 SRAM
+macros, from SystemVerilog RTL with OpenROAD-flow-scripts and the
+project's own Tcl hooks.
 
 ![Trial placement](runs/placement.png)
 
-The picture is the trial placement (run R005): sixteen history banks in
+The picture is the trial placement of run R008: sixteen history banks in
 facing pairs along the north edge, the decimator in the centre and the
 interpolator and gain loop at the east end.
 
 ## Status
 
-The design is not signed off. The RTL of every unit passes its testbench,
-coverage and the sign-off function checks that have run. The first
-synthesis counted 73,933 logic cells at four taps per cycle, above the
-plan's threshold of 57,000, so the tap count is referred back to the
-architects and layout work has stopped after the trial placement. The RTL
-now counts 69,546 logic cells, with a write buffer in input staging that
-keeps in_ready high in every frame order at 102.4 Msps, and places with
-+13.7 ps of setup slack at SS. The records are runs/trial_placement.rst
-and runs/write_buffer.rst.
+The design is not signed off. The three-tap, 24-channel RTL passes its
+testbench, coverage and mutants, and its trial placement meets setup at
+SS with ideal clocks (run R008, record runs/three_taps.rst). The clock
+tree, routing, GDS and the whole sign-off run have not been run on it.
 
 ## Targets and results
 
@@ -34,43 +32,31 @@ paths rest on typical-only SRAM views, so they are estimates.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Throughput, round-robin workload | at least 102.4 Msps | 129.34 Msps | f2957d2, signoff bench |
-| Exact rate, in_ready never falls | 102.4 Msps | held | f2957d2, signoff bench (rate run) |
-| Frame orders at 102.4 Msps, in_ready never falls | design review R5, C5 | held (448 shuffled, mirrored, coupled and split-pair frames) | b1d3188, orders run |
-| Cells at first synthesis | under 57,000 for 4 taps | 73,933 logic (78,930 total) | fd96794, R001 |
-| Cells, current RTL | under 57,000 for 4 taps | 69,546 logic (74,391 total), 10,839 registers | f2957d2, R005 |
-| Cells, sign-off size check | at most 150,000 | 69,546 | f2957d2, R005 |
-| Core clock setup at SS | 0 ps or better at 941 ps | +13.7 ps (placement, estimate) | f2957d2, R005 |
-| Crossing bound | 941 ps | met (placement) | f2957d2, R005 |
-| Hold at FF | 0 ps or better | 6.8 ps (placement, ideal clocks) | f2957d2, R005 |
-| Starting utilization | 46% | 46.00% synthesized, 46.32% placed | f2957d2, R005 |
-| Outline | 5:1 | 623.81 x 124.74 um core | f2957d2, R005 |
-| SLVT share | at most 35% | 9.6% (placement) | f2957d2, R005 |
-| Pin edges, macro pairs, keep-outs, layers | plan, section 7 | floorplan check passed | f2957d2, R005 |
-| Scan | full scan, 8 chains | 10,800 scan flip-flops, shift simulation passed on 8 of 8 chains | 21e0669, CI |
-| Constraints (sdc, constrained, exceptions), both modes | limits file | passed (signoff --early, 48,667 timed endpoints) | 21e0669, CI |
-| Mutants | at least 85%, 70% in control | 26 of 30, 19 of 20 in control (2 proved equivalent), 5 survivors (specification, section 10.6) | 78e291e, signoff mutants |
-| Line and branch coverage | at least 90% | 99.7% lines, 99.3% branches | f2957d2, signoff coverage |
-| Gate-level simulation, synthesized and placed netlists | every run, four starts | passed (20 of 20) | f2957d2, R005 |
-| Equivalence, placed netlist against synthesis | proved | passed (func mode) | f2957d2, R005 |
-| Placed netlist against the RTL | proved | passed (1 of 34,977 points on 20,000 random cycles) | f2957d2, R005 |
-| Crossings and structure | listed schemes, clean netlist | passed | f2957d2, R005 |
-| Four-state simulation | no control output unknown after reset | passed | 21e0669, CI |
-| Port-register skew, clock tree, routing, IR drop, DRC, LVS, power | limits file | not run | layout stopped |
+| Throughput, round-robin workload | at least 76.8 Msps | 95.52 Msps | aa54251, signoff bench |
+| Exact rate, in_ready never falls | 76.8 Msps | held | aa54251, signoff bench (rate run) |
+| Frame orders at 76.8 Msps, in_ready never falls | design review C5, D2 | held (shuffled, mirrored, coupled, split-pair and same-phase frames) | aa54251, orders run |
+| Tags 24 to 31 at full rate | discarded, STATUS.CHAN_DROP set | held, outputs bit-exact | aa54251, chandrop run |
+| Cells at synthesis | about 50,000 (requirements), at most 100,000 | 66,485 logic (71,059 with buffers and ties), 10,915 registers | 1fc1a98, R008 |
+| Core clock setup at SS | 0 ps or better at 941 ps | +16.2 ps (placement, estimate) | 1fc1a98, R008 |
+| Hold at FF | 0 ps or better | +7.7 ps (placement, ideal clocks) | 1fc1a98, R008 |
+| Starting utilization | 46% | 46.18% synthesized, 46.50% placed | 1fc1a98, R008 |
+| Outline | 5:1 | 618.19 x 123.66 um core | 1fc1a98, R008 |
+| SLVT share | at most 35% | 8.6% (placement) | 1fc1a98, R008 |
+| Pin edges, macro pairs, keep-outs, layers, scan chains | plan, section 7 | floorplan check passed, 10,872 scan flip-flops in 8 chains | 1fc1a98, R008 |
+| Mutants | at least 85%, 70% in control | passed, 5 survivors (specification, section 10.6) | aa54251, signoff mutants |
+| Line and branch coverage | at least 90% | passed | aa54251, signoff coverage |
+| Port-register skew, clock tree, routing, IR drop, DRC, LVS, power, gate-level, equivalence | limits file | not run on the three-tap design | |
 
 ## Open items
 
-- The tap count: the first synthesis is above the plan's threshold, and
-  by estimate three taps would still count about 61,000 logic cells,
-  because the sixteen history banks (about 24,900 cells) and the write
-  buffer do not scale with it (specification, section 9.3).
-  signoff/pending lists the item.
-- Clock tree synthesis, routing, GDS, the whole sign-off run, power, IR
-  drop, DRC and LVS have not been run.
-- The write buffer's depth rests on a cycle model and on the testbench's
-  frame orders, not on a proof of the worst frame order.
-- Five mutants survive that no test at the ports can catch, and two
-  project checks have stated limits (specification, section 10.6).
+- The clock tree, routing, GDS and the whole sign-off run are not done on
+  the three-tap design.
+- The logic cell count is 33% above the requirements' estimate of about
+  50,000. The tap arrays shrank less than two product pairs are worth,
+  because the three-lane windows take back most of it (specification,
+  section 9.3).
+- Mutant survivors and the write buffer's sizing test are listed in the
+  specification, section 10.6.
 
 ## Building and testing
 
@@ -81,8 +67,7 @@ runs the four-state simulation, runs
 runs the flow through placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supply connections, and the
 floorplan and scan check), runs `signoff run --early` on the placed
-database, and shifts a pattern through every scan chain of it. It takes
-about 27 minutes on 15 cores.
+database, and shifts a pattern through every scan chain of it.
 
 Other targets:
 
