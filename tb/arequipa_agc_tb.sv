@@ -2116,6 +2116,26 @@ module arequipa_agc_tb;
     drive_enable     = 1'b1;
   endtask
 
+  // The buffer case holds the frame order in which the write buffer model
+  // found the most samples waiting, and its parameter gives that count. It
+  // runs from the reset state, as the model starts.
+  task automatic play_buffer_case();
+    load_case("buffer");
+    load_all();
+    order_clear();
+    order_case();
+    stall_rule   = STALL_NEVER;
+    stall_cycles = 0;
+    stream_start(order_length, 1'b1);
+    wait_position(order_length);
+    wait_drain();
+    stream_stop();
+    stall_rule = STALL_FREE;
+    note($sformatf("orders: buffer case, %0d frames at 76.8 Msps, %0d samples waiting in the model, largest backlog %0d samples",
+                   order_length / CHANNELS, case_parameter, rate_backlog_max));
+    check_complete("buffer case");
+  endtask
+
   task automatic test_orders();
     int      paired_frames;
     int      swapped_frames;
@@ -2124,6 +2144,10 @@ module arequipa_agc_tb;
     int      paired_end;
     longint  start;
     real     msps;
+
+    play_buffer_case();
+    core_reset_pulse(1'b0);
+    wait_ready();
 
     load_case("workload");
     load_all();
@@ -3400,6 +3424,9 @@ module arequipa_agc_tb;
     core_reset_pulse(1'b1);
     wait_ready();
     run_agc_case("fullscale");
+    core_reset_pulse(1'b1);
+    wait_ready();
+    run_agc_case("carry");
     core_reset_pulse(1'b1);
     wait_ready();
     run_state_reads("workload");
