@@ -108,9 +108,12 @@ W1    The buffer's cycle model started a job 11     medium    The model takes th
       135 in the RTL. Its worst order held 3                  split-pair orders, which reach seven          3.7)
       samples in the RTL, while a pair split by               samples. Nine entries are needed, and the
       one sample at the frame's end reached 7.                buffer has twelve.
-W2    No run exercised the buffer's sizing. The     medium    The orders run adds split-pair frames, which  orders run
-      whole testbench passed with six or eight                drop in_ready with six or seven entries in
-      entries.                                                every seed.
+W2    No run exercised the buffer's sizing. The     medium    The orders run adds split-pair frames, which  orders run (buffer case
+      whole testbench passed with six or eight                dropped in_ready with six or seven entries    at three taps)
+      entries.                                                at four taps. At three taps it opens with
+                                                              the cycle model's worst order found (the
+                                                              buffer case), which fails with six entries
+                                                              and passes with seven.
 W3    The interface still gave the order between    low       Interface, section 2.2 now states the         ahb and workload runs
       channels on the combiner stream as round                priority.                                     (output order per channel)
       robin after the interpolator began to serve
