@@ -132,9 +132,9 @@ test-cases:
 	cd $(PROJECT_DIR) && python3 model/gen_cases.py --out $(BUILD)/cases > /dev/null
 	diff -r $(PROJECT_DIR)/tests/cases $(BUILD)/cases
 
-# Lock, design file, testbench on the RTL and mutants
+# Lock, design file, testbench on the RTL, mutants and coverage
 signoff-function:
-	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants \
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage \
 	  --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps of the placed database in both modes
