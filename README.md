@@ -60,26 +60,32 @@ paths rest on typical-only SRAM views, so they are estimates.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model
-checks, checks that the committed test vectors equal the generator's output,
-runs the four-state simulation, runs
-`signoff run signoff/arequipa_agc.toml --only lock,design,bench,mutants`,
-runs the flow through placement with its checks (unconstrained endpoints,
-constraints that match nothing, macro legality, supply connections, and the
-floorplan and scan check), runs `signoff run --early` on the placed
-database, and shifts a pattern through every scan chain of it.
+The test command is `make ci`, which `.ci/run` calls. It runs two groups
+side by side. The function group runs the model checks, checks that the
+committed test vectors equal the generator's output, runs the four-state
+simulation and runs
+`signoff run signoff/arequipa_agc.toml --only lock,design,bench,mutants,coverage`.
+The layout group runs the flow through placement with its checks
+(unconstrained endpoints, constraints that match nothing, macro legality,
+supply connections, and the floorplan and scan check), then runs
+`signoff run --early` on the placed database and shifts a pattern through
+every scan chain of it.
 
 Other targets:
 
-- `make flow-synth`, `make flow-floorplan`, `make flow-place`: the flow
-  stages, each saving its database under build/flow and rerun only when the
-  content of its inputs changes.
-- `bash tb/run_local.sh all`: the testbench's ten runs on the RTL.
+- `make flow-synth`, `make flow-floorplan`, `make flow-place`,
+  `make flow-cts`, `make flow-route`, `make flow-final`: the flow stages,
+  each saving its database under build/flow and rerun only when the content
+  of its inputs changes.
+- `make signoff`: every stage to GDS from a clean checkout, then the whole
+  `signoff run` and the project's own checks on the final database. It
+  takes hours and runs outside CI.
+- `bash tb/run_local.sh all`: the testbench's eleven runs on the RTL.
 - `make xcheck`, `make scan-sim`: the four-state and scan shift
   simulations.
 - `make picture`: the layout picture of the placed database.
-- `signoff run signoff/arequipa_agc.toml -D stage=3_place --only ...`:
-  sign-off checks that need no routing, on the placed database.
+- `python3 tools/count_cells.py build/flow/results/asap7/arequipa_agc/base/1_2_yosys.v`:
+  logic cells and registers by unit.
 - `python3 model/gen_cases.py`: regenerates tests/cases.
 
 build/ is the output folder and is not committed.
@@ -101,6 +107,6 @@ platform of OpenROAD-flow-scripts.
 | model/ | bit-exact reference model and vector generator |
 | tests/cases/ | generated test vectors |
 | flow/ | constraints, flow settings and hooks |
-| tools/ | run-time macro views and the floorplan check |
+| tools/ | run-time macro views, cell count, floorplan and clock checks |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | run table, run records and the layout picture |
