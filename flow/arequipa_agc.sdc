@@ -78,6 +78,12 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set fab_edge  [at_mean_arrival fab_clk]
 
+# Static and asynchronous ports carry a bound with -ignore_clock_latency
+# instead of a budget. Their delays count from the clock edge at the port,
+# because a reference pin would add the whole insertion delay to the bound.
+set core_port [list -clock core_clk]
+set fab_port  [list -clock fab_clk]
+
 set stream_in_inputs   [get_ports {in_valid in_chan[*] in_i[*] in_q[*]}]
 set stream_in_outputs  [get_ports in_ready]
 set stream_out_inputs  [get_ports out_ready]
@@ -131,14 +137,21 @@ if {$mode eq "shift"} {
   set scan_in_budget  {0 0}
   set scan_out_budget {0 0}
 }
-set_input_delay  {*}$fab_edge  -max [lindex $scan_in_budget 0] $scan_fab_inputs
-set_input_delay  {*}$fab_edge  -min 0 $scan_fab_inputs
-set_output_delay {*}$fab_edge  -max [lindex $scan_out_budget 0] $scan_fab_outputs
-set_output_delay {*}$fab_edge  -min 0 $scan_fab_outputs
-set_input_delay  {*}$core_edge -max [lindex $scan_in_budget 1] $scan_core_inputs
-set_input_delay  {*}$core_edge -min 0 $scan_core_inputs
-set_output_delay {*}$core_edge -max [lindex $scan_out_budget 1] $scan_core_outputs
-set_output_delay {*}$core_edge -min 0 $scan_core_outputs
+if {$mode eq "shift"} {
+  set scan_fab_clock  $fab_edge
+  set scan_core_clock $core_edge
+} else {
+  set scan_fab_clock  $fab_port
+  set scan_core_clock $core_port
+}
+set_input_delay  {*}$scan_fab_clock  -max [lindex $scan_in_budget 0] $scan_fab_inputs
+set_input_delay  {*}$scan_fab_clock  -min 0 $scan_fab_inputs
+set_output_delay {*}$scan_fab_clock  -max [lindex $scan_out_budget 0] $scan_fab_outputs
+set_output_delay {*}$scan_fab_clock  -min 0 $scan_fab_outputs
+set_input_delay  {*}$scan_core_clock -max [lindex $scan_in_budget 1] $scan_core_inputs
+set_input_delay  {*}$scan_core_clock -min 0 $scan_core_inputs
+set_output_delay {*}$scan_core_clock -max [lindex $scan_out_budget 1] $scan_core_outputs
+set_output_delay {*}$scan_core_clock -min 0 $scan_core_outputs
 
 if {$mode ne "shift"} {
   # scan_in is static outside shift. The bound keeps the chain heads timed
@@ -156,7 +169,7 @@ if {$mode ne "shift"} {
 # scan_enable and scan_mode are constant in both sign-off modes. In the flow
 # they are free, and the bound gives their trees a target of one core period.
 if {$mode eq "flow"} {
-  set_input_delay {*}$core_edge 0 [get_ports {scan_enable scan_mode}]
+  set_input_delay {*}$core_port 0 [get_ports {scan_enable scan_mode}]
   set_max_delay $bound -ignore_clock_latency -from [get_ports {scan_enable scan_mode}]
   # Constant in every sign-off mode, so their hold is never a real check.
   set_false_path -hold -from [get_ports {scan_enable scan_mode}]
@@ -172,7 +185,7 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core_edge -max $core_budget [get_ports core_rst_n]
   set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
 } else {
-  set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
+  set_input_delay {*}$core_port 0 [get_ports core_rst_n]
   # core_rst_n is asynchronous and enters the core through u_reset_core's
   # two-stage synchronizer. One core period bounds it.
   set_max_delay $bound -ignore_clock_latency -from [get_ports core_rst_n]
