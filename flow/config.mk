@@ -89,7 +89,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL          = $(HOOKS)/padding.tcl
 export POST_DETAIL_PLACE_TCL         = $(HOOKS)/post_place.tcl
 
-export HOLD_SLACK_MARGIN             = 10
+# Sign-off reads hold on extracted parasitics one corner at a time, which
+# came out up to 25 ps below the flow's figure on small blocks.
+export HOLD_SLACK_MARGIN             = 20
 export SETUP_SLACK_MARGIN            = 0
 export TNS_END_PERCENT               = 100
 
@@ -97,9 +99,32 @@ export TNS_END_PERCENT               = 100
 # Clock tree and later stages
 # ----------------------------------------------------------------------------
 
-export PRE_CTS_TCL                   = $(HOOKS)/padding.tcl
+# The trunk is built by hand in PRE_CTS_TCL. The tree builder then starts
+# the spine at its last buffer and balances every branch below it.
+export PRE_CTS_TCL                   = $(HOOKS)/clock_tree.tcl
+export CTS_ARGS                      = -sink_clustering_enable -repair_clock_nets \
+                                       -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                                       -root_buf BUFx12f_ASAP7_75t_L \
+                                       -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
+                                       -macro_clustering_size 10 -macro_clustering_max_diameter 30
 export SKIP_CTS_REPAIR_TIMING        = 1
 export POST_CTS_TCL                  = $(HOOKS)/post_cts.tcl
 export FLOW_SDC                      = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Signals route on M2 to M7 (floorplan settings above) and the clock on M4 to
+# M7 (platform). Global routing stops with an error on overflow, so detailed
+# routing starts only from a clean global route. Antenna repair runs after
+# both routers, and the fill is the platform's filler and decap cells.
+export PRE_GLOBAL_ROUTE_TCL          = $(HOOKS)/padding.tcl
+export POST_GLOBAL_ROUTE_TCL         = $(HOOKS)/route_report.tcl
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
 export PRE_FINAL_REPORT_TCL          = $(HOOKS)/layer_rc.tcl
 export SKIP_REPORT_METRICS           = 1

@@ -1,13 +1,132 @@
 # ============================================================================
-# post_cts.tcl : port budgets on the built tree, then repair
+# post_cts.tcl : SRAM clocks, port budgets on the built tree, repair
 # ============================================================================
 
+set block [ord::get_db_block]
+
+# ---- Leaf buffers beside their registers
+# The tree builder places a leaf buffer at its branch point, and the
+# legalizer can push it tens of um from the registers that it drives. Such a
+# buffer is moved to the middle of its registers to keep their clock slew low.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set buffer [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      set xs {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  if {abs($buffer_x - $x) + abs($buffer_y - $y) > 10 * $dbu} {
+    $buffer setLocation $x $y
+    incr moved
+  }
+}
+utl::info FLW 935 "post_cts: $moved leaf buffers moved beside their registers"
+
+# ---- Register that drives a net
+# Scan flip-flops have only QN, so the walk passes through the inverters and
+# buffers between a register and the SRAM pin.
+proc driving_register {net} {
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return $inst
+    }
+    if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# ---- SRAM clock pins on the register tree
+# Each SRAM gets a buffer of its own beside the leaf buffer that clocks most
+# of the registers driving its inputs, on the same parent net. The SRAM is
+# then balanced with those registers. The clock pin (25 fF) is about the load
+# of a leaf, so a copy of the leaf buffer gives nearly its delay.
+set hung 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] ne "NULL"} {
+    continue
+  }
+  set leaves {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq $clock_pin || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set register [driving_register [$iterm getNet]]
+    if {$register ne ""} {
+      dict incr leaves [[[$register findITerm CLK] getNet] getName]
+    }
+  }
+  if {[dict size $leaves] == 0} {
+    utl::error FLW 932 "post_cts: no register drives [$inst getName]"
+  }
+  set leaf_net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+
+  # Walk up past clock gates to the nearest buffer, whose input net is the
+  # parent that the SRAM joins.
+  set leaf_driver [[$leaf_net getFirstOutput] getInst]
+  while {![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    set upper [[$leaf_driver findITerm CLK] getNet]
+    set leaf_driver [[$upper getFirstOutput] getInst]
+  }
+  set parent_net [[$leaf_driver findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clock_sram_$hung]
+  set sram_net [odb::dbNet_create $block clock_sram_net_$hung]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $sram_net
+  $clock_pin connect $sram_net
+  $buffer setLocation [[$leaf_driver getBBox] xMin] [[$leaf_driver getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "post_cts: %-32s on %s beside %s" [$inst getName] [$parent_net getName] [$leaf_driver getName]]
+  incr hung
+}
+utl::info FLW 933 "post_cts: $hung SRAM clock pins hung on the register tree"
+
+# ---- Port budgets on the built tree
 # at_mean_arrival gives a reference pin only once the tree exists, so the
 # constraints are read again here. The flow has unset SDC_FILE by now.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# ---- Repair
 source [file join [file dirname [info script]] padding.tcl]
 repair_timing_helper
 detailed_placement
