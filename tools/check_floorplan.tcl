@@ -1,10 +1,11 @@
 # ============================================================================
-# check_floorplan.tcl : placed block against the floorplan and scan targets
+# check_floorplan.tcl : layout against the floorplan and scan targets
 # ============================================================================
 
-# Usage: CHECK_ODB=placed.odb openroad -no_init -exit tools/check_floorplan.tcl
-# The synthesized database is read from the same results folder, and the
-# flow settings from flow/config.mk.
+# Usage: CHECK_ODB=db.odb openroad -no_init -exit tools/check_floorplan.tcl
+# Any database from placement on can be checked. The synthesized database is
+# read from the same results folder, and the flow settings from
+# flow/config.mk.
 
 set odb_file    $::env(CHECK_ODB)
 set results_dir [file dirname $odb_file]
@@ -79,6 +80,33 @@ set ratio [expr {double([$strip_core dx]) / [$strip_core dy]}]
 set message [format "outline %.2f x %.2f um, %.3f:1" \
   [expr {[$strip_core dx] / double($dbu)}] [expr {[$strip_core dy] / double($dbu)}] $ratio]
 if {abs($ratio - [setting CORE_ASPECT]) > 0.05} {
+  fail $message
+} else {
+  pass $message
+}
+
+# ----------------------------------------------------------------------------
+# Threshold voltages
+# ----------------------------------------------------------------------------
+
+# SLVT cells may be at most 35% of the standard cells. Taps, fillers and
+# decaps are physical only and count on neither side.
+puts "threshold voltages"
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set share [expr {$logic_cells ? 100.0 * $slvt_cells / $logic_cells : 0.0}]
+set message [format "SLVT %d of %d cells, %.1f%% (at most 35%%)" $slvt_cells $logic_cells $share]
+if {$share > 35.0} {
   fail $message
 } else {
   pass $message
