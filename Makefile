@@ -32,9 +32,18 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
 SDC        := $(PROJECT_DIR)/flow/arequipa_agc.sdc
 CONFIG     := $(PROJECT_DIR)/flow/config.mk
-HOOKS       = $(wildcard $(PROJECT_DIR)/flow/hooks/*.tcl)
+SDC_REL    := flow/arequipa_agc.sdc
 
-.PHONY: views flow-synth flow-floorplan flow-place flow-cts flow-checks ci-flow clean-flow FORCE
+# Hook scripts by the stage that sources them
+FLOORPLAN_HOOKS := floorplan_size.tcl strip.tcl pins.tcl macro_place.tcl \
+                   blockages.tcl pdn.tcl
+PLACE_HOOKS     := strip.tcl pins.tcl scan_stitch.tcl padding.tcl post_place.tcl
+CTS_HOOKS       := clock_tree.tcl padding.tcl post_cts.tcl
+ROUTE_HOOKS     := padding.tcl route_report.tcl
+FINAL_HOOKS     := layer_rc.tcl
+
+.PHONY: views flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-checks \
+        ci-flow clean-flow FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -52,9 +61,12 @@ $(STAMPS)/$(1).sha: FORCE
 endef
 
 $(eval $(call content_stamp,views,tools/make_macro_views.py))
-$(eval $(call content_stamp,rtl,$(RTL_FILES) design.json flow/config.mk))
-$(eval $(call content_stamp,floorplan,flow/arequipa_agc.sdc flow/config.mk $(patsubst $(PROJECT_DIR)/%,%,$(HOOKS))))
-$(eval $(call content_stamp,place,flow/config.mk $(patsubst $(PROJECT_DIR)/%,%,$(HOOKS))))
+$(eval $(call content_stamp,rtl,$(RTL_FILES) design.json flow/config.mk flow/hooks/scan_swap.tcl))
+$(eval $(call content_stamp,floorplan,$(SDC_REL) flow/config.mk $(addprefix flow/hooks/,$(FLOORPLAN_HOOKS))))
+$(eval $(call content_stamp,place,flow/config.mk $(addprefix flow/hooks/,$(PLACE_HOOKS))))
+$(eval $(call content_stamp,cts,$(SDC_REL) flow/config.mk $(addprefix flow/hooks/,$(CTS_HOOKS))))
+$(eval $(call content_stamp,route,flow/config.mk $(addprefix flow/hooks/,$(ROUTE_HOOKS))))
+$(eval $(call content_stamp,final,flow/config.mk $(addprefix flow/hooks/,$(FINAL_HOOKS))))
 
 views: $(VIEWS)
 
@@ -74,6 +86,8 @@ flow-synth:     $(RESULTS)/1_synth.odb
 flow-floorplan: $(RESULTS)/2_floorplan.odb
 flow-place:     $(RESULTS)/3_place.odb
 flow-cts:       $(RESULTS)/4_cts.odb
+flow-route:     $(RESULTS)/5_route.odb
+flow-final:     $(RESULTS)/6_final.gds
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/rtl.sha $(VIEWS)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
@@ -86,8 +100,16 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+# The tree is judged at every corner before anything is routed.
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
+	$(MAKE) --no-print-directory check-clock CHECK_STAGE=4_cts CHECK_MODES=func
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-route
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 
 # ----------------------------------------------------------------------------
 # Checks on the placed database
@@ -106,6 +128,51 @@ flow-checks:
 
 ci-flow: flow-place
 	$(MAKE) --no-print-directory flow-checks VARIANT=$(VARIANT)
+
+# ----------------------------------------------------------------------------
+# Own checks on any later database
+# ----------------------------------------------------------------------------
+
+CHECK_STAGE   ?= 6_final
+CHECK_CORNERS ?= slow typical fast
+CHECK_MODES   ?= func shift
+CHECKS        := $(BUILD)/checks
+
+.PHONY: check-clock check-layout signoff
+
+# Every corner and mode is run, and the target fails after the last one if
+# any of them missed.
+check-clock:
+	@mkdir -p $(CHECKS); status=0; \
+	for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  log=$(CHECKS)/clock_$(CHECK_STAGE)_$${mode}_$${corner}.log; \
+	  (cd $(PROJECT_DIR) && CHECK_ODB=$(RESULTS)/$(CHECK_STAGE).odb CHECK_CORNER=$$corner \
+	    CHECK_MODE=$$mode FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash \
+	    -threads $(NUM_CORES) -exit tools/check_clock_tree.tcl) > $$log 2>&1 || status=1; \
+	  grep -E "^(check_clock_tree|  )" $$log; \
+	done; done; exit $$status
+
+check-layout:
+	@mkdir -p $(CHECKS)
+	cd $(PROJECT_DIR) && CHECK_ODB=$(RESULTS)/$(CHECK_STAGE).odb openroad -no_init -no_splash \
+	  -exit tools/check_floorplan.tcl > $(CHECKS)/layout_$(CHECK_STAGE).log 2>&1; \
+	  status=$$?; cat $(CHECKS)/layout_$(CHECK_STAGE).log; test $$status -eq 0
+
+# ----------------------------------------------------------------------------
+# Sign-off of the final database
+# ----------------------------------------------------------------------------
+
+# The command and every own script run even after a miss, and the target
+# fails at the end if any of them failed.
+signoff: flow-final
+	@status=0; \
+	(cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full) || status=1; \
+	$(MAKE) --no-print-directory check-layout || status=1; \
+	$(MAKE) --no-print-directory check-clock || status=1; \
+	(cd $(PROJECT_DIR) && bash tools/scan_shift_sim.sh --odb $(RESULTS)/6_final.odb \
+	  --out $(CHECKS)/scan_final) || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results/asap7/arequipa_agc/$(VARIANT) \
