@@ -5,12 +5,9 @@
 set report_file $::env(REPORTS_DIR)/5_global_route_timing.rpt
 
 sta::redirect_file_begin $report_file
-foreach corner {slow fast} {
-  puts "corner $corner"
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
-  report_tns -digits 1
-}
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
   -format end -digits 1
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
