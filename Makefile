@@ -5,6 +5,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD       := $(PROJECT_DIR)/build
 FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
 VARIANT     ?= base
 NUM_CORES   ?= 8
 
