@@ -34,9 +34,14 @@ R007    1bff9c5, ec61a91           placement  -88.1     -1.99      5.1        - 
                                                                                                                 gain product sum
 R008    1fc1a98, ec61a91           placement  +16.2     0.0        7.7        -         -      9,823            compressors in the gain
                                                                                                                 stage
+R009    1fc1a98, 65c00e5           clock      -107.8    -6.21      -          -         -      not measured     hand trunk: gated and
+                                   tree                                                                         ungated branches apart
+R010    1fc1a98, trial             clock      -54.5     not        -          -         -      not measured     no trunk: 12,004 hold
+                                   tree                 measured                                                buffers
 ======  =========================  =========  ========  =========  =========  ========  =====  ===============  =========================
 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
-write_buffer.rst and that of R006 to R008 is three_taps.rst. The TNS of R002 adds
+write_buffer.rst, that of R006 to R008 is three_taps.rst and that of
+that was not committed to the flow. The TNS of R002 adds
 the core_clk endpoints and the fab_rst_n crossing path, which misses its
 bound by 1,097 ps for a reason given in the record.
