@@ -32,10 +32,10 @@ paths rest on typical-only SRAM views, so they are estimates.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Throughput, round-robin workload | at least 76.8 Msps | 95.52 Msps | aa54251, signoff bench |
-| Exact rate, in_ready never falls | 76.8 Msps | held | aa54251, signoff bench (rate run) |
-| Frame orders at 76.8 Msps, in_ready never falls | design review C5, D2 | held (shuffled, mirrored, coupled, split-pair and same-phase frames) | aa54251, orders run |
-| Tags 24 to 31 at full rate | discarded, STATUS.CHAN_DROP set | held, outputs bit-exact | aa54251, chandrop run |
+| Throughput, round-robin workload | at least 76.8 Msps | 95.52 Msps | c26c77b, signoff bench (CI run) |
+| Exact rate, in_ready never falls | 76.8 Msps | held | c26c77b, signoff bench (rate run) |
+| Frame orders at 76.8 Msps, in_ready never falls | design review C5, D2 | held (buffer case, shuffled, mirrored, coupled, split-pair and same-phase frames) | c26c77b, orders run |
+| Tags 24 to 31 at full rate | discarded, STATUS.CHAN_DROP set | held, outputs bit-exact | c26c77b, chandrop run |
 | Cells at synthesis | about 50,000 (requirements), at most 100,000 | 66,485 logic (71,059 with buffers and ties), 10,915 registers | 1fc1a98, R008 |
 | Core clock setup at SS | 0 ps or better at 941 ps | +16.2 ps (placement, estimate) | 1fc1a98, R008 |
 | Hold at FF | 0 ps or better | +7.7 ps (placement, ideal clocks) | 1fc1a98, R008 |
@@ -43,8 +43,10 @@ paths rest on typical-only SRAM views, so they are estimates.
 | Outline | 5:1 | 618.19 x 123.66 um core | 1fc1a98, R008 |
 | SLVT share | at most 35% | 8.6% (placement) | 1fc1a98, R008 |
 | Pin edges, macro pairs, keep-outs, layers, scan chains | plan, section 7 | floorplan check passed, 10,872 scan flip-flops in 8 chains | 1fc1a98, R008 |
-| Mutants | at least 85%, 70% in control | passed, 5 survivors (specification, section 10.6) | aa54251, signoff mutants |
-| Line and branch coverage | at least 90% | passed | aa54251, signoff coverage |
+| Mutants | at least 85%, 70% in control | passed, 4 survivors (specification, section 10.6) | c26c77b, signoff mutants (CI run) |
+| Line and branch coverage | at least 90% | passed | c26c77b, signoff coverage (CI run) |
+| Constraints (sdc, constrained, exceptions), both modes | limits file | passed (signoff --early, 48,955 timed endpoints) | c26c77b, CI run |
+| Scan shift | 8 chains | 10,872 scan flip-flops, 1,557 bits through each chain | c26c77b, CI run |
 | Port-register skew, clock tree, routing, IR drop, DRC, LVS, power, gate-level, equivalence | limits file | not run on the three-tap design | |
 
 ## Open items
@@ -55,8 +57,11 @@ paths rest on typical-only SRAM views, so they are estimates.
   50,000. The tap arrays shrank less than two product pairs are worth,
   because the three-lane windows take back most of it (specification,
   section 9.3).
-- Mutant survivors and the write buffer's sizing test are listed in the
-  specification, section 10.6.
+- Four mutants survive, and the write buffer's depth rests on the worst
+  order that the cycle model's search found, not on a proof
+  (specification, section 10.6).
+- CI (`make ci` on a clean clone) took 21 minutes on this machine while an
+  8-thread route ran beside it, against an aim of 20.
 
 ## Building and testing
 
