@@ -3,9 +3,9 @@
    clock_tree.rst : first clock trees of the three-tap placement
    ===========================================================================
 
-===============================================
+====================================================
 Clock trees on the three-tap placement (R009, R010)
-===============================================
+====================================================
 
 1. Runs
 =======
@@ -48,9 +48,12 @@ u_bank7 (224), and the own clock check failed on port-register skew:
     FAIL core_clk  port-register skew  +48.6 ps (u_interpolator/out_q\[5\]$_DFFE_PP_) over 86 registers, allowed 47.0
 
 R010 gave a tree with less skew between the branches. Setup after the
-repair improved to 136 violating endpoints and port-register skew passed,
-but the hold repair inserted 12,004 buffers and stopped at -76.7 ps on a
-scan path (u_bank0/read_addr_q[7], SI pin).
+repair improved to 136 violating endpoints and port-register skew passed.
+Both trees needed about 12,000 hold buffers (12,462 in the database of
+R009 and 11,606 in that of R010, counted by instance name; the repair's
+last summary line gives 505 and 12,005), and both hold repairs stopped on
+scan paths, at -69.6 ps in R009 (u_gain/detect_diff_q[6], SI pin) and at
+-76.7 ps in R010 (u_bank0/read_addr_q[7], SI pin).
 
 3. Results
 ==========
@@ -66,11 +69,14 @@ worst tree-pin slew at SS              273 ps              176 ps
 worst clock-pin slew at SS             95.0 ps (SRAM)      95.8 ps (SRAM)
 setup WNS at SS                        -107.8 ps           -54.5 ps
 violating setup endpoints              500                 136
-hold buffers inserted                  505                 12,004
+hold buffers in the database           12,462              11,606
 =====================================  ==================  ==================
 
 Neither tree is clean. Both leave the SRAM clock pins at about 95 ps of
 slew at SS (87 ps at typical, where sign-off allows 60 ps), because the
 buffer that drives each SRAM stands beside the leaf buffer and not beside
 the SRAM. The first full pass (runs/first_pass.rst) routes the tree of
-R009, and the tree of R010 with its hold repair is the next step.
+R009. At global route with its incremental repair, R010 reached -49.4 ps
+of setup slack with 724 violating endpoints, against -141.9 ps before
+repair for R009 (the first pass skipped that repair), so the tree of R010
+is the next step.

@@ -36,8 +36,8 @@ R008    1fc1a98, ec61a91           placement  +16.2     0.0        7.7        - 
                                                                                                                 stage
 R009    1fc1a98, 65c00e5           clock      -107.8    -6.21      -          -         -      not measured     hand trunk: gated and
                                    tree                                                                         ungated branches apart
-R010    1fc1a98, trial             clock      -54.5     not        -          -         -      not measured     no trunk: 12,004 hold
-                                   tree                 measured                                                buffers
+R010    1fc1a98, trial             clock      -54.5     not        -          -         -      not measured     no trunk: less skew
+                                   tree                 measured                                                between branches
 ======  =========================  =========  ========  =========  =========  ========  =====  ===============  =========================
 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
