@@ -38,10 +38,17 @@ R009    1fc1a98, 65c00e5           clock      -107.8    -6.21      -          - 
                                    tree                                                                         ungated branches apart
 R010    1fc1a98, trial             clock      -54.5     not        -          -         -      not measured     no trunk: less skew
                                    tree                 measured                                                between branches
+R011    1fc1a98, 5f0dcad           GDS        -102.5    -15.98     -86.3      0         588    11,213           first full pass, repair
+                                                                                                                after global route
+                                                                                                                skipped
 ======  =========================  =========  ========  =========  =========  ========  =====  ===============  =========================
 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
-write_buffer.rst, that of R006 to R008 is three_taps.rst and that of
-that was not committed to the flow. The TNS of R002 adds
-the core_clk endpoints and the fab_rst_n crossing path, which misses its
-bound by 1,097 ps for a reason given in the record.
+write_buffer.rst, that of R006 to R008 is three_taps.rst, that of R009 and
+R010 is clock_tree.rst and that of R011 is first_pass.rst. R010 is a trial
+of the tree settings that was not committed to the flow, and R011 skipped
+the repair after global routing. The WNS, TNS and hold of R011 are the
+sign-off figures (setup at SS, hold at FF, extracted parasitics), and its
+DRC count is the deck's. The TNS of R002 adds the core_clk endpoints and
+the fab_rst_n crossing path, which misses its bound by 1,097 ps for a
+reason given in the record.

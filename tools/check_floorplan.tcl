@@ -326,13 +326,14 @@ foreach inst [$block getInsts] {
 }
 pass "$scan_flops scan flip-flops, $sync_flops synchronizer stages kept plain"
 
-# Port and repair buffers may sit anywhere on a chain, so the walk passes
-# through buffers and inverters to the next SI pin or to the port.
+# Port, repair and hold buffers may sit anywhere on a chain, so the walk
+# passes through buffers and inverters to the next SI pin or to the port.
+# Hold repair strings more than eight buffers on some scan connections.
 proc chain_loads {net} {
   set found {}
   set ports {}
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set next_nets {}
     foreach current $nets {
       foreach iterm [$current getITerms] {

@@ -11,18 +11,21 @@ discarded. The block is built for 1.0625 GHz in ASAP7, with 21 SRAM
 macros, from SystemVerilog RTL with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Trial placement](runs/placement.png)
+![First routed layout](runs/first_pass.png)
 
-The picture is the trial placement of run R008: sixteen history banks in
-facing pairs along the north edge, the decimator in the centre and the
+The picture is the first routed layout (run R011): sixteen history banks
+in facing pairs along the north edge, the decimator in the centre and the
 interpolator and gain loop at the east end.
 
 ## Status
 
 The design is not signed off. The three-tap, 24-channel RTL passes its
 testbench, coverage and mutants, and its trial placement meets setup at
-SS with ideal clocks (run R008, record runs/three_taps.rst). The clock
-tree, routing, GDS and the whole sign-off run have not been run on it.
+SS with ideal clocks (run R008). The first full pass (run R011, record
+runs/first_pass.rst) routed the block to GDS with no router violation,
+skipping the repair after global routing. Its sign-off checks, run in
+groups, pass everything but slack, clocks, electrical and drc, which
+signoff/pending lists with their figures. The RTL is not frozen.
 
 ## Targets and results
 
@@ -37,22 +40,36 @@ paths rest on typical-only SRAM views, so they are estimates.
 | Frame orders at 76.8 Msps, in_ready never falls | design review C5, D2 | held (buffer case, shuffled, mirrored, coupled, split-pair and same-phase frames) | c26c77b, orders run |
 | Tags 24 to 31 at full rate | discarded, STATUS.CHAN_DROP set | held, outputs bit-exact | c26c77b, chandrop run |
 | Cells at synthesis | about 50,000 (requirements), at most 100,000 | 66,485 logic (71,059 with buffers and ties), 10,915 registers | 1fc1a98, R008 |
-| Core clock setup at SS | 0 ps or better at 941 ps | +16.2 ps (placement, estimate) | 1fc1a98, R008 |
-| Hold at FF | 0 ps or better | +7.7 ps (placement, ideal clocks) | 1fc1a98, R008 |
-| Starting utilization | 46% | 46.18% synthesized, 46.50% placed | 1fc1a98, R008 |
-| Outline | 5:1 | 618.19 x 123.66 um core | 1fc1a98, R008 |
-| SLVT share | at most 35% | 8.6% (placement) | 1fc1a98, R008 |
-| Pin edges, macro pairs, keep-outs, layers, scan chains | plan, section 7 | floorplan check passed, 10,872 scan flip-flops in 8 chains | 1fc1a98, R008 |
+| Core clock setup at SS | 0 ps or better at 941 ps | -102.5 ps on 643 endpoints, TNS -15.98 ns (routed, sign-off) | 1fc1a98, R011 |
+| Hold at FF and SS, both modes | 0 ps or better | -86.3 ps at FF on 309 endpoints (routed, sign-off) | 1fc1a98, R011 |
+| Port-register skew | 47 ps from the mean | 62.9 ps at SS (routed, sign-off) | 1fc1a98, R011 |
+| Clock-pin slew at typical | at most 60 ps | 174.5 ps on 38 pins (routed, sign-off) | 1fc1a98, R011 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 67 pins over the slew limit at SS (routed, sign-off) | 1fc1a98, R011 |
+| Static IR drop per rail | at most 3% | 2.54% at most (routed, sign-off, estimate) | 1fc1a98, R011 |
+| Power on the workload | not limited | 118.1 mW, 93.1 mW in macros (estimate) | 1fc1a98, R011 |
+| Routing, overflow | no open, no short, no overflow | passed, 0 overflow, 0 router violations | 1fc1a98, R011 |
+| DRC | no class beyond a stock block's | 501 of M6.W.2 and 87 of V7.M7.EN.1 (power grid via stacks) | 1fc1a98, R011 |
+| LVS, equivalence, netlist against RTL, crossings, structure | proved or clean | passed | 1fc1a98, R011 |
+| Gate-level simulation | every run, four starts | passed (22 of 22) | 1fc1a98, R011 |
+| Starting utilization | 46% | 46.18% synthesized, 46.50% placed, 48.3% routed | 1fc1a98, R008 and R011 |
+| Outline | 5:1 | core 618.19 x 123.66 um (76,446 um2), die 620.35 x 125.82 um (78,053 um2) | 1fc1a98, R008 |
+| SLVT share | at most 35% | 7.3% (routed) | 1fc1a98, R011 |
+| Pin edges, macro pairs, keep-outs, layers, scan chains | plan, section 7 | floorplan check passed on the routed database, scan shift passed on 8 chains | 1fc1a98, R011 |
 | Mutants | at least 85%, 70% in control | passed, 4 survivors (specification, section 10.6) | c26c77b, signoff mutants (CI run) |
 | Line and branch coverage | at least 90% | passed | c26c77b, signoff coverage (CI run) |
 | Constraints (sdc, constrained, exceptions), both modes | limits file | passed (signoff --early, 48,955 timed endpoints) | c26c77b, CI run |
 | Scan shift | 8 chains | 10,872 scan flip-flops, 1,557 bits through each chain | c26c77b, CI run |
-| Port-register skew, clock tree, routing, IR drop, DRC, LVS, power, gate-level, equivalence | limits file | not run on the three-tap design | |
 
 ## Open items
 
-- The clock tree, routing, GDS and the whole sign-off run are not done on
-  the three-tap design.
+- Slack, clock skew and slew, electrical slew and DRC fail on the first
+  routed database (signoff/pending). The clock tree is the main cause
+  (runs/clock_tree.rst and runs/first_pass.rst).
+- No whole `signoff run` and no `make signoff` from a clean checkout have
+  run yet. The first pass ran its stages by hand and its checks in groups.
+- The own clock check (tools/check_clock_tree.tcl) disagrees with the
+  sign-off clocks check on the routed database, so its figures are not
+  used.
 - The logic cell count is 33% above the requirements' estimate of about
   50,000. The tap arrays shrank less than two product pairs are worth,
   because the three-lane windows take back most of it (specification,
