@@ -77,8 +77,9 @@ paths rest on typical-only SRAM views, so they are estimates.
 - Four mutants survive, and the write buffer's depth rests on the worst
   order that the cycle model's search found, not on a proof
   (specification, section 10.6).
-- CI (`make ci` on a clean clone) took 21 minutes on this machine while an
-  8-thread route ran beside it, against an aim of 20.
+- CI (`make ci` on a clean clone) took 19.5 minutes at commit 0c33d96 and
+  21 minutes at c26c77b on this machine, each with an 8-thread route
+  running beside it, against an aim of 20.
 
 ## Building and testing
 
