@@ -1,0 +1,150 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 35e8182..0bcb2e1 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -275,3 +275,19 @@ Access in the first fab_clk cycle after          served
+ fab_rst_n rises
+ Combiner not ready                               the stream stops without loss
+ ===============================================  ==============================
++
++5. Revisions
++============
++
++The ports and the register map are the same in every revision. The table
++lists what a revision changes at the ports and registers.
++
++========  ====================================================================
++Revision  Change at the ports and registers
++========  ====================================================================
++A         base design. OVERLOAD is reserved and reads 0
++B         combiner samples come from the gain-scaled sample rounded half to
++          even (the specification, section 2.3)
++========  ====================================================================
++
++This document describes revision B.
+diff --git a/doc/spec.rst b/doc/spec.rst
+index 17783eb..72a3694 100644
+--- a/doc/spec.rst
++++ b/doc/spec.rst
+@@ -59,6 +59,24 @@ estimate of about 50,000. The plan (section 1.1) then chose three taps and
+ intended size. The first three-tap synthesis counted 66,998 logic cells,
+ and section 9.3 gives the counts.
+ 
++1.2 Revisions
++-------------
++
++Revision A is the base design. Each later revision is one engineering
++change made after netlist freeze on the routed database of the revision
++before it, with the floorplan, pins, macros and clock tree kept. The
++revisions are listed below.
++
++========  ===============================================  ==============
++Revision  Change                                           Sections
++========  ===============================================  ==============
++A         base design, the gain-scaled sample is           2.3
++          truncated
++B         the gain-scaled sample is rounded half to even   2.3, 3.5, 9.3
++========  ===============================================  ==============
++
++This document describes revision B.
++
+ 2. Signal processing
+ ====================
+ 
+@@ -123,9 +141,41 @@ m + 1 of the same channel is processed.
+ Gain scaling uses the stored gain:
+ 
+     p_I = y'_I * g                           (41-bit signed product)
+-    z_I = sat16(p_I >>> 12)                  (truncation)
+-
+-and likewise for Q. The detector follows the unscaled sample:
++    z_I = sat16(rne12(p_I))
++
++and likewise for Q. rne12(p) rounds p / 2^12 to the nearest integer, and a
++quotient exactly halfway between two integers goes to the even one. On the
++bits of p it is
++
++    rne12(p) = (p >>> 12) + r
++    r = p[11] and (p[12] or p[10:0] != 0)
++
++The bits p[11:0] that the shift drops are a fraction of 0 to 4095/4096
++above p >>> 12 for either sign of p, so one rule serves both signs. p[11]
++is the half, p[10:0] show whether the fraction exceeds the half, and p[12],
++the lowest kept bit, decides an exact half. Saturation follows the
++rounding, so a quotient of 32767.5 rounds to 32768 and saturates to 32767,
++and one of -32768.5 rounds to -32768 without saturating. Revision A
++truncates instead (z_I = sat16(p_I >>> 12)). The table gives the rule at
++the halves and at both limits.
++
++================  ================  ==========  ==========
++p                 p / 2^12          Revision A  Revision B
++================  ================  ==========  ==========
++6,144             1.5               1           2
++10,240            2.5               2           2
++2,049             0.5 + 1/4096      0           1
++-2,048            -0.5              -1          0
++-2,049            -0.5 - 1/4096     -1          -1
++-6,144            -1.5              -2          -2
++-10,240           -2.5              -3          -2
++134,211,584       32,766.5          32,766      32,766
++134,215,680       32,767.5          32,767      32,767
++-134,215,680      -32,767.5         -32,768     -32,768
++-134,219,776      -32,768.5         -32,768     -32,768
++================  ================  ==========  ==========
++
++The detector follows the unscaled sample:
+ 
+     a  = min(max(abs(y'_I), abs(y'_Q)), 2^24 - 1)
+     d' = d + (((a << 8) - d) >>> DETECT)      (33-bit signed difference)
+@@ -296,6 +346,12 @@ cycles after the read. Narrowband samples of one channel are at least one
+ job (171 cycles) apart, so the gain written for sample m always scales
+ sample m + 1.
+ 
++The rounding of section 2.3 costs no adder. The product's carry-save rows
++take 2^11 in the empty low bits of the top row, so the product register
++holds p + 2^11 and the shift rounds half up. When the 12 low bits of that
++register are zero, p was an exact half, and bit 0 of the shifted value is
++cleared, which turns an odd result into the even one below it.
++
+ 3.6 Interpolation and output pacing
+ -----------------------------------
+ 
+diff --git a/rtl/gain_loop.sv b/rtl/gain_loop.sv
+index 66fbd2a..ffa563e 100644
+--- a/rtl/gain_loop.sv
++++ b/rtl/gain_loop.sv
+@@ -387,10 +387,13 @@ module gain_loop (
+   logic [81:0]      product_first;
+   logic [81:0]      product_second;
+ 
++  // Half of the last kept place, 2^11, rides in the empty low bits of the
++  // top row, so the rounding needs no adder of its own.
+   always_comb begin
+     for (int k = 0; k < 4; k++) begin
+       product_rows[k] = 41'(slice_q[k]) << (4 * k);
+     end
++    product_rows[3][11] = 1'b1;
+     product_first  = compress41(product_rows[0], product_rows[1], product_rows[2]);
+     product_second = compress41(product_first[40:0], product_first[81:41], product_rows[3]);
+   end
+@@ -413,12 +416,18 @@ module gain_loop (
+     end
+   endfunction
+ 
++  logic signed [28:0] rounded_up;
++  logic               exact_half;
+   logic signed [28:0] scaled;
+   logic signed [15:0] z_i_q;
+   logic signed [15:0] z_q_q;
+ 
+-  // Rounding point, truncation
+-  assign scaled = 29'(product_q >>> 12);
++  // Rounding point, half to even
++  // product_q already holds p + 2^11, so the shift rounds half up. A zero
++  // remainder marks an exact half, whose odd result drops to the even one.
++  assign rounded_up = 29'(product_q >>> 12);
++  assign exact_half = product_q[11:0] == 12'd0;
++  assign scaled     = {rounded_up[28:1], rounded_up[0] && !exact_half};
+ 
+   always_ff @(posedge clk) begin
+     if (step == SATURATE_I) begin
