@@ -249,3 +249,52 @@ picture:
 	cd $(PROJECT_DIR) && PICTURE_ODB=$(PICTURE_ODB) PICTURE_DUMP=$(BUILD)/pictures/layout.txt \
 	  openroad -no_init -no_splash -exit tools/layout_picture.tcl > $(BUILD)/pictures/layout.log 2>&1
 	python3 $(PROJECT_DIR)/tools/layout_picture.py $(BUILD)/pictures/layout.txt $(BUILD)/pictures/layout.png
+
+# ----------------------------------------------------------------------------
+# Revisions B and C
+# ----------------------------------------------------------------------------
+
+# Each revision is the tracked tree with the patches of its own and every
+# earlier revision, RTL before tests, applied to a copy under build/eco.
+# A patch that does not apply exactly stops the target.
+REV         ?= B
+ECO_TREE    := $(BUILD)/eco/$(REV)
+ECO_FOLDERS_B := eco/b
+ECO_FOLDERS_C := eco/b eco/c
+ECO_FOLDERS := $(ECO_FOLDERS_$(REV))
+ECO_PATCHES  = $(foreach folder,$(ECO_FOLDERS),$(wildcard $(PROJECT_DIR)/$(folder)/rtl.patch) \
+                 $(wildcard $(PROJECT_DIR)/$(folder)/test.patch))
+ECO_MODELS  := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv \
+               tb/models/fakeram_256x64.sv tb/models/fakeram_32x46.sv
+
+.PHONY: eco-tree eco-lint eco-synth eco-cells
+
+eco-tree:
+	@test -n "$(ECO_FOLDERS)" || { echo "eco-tree: REV must be B or C"; exit 1; }
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cd $(PROJECT_DIR) && git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_TREE)
+	@set -e; for patch in $(ECO_PATCHES); do \
+	  echo "eco-tree: applying $${patch#$(PROJECT_DIR)/}"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_TREE) -i $$patch; \
+	done
+
+# The synthesis front end (read_slang) and Verilator's full lint, both on
+# the patched RTL. Clock gate and macros stand as black boxes.
+eco-lint: eco-tree
+	cd $(ECO_TREE) && files=$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') && \
+	  yosys -q -l $(ECO_TREE)/lint_yosys.log -p "read_slang -D SYNTHESIS --compat=vcs --ignore-assertions \
+	    $(foreach model,$(ECO_MODELS),--blackboxed-module $(basename $(notdir $(model)))) \
+	    --top arequipa_agc $$files $(ECO_MODELS); hierarchy -check -top arequipa_agc; proc; check -assert" \
+	    > /dev/null && \
+	  verilator --lint-only -Wall --top-module arequipa_agc $$files $(ECO_MODELS)
+	@echo "eco-lint: revision $(REV) clean"
+
+# Synthesis of the patched RTL with the flow's own settings, in the copy's
+# own build folder
+eco-synth: eco-tree
+	$(MAKE) --no-print-directory -C $(ECO_TREE) flow-synth NUM_CORES=$(NUM_CORES)
+
+eco-cells:
+	python3 $(PROJECT_DIR)/tools/count_cells.py \
+	  $(ECO_TREE)/build/flow/results/asap7/arequipa_agc/base/1_2_yosys.v

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 35e8182..0bcb2e1 100644
+index 35e8182..da0161a 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -275,3 +275,19 @@ Access in the first fab_clk cycle after          served
@@ -10,8 +10,8 @@ index 35e8182..0bcb2e1 100644
 +5. Revisions
 +============
 +
-+The ports and the register map are the same in every revision. The table
-+lists what a revision changes at the ports and registers.
++Every revision keeps the ports and the layout of the register map. The
++table lists what each revision changes in their behaviour.
 +
 +========  ====================================================================
 +Revision  Change at the ports and registers
@@ -23,7 +23,7 @@ index 35e8182..0bcb2e1 100644
 +
 +This document describes revision B.
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 17783eb..72a3694 100644
+index 17783eb..d507e4d 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -59,6 +59,24 @@ estimate of about 50,000. The plan (section 1.1) then chose three taps and
@@ -96,24 +96,52 @@ index 17783eb..72a3694 100644
  
      a  = min(max(abs(y'_I), abs(y'_Q)), 2^24 - 1)
      d' = d + (((a << 8) - d) >>> DETECT)      (33-bit signed difference)
-@@ -296,6 +346,12 @@ cycles after the read. Narrowband samples of one channel are at least one
+@@ -296,6 +346,15 @@ cycles after the read. Narrowband samples of one channel are at least one
  job (171 cycles) apart, so the gain written for sample m always scales
  sample m + 1.
  
 +The rounding of section 2.3 costs no adder. The product's carry-save rows
 +take 2^11 in the empty low bits of the top row, so the product register
-+holds p + 2^11 and the shift rounds half up. When the 12 low bits of that
-+register are zero, p was an exact half, and bit 0 of the shifted value is
-+cleared, which turns an odd result into the even one below it.
++holds p + 2^11 and the shift rounds half up. When the 12 low bits of
++p + 2^11 are zero, p was an exact half, and bit 0 of the shifted value is
++cleared, which turns an odd result into the even one below it. The zero
++test is made in two flags, one registered with the slices for bits 3:0,
++which are those of the first slice, and one with the product for bits 11:4.
++The low product bits themselves are not registered, as in revision A.
 +
  3.6 Interpolation and output pacing
  -----------------------------------
  
 diff --git a/rtl/gain_loop.sv b/rtl/gain_loop.sv
-index 66fbd2a..ffa563e 100644
+index 66fbd2a..9f0ae28 100644
 --- a/rtl/gain_loop.sv
 +++ b/rtl/gain_loop.sv
-@@ -387,10 +387,13 @@ module gain_loop (
+@@ -376,10 +376,23 @@ module gain_loop (
+     end
+   end
+ 
++  logic [3:0][28:0] slice_sum;
++  logic             low_nibble_zero;
++
++  always_comb begin
++    for (int k = 0; k < 4; k++) begin
++      slice_sum[k] = slice_second[k][28:0] + slice_second[k][57:29];
++    end
++  end
++
++  // The rounding tie is tested in two flags that travel with the slices and
++  // the product. A test of the registered product would keep 16 low-order
++  // flip-flops that synthesis otherwise removes.
+   always_ff @(posedge slice_clk) begin
+     for (int k = 0; k < 4; k++) begin
+-      slice_q[k] <= slice_second[k][28:0] + slice_second[k][57:29];
++      slice_q[k] <= slice_sum[k];
+     end
++    low_nibble_zero <= slice_sum[0][3:0] == 4'd0;
+   end
+ 
+   // Sum of the shifted slices
+@@ -387,16 +400,26 @@ module gain_loop (
    logic [81:0]      product_first;
    logic [81:0]      product_second;
  
@@ -127,12 +155,25 @@ index 66fbd2a..ffa563e 100644
      product_first  = compress41(product_rows[0], product_rows[1], product_rows[2]);
      product_second = compress41(product_first[40:0], product_first[81:41], product_rows[3]);
    end
-@@ -413,12 +416,18 @@ module gain_loop (
+ 
++  logic [40:0] product_sum;
++  logic        exact_half;
++
++  assign product_sum = product_second[40:0] + product_second[81:41];
++
++  // Bits 3:0 of the product are bits 3:0 of the first slice
+   always_ff @(posedge product_clk) begin
+-    product_q <= product_second[40:0] + product_second[81:41];
++    product_q  <= product_sum;
++    exact_half <= low_nibble_zero && product_sum[11:4] == 8'd0;
+   end
+ 
+   // ---------------------------------------------------------------------------
+@@ -413,12 +436,16 @@ module gain_loop (
      end
    endfunction
  
 +  logic signed [28:0] rounded_up;
-+  logic               exact_half;
    logic signed [28:0] scaled;
    logic signed [15:0] z_i_q;
    logic signed [15:0] z_q_q;
@@ -140,10 +181,9 @@ index 66fbd2a..ffa563e 100644
 -  // Rounding point, truncation
 -  assign scaled = 29'(product_q >>> 12);
 +  // Rounding point, half to even
-+  // product_q already holds p + 2^11, so the shift rounds half up. A zero
-+  // remainder marks an exact half, whose odd result drops to the even one.
++  // product_q holds p + 2^11, so the shift rounds half up. An exact half
++  // leaves a zero remainder, and its odd result drops to the even one.
 +  assign rounded_up = 29'(product_q >>> 12);
-+  assign exact_half = product_q[11:0] == 12'd0;
 +  assign scaled     = {rounded_up[28:1], rounded_up[0] && !exact_half};
  
    always_ff @(posedge clk) begin
