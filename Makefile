@@ -298,3 +298,57 @@ eco-synth: eco-tree
 eco-cells:
 	python3 $(PROJECT_DIR)/tools/count_cells.py \
 	  $(ECO_TREE)/build/flow/results/asap7/arequipa_agc/base/1_2_yosys.v
+
+# ----------------------------------------------------------------------------
+# Late changes on the routed database
+# ----------------------------------------------------------------------------
+
+# Revision B starts from the base database and C from B's. BASE_DIR holds
+# the start's 6_final.odb and .sdc and the 1_synth.odb that it implements.
+# Each revision writes its own variant of the flow, eco_b or eco_c.
+rev          := $(shell echo $(REV) | tr A-Z a-z)
+ECO_VARIANT  := eco_$(rev)
+ECO_RESULTS  := $(FLOW_WORK)/results/asap7/arequipa_agc/$(ECO_VARIANT)
+ECO_SYNTH    := $(ECO_TREE)/build/flow/results/asap7/arequipa_agc/base
+ECO_CORES    ?= 4
+BASE_DIR     ?= $(if $(filter C,$(REV)),$(FLOW_WORK)/results/asap7/arequipa_agc/eco_b,$(RESULTS))
+
+ECO_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+           WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) \
+           DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: eco eco-design eco-odb eco-final eco-count
+
+eco:
+	$(MAKE) --no-print-directory eco-synth NUM_CORES=$(ECO_CORES)
+	$(MAKE) --no-print-directory eco-design eco-odb eco-final eco-count
+
+# Sign-off reads sources from the project's root, so the revision's design
+# file names the patched copy's files by their path from there.
+eco-design:
+	python3 -c 'import json; \
+	  d = json.load(open("$(ECO_TREE)/design.json")); tree = "build/eco/$(REV)/"; \
+	  d["files"] = [tree + f for f in d["files"]]; d["inc"] = [tree + f for f in d["inc"]]; \
+	  d["bench"]["files"] = [tree + f for f in d["bench"]["files"]]; \
+	  d["bench"]["inc"] = [tree + f for f in d["bench"]["inc"]]; \
+	  d["bench"]["data"] = [tree + f for f in d["bench"]["data"]]; \
+	  d["spec"] = tree + d["spec"]; d["model"] = tree + d["model"]; \
+	  json.dump(d, open("$(BUILD)/eco/design_$(REV).json", "w"), indent=2)'
+
+# The change on the start's routed database, written as the variant's
+# 5_route. The patched netlist is kept beside it as the variant's synthesis.
+eco-odb: $(VIEWS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_SYNTH)/1_synth.odb $(ECO_SYNTH)/1_2_yosys.v $(ECO_RESULTS)/
+	ECO_BASE=$(BASE_DIR) ECO_REVISION=$(rev) $(ECO_ORFS) \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+
+# Final report, netlist, parasitics and GDS as the flow's last stage makes them
+eco-final:
+	$(ECO_ORFS) do-finish do-gds
+
+# Fails when more than 250 cells are added, resized or moved
+eco-count:
+	cd $(PROJECT_DIR) && COUNT_BASE=$(BASE_DIR)/6_final.odb COUNT_ECO=$(ECO_RESULTS)/6_final.odb \
+	  openroad -no_init -no_splash -exit tools/count_eco_cells.tcl

@@ -1,0 +1,403 @@
+# ============================================================================
+# edit.tcl : netlist edits of the late-change script
+# ============================================================================
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock]}]
+}
+
+proc split_pin {name} {
+  set slash [string last / $name]
+  return [list [string range $name 0 [expr {$slash - 1}]] [string range $name [expr {$slash + 1}] end]]
+}
+
+# ---- Registers named by a counter
+proc auto_registers {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[is_register $inst] && [regexp {^(.*/)?_(\d+)_$} [$inst getName] -> module number]} {
+      dict lappend found $module [list $number [$inst getName] $inst]
+    }
+  }
+  return $found
+}
+
+# ---- Endpoints
+# Data pins of registers, clock gates and macros, and output ports. Clock and
+# scan pins are left to the clock and scan steps.
+proc endpoints {block} {
+  set ends {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isSequential]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {CLK clk SI SE}} {
+        continue
+      }
+      dict set ends "[$inst getName]/$pin" [$iterm getNet]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+      dict set ends "port:[$bterm getName]" [$bterm getNet]
+    }
+  }
+  return $ends
+}
+
+# ---- Names of new objects
+# New cells and nets keep the patched netlist's name behind the revision's
+# prefix, in the same module.
+proc unique_name {kind name} {
+  set block [ord::get_db_block]
+  set module [file dirname $name]
+  set tail [string trim [file tail $name] _]
+  set candidate [expr {$module eq "." ? "" : "$module/"}]$::prefix$tail
+  set count 0
+  set unique $candidate
+  while {[expr {$kind eq "inst" ? [$block findInst $unique] : [$block findNet $unique]}] ne "NULL"} {
+    set unique "${candidate}_[incr count]"
+  }
+  return $unique
+}
+
+proc output_net {iterm name} {
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create [ord::get_db_block] [unique_name net $name]]
+  }
+  return [$iterm getNet]
+}
+
+# ---- Cone copy
+# A net of the patched netlist becomes a net of the database: an existing
+# net of the same function where there is one, else a copy of its driver
+# with its own inputs copied in turn. Constants get tie cells of their own,
+# so that no tie net runs across the block.
+proc copy_net {net} {
+  if {[info exists ::copy($net)]} {
+    return $::copy($net)
+  }
+  set block [ord::get_db_block]
+  set id [signature::of $net]
+  set key [dict get $signature::key_of $id]
+  if {$key ni {0 1} && [dict exists $::base_nets $id]} {
+    set ::copy($net) [dict get $::base_nets $id]
+    return $::copy($net)
+  }
+
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set ::copy($net) [[$block findBTerm [$bterm getName]] getNet]
+      return $::copy($net)
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 944 "eco: [$net getName] of the patched netlist has no driver"
+  }
+  set inst [$driver getInst]
+  set pin [[$driver getMTerm] getName]
+  if {[[$inst getMaster] isBlock] || [is_register $inst]} {
+    if {[$block findInst [$inst getName]] eq "NULL"} {
+      add_register $inst
+    }
+    set target [[$block findInst [$inst getName]] findITerm $pin]
+    set ::copy($net) [output_net $target [$net getName]]
+    dict set ::touched_nets [$::copy($net) getName] 1
+    return $::copy($net)
+  }
+
+  # A net of the database proved equal stands in for the whole cone.
+  if {[dict exists $::proven_matches $net]} {
+    set ::copy($net) [dict get $::proven_matches $net]
+    return $::copy($net)
+  }
+
+  set master [[ord::get_db] findMaster [[$inst getMaster] getName]]
+  set copy [odb::dbInst_create $block $master [unique_name inst [$inst getName]]]
+  lappend ::added_insts $copy
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set ::copy([$iterm getNet]) [output_net [$copy findITerm [[$iterm getMTerm] getName]] \
+                                     [[$iterm getNet] getName]]
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set source [copy_net [$iterm getNet]]
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $source
+      dict set ::touched_nets [$source getName] 1
+    }
+  }
+  return $::copy($net)
+}
+
+proc add_register {source} {
+  set master [[ord::get_db] findMaster [[$source getMaster] getName]]
+  lappend ::added_insts [odb::dbInst_create [ord::get_db_block] $master [$source getName]]
+  lappend ::added_registers [$source getName]
+}
+
+# ---- Dead gates
+# Gates whose outputs drive nothing go, and then their own drivers, up to
+# the registers. Nets that only lost a load keep their place among the
+# touched nets, since their wires still reach the removed pins.
+proc sweep {names} {
+  set block [ord::get_db_block]
+  set removed {}
+  while {[llength $names]} {
+    set name [lindex $names end]
+    set names [lrange $names 0 end-1]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    dict set ::touched_nets $name 1
+    if {[llength [$net getBTerms]] || [has_loads $net]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+      continue
+    }
+    set inst [$driver getInst]
+    if {[is_register $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set busy 0
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {[$iterm isOutputSignal] && $other ne "NULL"
+          && ([llength [$other getBTerms]] || [has_loads $other])} {
+        set busy 1
+      }
+    }
+    if {$busy} {
+      continue
+    }
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend names [$other getName]
+      } else {
+        lappend outputs $other
+      }
+      $iterm disconnect
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    foreach other $outputs {
+      if {[llength [$other getITerms]] == 0 && [llength [$other getBTerms]] == 0} {
+        dict unset ::touched_nets [$other getName]
+        odb::dbNet_destroy $other
+      }
+    }
+  }
+  return $removed
+}
+
+proc has_loads {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ---- Scan successor
+# The pin on a register's output net that carries the chain on: a scan
+# input, scan_out, or a hold buffer that leads only to one of them. A buffer
+# that also drives functional loads is passed through, and the scan input
+# behind it is returned.
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [signature::family [$inst getMaster]]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} {
+      continue
+    }
+    if {[scan_only $out]} {
+      return $iterm
+    }
+    set deeper [scan_successor $out]
+    if {$deeper ne ""} {
+      return $deeper
+    }
+  }
+  return ""
+}
+
+proc scan_only {net} {
+  if {[llength [$net getBTerms]]} {
+    foreach bterm [$net getBTerms] {
+      if {![string match scan_out* [$bterm getName]]} {
+        return 0
+      }
+    }
+  }
+  set found [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      incr found
+    } elseif {[regexp {^(BUF|HB)} [signature::family [$inst getMaster]]]
+              && [[$inst findITerm Y] getNet] ne "NULL"
+              && [scan_only [[$inst findITerm Y] getNet]]} {
+      incr found
+    } else {
+      return 0
+    }
+  }
+  return [expr {$found > 0}]
+}
+
+# ---- Clock leaf
+# The new register's clock source in the patched netlist (a port or a clock
+# gate) is found in the database, and its tree is walked through buffers
+# down to the leaf nets that clock registers. The leaf whose registers lie
+# nearest takes the new one. ::leaves keeps the leaves for the scan step.
+proc clock_leaf {inst source} {
+  set block [ord::get_db_block]
+  set clock_net [[$source findITerm CLK] getNet]
+  set root ""
+  foreach bterm [$clock_net getBTerms] {
+    set root [[$block findBTerm [$bterm getName]] getNet]
+  }
+  if {$root eq ""} {
+    set gate [[$clock_net getFirstOutput] getInst]
+    set pin [[[$clock_net getFirstOutput] getMTerm] getName]
+    set gate_copy [$block findInst [$gate getName]]
+    if {[lsearch -exact $::added_insts $gate_copy] >= 0} {
+      set ::leaves {}
+      return [output_net [$gate_copy findITerm $pin] [$clock_net getName]]
+    }
+    set root [[$gate_copy findITerm $pin] getNet]
+  }
+
+  set ::leaves {}
+  set frontier [list $root]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set family [signature::family [$load getMaster]]
+      if {[regexp {^(BUF|INV)} $family]} {
+        if {[[$load findITerm Y] getNet] ne "NULL"} {
+          lappend frontier [[$load findITerm Y] getNet]
+        }
+      } elseif {[is_register $load] && $family ne "ICG"} {
+        lappend sinks [[$load getBBox] xMin] [[$load getBBox] yMin]
+      }
+    }
+    if {[llength $sinks]} {
+      set xs {}
+      set ys {}
+      foreach {x y} $sinks {
+        lappend xs $x
+        lappend ys $y
+      }
+      lappend ::leaves [list $net [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                             [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+  }
+  if {[llength $::leaves] == 0} {
+    utl::error FLW 945 "eco: no clock leaf below [$root getName]"
+  }
+
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach leaf $::leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# ---- Scan neighbour
+# The nearest scan flip-flop of the same edge on the chosen leaf, else on
+# any leaf of the same clock, so that no chain changes clock or edge.
+proc scan_neighbour {inst leaf} {
+  set edge [string range [[$inst getMaster] getName] 0 3]
+  lassign [$inst getLocation] x y
+  set all {}
+  foreach other $::leaves {
+    lappend all [lindex $other 0]
+  }
+  foreach nets [list [list $leaf] $all] {
+    set best ""
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst || [lsearch -exact $::added_insts $load] >= 0
+            || ![string match $edge* [[$load getMaster] getName]]
+            || [$load findITerm SI] eq "NULL" || [[$load findITerm SI] getNet] eq "NULL"} {
+          continue
+        }
+        lassign [$load getLocation] load_x load_y
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $load
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  utl::error FLW 946 "eco: no scan flip-flop beside [$inst getName]"
+}
+
+# ---- Memory
+proc wait_for_memory {gigabytes} {
+  while 1 {
+    set file [open /proc/meminfo]
+    regexp {MemAvailable:\s+(\d+)} [read $file] -> available
+    close $file
+    if {$available >= $gigabytes * 1024 * 1024} {
+      return
+    }
+    utl::info FLW 947 "eco: [expr {$available / 1048576}] GB free, waiting for $gigabytes"
+    after 60000
+  }
+}

@@ -110,6 +110,15 @@ Other targets:
 - `python3 tools/count_cells.py build/flow/results/asap7/arequipa_agc/base/1_2_yosys.v`:
   logic cells and registers by unit.
 - `python3 model/gen_cases.py`: regenerates tests/cases.
+- `make eco REV=B`, then `make eco REV=C`: the two late changes on the
+  routed database, each from the synthesis of its patched copy to GDS in
+  the flow variant eco_b or eco_c. B starts from the base database and C
+  from B's. `BASE_DIR=folder` names another start, a folder that holds
+  6_final.odb, 6_final.sdc and the 1_synth.odb that the database
+  implements. `make eco-count REV=B` counts the cells added, removed,
+  resized and moved, and fails above 250.
+- `signoff run signoff/arequipa_agc_b.toml` (and `_c`): sign-off of a
+  revision after `make eco-design REV=B`, which writes its design file.
 
 build/ is the output folder and is not committed.
 
