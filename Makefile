@@ -318,7 +318,7 @@ ECO_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
            WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) \
            DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: eco eco-design eco-odb eco-final eco-count
+.PHONY: eco eco-design eco-odb eco-route eco-final eco-count
 
 eco:
 	$(MAKE) --no-print-directory eco-synth NUM_CORES=$(ECO_CORES)
@@ -338,11 +338,18 @@ eco-design:
 
 # The change on the start's routed database, written as the variant's
 # 5_route. The patched netlist is kept beside it as the variant's synthesis.
+# The edit is saved before detailed routing, which waits for memory.
 eco-odb: $(VIEWS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_SYNTH)/1_synth.odb $(ECO_SYNTH)/1_2_yosys.v $(ECO_RESULTS)/
 	ECO_BASE=$(BASE_DIR) ECO_REVISION=$(rev) $(ECO_ORFS) \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+	$(MAKE) --no-print-directory eco-route
+
+# Detailed route of the edited database, which can be rerun alone
+eco-route:
+	ECO_BASE=$(BASE_DIR) $(ECO_ORFS) \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route run
 
 # Final report, netlist, parasitics and GDS as the flow's last stage makes them
 eco-final:

@@ -12,7 +12,10 @@ patience = 3
 # ----------------------------------------------------------------------------
 
 # The patched RTL, its synthesis and the ECO's database, all built by
-# make eco REV=B
+# make eco REV=B. -D base=FOLDER names another base database.
+[vars]
+base = "build/flow/results/asap7/arequipa_agc/base"
+
 [files]
 synth = "build/flow/results/asap7/arequipa_agc/eco_b/1_2_yosys.v"
 odb   = "build/flow/results/asap7/arequipa_agc/eco_b/6_final.odb"
@@ -24,7 +27,7 @@ gds   = "build/flow/results/asap7/arequipa_agc/eco_b/6_final.gds"
 
 # The floorplan, pins and clock tree stay those of the base database.
 [frozen]
-start  = "build/flow/results/asap7/arequipa_agc/base/6_final.odb"
+start  = "$base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = []
 reason = "new registers join existing clock leaves, so the tree gains sinks and nothing else"

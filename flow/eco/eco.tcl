@@ -141,10 +141,12 @@ foreach net [$block getNets] {
   }
 }
 
-# Nets of the patched cones whose simulated value one of those nets shares
-# are proved equal to it before the copy may reuse it. Random patterns
-# rarely carry through a long adder, so an unproved match is never used.
+# Nets of the patched cones whose simulated value, or its complement, one
+# of those nets shares are proved equal to it before the copy may reuse it.
+# Random patterns rarely carry through a long adder, so an unproved match is
+# never used.
 set candidates {}
+set inverted {}
 set work {}
 foreach name $changed {
   lappend work [dict get $new_ends $name]
@@ -162,9 +164,14 @@ while {[llength $work]} {
     continue
   }
   set bits [simulation::of $net]
-  if {![dict exists $::base_nets [signature::of $net]] && [simulation::useful $bits]
-      && [dict exists $::base_values $bits]} {
-    dict set candidates "m[dict size $candidates]" [list [dict get $::base_values $bits] $net]
+  set complement [expr {$bits ^ $simulation::mask}]
+  if {![dict exists $::base_nets [signature::of $net]] && [simulation::useful $bits]} {
+    if {[dict exists $::base_values $bits]} {
+      dict set candidates "m[dict size $candidates]" [list [dict get $::base_values $bits] $net]
+    } elseif {[dict exists $::base_values $complement]} {
+      lappend inverted "m[dict size $candidates]"
+      dict set candidates "m[dict size $candidates]" [list [dict get $::base_values $complement] $net]
+    }
   }
   foreach iterm [[$driver getInst] getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -180,11 +187,11 @@ dict for {name pair} $candidates {
 }
 file mkdir $::env(OBJECTS_DIR)/eco_match
 set refuted [unproved_endpoints $base_side $new_side [dict keys $candidates] \
-  $::env(OBJECTS_DIR)/eco_match $::env(NUM_CORES)]
+  $::env(OBJECTS_DIR)/eco_match $::env(NUM_CORES) $inverted]
 set ::proven_matches {}
 dict for {name pair} $candidates {
   if {$name ni $refuted} {
-    dict set ::proven_matches [lindex $pair 1] [lindex $pair 0]
+    dict set ::proven_matches [lindex $pair 1] [list [lindex $pair 0] [expr {$name in $inverted}]]
   }
 }
 utl::info FLW 951 "eco: [dict size $::base_values] nets of [join [dict keys $modules] {, }] simulated,\
@@ -357,6 +364,8 @@ dict for {inst point} $location {
 # Clock and scan of new registers
 # ----------------------------------------------------------------------------
 
+set ::scan_pins {}
+
 foreach name $::added_registers {
   set inst [$block findInst $name]
   set leaf [clock_leaf $inst [$new_block findInst $name]]
@@ -378,6 +387,10 @@ foreach name $::added_registers {
   $successor disconnect
   $successor connect $own_out
   [$inst findITerm SI] connect $neighbour_out
+  lappend ::scan_pins "$name/SI"
+  if {[string match *dbITerm $successor] && [[$successor getMTerm] getName] eq "SI"} {
+    lappend ::scan_pins "[[$successor getInst] getName]/SI"
+  }
   [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
   foreach net [list $neighbour_out $own_out] {
     dict set ::touched_nets [$net getName] 1
@@ -422,22 +435,21 @@ global_route -end_incremental
 # the incremental global route leaves some rewired nets without a tree for
 # the resizer (RSZ-0074).
 estimate_parasitics -placement
-set new_names {}
-foreach inst $::added_insts {
-  lappend new_names [$inst getName]
-}
-set touched_names [dict keys $::touched_nets]
+set free_nets [dict keys $::touched_nets]
 foreach inst $::added_insts {
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND CLOCK}} {
-      lappend touched_names [[$iterm getNet] getName]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend free_nets [[$iterm getNet] getName]
     }
   }
 }
-set_dont_touch [get_cells *]
-set_dont_touch [get_nets *]
-unset_dont_touch [get_cells $new_names]
-unset_dont_touch [get_nets [lsort -unique $touched_names]]
+set free_nets [lsort -unique $free_nets]
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch [expr {![dict exists $::movable $inst]}]
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch [expr {[lsearch -exact -sorted $free_nets [$net getName]] < 0}]
+}
 
 report_worst_slack -max
 report_worst_slack -min
@@ -446,10 +458,53 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Pin swaps, cloning and buffer removal are skipped: they rewire nets
+# outside the change, which dont_touch refuses with an error (ODB-0373).
 repair_design_helper
-repair_timing_helper -setup -skip_last_gasp
-repair_timing_helper -hold
+set repair_args {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$repair_args
 
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+# ---- Hold on the edited endpoints
+# repair_timing -hold works through every hold miss of the block and stops
+# on a dont_touch net (RSZ-3009), so the edited endpoints get delay cells of
+# their own at the load pin, a pass at a time, once dont_touch is lifted.
+# The delay cell grows with the miss, about 12 ps a stage at the fast corner.
+set hold_pins {}
+foreach name [concat $edited $::scan_pins] {
+  if {![string match port:* $name]} {
+    lappend hold_pins [get_pins $name]
+  }
+}
+set count 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set inserted 0
+  foreach pin $hold_pins {
+    set slack [get_property $pin slack_min]
+    if {$slack >= $::env(HOLD_SLACK_MARGIN)} {
+      continue
+    }
+    puts [format "eco: hold %7.1f ps at %s" $slack [get_full_name $pin]]
+    incr count
+    set cell HB[expr {min(4, 1 + int(($::env(HOLD_SLACK_MARGIN) - $slack) / 12))}]xp67_ASAP7_75t_L
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -buffer_name "${::prefix}hold_$count" -net_name "${::prefix}hold_net_$count"
+    incr inserted
+  }
+  utl::info FLW 954 "eco: pass $pass, $inserted delay cells before edited endpoints"
+  if {$inserted == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# ---- Cells added or resized by the repair
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -459,8 +514,6 @@ foreach inst [$block getInsts] {
     dict set ::movable $inst 1
   }
 }
-unset_dont_touch [get_cells *]
-unset_dont_touch [get_nets *]
 
 global_route -start_incremental
 place_new_cells
@@ -471,10 +524,11 @@ report_worst_slack -min
 utl::info FLW 942 "eco: [llength $::added_insts] cells added, [dict size $::movable] placed or moved"
 
 # ----------------------------------------------------------------------------
-# Detailed routing
+# Wires of changed nets
 # ----------------------------------------------------------------------------
 
-# Nets whose pins changed or moved lose their wires and are routed anew.
+# Nets whose pins changed or moved lose their wires and are routed anew by
+# eco_route.tcl.
 set rerouted {}
 dict for {inst unused} $::movable {
   foreach iterm [$inst getITerms] {
@@ -495,25 +549,4 @@ foreach name [dict keys $rerouted] {
 }
 utl::info FLW 943 "eco: [dict size $rerouted] nets to route"
 
-# The main run's detailed route takes about 30 GB, so this one starts only
-# when 32 GB are free.
-wait_for_memory 32
-
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$route_args
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-
-# ----------------------------------------------------------------------------
-# Fill and results
-# ----------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/5_eco_edit.odb

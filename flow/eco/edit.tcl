@@ -114,9 +114,26 @@ proc copy_net {net} {
     return $::copy($net)
   }
 
-  # A net of the database proved equal stands in for the whole cone.
+  # A net of the database proved equal, or its inverse, stands in for the
+  # whole cone.
   if {[dict exists $::proven_matches $net]} {
-    set ::copy($net) [dict get $::proven_matches $net]
+    lassign [dict get $::proven_matches $net] source inverted
+    if {!$inverted} {
+      set ::copy($net) $source
+      return $::copy($net)
+    }
+    set master [[ord::get_db] findMaster INVx1_ASAP7_75t_L]
+    set inverter [odb::dbInst_create $block $master [unique_name inst "[$inst getName]_inverse"]]
+    lappend ::added_insts $inverter
+    [$inverter findITerm A] connect $source
+    dict set ::touched_nets [$source getName] 1
+    set ::copy($net) [output_net [$inverter findITerm Y] [$net getName]]
+    return $::copy($net)
+  }
+
+  # Buffers of the patched netlist are not copied.
+  if {[regexp {^(BUF|HB)} [signature::family [$inst getMaster]]]} {
+    set ::copy($net) [copy_net [[$inst findITerm A] getNet]]
     return $::copy($net)
   }
 

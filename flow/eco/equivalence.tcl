@@ -36,7 +36,7 @@ proc cut_cone {nets} {
   return [list $leaves [dict keys $cells]]
 }
 
-proc write_cut {path cone inputs outputs prefix} {
+proc write_cut {path cone inputs outputs prefix {inverted {}}} {
   lassign $cone leaves cells
   set file [open $path w]
   puts $file "module cut ([join [concat $inputs [dict keys $outputs]] {, }]);"
@@ -76,7 +76,8 @@ proc write_cut {path cone inputs outputs prefix} {
     puts $file "  [[$cell getMaster] getName] ${prefix}c[incr index] ([join $pins {, }]);"
   }
   dict for {port net} $outputs {
-    puts $file "  assign $port = [dict get $names $net];"
+    set invert [expr {$port in $inverted ? "~" : ""}]
+    puts $file "  assign $port = $invert[dict get $names $net];"
   }
   puts $file "endmodule"
   close $file
@@ -85,11 +86,11 @@ proc write_cut {path cone inputs outputs prefix} {
 # equiv_simple proves each output assuming the others that it reads, so a
 # proof holds only once every output left is proved. Outputs that fail are
 # dropped and the rest proved again, until none fails.
-proc unproved_endpoints {old_ends new_ends names folder threads} {
+proc unproved_endpoints {old_ends new_ends names folder threads {inverted {}}} {
   set unproved {}
   set remaining $names
   while {[llength $remaining]} {
-    set failed [unproved_once $old_ends $new_ends $remaining $folder $threads]
+    set failed [unproved_once $old_ends $new_ends $remaining $folder $threads $inverted]
     if {[llength $failed] == 0} {
       break
     }
@@ -107,7 +108,7 @@ proc unproved_endpoints {old_ends new_ends names folder threads} {
 
 # The endpoints are dealt round-robin to one Yosys run per thread, since
 # equiv_simple is single-threaded and multiplier cones take minutes.
-proc unproved_once {old_ends new_ends names folder threads} {
+proc unproved_once {old_ends new_ends names folder threads inverted} {
   set libraries {}
   foreach library $::env(LIB_FILES) {
     if {[string match *asap7sc7p5t* $library]} {
@@ -123,9 +124,13 @@ proc unproved_once {old_ends new_ends names folder threads} {
   for {set batch 0} {$batch < $threads} {incr batch} {
     set old_outputs {}
     set new_outputs {}
+    set flipped {}
     for {set index $batch} {$index < [llength $names]} {incr index $threads} {
       set name [lindex $names $index]
       puts $list "e$index $name"
+      if {$name in $inverted} {
+        lappend flipped "e$index"
+      }
       dict set old_outputs "e$index" [dict get $old_ends $name]
       dict set new_outputs "e$index" [dict get $new_ends $name]
     }
@@ -137,7 +142,7 @@ proc unproved_once {old_ends new_ends names folder threads} {
     set inputs [lsort -unique [concat [dict values [lindex $old_cone 0]] \
                                       [dict values [lindex $new_cone 0]]]]
     write_cut $folder/cut_old_$batch.v $old_cone $inputs $old_outputs old
-    write_cut $folder/cut_new_$batch.v $new_cone $inputs $new_outputs new
+    write_cut $folder/cut_new_$batch.v $new_cone $inputs $new_outputs new $flipped
 
     set script [open $folder/equivalence_$batch.ys w]
     foreach library $libraries {
