@@ -12,13 +12,16 @@ patience = 3
 # ----------------------------------------------------------------------------
 
 # The patched RTL, its synthesis and the ECO's database, all built by
-# make eco REV=C. -D base=FOLDER names another base database.
+# make eco REV=C. -D base=FOLDER names another base database, and
+# -D stage=5_eco_edit judges the edit before its detailed route with the
+# checks that need no routing.
 [vars]
-base = "build/flow/results/asap7/arequipa_agc/base"
+base  = "build/flow/results/asap7/arequipa_agc/base"
+stage = "6_final"
 
 [files]
 synth = "build/flow/results/asap7/arequipa_agc/eco_c/1_2_yosys.v"
-odb   = "build/flow/results/asap7/arequipa_agc/eco_c/6_final.odb"
+odb   = "build/flow/results/asap7/arequipa_agc/eco_c/$stage.odb"
 gds   = "build/flow/results/asap7/arequipa_agc/eco_c/6_final.gds"
 
 # ----------------------------------------------------------------------------
@@ -30,8 +33,12 @@ gds   = "build/flow/results/asap7/arequipa_agc/eco_c/6_final.gds"
 [frozen]
 start  = "$base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = []
-reason = "new registers join existing clock leaves, so the tree gains sinks and nothing else"
+except = [
+  "u_gain.exact_half$_DFF_P_",
+  "u_gain.low_nibble_zero$_DFF_P_",
+  "u_gain.overload_chan*",
+]
+reason = "the registers of the rounding tie test and of the overload record join existing clock leaves as new sinks"
 
 # ----------------------------------------------------------------------------
 # Modes
