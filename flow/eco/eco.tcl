@@ -460,9 +460,15 @@ foreach inst [$block getInsts] {
 
 # Pin swaps, cloning and buffer removal are skipped: they rewire nets
 # outside the change, which dont_touch refuses with an error (ODB-0373).
-repair_design_helper
+# A buffer that the resizer wants on an unchanged net stops it the same way
+# (RSZ-3006), and that repair is then reported and left out.
 set repair_args {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose}
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$repair_args
+if {[catch {repair_design_helper} message]} {
+  utl::warn FLW 955 "eco: repair_design stopped: $message"
+}
+if {[catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$repair_args} message]} {
+  utl::warn FLW 956 "eco: repair_timing stopped: $message"
+}
 
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
