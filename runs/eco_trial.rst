@@ -74,13 +74,18 @@ placement parasitics without derates, so it is an estimate.
 ===================================  ==============  ==============
 Figure                               B               C (on B)
 ===================================  ==============  ==============
-Cells copied from the patched cones  246             210
-Proved matches of the base reused    104 of 145      75 of 103
+Cells copied from the patched cones  246             206
+Proved matches of the base reused    104 of 145      77 of 103
 Dead cells swept                     205             55
-Setup buffers, delay cells           2, 8            see below
-Added, resized or moved (limit 250)  256            see below
+Setup buffers, delay cells           2, 8            3, 15
+Added, resized or moved (limit 250)  256 (fail)      224 (pass)
 Edited endpoints proved equal        33 of 33        11 of 11
 ===================================  ==============  ==============
+
+The five registers of C's overload record joined the core_clk leaf
+clknet_leaf_309_clock_spine_regs and the scan chain behind
+u_gain/sto_addr_q[4]. Their hold at the fast corner was -66.1 ps to
+-62.4 ps before the delay cells, three to each register.
 
 Revision B misses the limit by 6 cells. The patch adds 2^11 inside the
 product's compressor rows, so all 29 kept product bits change, and the

@@ -41,13 +41,18 @@ R010    1fc1a98, trial             clock      -54.5     not        -          - 
 R011    1fc1a98, 5f0dcad           GDS        -102.5    -15.98     -86.3      0         588    11,213           first full pass, repair
                                                                                                                 after global route
                                                                                                                 skipped
+E001    3f24e05, 95beff4           ECO edit   -107.8    -          -172.5     -         -      11,217           revision B on R011's
+                                                                                                                database: 256 cells,
+                                                                                                                route killed for memory
 ======  =========================  =========  ========  =========  =========  ========  =====  ===============  =========================
 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
 write_buffer.rst, that of R006 to R008 is three_taps.rst, that of R009 and
 R010 is clock_tree.rst and that of R011 is first_pass.rst. R010 is a trial
 of the tree settings that was not committed to the flow, and R011 skipped
-the repair after global routing. The WNS, TNS and hold of R011 are the
+the repair after global routing. E001 is the first run of the ECO script
+(eco_trial.rst), with placement parasitics and no derates, so its slack
+figures are estimates. The WNS, TNS and hold of R011 are the
 sign-off figures (setup at SS, hold at FF, extracted parasitics), and its
 DRC count is the deck's. The TNS of R002 adds the core_clk endpoints and
 the fab_rst_n crossing path, which misses its bound by 1,097 ps for a
