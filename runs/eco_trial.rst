@@ -103,21 +103,31 @@ exactly as before the edit.
 5. Sign-off checks
 ==================
 
-The checks that need no routing ran on B's edited database
-(`-D base=build/dev/base -D stage=5_eco_edit`).
+The checks that need no routing ran on each edited database
+(`-D base=build/dev/base -D stage=5_eco_edit`), each in its own output
+folder.
 
-==========  =======  ======================================================
-Check       Verdict  Figure
-==========  =======  ======================================================
-equiv       pass     6 of 6 items, with scan_enable and scan_mode at 0
-structure   pass     7 of 7 items, the 3 listed unread inputs
-placement   pass     4 of 4 items, 11,217 um2 of cell area
-frozen      pass     6 of 6 items, the two new registers of B allowed as new
-                     clock-tree sinks (a first run without the except list
-                     failed on exactly those two)
-==========  =======  ======================================================
+===========  =======  ==================================  ==================================
+Check        Item     B                                   C
+===========  =======  ==================================  ==================================
+equiv        pass     6 of 6 items, scan_enable and       6 of 6 items, same conditions
+                      scan_mode at 0
+structure    pass     7 of 7 items, 3 listed unread       7 of 7 items
+                      inputs
+placement    pass     4 of 4 items, 11,217 um2 of cells   4 of 4 items, 11,235 um2 of cells
+frozen       pass     6 of 6 items, 2 new registers as    6 of 6 items, 7 new registers as
+                      clock-tree sinks                    clock-tree sinks
+sdc,         pass     23, 19 and 3 items, 48,963 timed    not run
+constrained,          endpoints
+exceptions
+===========  =======  ==================================  ==================================
 
-Not run: routing, timing and the decks, since neither revision has a
-routed database yet, and the bench and gate-level runs, which need the
-patched tests. The scan shift simulation was not run on the edited
-database.
+A first frozen run on B without the except list failed clock_tree on
+exactly its two new registers. The scan shift simulation passed on both
+edited databases, with every scan flip-flop on the eight traced chains
+(10,874 for B, 10,879 for C).
+
+Not run: routing, antenna, the timing checks that need extracted
+parasitics (slack, clocks, electrical, parasitics, corners), power, IR
+drop and the decks, since neither revision has a routed database yet, and
+the bench and gate-level runs, which need the patched tests.

@@ -62,6 +62,11 @@ paths rest on typical-only SRAM views, so they are estimates.
 
 ## Open items
 
+- The ECO script (runs/eco_trial.rst) adds 256 cells for revision B on
+  the first routed database, 6 over the limit of 250, and 224 for C on B.
+  Neither revision has a routed database yet: both detailed routes of B
+  were killed for memory.
+
 - Slack, clock skew and slew, electrical slew and DRC fail on the first
   routed database (signoff/pending). The clock tree is the main cause
   (runs/clock_tree.rst and runs/first_pass.rst).
