@@ -54,9 +54,15 @@ foreach net [$block getNets] {
     break
   }
 }
+# extract_parasitics alone leaves the timer without the result, so the
+# parasitics go through a SPEF file of the session's own.
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef_file [file join [file dirname $odb_file] check_clock_tree_[pid].spef]
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
   set parasitics "extracted"
 } else {
   set_wire_rc -clock -layer M5
@@ -83,6 +89,13 @@ proc register_latencies {clock} {
       }
       set early [get_property $pin arrival_min_$edge]
       set late  [get_property $pin arrival_max_$edge]
+      # A register behind a clock gate that case analysis holds shut (ICG
+      # with SE at 1 in shift) has no arrival in OpenSTA.
+      if {![string is double -strict $early] || ![string is double -strict $late] ||
+          abs($early) > 1e9 || abs($late) > 1e9} {
+        incr ::unclocked
+        continue
+      }
       dict set latencies [$inst getName] [expr {($early + $late) / 2.0 - $offset}]
     }
   }
@@ -187,6 +200,7 @@ foreach port $budget_outputs {
 # Port registers must arrive within 5% of the period of the mean arrival of
 # all registers of their clock, at every corner.
 puts "clocks"
+set ::unclocked 0
 foreach clock [all_clocks] {
   set name [get_full_name $clock]
   set period [get_property $clock period]
@@ -225,6 +239,10 @@ foreach clock [all_clocks] {
   } else {
     pass $message
   }
+}
+
+if {$::unclocked} {
+  puts "  note $::unclocked register clock pins have no arrival in $mode mode"
 }
 
 # ----------------------------------------------------------------------------
@@ -289,7 +307,7 @@ foreach port_name {core_clk fab_clk} {
   foreach name $pins {
     set pin [get_pins $name]
     set slew [get_property $pin slew_max]
-    if {$slew <= 0.0} {
+    if {![string is double -strict $slew] || $slew <= 0.0 || $slew > 1e9} {
       incr untimed
       continue
     }
