@@ -25,6 +25,20 @@ VIEWS       := $(BUILD)/views/fakeram_256x128.lib \
 # line. DFFHQx4 and DFFLQx4 have no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
+# From the clock tree on, the hold buffers HB1xp67 to HB4xp67 are free. The
+# platform's *xp* pattern bars them, and hold repair with plain buffers ran
+# out of buffers at -77 ps with 12,000 of them.
+XP_CELLS := A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 AOI221xp5 \
+            AOI222xp33 AOI22xp33 AOI22xp5 AOI311xp33 AOI31xp33 AOI31xp67 \
+            AOI321xp33 AOI322xp5 AOI32xp33 AOI331xp33 AOI332xp33 AOI333xp33 \
+            AOI33xp33 HAxp5 INVxp33 INVxp67 MAJIxp5 NAND2xp33 NAND2xp5 NAND2xp67 \
+            NAND3xp33 NAND4xp25 NAND4xp75 NAND5xp2 NOR2xp33 NOR2xp67 NOR3xp33 \
+            NOR4xp25 NOR4xp75 NOR5xp2 O2A1O1Ixp33 O2A1O1Ixp5 OAI211xp5 OAI21xp33 \
+            OAI21xp5 OAI221xp5 OAI222xp33 OAI22xp33 OAI22xp5 OAI311xp33 OAI31xp33 \
+            OAI31xp67 OAI321xp33 OAI322xp33 OAI32xp33 OAI331xp33 OAI332xp33 \
+            OAI333xp33 OAI33xp33 XNOR2xp5 XOR2xp5
+DONT_USE_HOLD := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(XP_CELLS)) SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
@@ -40,7 +54,7 @@ FLOORPLAN_HOOKS := floorplan_size.tcl strip.tcl pins.tcl macro_place.tcl \
                    blockages.tcl pdn.tcl
 PLACE_HOOKS     := strip.tcl pins.tcl scan_stitch.tcl padding.tcl post_place.tcl
 CTS_HOOKS       := clock_tree.tcl padding.tcl post_cts.tcl
-ROUTE_HOOKS     := padding.tcl route_report.tcl
+ROUTE_HOOKS     := padding.tcl global_route.tcl route_report.tcl
 FINAL_HOOKS     := layer_rc.tcl
 
 .PHONY: views flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-checks \
@@ -103,14 +117,14 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 
 # The tree is judged at every corner before anything is routed.
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" do-cts
 	$(MAKE) --no-print-directory check-clock CHECK_STAGE=4_cts CHECK_MODES=func
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" do-route
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" do-finish do-gds
 
 # ----------------------------------------------------------------------------
 # Checks on the placed database
@@ -167,7 +181,7 @@ check-layout:
 # fails at the end if any of them failed.
 signoff: flow-final
 	@status=0; \
-	(cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full) || status=1; \
+	(cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full) || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	(cd $(PROJECT_DIR) && bash tools/scan_shift_sim.sh --odb $(RESULTS)/6_final.odb \

@@ -137,12 +137,14 @@ if {$mode eq "shift"} {
   set scan_in_budget  {0 0}
   set scan_out_budget {0 0}
 }
-if {$mode eq "shift"} {
-  set scan_fab_clock  $fab_edge
-  set scan_core_clock $core_edge
-} else {
+# The flow takes the shift mode's hold on the chain heads, so that they are
+# repaired for it.
+if {$mode eq "func"} {
   set scan_fab_clock  $fab_port
   set scan_core_clock $core_port
+} else {
+  set scan_fab_clock  $fab_edge
+  set scan_core_clock $core_edge
 }
 set_input_delay  {*}$scan_fab_clock  -max [lindex $scan_in_budget 0] $scan_fab_inputs
 set_input_delay  {*}$scan_fab_clock  -min 0 $scan_fab_inputs
@@ -157,8 +159,12 @@ if {$mode ne "shift"} {
   # scan_in is static outside shift. The bound keeps the chain heads timed
   # without making them port registers.
   set_max_delay $bound -ignore_clock_latency -from [get_ports {scan_in[*]}]
+}
+if {$mode eq "func"} {
   # Static outside shift, as above, so no hold check against a tester edge.
   set_false_path -hold -from [get_ports {scan_in[*]}]
+}
+if {$mode ne "shift"} {
   # scan_out is static outside shift. The bound keeps the chain tails timed.
   set_max_delay $bound -ignore_clock_latency -to [get_ports {scan_out[*]}]
   # Static outside shift, as above, so no hold check against a tester edge.

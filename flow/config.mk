@@ -99,14 +99,9 @@ export TNS_END_PERCENT               = 100
 # Clock tree and later stages
 # ----------------------------------------------------------------------------
 
-# The trunk is built by hand in PRE_CTS_TCL. The tree builder then starts
-# the spine at its last buffer and balances every branch below it.
+# The tree's options are set in PRE_CTS_TCL with the SRAM and gate
+# preparation, and its repair runs in POST_CTS_TCL.
 export PRE_CTS_TCL                   = $(HOOKS)/clock_tree.tcl
-export CTS_ARGS                      = -sink_clustering_enable -repair_clock_nets \
-                                       -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-                                       -root_buf BUFx12f_ASAP7_75t_L \
-                                       -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
-                                       -macro_clustering_size 10 -macro_clustering_max_diameter 30
 export SKIP_CTS_REPAIR_TIMING        = 1
 export POST_CTS_TCL                  = $(HOOKS)/post_cts.tcl
 export FLOW_SDC                      = $(SDC_FILE)
@@ -119,7 +114,7 @@ export FLOW_SDC                      = $(SDC_FILE)
 # M7 (platform). Global routing stops with an error on overflow, so detailed
 # routing starts only from a clean global route. Antenna repair runs after
 # both routers, and the fill is the platform's filler and decap cells.
-export PRE_GLOBAL_ROUTE_TCL          = $(HOOKS)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL          = $(HOOKS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL         = $(HOOKS)/route_report.tcl
 
 # ----------------------------------------------------------------------------

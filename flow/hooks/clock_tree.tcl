@@ -1,11 +1,10 @@
 # ============================================================================
-# clock_tree.tcl : clock trunk and SRAM clock pins before CTS
+# clock_tree.tcl : clock gates, SRAM clock pins and tree options
 # ============================================================================
 
 source [file join [file dirname [info script]] padding.tcl]
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
 # ---- Clock wire estimate
@@ -43,45 +42,11 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 934 "clock_tree: $gates clock gates raised to ICGx4"
 
-# ---- Trunk along the south band
-# core_clk enters low on the west edge. A chain of buffers carries it along
-# the south band, under the macro row, to the middle of the strip, where the
-# tree builder starts the spine to both ends from the last trunk buffer.
-set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set max_segment  [expr {80.0 * $dbu}]
-
-set port     [$block findBTerm core_clk]
-set port_net [$port getNet]
-set pin_box  [[lindex [$port getBPins] 0] getBBox]
-set core     [$block getCoreArea]
-set trunk_y  [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set trunk_x0 [expr {[$core xMin] + 1 * $dbu}]
-set trunk_x1 [expr {([$core xMin] + [$core xMax]) / 2}]
-set segments [expr {int(ceil(($trunk_x1 - $trunk_x0) / $max_segment))}]
-
-# Every load of the port net moves to the spine net, which the last trunk
-# buffer drives.
-set spine_net [odb::dbNet_create $block clock_spine]
-$spine_net setSigType CLOCK
-foreach iterm [$port_net getITerms] {
-  $iterm disconnect
-  $iterm connect $spine_net
-}
-
-set input_net $port_net
-for {set stage 0} {$stage <= $segments} {incr stage} {
-  set x [expr {round($trunk_x0 + $stage * ($trunk_x1 - $trunk_x0) / double($segments))}]
-  set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$stage]
-  $buffer setLocation $x $trunk_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input_net
-  if {$stage == $segments} {
-    [$buffer findITerm Y] connect $spine_net
-  } else {
-    set input_net [odb::dbNet_create $block clock_trunk_net_$stage]
-    $input_net setSigType CLOCK
-    [$buffer findITerm Y] connect $input_net
-  }
-}
-utl::info FLW 931 [format "clock_tree: trunk of %d buffers at y %.2f um to x %.2f um" \
-  [expr {$segments + 1}] [expr {$trunk_y / double($dbu)}] [expr {$trunk_x1 / double($dbu)}]]
+# ---- Tree options
+# The clock gates form the tree's macro level. Clusters of at most four gates
+# within 20 um keep each gate's clock pin near its buffer. With the defaults
+# a gate in u_config read 136 ps of clock slew at the typical corner.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 20]

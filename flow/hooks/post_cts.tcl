@@ -68,8 +68,8 @@ proc driving_register {net} {
 }
 
 # ---- SRAM clock pins on the register tree
-# Each SRAM gets a buffer of its own beside the leaf buffer that clocks most
-# of the registers driving its inputs, on the same parent net. The SRAM is
+# Each SRAM gets a copy of the leaf buffer that clocks most of the
+# registers driving its inputs, on the same parent net. The SRAM is
 # then balanced with those registers. The clock pin (25 fF) is about the load
 # of a leaf, so a copy of the leaf buffer gives nearly its delay.
 set hung 0
@@ -111,7 +111,18 @@ foreach inst [$block getInsts] {
   [$buffer findITerm A] connect $parent_net
   [$buffer findITerm Y] connect $sram_net
   $clock_pin connect $sram_net
-  $buffer setLocation [[$leaf_driver getBBox] xMin] [[$leaf_driver getBBox] yMin]
+
+  # The buffer stands at the clock pin, outside the halo, so that the edge
+  # reaching the SRAM is sharp. The longer wire is on its input.
+  set pin_box   [$clock_pin getBBox]
+  set macro_box [$inst getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+    set buffer_x [expr {[$macro_box xMin] - 3 * $dbu - [[$buffer getMaster] getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + 3 * $dbu}]
+  }
+  $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
   puts [format "post_cts: %-32s on %s beside %s" [$inst getName] [$parent_net getName] [$leaf_driver getName]]
   incr hung
@@ -128,7 +139,21 @@ estimate_parasitics -placement
 
 # ---- Repair
 source [file join [file dirname [info script]] padding.tcl]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# The clock gates grew to ICGx4 ahead of the tree, which loads their enable
+# nets harder than placement's repair saw. Hold buffers share driver nets
+# with setup paths, so the repair keeps 20 ps of setup slack in hand.
+set ::env(SETUP_SLACK_MARGIN) 20
+set ::env(SLEW_MARGIN)        20
+repair_design_helper
 repair_timing_helper
 detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 check_placement -verbose
 global_connect
