@@ -57,7 +57,7 @@ CTS_HOOKS       := clock_tree.tcl padding.tcl post_cts.tcl
 ROUTE_HOOKS     := padding.tcl global_route.tcl route_report.tcl
 FINAL_HOOKS     := layer_rc.tcl
 
-.PHONY: views flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-checks \
+.PHONY: views flow-synth flow-floorplan flow-place flow-cts flow-route flow-eco flow-final flow-checks \
         ci-flow clean-flow FORCE
 
 # ----------------------------------------------------------------------------
@@ -81,6 +81,7 @@ $(eval $(call content_stamp,floorplan,$(SDC_REL) flow/config.mk $(addprefix flow
 $(eval $(call content_stamp,place,flow/config.mk $(addprefix flow/hooks/,$(PLACE_HOOKS))))
 $(eval $(call content_stamp,cts,$(SDC_REL) flow/config.mk $(addprefix flow/hooks/,$(CTS_HOOKS))))
 $(eval $(call content_stamp,route,flow/config.mk $(addprefix flow/hooks/,$(ROUTE_HOOKS))))
+$(eval $(call content_stamp,eco,flow/config.mk flow/eco_timing.tcl flow/hooks/padding.tcl))
 $(eval $(call content_stamp,final,flow/config.mk $(addprefix flow/hooks/,$(FINAL_HOOKS))))
 
 views: $(VIEWS)
@@ -101,7 +102,8 @@ flow-synth:     $(RESULTS)/1_synth.odb
 flow-floorplan: $(RESULTS)/2_floorplan.odb
 flow-place:     $(RESULTS)/3_place.odb
 flow-cts:       $(RESULTS)/4_cts.odb
-flow-route:     $(RESULTS)/5_route.odb
+flow-route:     $(RESULTS)/5_3_fillcell.odb
+flow-eco:       $(RESULTS)/5_route.odb
 flow-final:     $(RESULTS)/6_final.gds
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/rtl.sha $(VIEWS)
@@ -120,8 +122,17 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" do-cts
 	$(MAKE) --no-print-directory check-clock CHECK_STAGE=4_cts CHECK_MODES=func
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" do-route
+	rm -f $(RESULTS)/5_route.odb
+
+# The timing ECO repairs the routed database on extracted parasitics and
+# writes 5_route.odb, which the final stage reads.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
+	rm -f $@
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $@
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" do-finish do-gds

@@ -41,11 +41,29 @@ R010    1fc1a98, trial             clock      -54.5     not        -          - 
 R011    1fc1a98, 5f0dcad           GDS        -102.5    -15.98     -86.3      0         588    11,213           first full pass, repair
                                                                                                                 after global route
                                                                                                                 skipped
+R012    f2957d2, trial             GDS        -42.1     -0.362     -0.8       0         630    not measured     four-tap trial netlist:
+                                                                                                                tree, routing and a
+                                                                                                                whole sign-off run
+R013    1fc1a98, trial             clock      -7.6      -0.017     -76.2      -         -      not measured     -balance_levels
+                                   tree
+R014    1fc1a98, trial             clock      -20.9     -0.329     +3.4       -         -      not measured     hold buffers HB1xp67
+                                   tree                                                                         to HB4xp67 free
+R015    1fc1a98, trial             clock      -20.9     -0.329     +3.4       -         -      not measured     R014 without
+                                   tree                                                                         -balance_levels
+R016    1fc1a98, trial             clock      -18.8     -0.192     +11.6      -         -      not measured     repair_design and 20 ps
+                                   tree                                                                         setup margin
+R017    1fc1a98, c11d13e           clock      -19.1     -0.253     +16.6      -         -      not measured     clock-gate clusters
+                                   tree                                                                         of 4 within 20 um
 ======  =========================  =========  ========  =========  =========  ========  =====  ===============  =========================
 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
 write_buffer.rst, that of R006 to R008 is three_taps.rst, that of R009 and
-R010 is clock_tree.rst and that of R011 is first_pass.rst. R010 is a trial
+R010 is clock_tree.rst, that of R011 is first_pass.rst, that of R012 is
+clock_tree_route.rst and that of R013 to R017 is second_pass.rst. R012 ran
+on the four-tap netlist of R005 to develop the stages after placement, and
+its figures are those of its whole sign-off run (setup at SS in func, hold
+at FF in func, DRC markers of M6.W.2 and V7.M7.EN.1). R013 to R017 end after
+the repair of the clock tree stage. R010 is a trial
 of the tree settings that was not committed to the flow, and R011 skipped
 the repair after global routing. The WNS, TNS and hold of R011 are the
 sign-off figures (setup at SS, hold at FF, extracted parasitics), and its

@@ -1,0 +1,98 @@
+# ============================================================================
+# eco_timing.tcl : timing repair on the routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+# ---- Extracted parasitics
+# extract_parasitics alone leaves the timer without the result, so the
+# parasitics go through a SPEF file, read for each corner. The placement
+# estimate read first is what the repair uses on the nets that it changes.
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef_file $::env(RESULTS_DIR)/5_4_eco_before.spef
+write_spef $spef_file
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef_file
+}
+
+puts "eco_timing: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# ---- Cells before the repair
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# ---- Repair
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] hooks padding.tcl]
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+detailed_placement
+check_placement -verbose
+
+# ---- Nets whose cells changed
+# Every net on a new, resized or moved cell loses its wires, so that the
+# router connects it again from the new guides.
+set changed_nets [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $now} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 950 "eco_timing: $changed_cells cells added, resized or moved, [dict size $changed_nets] nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ---- Detailed route and fill
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# ---- Timing after the repair
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef_file $::env(RESULTS_DIR)/5_4_eco_after.spef
+write_spef $spef_file
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef_file
+}
+puts "eco_timing: after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

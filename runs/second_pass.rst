@@ -1,0 +1,101 @@
+..
+   ===========================================================================
+   second_pass.rst : tree, hold and grid trials, then make signoff
+   ===========================================================================
+
+==========================================================
+Clock-tree trials and the second full pass (R013 to R018)
+==========================================================
+
+1. Clock-tree trials
+====================
+
+R013 to R017 take the placement of R008 (RTL 1fc1a98) through the clock
+tree stage only, each with one change against the one before, and end
+after the repair of flow/hooks/post_cts.tcl. Slack is read at SS for setup
+and over both corners for hold, on placement parasitics with typical-only
+SRAM views, so every figure is an estimate. All five start from the tree of
+R010 (no hand trunk, no cluster limits).
+
+R013 adds -balance_levels to the tree builder. The tree came out the same
+as R010's, to the picosecond (setup -54.5 ps and hold -129.7 ps before the
+repair), and the hold repair again stopped on a scan input with 12,021
+buffers:
+
+::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 12021 hold buffers.
+    worst slack min -76.22
+
+The hold misses are scan connections between registers of different
+leaves. Over the whole strip the registers' arrivals lie between 346 and
+666 ps at SS, with 5,619 of the 10,977 clock pins between 540 and 560 ps
+and the slowest in u_bank0 and u_bank1 at the east end. The platform bars
+every cell named *xp*, which includes the hold buffers HB1xp67 to HB4xp67,
+so each repair step could add only about one buffer delay.
+
+R014 frees HB1xp67 to HB4xp67 from the clock tree stage on (the rest of
+the *xp* cells stay barred). Hold repair then closed with 8,264 HB4xp67
+and a worst hold slack of +3.4 ps. R015 is R014 without -balance_levels,
+with the same result, so the option was dropped.
+
+In R014 setup after the repair fell from -7.6 to -20.9 ps. The worst path
+ran from u_bank1 into a falling-edge macro-input register of u_bank0
+through two HB4xp67 (178 ps), which the hold repair had put on a register
+output that feeds both a scan input and the setup path:
+
+::
+
+    u_bank1/g_command_stage.wcmd_fields_q[42]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)  65.9
+    hold9497/Y (HB4xp67_ASAP7_75t_L)                                             87.5
+    hold9537/Y (HB4xp67_ASAP7_75t_L)                                             90.9
+    ...
+    u_bank0/mem_addr_n[6]$_DFF_N_/D                                 slack    -20.9
+
+The same run showed the scan-enable net at 536 ps of slew on the clock
+gates of u_ahb (limit 320 ps). The gates are raised from ICGx1 to ICGx4
+after placement, and no repair of slew ran between that and the tree.
+R016 runs repair_design ahead of the repair of the tree and keeps 20 ps of
+setup slack in the repair (SETUP_SLACK_MARGIN and SLEW_MARGIN of 20, set
+in post_cts.tcl and global_route.tcl). R017 adds clusters of at most four
+clock gates within 20 um. With the defaults the clock pin of
+u_config/u_gate_response read 136 ps of slew at TT.
+
+The table gives the figures after the repair of the tree stage.
+
+=======  ==========================================  =========  =========  ===========  =============  ==============
+Run      Change                                      Setup WNS  Setup TNS  Hold WNS     Hold buffers   Clock pins over
+                                                     (ps)       (ns)       (ps)                        55 ps at TT
+=======  ==========================================  =========  =========  ===========  =============  ==============
+R013     -balance_levels                             -7.6       -0.017     -76.2        12,021         not measured
+R014     HB1xp67 to HB4xp67 free                     -20.9      -0.329     +3.4         8,264          15
+R015     R014 without -balance_levels                -20.9      -0.329     +3.4         8,264          not measured
+R016     repair_design, 20 ps setup margin           -18.8      -0.192     +11.6        8,275          not measured
+R017     gate clusters of 4 within 20 um             -19.1      -0.253     +16.6        7,315          8
+=======  ==========================================  =========  =========  ===========  =============  ==============
+
+The flow takes R017's settings. The eight clock pins left over 55 ps at TT
+are a falling-edge register of u_bank12 placed at its SRAM's pins (83 ps),
+the clock gate of u_decimator/u_gate_dco (74 ps) and six registers of
+u_bank14's command stage (60 ps). Raising their drivers by two sizes moved
+them by less than 2 ps, since the wire sets their slew.
+
+2. Power grid
+=============
+
+The grid of R011 joined its M5 straps to the M8 straps by stacked vias,
+whose M6 pads are as tall as the 1.6 um M8 strap. The deck allows 640 nm
+(M6.W.2, 501 markers in R011), and the M7 pads broke the V7 enclosure
+(V7.M7.EN.1, 87 markers). The grid now has M6 straps (0.288 um, 10.8 um
+pitch) and M7 straps (0.544 um, 10.8 um pitch), each joined to the layer
+below and above. The kit's deck was run on the GDS of the floorplan alone
+(grid, taps and macros), for its rules from M5 up:
+
+::
+
+    Counter({'V7.M8.AUX.2': 147, 'V6.M7.AUX.2': 28, 'V4.M5.AUX.2': 2, 'V5.M6.AUX.2': 2})
+
+These are markers per via cell, not per placed via. All four rules are
+broken by stock blocks too, so sign-off does not judge them, and M6.W.2
+and V7.M7.EN.1 are gone. The rules below M5 were not run on this GDS.
