@@ -39,6 +39,56 @@ source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] hooks padding.tcl]
 remove_fillers
 global_route -start_incremental
+
+# ---- Clock-pin slew
+# Sign-off allows 60 ps at every clock pin at the typical corner, about
+# 66 ps at the slow one. Clock pins over 60 ps at the slow corner are those
+# far from their buffer, where the wire sets the slew. They move to a copy
+# of that buffer placed at their middle, on the same input net.
+set db [ord::get_db]
+set far_sinks [dict create]
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+  if {[get_property $pin slew_max] <= 60.0} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  dict lappend far_sinks [$driver_inst getName] [sta::sta_to_db_pin $pin]
+}
+set rerouted_nets [dict create]
+set copies 0
+dict for {driver_name sink_iterms} $far_sinks {
+  set driver [$block findInst $driver_name]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    utl::warn FLW 951 "eco_timing: clock pins of $driver_name left at their slew"
+    continue
+  }
+  set input_net [[$driver findITerm A] getNet]
+  set output_net [[$driver findITerm Y] getNet]
+  set copy [odb::dbInst_create $block [$driver getMaster] clock_eco_$copies]
+  set copy_net [odb::dbNet_create $block clock_eco_net_$copies]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $input_net
+  [$copy findITerm Y] connect $copy_net
+  set xs {}
+  set ys {}
+  foreach iterm $sink_iterms {
+    $iterm disconnect
+    $iterm connect $copy_net
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $copy setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $copy setPlacementStatus PLACED
+  dict set rerouted_nets [$input_net getName] $input_net
+  dict set rerouted_nets [$output_net getName] $output_net
+  puts "eco_timing: [llength $sink_iterms] clock pins of $driver_name moved to clock_eco_$copies"
+  incr copies
+}
+utl::info FLW 952 "eco_timing: $copies clock buffers copied beside far clock pins"
+
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
@@ -48,7 +98,7 @@ check_placement -verbose
 # ---- Nets whose cells changed
 # Every net on a new, resized or moved cell loses its wires, so that the
 # router connects it again from the new guides.
-set changed_nets [dict create]
+set changed_nets $rerouted_nets
 set changed_cells 0
 foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
