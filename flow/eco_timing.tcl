@@ -145,4 +145,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
