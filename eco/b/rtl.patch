@@ -23,7 +23,7 @@ index 35e8182..da0161a 100644
 +
 +This document describes revision B.
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 17783eb..d507e4d 100644
+index 17783eb..3c45ec7 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -59,6 +59,24 @@ estimate of about 50,000. The plan (section 1.1) then chose three taps and
@@ -96,7 +96,7 @@ index 17783eb..d507e4d 100644
  
      a  = min(max(abs(y'_I), abs(y'_Q)), 2^24 - 1)
      d' = d + (((a << 8) - d) >>> DETECT)      (33-bit signed difference)
-@@ -296,6 +346,15 @@ cycles after the read. Narrowband samples of one channel are at least one
+@@ -296,6 +346,16 @@ cycles after the read. Narrowband samples of one channel are at least one
  job (171 cycles) apart, so the gain written for sample m always scales
  sample m + 1.
  
@@ -107,11 +107,40 @@ index 17783eb..d507e4d 100644
 +cleared, which turns an odd result into the even one below it. The zero
 +test is made in two flags, one registered with the slices for bits 3:0,
 +which are those of the first slice, and one with the product for bits 11:4.
-+The low product bits themselves are not registered, as in revision A.
++Synthesis therefore keeps no register for the low product bits, as in
++revision A.
 +
  3.6 Interpolation and output pacing
  -----------------------------------
  
+@@ -1222,6 +1282,27 @@ multiplier stages the arrays held 18.6 (interpolator) and 14.0
+ (decimator) thousand cells, counted with buffers. On these figures the
+ plan chose three taps and 24 channels.
+ 
++Revision B was synthesized with the same settings (make eco-synth). Its
++register count is exact, but the logic count of a whole netlist moves by a
++few hundred cells between runs on different RTL, in units that the change
++does not touch as well, so it cannot show a change of a few cells. The
++logic that the change adds was therefore also synthesized on its own, with
++the flow's ABC script, libraries and excluded cells. The table compares
++the revisions.
++
++===============================  ==========  ==========
++Item                             Revision A  Revision B
++===============================  ==========  ==========
++registers                        10,915      10,917
++logic cells, whole netlist       66,485      66,525
++added cells, own synthesis                   9
++added flip-flops                             2
++===============================  ==========  ==========
++
++The 9 added cells of revision B include its 2 flip-flops. The constant
++2^11 also changes the sum and the carry of the carry-save logic at bit 11,
++which alters existing cells rather than adding any.
++
+ Cells are LVT first, and SLVT is used only on paths that need it.
+ 
+ 9.4 Port budgets
 diff --git a/rtl/gain_loop.sv b/rtl/gain_loop.sv
 index 66fbd2a..9f0ae28 100644
 --- a/rtl/gain_loop.sv

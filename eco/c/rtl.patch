@@ -82,7 +82,7 @@ index da0161a..5e72c01 100644
 -This document describes revision B.
 +This document describes revision C.
 diff --git a/doc/spec.rst b/doc/spec.rst
-index d507e4d..2110b37 100644
+index 3c45ec7..1abfc30 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -73,9 +73,11 @@ Revision  Change                                           Sections
@@ -114,7 +114,7 @@ index d507e4d..2110b37 100644
  takes effect at a sample boundary. One narrowband sample uses either all
  old or all new values of one register, and which sample first sees the new
  value is free.
-@@ -625,6 +634,43 @@ No other logic serves channels 24 to 31. Their memory words are written at
+@@ -626,6 +635,46 @@ No other logic serves channels 24 to 31. Their memory words are written at
  initialization and never read (section 4.1), PROTO_SEL has no bits for
  them, and the channel state registers have no addresses for them.
  
@@ -141,7 +141,10 @@ index d507e4d..2110b37 100644
 +never fall in one cycle. The order of floor events is the order in which
 +narrowband samples pass u_gain, which is the order in which their
 +decimation jobs start (section 3.3). A floor event finds the record empty
-+and fills it, or finds it full and leaves it unchanged.
++and fills it, or finds it full and leaves it unchanged. u_gain tests
++g' = FLOOR as an equality of the new gain with FLOOR, because g' never
++falls below FLOOR, and the equality costs less than a second magnitude
++comparison.
 +
 +A clearing write empties the record in the cycle in which u_config
 +performs the write. A floor event in that same cycle is recorded, so the
@@ -157,6 +160,50 @@ index d507e4d..2110b37 100644
 +
  4. Memories
  ===========
+ 
+@@ -1282,26 +1331,30 @@ multiplier stages the arrays held 18.6 (interpolator) and 14.0
+ (decimator) thousand cells, counted with buffers. On these figures the
+ plan chose three taps and 24 channels.
+ 
+-Revision B was synthesized with the same settings (make eco-synth). Its
+-register count is exact, but the logic count of a whole netlist moves by a
++Revisions B and C were synthesized with the same settings (make
++eco-synth). Their register counts are exact, but the logic count of a whole netlist moves by a
+ few hundred cells between runs on different RTL, in units that the change
+ does not touch as well, so it cannot show a change of a few cells. The
+-logic that the change adds was therefore also synthesized on its own, with
++logic that each change adds was therefore also synthesized on its own, with
+ the flow's ABC script, libraries and excluded cells. The table compares
+-the revisions.
++the revisions, and each change is counted against the revision before it.
+ 
+-===============================  ==========  ==========
+-Item                             Revision A  Revision B
+-===============================  ==========  ==========
+-registers                        10,915      10,917
+-logic cells, whole netlist       66,485      66,525
+-added cells, own synthesis                   9
+-added flip-flops                             2
+-===============================  ==========  ==========
++===============================  ==========  ==========  ==========
++Item                             Revision A  Revision B  Revision C
++===============================  ==========  ==========  ==========
++registers                        10,915      10,917      10,922
++logic cells, whole netlist       66,485      66,525      66,139
++added cells, own synthesis                   9           53
++added flip-flops                             2           5
++===============================  ==========  ==========  ==========
+ 
+ The 9 added cells of revision B include its 2 flip-flops. The constant
+ 2^11 also changes the sum and the carry of the carry-save logic at bit 11,
+-which alters existing cells rather than adding any.
++which alters existing cells rather than adding any. The 53 cells of
++revision C include its 5 flip-flops. Most of the rest are the 16-bit
++comparison of the new gain with FLOOR and the read and clear logic of
++OVERLOAD in u_config. Neither count includes the repeaters that the ECO adds to the six
++nets between u_gain and u_config, which cross most of the strip.
+ 
+ Cells are LVT first, and SLVT is used only on paths that need it.
  
 diff --git a/rtl/arequipa_agc.sv b/rtl/arequipa_agc.sv
 index 4ebadb9..c4c7779 100644
@@ -190,7 +237,7 @@ index 4ebadb9..c4c7779 100644
    );
  
 diff --git a/rtl/gain_loop.sv b/rtl/gain_loop.sv
-index 9f0ae28..5621261 100644
+index 9f0ae28..87f4302 100644
 --- a/rtl/gain_loop.sv
 +++ b/rtl/gain_loop.sv
 @@ -40,6 +40,9 @@ module gain_loop (
@@ -216,7 +263,7 @@ index 9f0ae28..5621261 100644
 +  logic floor_reached;
 +  logic overload_empty;
 +
-+  assign floor_reached  = step == UPDATE && cfg_agc_en && ceiling_gain <= {2'b00, cfg_floor};
++  assign floor_reached  = step == UPDATE && cfg_agc_en && gain_next == cfg_floor;
 +  assign overload_empty = &overload_chan;
 +
 +  always_ff @(posedge clk) begin
