@@ -255,17 +255,19 @@ picture:
 # ----------------------------------------------------------------------------
 
 # Each revision is the tracked tree with the patches of its own and every
-# earlier revision, RTL before tests, applied to a copy under build/eco.
+# earlier revision applied to a copy under build/eco. Within a folder the
+# RTL patch goes first, then the test patch, then any other in name order.
 # A patch that does not apply exactly stops the target.
-REV         ?= B
-ECO_TREE    := $(BUILD)/eco/$(REV)
+REV           ?= B
+ECO_TREE      := $(BUILD)/eco/$(REV)
 ECO_FOLDERS_B := eco/b
 ECO_FOLDERS_C := eco/b eco/c
-ECO_FOLDERS := $(ECO_FOLDERS_$(REV))
-ECO_PATCHES  = $(foreach folder,$(ECO_FOLDERS),$(wildcard $(PROJECT_DIR)/$(folder)/rtl.patch) \
-                 $(wildcard $(PROJECT_DIR)/$(folder)/test.patch))
-ECO_MODELS  := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv \
-               tb/models/fakeram_256x64.sv tb/models/fakeram_32x46.sv
+ECO_FOLDERS   := $(ECO_FOLDERS_$(REV))
+ECO_PATCHES    = $(foreach folder,$(addprefix $(PROJECT_DIR)/,$(ECO_FOLDERS)), \
+                   $(wildcard $(folder)/rtl.patch) $(wildcard $(folder)/test.patch) \
+                   $(sort $(filter-out %/rtl.patch %/test.patch,$(wildcard $(folder)/*.patch))))
+ECO_MODELS    := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv \
+                 tb/models/fakeram_256x64.sv tb/models/fakeram_32x46.sv
 
 .PHONY: eco-tree eco-lint eco-synth eco-cells
 

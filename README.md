@@ -110,6 +110,10 @@ Other targets:
 - `python3 tools/count_cells.py build/flow/results/asap7/arequipa_agc/base/1_2_yosys.v`:
   logic cells and registers by unit.
 - `python3 model/gen_cases.py`: regenerates tests/cases.
+- `make eco-tree REV=B` (or `REV=C`): build/eco/B (or C), a copy of the
+  tracked tree with the patches of that revision applied. `make eco-lint`,
+  `make eco-synth` and `make eco-cells` with the same REV lint, synthesize
+  and count the copy.
 
 build/ is the output folder and is not committed.
 
@@ -130,6 +134,7 @@ platform of OpenROAD-flow-scripts.
 | model/ | bit-exact reference model and vector generator |
 | tests/cases/ | generated test vectors |
 | flow/ | constraints, flow settings and hooks |
+| eco/ | RTL, document and test patches of revisions B and C |
 | tools/ | run-time macro views, cell count, floorplan and clock checks |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | run table, run records and the layout picture |
