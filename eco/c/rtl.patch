@@ -237,7 +237,7 @@ index 4ebadb9..c4c7779 100644
    );
  
 diff --git a/rtl/gain_loop.sv b/rtl/gain_loop.sv
-index 9f0ae28..87f4302 100644
+index 9f0ae28..3d1a7ca 100644
 --- a/rtl/gain_loop.sv
 +++ b/rtl/gain_loop.sv
 @@ -40,6 +40,9 @@ module gain_loop (
@@ -250,7 +250,7 @@ index 9f0ae28..87f4302 100644
    output logic [1:0]   gain_proto_busy
  );
  
-@@ -566,6 +569,28 @@ module gain_loop (
+@@ -566,6 +569,29 @@ module gain_loop (
      end
    end
  
@@ -266,6 +266,7 @@ index 9f0ae28..87f4302 100644
 +  assign floor_reached  = step == UPDATE && cfg_agc_en && gain_next == cfg_floor;
 +  assign overload_empty = &overload_chan;
 +
++  // A floor event in the same cycle as a clear is recorded, not lost
 +  always_ff @(posedge clk) begin
 +    if (!rst_n_q) begin
 +      overload_chan <= '1;
@@ -279,7 +280,7 @@ index 9f0ae28..87f4302 100644
    // ---------------------------------------------------------------------------
    // Squelched output
    // ---------------------------------------------------------------------------
-@@ -632,4 +657,9 @@ module gain_loop (
+@@ -632,4 +658,9 @@ module gain_loop (
      || step == STATE_READ || step == STATE_WAIT)
      else $error("zb_valid raised while the sample is still being computed");
  
