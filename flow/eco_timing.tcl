@@ -92,6 +92,28 @@ utl::info FLW 952 "eco_timing: $copies clock buffers copied beside far clock pin
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+
+# ---- Shift-mode hold on core_rst_n
+# In shift mode core_rst_n is timed against the mean clock arrival, and its
+# paths to the reset synchronizer and the bank reset registers missed hold
+# by up to 99 ps at SS (run R018). The flow's own constraints bound the port
+# without latency, so its repair never saw this. Four hold buffers follow
+# the port's input buffer, after the repair, which would take them out
+# again against the flow's bound. The bound of 941 ps holds in func, where
+# the bypass is off.
+set reset_port_net [[$block findBTerm core_rst_n] getNet]
+set reset_net ""
+foreach iterm [$reset_port_net getITerms] {
+  set reset_net [[[$iterm getInst] findITerm Y] getNet]
+}
+# Each buffer goes between the net's driver and its loads, so four calls on
+# the same net give a chain of four.
+for {set stage 0} {$stage < 4} {incr stage} {
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [get_nets [$reset_net getName]] \
+    -buffer_name reset_hold -net_name reset_hold_net
+}
+utl::info FLW 953 "eco_timing: 4 hold buffers after the core_rst_n input buffer"
+
 detailed_placement
 check_placement -verbose
 
