@@ -11,9 +11,8 @@ set block [ord::get_db_block]
 
 # ---- Extracted parasitics
 # extract_parasitics alone leaves the timer without the result, so the
-# parasitics go through a SPEF file, read for each corner. The placement
-# estimate read first is what the repair uses on the nets that it changes.
-estimate_parasitics -placement
+# parasitics go through a SPEF file, read for each corner. The repair falls
+# back on wire-load estimates for the nets that it changes (EST-0027).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef_file $::env(RESULTS_DIR)/5_4_eco_before.spef
