@@ -54,16 +54,23 @@ R016    1fc1a98, trial             clock      -18.8     -0.192     +11.6      - 
                                    tree                                                                         setup margin
 R017    1fc1a98, c11d13e           clock      -19.1     -0.253     +16.6      -         -      not measured     clock-gate clusters
                                    tree                                                                         of 4 within 20 um
+R018    1fc1a98, f00f9ff           GDS        -13.2     -0.09      -98.7      0         0      11,188           make signoff from a
+                                                                                                                clean clone: tree of
+                                                                                                                R017, grid with M6 and
+                                                                                                                M7 straps
 ======  =========================  =========  ========  =========  =========  ========  =====  ===============  =========================
 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
 write_buffer.rst, that of R006 to R008 is three_taps.rst, that of R009 and
 R010 is clock_tree.rst, that of R011 is first_pass.rst, that of R012 is
-clock_tree_route.rst and that of R013 to R017 is second_pass.rst. R012 ran
+clock_tree_route.rst and that of R013 to R018 is second_pass.rst. R012 ran
 on the four-tap netlist of R005 to develop the stages after placement, and
 its figures are those of its whole sign-off run (setup at SS in func, hold
 at FF in func, DRC markers of M6.W.2 and V7.M7.EN.1). R013 to R017 end after
-the repair of the clock tree stage. R010 is a trial
+the repair of the clock tree stage. The figures of R018 are those of its
+whole sign-off run: its hold figure is the shift mode's at SS (core_rst_n
+into the reset synchronizer), while hold in func passed at every corner,
+and its DRC count is that of rules beyond a stock block's. R010 is a trial
 of the tree settings that was not committed to the flow, and R011 skipped
 the repair after global routing. The WNS, TNS and hold of R011 are the
 sign-off figures (setup at SS, hold at FF, extracted parasitics), and its

@@ -99,3 +99,75 @@ below and above. The kit's deck was run on the GDS of the floorplan alone
 These are markers per via cell, not per placed via. All four rules are
 broken by stock blocks too, so sign-off does not judge them, and M6.W.2
 and V7.M7.EN.1 are gone. The rules below M5 were not run on this GDS.
+
+3. Second full pass (R018)
+==========================
+
+R018 is `make signoff` with `SIGNOFF_FLAGS=--record` on a clean clone of
+the main line: RTL 1fc1a98 (frozen), flow of c11d13e, at 8 threads. The
+make was restarted twice on the same build folder to take later commits
+of the ECO stage. Neither changed an input of a finished stage, so every
+stage ran once and its database is what a single run of the final commit
+(f00f9ff for this pass) builds. The stages' figures are given below.
+
+=====================================  ==================================
+Stage                                  Result
+=====================================  ==================================
+synthesis                              66,485 logic cells, 10,915
+                                       registers (tools/count_cells.py)
+clock tree and repair (7.4 min)        setup -95.3 ps and hold -141.7 ps
+                                       before, -24.9 and +12.3 ps after
+                                       (placement estimate)
+global route and repair (14.3 min)     no overflow, 702,464 um, 11.45% of
+                                       the resources; setup +15.3 ps, TNS
+                                       0, hold +15.7 ps
+detailed route (65.5 min)              0 violations, peak about 26 GB
+=====================================  ==================================
+
+The whole sign-off run on the final database ended:
+
+::
+
+    SIGNOFF FAIL arequipa_agc (not signed off): 22 passed; failed: ir, drc,
+    electrical; open: slack, clocks; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults, record
+
+drc and electrical failed only on their pending rows, which nothing fails
+under any more: the deck found no rule beyond a stock block's (91,219
+markers in 16 stock rules), and no pin is over the slew or capacitance
+limit (worst slew 318.1 ps of 320 at SS). lock was not applicable because
+the clone has no locked limits beside it, and it was run on its own on
+the checkout. The misses are listed below.
+
+============  ==================================================================
+Check         Figure
+============  ==================================================================
+slack         setup func SS -13.2 ps on 12 of 24,398 endpoints (TNS -0.09 ns),
+              u_bank9/merge_lane_q[0] to the falling-edge register
+              u_bank9/mem_wdata_n[60]; hold shift -98.7 ps at SS, -86.0 ps at
+              TT and -78.6 ps at FF, core_rst_n to the first synchronizer stage
+              and two bank reset registers
+clocks        clock-pin slew at TT 70.0 ps against 60 on 9 of 10,882 pins, the
+              command stage of u_bank1
+ir            VDD 3.0096% (21.1 mV) against 3%, at u_gain/u_state0 at the east
+              end of the north edge; VSS 2.519%
+============  ==================================================================
+
+Hold in func passed at every corner (+2.7 ps at FF, +30.1 ps at SS), as did
+port-register skew (core_clk 22.0 ps of 47.05 at SS), setup at TT and FF,
+and setup and hold of the scan chains in shift. LVS, routing (0 opens, 0
+shorts, no signal above M7), the grid, placement, equivalence, the
+gate-level runs (22 of 22), crossings and power (119.4 mW at TT on the
+workload, estimate) passed.
+
+The core_rst_n misses come from the flow's own constraints: in the flow
+mode the port is bounded without clock latency and its hold is false, so
+the repairs never saw the shift mode's hold against the mean clock
+arrival. An attempt to give the flow that hold through a reference pin on
+the minimum delay also moved the maximum delay onto the reference pin,
+and the bypass paths then read -282 ps against the 941 ps bound, so it was
+taken back. The clock pins of u_bank1's command stage are far from their
+leaf buffer. The same pattern was measured on u_bank14 in the tree
+database, whose leaf buffer stood 40 to 80 um from its ten registers
+beside a dummy load (clkload890). The leaf move of post_cts.tcl skips
+every net with a dummy load.

@@ -11,75 +11,89 @@ discarded. The block is built for 1.0625 GHz in ASAP7, with 21 SRAM
 macros, from SystemVerilog RTL with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![First routed layout](runs/first_pass.png)
+![Routed layout of R018](runs/second_pass.png)
 
-The picture is the first routed layout (run R011): sixteen history banks
-in facing pairs along the north edge, the decimator in the centre and the
+The picture is the routed layout of run R018: sixteen history banks in
+facing pairs along the north edge, the decimator in the centre and the
 interpolator and gain loop at the east end.
 
 ## Status
 
-The design is not signed off. The three-tap, 24-channel RTL passes its
-testbench, coverage and mutants, and its trial placement meets setup at
-SS with ideal clocks (run R008). The first full pass (run R011, record
-runs/first_pass.rst) routed the block to GDS with no router violation,
-skipping the repair after global routing. Its sign-off checks, run in
-groups, pass everything but slack, clocks, electrical and drc, which
-signoff/pending lists with their figures. The RTL is not frozen.
+The design is not signed off. The RTL is frozen at commit 1fc1a98 (66,485
+logic cells and 10,915 registers), and later RTL changes come only as the
+late changes of revisions B and C, as patches in eco/.
+
+`make signoff` ran from a clean clone (run R018, record
+runs/second_pass.rst) and routed the block with no router violation. Its
+whole sign-off run ended SIGNOFF FAIL on four figures: setup at SS misses
+by 13.2 ps on 12 endpoints, hold in shift mode misses by 98.7 ps on the
+core_rst_n input, 9 clock pins read up to 70.0 ps of slew at TT against
+60, and the VDD drop reads 3.0096% against 3%. Everything else passed,
+DRC and LVS included. signoff/pending lists the four with their figures.
+A timing ECO stage on the routed database (flow/eco_timing.tcl) takes on
+the first three.
+
+Revisions B (rounding half to even) and C (sticky overload flag) exist as
+RTL, document and test patches that pass the testbench. Their ECO scripts
+on the routed database are not done.
 
 ## Targets and results
 
 Each figure names the commit and the run that produced it. Figures before
 clock tree synthesis use ideal clocks and placement parasitics, and macro
-paths rest on typical-only SRAM views, so they are estimates.
+paths rest on typical-only SRAM views, so they are estimates. Routed
+figures are sign-off's, with extracted parasitics.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Throughput, round-robin workload | at least 76.8 Msps | 95.52 Msps | c26c77b, signoff bench (CI run) |
+| Throughput, round-robin workload | at least 76.8 Msps | 95.52 Msps | f00f9ff, R018 (signoff bench) |
 | Exact rate, in_ready never falls | 76.8 Msps | held | c26c77b, signoff bench (rate run) |
 | Frame orders at 76.8 Msps, in_ready never falls | design review C5, D2 | held (buffer case, shuffled, mirrored, coupled, split-pair and same-phase frames) | c26c77b, orders run |
 | Tags 24 to 31 at full rate | discarded, STATUS.CHAN_DROP set | held, outputs bit-exact | c26c77b, chandrop run |
-| Cells at synthesis | about 50,000 (requirements), at most 100,000 | 66,485 logic (71,059 with buffers and ties), 10,915 registers | 1fc1a98, R008 |
-| Core clock setup at SS | 0 ps or better at 941 ps | -102.5 ps on 643 endpoints, TNS -15.98 ns (routed, sign-off) | 1fc1a98, R011 |
-| Hold at FF and SS, both modes | 0 ps or better | -86.3 ps at FF on 309 endpoints (routed, sign-off) | 1fc1a98, R011 |
-| Port-register skew | 47 ps from the mean | 62.9 ps at SS (routed, sign-off) | 1fc1a98, R011 |
-| Clock-pin slew at typical | at most 60 ps | 174.5 ps on 38 pins (routed, sign-off) | 1fc1a98, R011 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 67 pins over the slew limit at SS (routed, sign-off) | 1fc1a98, R011 |
-| Static IR drop per rail | at most 3% | 2.54% at most (routed, sign-off, estimate) | 1fc1a98, R011 |
-| Power on the workload | not limited | 118.1 mW, 93.1 mW in macros (estimate) | 1fc1a98, R011 |
-| Routing, overflow | no open, no short, no overflow | passed, 0 overflow, 0 router violations | 1fc1a98, R011 |
-| DRC | no class beyond a stock block's | 501 of M6.W.2 and 87 of V7.M7.EN.1 (power grid via stacks) | 1fc1a98, R011 |
-| LVS, equivalence, netlist against RTL, crossings, structure | proved or clean | passed | 1fc1a98, R011 |
-| Gate-level simulation | every run, four starts | passed (22 of 22) | 1fc1a98, R011 |
-| Starting utilization | 46% | 46.18% synthesized, 46.50% placed, 48.3% routed | 1fc1a98, R008 and R011 |
-| Outline | 5:1 | core 618.19 x 123.66 um (76,446 um2), die 620.35 x 125.82 um (78,053 um2) | 1fc1a98, R008 |
-| SLVT share | at most 35% | 7.3% (routed) | 1fc1a98, R011 |
-| Pin edges, macro pairs, keep-outs, layers, scan chains | plan, section 7 | floorplan check passed on the routed database, scan shift passed on 8 chains | 1fc1a98, R011 |
-| Mutants | at least 85%, 70% in control | passed, 4 survivors (specification, section 10.6) | c26c77b, signoff mutants (CI run) |
-| Line and branch coverage | at least 90% | passed | c26c77b, signoff coverage (CI run) |
-| Constraints (sdc, constrained, exceptions), both modes | limits file | passed (signoff --early, 48,955 timed endpoints) | c26c77b, CI run |
-| Scan shift | 8 chains | 10,872 scan flip-flops, 1,557 bits through each chain | c26c77b, CI run |
+| Cells at synthesis | about 50,000 (requirements), at most 100,000 | 66,485 logic (71,059 with buffers and ties), 10,915 registers | 1fc1a98, R018 |
+| Core clock setup at SS, func | 0 ps or better at 941 ps | -13.2 ps on 12 of 24,398 endpoints, TNS -0.09 ns | f00f9ff, R018 |
+| Setup at TT and FF, func; setup in shift | 0 ps or better | +48.6 ps (TT), +68.7 ps (FF), +152.7 ps (shift, SS) | f00f9ff, R018 |
+| Hold in func, SS, TT and FF | 0 ps or better | +30.1 ps (SS), +22.8 ps (TT), +2.7 ps (FF) | f00f9ff, R018 |
+| Hold in shift | 0 ps or better | -98.7 ps at SS, -78.6 ps at FF, core_rst_n into the reset synchronizer | f00f9ff, R018 |
+| Port-register skew | 47 ps from the mean | 22.0 ps at SS (core_clk), 16.1 ps (fab_clk) | f00f9ff, R018 |
+| Clock-pin slew at typical | at most 60 ps | 70.0 ps on 9 of 10,882 pins | f00f9ff, R018 |
+| Slew, capacitance, fanout | Liberty and SDC limits | passed, worst slew 318.1 ps of 320 at SS | f00f9ff, R018 |
+| Static IR drop per rail | at most 3% | VDD 3.0096%, VSS 2.519% (estimate) | f00f9ff, R018 |
+| Power on the workload | not limited | 119.4 mW at TT (estimate) | f00f9ff, R018 |
+| Routing, overflow | no open, no short, no overflow | passed, 0 overflow, 0 router violations, 579,384 um | f00f9ff, R018 |
+| DRC | no class beyond a stock block's | passed (91,219 markers in 16 stock rules) | f00f9ff, R018 |
+| LVS, equivalence, netlist against RTL, crossings, structure | proved or clean | passed | f00f9ff, R018 |
+| Gate-level simulation | every run, four starts | passed (22 of 22) | f00f9ff, R018 |
+| Starting utilization | 46% | 46.18% synthesized | 1fc1a98, R018 |
+| Outline | 5:1 | core 618.19 x 123.66 um (76,446 um2), die 620.35 x 125.82 um (78,053 um2) | f00f9ff, R018 |
+| SLVT share | at most 35% | 8.5% (routed) | f00f9ff, R018 |
+| Pin edges, macro pairs, keep-outs, layers, scan chains | plan, section 7 | floorplan check passed on the routed database | f00f9ff, R018 |
+| Mutants | at least 85%, 70% in control | passed, 3 survivors (specification, section 10.6) | f00f9ff, R018 |
+| Line and branch coverage | at least 90% | passed | f00f9ff, R018 |
+| Constraints (sdc, constrained, exceptions), both modes | limits file | passed, 48,957 timed endpoints | f00f9ff, R018 |
+| Scan shift | 8 chains | 10,872 scan flip-flops, 1,557 bits through each chain (placed database) | 410f641, CI run |
 
 ## Open items
 
-- Slack, clock skew and slew, electrical slew and DRC fail on the first
-  routed database (signoff/pending). The clock tree is the main cause
-  (runs/clock_tree.rst and runs/first_pass.rst).
-- No whole `signoff run` and no `make signoff` from a clean checkout have
-  run yet. The first pass ran its stages by hand and its checks in groups.
-- The own clock check (tools/check_clock_tree.tcl) disagrees with the
-  sign-off clocks check on the routed database, so its figures are not
-  used.
+- Setup at SS, hold in shift from core_rst_n, clock-pin slew and the VDD
+  drop miss on the database of R018 (signoff/pending). The timing ECO
+  stage answers the first three; the drop needs a denser grid at the east
+  end, which means a new floorplan stage.
+- The timing ECO's detailed route passes over the whole block. On the
+  database of R011, where it changed 2,122 cells, it had not converged
+  after 20 minutes and was stopped.
+- Revisions B and C have no ECO on the routed database yet, and no
+  sign-off configuration of their own.
 - The logic cell count is 33% above the requirements' estimate of about
   50,000. The tap arrays shrank less than two product pairs are worth,
   because the three-lane windows take back most of it (specification,
   section 9.3).
-- Four mutants survive, and the write buffer's depth rests on the worst
+- Three mutants survive, and the write buffer's depth rests on the worst
   order that the cycle model's search found, not on a proof
   (specification, section 10.6).
-- CI (`make ci` on a clean clone) took 19.5 minutes at commit 0c33d96 and
-  21 minutes at c26c77b on this machine, each with an 8-thread route
-  running beside it, against an aim of 20.
+- CI (`make ci` on a clean clone) took 28.6 minutes at commit 410f641,
+  with a detailed route and a place-and-route run beside it, against an
+  aim of 20.
 
 ## Building and testing
 
@@ -97,12 +111,15 @@ every scan chain of it.
 Other targets:
 
 - `make flow-synth`, `make flow-floorplan`, `make flow-place`,
-  `make flow-cts`, `make flow-route`, `make flow-final`: the flow stages,
-  each saving its database under build/flow and rerun only when the content
-  of its inputs changes.
+  `make flow-cts`, `make flow-route`, `make flow-eco`, `make flow-final`:
+  the flow stages, each saving its database under build/flow and rerun
+  only when the content of its inputs changes. flow-eco is the timing ECO
+  on the routed database.
 - `make signoff`: every stage to GDS from a clean checkout, then the whole
   `signoff run` and the project's own checks on the final database. It
-  takes hours and runs outside CI.
+  takes about three hours at 8 threads and about 30 GB in detailed
+  routing, and runs outside CI. `SIGNOFF_FLAGS=--record` writes
+  runs/signoff.csv.
 - `bash tb/run_local.sh all`: the testbench's eleven runs on the RTL.
 - `make xcheck`, `make scan-sim`: the four-state and scan shift
   simulations.
