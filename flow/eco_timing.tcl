@@ -117,8 +117,9 @@ detailed_placement
 check_placement -verbose
 
 # ---- Nets whose cells changed
-# Every net on a new, resized or moved cell loses its wires, so that the
-# router connects it again from the new guides.
+# Counted for the log. The router then routes every signal net again from
+# the guides: with the old wires of unchanged nets left in place it read
+# over 800,000 violations a third of the way through its first pass.
 set changed_nets $rerouted_nets
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -135,15 +136,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 950 "eco_timing: $changed_cells cells added, resized or moved, [dict size $changed_nets] nets to route again"
+utl::info FLW 950 "eco_timing: $changed_cells cells added, resized or moved, [dict size $changed_nets] nets changed"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # ---- Detailed route and fill
 set_thread_count $::env(NUM_CORES)
