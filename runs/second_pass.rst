@@ -160,6 +160,17 @@ shorts, no signal above M7), the grid, placement, equivalence, the
 gate-level runs (22 of 22), crossings and power (119.4 mW at TT on the
 workload, estimate) passed.
 
+The project's own scripts of make signoff passed on the final database:
+the floorplan and scan check (46.18% synthesized, SLVT 8.5% of 80,917
+cells, every macro in its orientation and region, 188 pins on their edges,
+8 chains whole), the clock check at SS, TT and FF in both modes, the scan
+shift simulation (1,557 bits through each of the 8 chains) and the
+four-state run. The clock check now reads sign-off's figures: a mean
+core_clk insertion of 438.3 ps at SS, a port-register skew of 22.0 ps and
+a worst clock-pin slew of 70.0 ps at TT, each equal to sign-off's. The
+make took 61 minutes for the final stage, the sign-off run and these
+scripts.
+
 The core_rst_n misses come from the flow's own constraints: in the flow
 mode the port is bounded without clock latency and its hold is false, so
 the repairs never saw the shift mode's hold against the mean clock

@@ -71,7 +71,7 @@ figures are sign-off's, with extracted parasitics.
 | Mutants | at least 85%, 70% in control | passed, 3 survivors (specification, section 10.6) | f00f9ff, R018 |
 | Line and branch coverage | at least 90% | passed | f00f9ff, R018 |
 | Constraints (sdc, constrained, exceptions), both modes | limits file | passed, 48,957 timed endpoints | f00f9ff, R018 |
-| Scan shift | 8 chains | 10,872 scan flip-flops, 1,557 bits through each chain (placed database) | 410f641, CI run |
+| Scan shift, four-state run | 8 chains; no control output unknown after reset | 10,872 scan flip-flops, 1,557 bits through each chain of the final netlist; four-state run passed | f00f9ff, R018 |
 
 ## Open items
 
