@@ -126,17 +126,18 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" do-route
 	rm -f $(RESULTS)/5_route.odb
 
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb
+	cp $< $@
+
 # The timing ECO repairs the routed database on extracted parasitics and
-# writes 5_4_eco.odb, which the final stage reads as 5_route.odb. Its
-# detailed route passes over the whole block again.
+# writes 5_4_eco.odb. Its detailed route routes every net again, and on the
+# database of R018 it left new slew and capacitance misses and wires that
+# the GDS lacks (run R019), so the final stage reads the routed database.
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
 	rm -f $@
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $@
-
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb
-	cp $< $@
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" do-finish do-gds

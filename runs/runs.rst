@@ -58,6 +58,9 @@ R018    1fc1a98, f00f9ff           GDS        -13.2     -0.09      -98.7      0 
                                                                                                                 clean clone: tree of
                                                                                                                 R017, grid with M6 and
                                                                                                                 M7 straps
+R019    1fc1a98, f0cc95b           GDS        -12.1     -0.033     met        -         43,708 not measured     timing ECO on R018:
+                                                                                                                clock pins and shift
+                                                                                                                hold met, routing worse
 E001    3f24e05, 95beff4           ECO edit   -107.8    -          -172.5     -         -      11,217           revision B on R011's
                                                                                                                 database: 256 cells,
                                                                                                                 route killed for memory
@@ -66,14 +69,17 @@ E001    3f24e05, 95beff4           ECO edit   -107.8    -          -172.5     - 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
 write_buffer.rst, that of R006 to R008 is three_taps.rst, that of R009 and
 R010 is clock_tree.rst, that of R011 is first_pass.rst, that of R012 is
-clock_tree_route.rst and that of R013 to R018 is second_pass.rst. R012 ran
+clock_tree_route.rst and that of R013 to R019 is second_pass.rst. R012 ran
 on the four-tap netlist of R005 to develop the stages after placement, and
 its figures are those of its whole sign-off run (setup at SS in func, hold
 at FF in func, DRC markers of M6.W.2 and V7.M7.EN.1). R013 to R017 end after
 the repair of the clock tree stage. The figures of R018 are those of its
 whole sign-off run: its hold figure is the shift mode's at SS (core_rst_n
 into the reset synchronizer), while hold in func passed at every corner,
-and its DRC count is that of rules beyond a stock block's. R010 is a trial
+and its DRC count is that of rules beyond a stock block's. R019 is R018
+with the timing ECO stage: hold passed at every corner in both modes, and
+its DRC count is that of rules beyond a stock block's in 164 of the die's
+819 windows. R010 is a trial
 of the tree settings that was not committed to the flow, and R011 skipped
 the repair after global routing. E001 is the first run of the ECO script
 (eco_trial.rst), with placement parasitics and no derates, so its slack

@@ -182,3 +182,57 @@ leaf buffer. The same pattern was measured on u_bank14 in the tree
 database, whose leaf buffer stood 40 to 80 um from its ten registers
 beside a dummy load (clkload890). The leaf move of post_cts.tcl skips
 every net with a dummy load.
+
+4. Timing ECO on the routed database (R019)
+===========================================
+
+R019 adds the timing ECO stage (flow/eco_timing.tcl, commit f0cc95b) to
+the database of R018 and runs the final stage and sign-off again. The
+stage extracts the routed database with the platform's rules, and its
+timer then read R018's sign-off figures exactly (setup -13.19 ps, TNS
+-0.09 ns). It copied the leaf buffer of four groups of far clock pins (the
+nine of u_bank1's command stage among them), repaired setup to +5.3 ps and
+hold to +5.4 ps on extracted parasitics with wire-load estimates on the
+changed nets, and put four HB4xp67 after the core_rst_n input buffer: 85
+cells added, resized or moved in all.
+
+The first detailed route of the stage kept the wires of unchanged nets and
+routed every net again over them, and read 839,227 violations at 30% of
+its first pass. With every signal wire removed and the guides kept, it
+routed the block again like the route stage (20,230 violations after the
+first pass, 0 at the end, 29 GB at 8 threads). The whole stage took 84
+minutes. The new routing moved the parasitics of every net, so the
+timer's setup after the stage read -12.13 ps (TNS -0.033 ns) rather than
+the repaired +5.3 ps, and hold +4.2 ps.
+
+The sign-off run on the database of R019 (make signoff at f0cc95b, whose
+chain then held the stage) gave these changes against R018:
+
+============  ===========================  ==================================
+Check         R018                         R019
+============  ===========================  ==================================
+slack         setup -13.2 ps (12           setup -12.1 ps (8 endpoints, TNS
+              endpoints); shift hold       -0.033 ns); shift hold passed
+              -98.7 ps
+clocks        70.0 ps on 9 pins            passed
+electrical    passed                       slew 623.6 ps at SS on
+                                           u_decimator/dco_wdata_q[57]/D and
+                                           2 outputs over 23.04 fF (28.7 fF)
+ir            VDD 3.0096%                  VDD 3.0096%
+drc           passed                       M2.S.2 (1), M2.S.6 (287), M3.S.6
+                                           (2,494), V1.M2.EN.2 (40,916) and
+                                           V1.S.3 (10), beyond a stock
+                                           block's, and the GDS lacks 10 M2
+                                           wires
+lvs           passed                       10 M2 wires of the database
+                                           missing from the GDS
+============  ===========================  ==================================
+
+The two capacitance misses are repeaters that the stage's repair_design
+inserted on wire-load estimates (wire18271, wire18273). The route of the
+stage differs from that of the route stage in ways not yet traced: its
+DRC markers cluster between x 255 and 275 um, and the stage's session
+does not set the router's options as the flow's route stage does. R019
+is worse than R018, so `make signoff` builds R018's database again, and
+the stage runs only under `make flow-eco` until it keeps the wires of
+unchanged nets and repairs slew on extracted parasitics.

@@ -30,8 +30,13 @@ by 13.2 ps on 12 endpoints, hold in shift mode misses by 98.7 ps on the
 core_rst_n input, 9 clock pins read up to 70.0 ps of slew at TT against
 60, and the VDD drop reads 3.0096% against 3%. Everything else passed,
 DRC and LVS included. signoff/pending lists the four with their figures.
-A timing ECO stage on the routed database (flow/eco_timing.tcl) takes on
-the first three.
+
+A timing ECO stage on the routed database (flow/eco_timing.tcl, `make
+flow-eco`) was run on R018 as run R019. It met hold in shift mode and
+the clock-pin slew, but its detailed route routes every net again, which
+left setup at -12.1 ps and brought slew and capacitance misses and ten
+wires that the GDS lacks. `make signoff` therefore builds the database of
+R018, without the ECO.
 
 Revisions B (rounding half to even) and C (sticky overload flag) exist as
 RTL, document and test patches that pass the testbench. Their ECO scripts
@@ -76,12 +81,12 @@ figures are sign-off's, with extracted parasitics.
 ## Open items
 
 - Setup at SS, hold in shift from core_rst_n, clock-pin slew and the VDD
-  drop miss on the database of R018 (signoff/pending). The timing ECO
-  stage answers the first three; the drop needs a denser grid at the east
-  end, which means a new floorplan stage.
-- The timing ECO's detailed route passes over the whole block. On the
-  database of R011, where it changed 2,122 cells, it had not converged
-  after 20 minutes and was stopped.
+  drop miss on the database of R018 (signoff/pending). The drop needs a
+  denser grid at the east end, which means a new floorplan stage.
+- The timing ECO (run R019) needs a detailed route that keeps the wires of
+  unchanged nets, and its slew repair must not rest on wire-load
+  estimates. Its GDS lacked ten M2 wires of the database, not yet
+  explained.
 - The ECO script (runs/eco_trial.rst) adds 256 cells for revision B on
   the first routed database, 6 over the limit of 250, and 224 for C on B.
   Neither revision has a routed database yet: both detailed routes of B
@@ -93,9 +98,9 @@ figures are sign-off's, with extracted parasitics.
 - Three mutants survive, and the write buffer's depth rests on the worst
   order that the cycle model's search found, not on a proof
   (specification, section 10.6).
-- CI (`make ci` on a clean clone) took 28.6 minutes at commit 410f641,
-  with a detailed route and a place-and-route run beside it, against an
-  aim of 20.
+- CI (`make ci` on a clean clone) took 28.6 to 31.6 minutes at commits
+  410f641, f0cc95b and 7130be1, each with a detailed route beside it,
+  against an aim of 20.
 
 ## Building and testing
 
