@@ -231,8 +231,8 @@ lvs           passed                       10 M2 wires of the database
 The two capacitance misses are repeaters that the stage's repair_design
 inserted on wire-load estimates (wire18271, wire18273). The route of the
 stage differs from that of the route stage in ways not yet traced: its
-DRC markers cluster between x 255 and 275 um, and the stage's session
-does not set the router's options as the flow's route stage does. R019
+DRC markers cluster between x 255 and 275 um, and the stage's OpenROAD
+run does not set the router's options as the flow's route stage does. R019
 is worse than R018, so `make signoff` builds R018's database again, and
 the stage runs only under `make flow-eco` until it keeps the wires of
 unchanged nets and repairs slew on extracted parasitics.

@@ -39,8 +39,10 @@ wires that the GDS lacks. `make signoff` therefore builds the database of
 R018, without the ECO.
 
 Revisions B (rounding half to even) and C (sticky overload flag) exist as
-RTL, document and test patches that pass the testbench. Their ECO scripts
-on the routed database are not done.
+RTL, document and test patches that pass the testbench. Their ECO script
+edits a routed database (on that of R011, 256 cells for B, 6 over the
+limit of 250, and 224 for C), but neither revision has been routed or
+signed off.
 
 ## Targets and results
 
