@@ -100,9 +100,9 @@ figures are sign-off's, with extracted parasitics.
 - Three mutants survive, and the write buffer's depth rests on the worst
   order that the cycle model's search found, not on a proof
   (specification, section 10.6).
-- CI (`make ci` on a clean clone) took 28.6 to 31.6 minutes at commits
-  410f641, f0cc95b and 7130be1, each with a detailed route beside it,
-  against an aim of 20.
+- CI (`make ci` on a clean clone) took 26.2 minutes at commit 656fbb0
+  with no other run on the machine, and 28.6 to 31.6 minutes at 410f641,
+  f0cc95b and 7130be1 with other runs beside it, against an aim of 20.
 
 ## Building and testing
 
