@@ -81,7 +81,7 @@ $(eval $(call content_stamp,floorplan,$(SDC_REL) flow/config.mk $(addprefix flow
 $(eval $(call content_stamp,place,flow/config.mk $(addprefix flow/hooks/,$(PLACE_HOOKS))))
 $(eval $(call content_stamp,cts,$(SDC_REL) flow/config.mk $(addprefix flow/hooks/,$(CTS_HOOKS))))
 $(eval $(call content_stamp,route,flow/config.mk $(addprefix flow/hooks/,$(ROUTE_HOOKS))))
-$(eval $(call content_stamp,eco,flow/config.mk flow/eco_timing.tcl flow/hooks/padding.tcl))
+$(eval $(call content_stamp,eco,flow/config.mk flow/eco_extract.tcl flow/eco_timing.tcl flow/hooks/padding.tcl))
 $(eval $(call content_stamp,final,flow/config.mk $(addprefix flow/hooks/,$(FINAL_HOOKS))))
 
 views: $(VIEWS)
@@ -126,18 +126,19 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" do-route
 	rm -f $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb
-	cp $< $@
-
-# The timing ECO repairs the routed database on extracted parasitics and
-# writes 5_4_eco.odb. Its detailed route routes every net again, and on the
-# database of R018 it left new slew and capacitance misses and wires that
-# the GDS lacks (run R019), so the final stage reads the routed database.
+# The ECO stage repairs the routed database on extracted parasitics and
+# routes again only the nets that it changed. The final stage reads its
+# database.
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
-	rm -f $@
+	rm -f $@ $(RESULTS)/5_route.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb
+	cp $< $@
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" do-finish do-gds
