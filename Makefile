@@ -391,3 +391,79 @@ eco-final:
 eco-count:
 	cd $(PROJECT_DIR) && COUNT_BASE=$(BASE_DIR)/6_final.odb COUNT_ECO=$(ECO_RESULTS)/6_final.odb \
 	  openroad -no_init -no_splash -exit tools/count_eco_cells.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each revision's views are written into build/handoff/REV from the final
+# stage of its own flow variant, or from HANDOFF_SOURCE, a folder that holds
+# 6_final.odb and 6_final.gds. Nothing is rebuilt here, so a missing input
+# stops the target. The stage's 6_final.sdc is not read, because it holds
+# the flow's mode with the scan controls free. The mode SDCs come from the
+# project's constraints with SIGNOFF_MODE set, as sign-off builds them.
+HANDOFF_SOURCE_A := $(FLOW_WORK)/results/asap7/arequipa_agc/base
+HANDOFF_SOURCE_B := $(FLOW_WORK)/results/asap7/arequipa_agc/eco_b
+HANDOFF_SOURCE_C := $(FLOW_WORK)/results/asap7/arequipa_agc/eco_c
+HANDOFF_SOURCE   ?= $(HANDOFF_SOURCE_$(REV))
+HANDOFF_DIR      := $(BUILD)/handoff/$(REV)
+HANDOFF_CORNERS  := slow typical fast
+HANDOFF_MODES    := func shift
+HANDOFF_CORES    ?= 3
+HANDOFF_VARIANT  := handoff_$(shell echo $(REV) | tr A-Z a-z)
+HANDOFF_OBJECTS  := $(FLOW_WORK)/objects/asap7/arequipa_agc/$(HANDOFF_VARIANT)
+HANDOFF_LOGS     := $(FLOW_WORK)/logs/asap7/arequipa_agc/$(HANDOFF_VARIANT)
+
+HANDOFF_ORFS = HANDOFF_ODB=$(HANDOFF_SOURCE)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+               $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+               WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(HANDOFF_VARIANT) NUM_CORES=$(HANDOFF_CORES)
+
+HANDOFF_FILES := arequipa_agc.gds arequipa_agc.lef arequipa_agc.v \
+                 $(foreach corner,$(HANDOFF_CORNERS),arequipa_agc_$(corner).lib arequipa_agc_$(corner).spef) \
+                 $(foreach mode,$(HANDOFF_MODES),arequipa_agc_$(mode).sdc)
+
+.PHONY: handoff handoff-inputs handoff-all
+
+handoff-inputs:
+	@test -n "$(HANDOFF_SOURCE_$(REV))" || { echo "handoff: REV must be A, B or C"; exit 1; }
+	@status=0; for file in 6_final.odb 6_final.gds; do \
+	  test -s $(HANDOFF_SOURCE)/$$file || { echo "handoff: revision $(REV) lacks $(HANDOFF_SOURCE)/$$file"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "handoff: build the final stage of revision $(REV) first, or name its folder in HANDOFF_SOURCE"; fi; \
+	exit $$status
+
+# Every session is an OpenROAD run of its own: the layout first, then one
+# for each corner's model, then one for each mode's constraints. The models
+# are written from a copy of the constraints without set_driving_cell,
+# because write_timing_model adds the clock port's driver to every arc.
+handoff: handoff-inputs $(VIEWS)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_OBJECTS)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_OBJECTS)
+	cp $(HANDOFF_SOURCE)/6_final.gds $(HANDOFF_DIR)/arequipa_agc.gds
+
+	$(HANDOFF_ORFS) RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff/layout.tcl RUN_LOG_NAME_STEM=layout run
+
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $(SDC) > $(HANDOFF_OBJECTS)/model.sdc
+	! grep -n set_driving_cell $(HANDOFF_OBJECTS)/model.sdc
+	@set -e; for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_OBJECTS)/model.sdc $(HANDOFF_ORFS) \
+	    RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff/timing_model.tcl RUN_LOG_NAME_STEM=model_$$corner run; \
+	done
+
+	@set -e; for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(SDC) $(HANDOFF_ORFS) \
+	    RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff/mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode run; \
+	done
+
+	@status=0; for file in $(HANDOFF_FILES); do \
+	  test -s $(HANDOFF_DIR)/$$file || { echo "handoff: $(HANDOFF_DIR)/$$file was not written"; status=1; }; \
+	done; exit $$status
+	@echo "handoff: revision $(REV) written to $(HANDOFF_DIR), logs in $(HANDOFF_LOGS)"
+
+# Every revision is tried, and the target fails after the last one if any
+# of them failed.
+handoff-all:
+	@status=0; for revision in A B C; do \
+	  $(MAKE) --no-print-directory handoff REV=$$revision || status=1; \
+	done; exit $$status
