@@ -19,7 +19,8 @@ Document                                               Content
                                                        and verification plan
 `arequipa-agc interface <interface.rst>`_              ports, stream protocol, register map and the
                                                        outcome where requests meet
-`arequipa-agc integration notes <integration.rst>`_    pins, port budgets, reset and software
-                                                       sequences, power feed, scan and hand-off views
+`arequipa-agc integration notes <integration.rst>`_    hand-off views, figures, pins, port budgets,
+                                                       clocks and resets, power, registers by
+                                                       revision, software sequences and scan
 `arequipa-agc design review <design_review.rst>`_      review cases with their fixes and coverage
 =====================================================  ================================================

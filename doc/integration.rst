@@ -1,170 +1,343 @@
 ..
    ===========================================================================
-   integration.rst : integration notes for the chip team
+   integration.rst : hand-off views and integration data sheet
    ===========================================================================
 
-==================================
+==============================
 arequipa-agc integration notes
-==================================
+==============================
 
-arequipa-agc is a hard block of about 600 x 120 um that stands between the
+arequipa-agc is a hard block with a 5:1 outline that stands between the
 channelizer to the north and the transmit combiner to the south. It takes
 the channelizer stream on its north edge, returns the combiner stream on
-its south edge, and is configured over AHB-Lite from the west. The block's
+its south edge, and is configured over AHB-Lite from the west. Its
 function, ports and registers are given in *arequipa-agc specification*
-and *arequipa-agc interface*. Sizes below follow the specification, section
-6, and are planned until the first layout is built.
+and *arequipa-agc interface*. The chip takes the block as a set of
+hand-off views, which `make handoff` builds from the routed database of
+each revision.
 
-1. Pins
-=======
+1. Hand-off views
+=================
 
-The pins are placed by edge as listed below. The LEF view of the build
-gives their exact positions.
+1.1 Views
+---------
 
-=======  ====================================  ======  ===============================================
-Edge     Ports                                 Count   Position
-=======  ====================================  ======  ===============================================
-north    in_valid, in_ready, in_chan[4:0],     39      above u_input, near the centre of the edge
-         in_i[15:0], in_q[15:0]                        (x about 230 to 270 um)
-south    out_valid, out_ready, out_chan[4:0],  39      at the east end, below u_interpolator
+The views of a revision are listed below. CORNER stands for slow (SS,
+0.63 V, 100 C), typical (TT, 0.70 V) or fast (FF, 0.77 V), and MODE for
+func or shift.
+
+==========================  ========================================  =================================
+File                        Content                                   Use at the chip level
+==========================  ========================================  =================================
+arequipa_agc.gds            layout of the block                       merge into the chip's GDS
+arequipa_agc.lef            abstract with the outline, 188 signal     placement and routing
+                            pins, the VDD and VSS straps on M9 and
+                            obstructions on M1 to M9
+arequipa_agc_CORNER.lib     timing model of the func mode             chip timing with the block as
+                                                                      one cell
+arequipa_agc.v              gate-level netlist with scan, without     flat timing, gate-level
+                            taps, fill and decap cells                simulation, LVS
+arequipa_agc_CORNER.spef    extracted parasitics                      flat timing with the netlist
+arequipa_agc_MODE.sdc       constraints of the mode, written flat     timing of the block from its
+                                                                      netlist and SPEF
+==========================  ========================================  =================================
+
+The 21 SRAMs stand in the GDS as empty cells of the fakeram names,
+because the platform's fakeram macros have no layout. The chip must
+replace them with the real memories' layout before its own DRC and LVS.
+
+Each Liberty model is written in an OpenROAD session that has only its
+own corner loaded, because with several corners loaded the fast model took
+the slow corner's clock-to-output and would hide hold misses at the chip
+level. The model is written from the extracted parasitics and the func
+mode's constraints without set_driving_cell, since the model would
+otherwise add the clock port driver's delay to every arc. The arcs
+therefore start at the block's pins, and the chip times its own drivers
+and loads. The clock insertion delay is inside every arc, and each model
+also gives it as the clock tree path of its clock pins
+(max_clock_tree_path and min_clock_tree_path), to which the chip balances
+its own tree (section 4.1). Shift timing at the chip level uses the
+netlist, the SPEF and the shift SDC, since the models hold the func mode
+only.
+
+The three SPEF files hold one extraction with the platform's rules, which
+have a single process corner. Every slash inside a name is escaped, so the
+SPEF reads against the netlist with '/' as the hierarchy divider. The
+models and the mode SDCs are written from this netlist and SPEF, so they
+describe exactly the views that the chip receives.
+
+The SDC of a mode is the block's own constraints with the mode set as
+sign-off sets it: the case analysis of scan_enable and scan_mode, the
+clock periods and the port budgets of section 3.2. Each budget refers to
+the clock pin of the register nearest the mean clock arrival
+(-reference_pin), chosen with all three corners loaded.
+
+1.2 Building
+------------
+
+`make handoff REV=A` (or B, or C) writes the views of a revision into
+build/handoff/A (or B, or C). `make handoff-all` tries all three
+revisions and fails if any of them fails. The sources are listed below.
+
+========  ===================================  =======================================
+Revision  Source                               State
+========  ===================================  =======================================
+A         final stage of the base flow         routed (run R018), not signed off
+B         final stage of the eco_b variant,    no routed database, so its views
+          made by `make eco REV=B`             cannot be built
+C         final stage of the eco_c variant,    no routed database, so its views
+          made by `make eco REV=C`             cannot be built
+========  ===================================  =======================================
+
+The target reads 6_final.odb and 6_final.gds of the source, and stops
+with the name of any file that is missing. HANDOFF_SOURCE names another
+folder that holds these two files. Every session runs at 3 threads, and
+the whole target takes about 7 minutes.
+
+The views have so far been built only from the sign-off copy of the
+database of run R019, as a trial of the target. Its LEF and Liberty models
+were read back in a fresh OpenROAD session, and its netlist, SPEF and func
+SDC gave the same setup slack at SS as that run's sign-off. The views of
+the database of run R018, which `make signoff` builds, have not been
+built.
+
+2. Figures
+==========
+
+The figures below are those of revision A, measured by sign-off on the
+routed database with extracted parasitics unless they are marked as
+estimates. Each names its run.
+
+======================================  ==============================================  =======
+Figure                                  Value                                           Run
+======================================  ==============================================  =======
+Core and die                            618.19 x 123.66 um, 620.35 x 125.82 um          R018
+Cells, SLVT share                       80,917 cells, 8.5% SLVT                         R018
+Scan flip-flops, chains                 10,872 in 8 chains, 1,557 bits shifted          R018
+                                        through each
+Setup at SS, func                       -13.2 ps on 12 of 24,398 endpoints, TNS         R018
+                                        -0.09 ns
+Setup at TT and FF, func                +48.6 ps, +68.7 ps                              R018
+Setup at SS, shift                      +152.7 ps                                       R018
+Hold in func at SS, TT and FF           +30.1 ps, +22.8 ps, +2.7 ps                     R018
+Hold in shift at SS, TT and FF          -98.7 ps, -86.0 ps, -78.6 ps, core_rst_n        R018
+                                        into the reset synchronizer
+core_clk insertion delay at SS          438.3 ps mean, 368 to 557 ps                    R018
+Port-register skew at SS                22.0 ps (core_clk), 16.1 ps (fab_clk)           R018
+Clock-pin slew at TT                    70.0 ps on 9 of 10,882 pins                     R018
+Worst data slew at SS                   318.1 ps of 320 ps                              R018
+Static IR drop at TT                    VDD 3.0096% (21.1 mV), VSS 2.519% (estimate)    R018
+Power on the workload at TT             119.4 mW (estimate)                             R018
+======================================  ==============================================  =======
+
+3. Pins and port timing
+=======================
+
+3.1 Pins
+--------
+
+The pins are placed by edge as listed below. The LEF view gives their
+exact positions. North and south pins are on M5, and west pins alternate
+between M4 and M6 at a 0.5 um pitch.
+
+=======  ====================================  =====  ==========================================
+Edge     Ports                                 Pins   Position
+=======  ====================================  =====  ==========================================
+north    in_valid, in_ready, in_chan[4:0],     39     above u_input, near the centre of the edge
+         in_i[15:0], in_q[15:0]
+south    out_valid, out_ready, out_chan[4:0],  39     at the east end, below u_interpolator
          out_i[15:0], out_q[15:0]
-west     ahb_* (AHB-Lite)                      88      west edge, at a 0.5 um pitch on M4 and M6
-west     core_clk, core_rst_n, fab_clk,        4       west edge, core_clk in the south part where the
-         fab_rst_n                                     clock trunk starts
-west     scan_enable, scan_mode,               18      west edge
+west     ahb_* (AHB-Lite)                      88     west edge
+west     core_clk, core_rst_n, fab_clk,        4      west edge, core_clk in the south band
+         fab_rst_n                                    where the clock tree starts
+west     scan_enable, scan_mode,               18     west edge
          scan_in[7:0], scan_out[7:0]
-=======  ====================================  ======  ===============================================
+=======  ====================================  =====  ==========================================
 
-North and south pins are on M5. The channelizer and combiner abut the
-block, so their stream registers should stand close to these pins.
+The channelizer and the combiner abut the block, so their stream
+registers should stand close to its north and south pins.
 
-2. Port timing
-==============
-
-2.1 Budgets
+3.2 Budgets
 -----------
 
 The block takes the share of each cycle given below, and the rest belongs
 to the neighbour. Each budget is an input or output delay counted from the
-mean clock arrival at the block's port registers. For an input it is the
-time that the neighbour may use from its clock edge to the block's pin,
-and for an output the time that the neighbour needs from the pin to its
-own register.
+mean clock arrival at the block's registers. For an input it is the time
+that the neighbour may use from its clock edge to the block's pin, and for
+an output the time that the neighbour needs from the pin to its own
+register. Every minimum delay is 0.
 
-=====================  ===========  =============  =============  ===============
-Interface              Clock        Input delay    Output delay   Mode
-=====================  ===========  =============  =============  ===============
-channelizer stream     core_clk     376 ps         376 ps         func
-combiner stream        core_clk     330 ps         330 ps         func
-AHB-Lite, fab_rst_n    fab_clk      2.0 ns         2.0 ns         func
-all data ports         both         4.0 ns         4.0 ns         shift (10 ns)
-scan ports             none         static         static         func
-core_rst_n             none         asynchronous                  both
-=====================  ===========  =============  =============  ===============
+=====================  ========  ===========  ============  =====
+Interface              Clock     Input delay  Output delay  Mode
+=====================  ========  ===========  ============  =====
+channelizer stream     core_clk  376 ps       376 ps        func
+combiner stream        core_clk  330 ps       330 ps        func
+AHB-Lite, fab_rst_n    fab_clk   2.0 ns       2.0 ns        func
+every port but clocks  both      4.0 ns       4.0 ns        shift
+=====================  ========  ===========  ============  =====
 
-The ready signals take the budget of their own stream. Every stream and
-AHB-Lite output comes straight from a flip-flop, and every such input
-reaches a flip-flop through at most a few gates.
+in_ready takes the budget of the channelizer stream and out_ready that of
+the combiner stream. Every stream and AHB-Lite output comes straight from
+a flip-flop, and every such input reaches a flip-flop through a few gates.
+In func mode scan_in and scan_out are static and core_rst_n is
+asynchronous, so each is bounded by one core period (941 ps) without clock
+latency and has no hold check. scan_enable and scan_mode are constant in
+both modes.
 
-2.2 Drivers and loads
+3.3 Drivers and loads
 ---------------------
 
-The block's timing assumes the drivers and loads below. A stronger load or
-a weaker driver at the chip level must be checked against the block's
-Liberty view.
+Sign-off assumes the drivers and loads below. The Liberty models carry no
+driver, so a weaker driver or a heavier load at the chip level is timed
+against the models directly.
 
-==================  ==========================================
+==================  =============================
 Item                Assumed
-==================  ==========================================
-every input         driven by BUFx4_ASAP7_75t_L, clocks too
-stream outputs      10 fF
-AHB-Lite outputs    20 fF, for the route to the fabric
+==================  =============================
+every input         driven by BUFx4_ASAP7_75t_L
+AHB-Lite outputs    20 fF
 other outputs       10 fF
-==================  ==========================================
+==================  =============================
 
-2.3 Clocks
+4. Clocks and resets
+====================
+
+4.1 Clocks
 ----------
 
-core_clk runs at 1.0625 GHz (0.941 ns) and fab_clk at 250 MHz, and the two
-are asynchronous to each other. The duty cycle of core_clk must stay within
-50% +/- 5% at the block's pin, because the macro input registers use its
-falling edge. The block's budgets count from the mean arrival inside the
-block, so the chip balances its own tree to the block's insertion delay,
-which the Liberty view gives. The plan holds that delay to 400 ps at SS.
+The two clocks are asynchronous to each other. Their periods and
+uncertainties are listed below.
 
-3. Streams
-==========
+=========  =========  ========  =============  ===========  ==========
+Clock      Func       Shift     Setup          Hold         Duty cycle
+                                uncertainty    uncertainty
+=========  =========  ========  =============  ===========  ==========
+core_clk   0.941 ns   10 ns     28 ps          8 ps         50% +/- 5%
+fab_clk    4.0 ns     10 ns     28 ps          8 ps
+=========  =========  ========  =============  ===========  ==========
 
-3.1 Channelizer stream and frame order
---------------------------------------
+The macro input registers use the falling edge of core_clk, so the duty
+cycle must stay within its limit at the block's pin, and half-cycle paths
+carry 75 ps of setup uncertainty. The chip balances its own tree to the
+block's insertion delay, which each corner's Liberty model gives. The
+plan holds that delay to 400 ps at SS, and section 2 gives the measured
+figure.
 
-The block filters 24 channels, tagged 0 to 23, at 3.2 Msps each. The full
-rate of 76.8 Msps is specified for frame order, in which every 24
-consecutive samples of these channels hold one sample of each channel in
-any order. In frame order at 76.8 Msps in_ready stays high once
-initialization has ended, so the channelizer needs no buffer for the block.
-Samples that wait for a decimation job are held in the block's write
-buffer. Orders that are not frame orders, such as bursts of one channel,
-fill that buffer and are then accepted at a lower rate, and they are
-processed correctly.
+4.2 Resets
+----------
 
-Samples tagged 24 to 31 are accepted whenever in_ready is high, never make
-it fall, and are discarded. They produce no output, and the carriers that
-the channelizer sends on those tags must be served elsewhere in the chip.
-Each one sets STATUS.CHAN_DROP, which software can poll to find a
-channelizer that is configured for more carriers than the block serves.
+The two resets are independent, and both clocks must run while either is
+asserted. Their minimum lengths are listed below.
 
-3.2 Combiner stream and output pacing
--------------------------------------
+===========  =====================================  ==========================
+Reset        Timing                                 Minimum length
+===========  =====================================  ==========================
+core_rst_n   asynchronous, low active, released     16 ns (16 core_clk and
+             through the block's synchronizer       4 fab_clk cycles)
+fab_rst_n    AHB-Lite HRESETn, low active,          2 fab_clk cycles
+             released synchronously to fab_clk
+===========  =====================================  ==========================
 
-Outputs are paced by the channelizer stream. In frame order each channel
-emits one output for every 24 input samples of channels 0 to 23, at its
-own 3.2 Msps, and the 16 phases of a narrowband sample are spread over the
-16 frames that form the next narrowband sample. Samples tagged 24 to 31
-do not count toward these frames. out_valid stays high with the same sample until
+At power-up both resets are asserted with both clocks running and may be
+released in either order. After core_rst_n rises the block initializes
+its history and state memories, in_ready rises at most 262 core cycles
+later, and AHB-Lite accesses end with ERROR until then. A transfer in the
+first fab_clk cycle after fab_rst_n rises is served. A reset of one domain
+leaves the other domain's registers unchanged, and the registers written
+over AHB-Lite return to their reset values on a core reset.
+
+5. Power
+========
+
+The block is fed over its M9 straps (1.6 um wide, a VDD and VSS pair every
+20 um), which are its VDD and VSS pins in the LEF view. The chip connects
+its bumps or its upper grid to them. M8 and M9 carry the block's power
+meshes, and the abstract blocks every layer, so chip signals do not route
+across the block.
+
+The block's static IR drop is limited to 3% of the supply on each rail
+(21 mV of 0.70 V at TT), measured from its M9 pins at the workload's
+power with 93 mW counted for its 21 SRAMs (5 mW for each 256x128 macro
+and 2 mW for each smaller one). The drops at the chip and block levels
+add, so the chip must hold the drop from its supply to the block's M9
+pins to what remains of its own limit. Revision A misses the 3% on VDD by
+a small margin (section 2).
+
+6. Registers by revision
+========================
+
+Every revision keeps the ports, the pins, the floorplan and the layout of
+the register map. The revisions differ in the combiner samples and in the OVERLOAD register, as
+listed below.
+
+========  =============================================  ===============================
+Revision  Combiner samples                               OVERLOAD (0x0008)
+========  =============================================  ===============================
+A         gain-scaled sample truncated                   reserved, reads 0
+B         gain-scaled sample rounded half to even        reserved, reads 0
+C         as B                                           sticky record of the first
+                                                         channel whose gain reaches
+                                                         GAIN_LIMIT.FLOOR
+========  =============================================  ===============================
+
+STATUS is the same in every revision. Its fields and those of OVERLOAD in
+revision C are listed below.
+
+=========  =====  =============  ======  =====  ======================================
+Register   Bits   Field          Acc     Reset  Meaning
+=========  =====  =============  ======  =====  ======================================
+STATUS     0      PROTO_IDLE[0]  ro      0      prototype 0 is unused
+STATUS     1      PROTO_IDLE[1]  ro      1      prototype 1 is unused
+STATUS     2      CHAN_DROP      w1c     0      a sample tagged 24 to 31 was accepted
+                                                since the bit was last cleared
+OVERLOAD   0      VALID          w1c     0      a floor event occurred since the bit
+                                                was last cleared (revision C)
+OVERLOAD   12:8   CHAN           ro      0      channel of the first floor event,
+                                                0 while VALID is 0 (revision C)
+=========  =====  =============  ======  =====  ======================================
+
+A floor event is a gain update with CTRL.AGC_EN at 1 that gives the floor
+value. While VALID is 1, later floor events leave OVERLOAD unchanged. A
+core reset clears CHAN_DROP and OVERLOAD, and a fabric reset leaves both
+unchanged. A set and a clear in the same core cycle leave the bit set,
+and OVERLOAD then records the new channel. An empty record reads 0, as the reserved address of revisions A and B does,
+so software can poll OVERLOAD on every revision.
+
+7. Streams and software
+=======================
+
+7.1 Streams
+-----------
+
+The block filters 24 channels, tagged 0 to 23, at 3.2 Msps each. In frame
+order, where every 24 consecutive samples of these channels hold one
+sample of each channel in any order, in_ready stays high at the full rate
+of 76.8 Msps once initialization has ended, so the channelizer needs no
+buffer for the block. Other orders fill the block's write buffer and are
+then accepted at a lower rate, and they are processed correctly. Samples
+tagged 24 to 31 are accepted whenever in_ready is high, never make it
+fall, produce no output and set STATUS.CHAN_DROP. The carriers on those
+tags must be served elsewhere in the chip.
+
+In frame order each channel emits one output for every 24 input samples
+of channels 0 to 23. out_valid stays high with the same sample until
 out_ready takes it. When the channelizer stops, each channel keeps its
 remaining phases until input resumes, so the combiner should not expect
 the block to drain by itself. A combiner that is never ready stops the
 interpolator, then the decimator and then in_ready, and nothing is lost.
 
-4. Resets
-=========
-
-The two resets are independent. Their minimum lengths are those of the
-specification, section 5.2 (16 ns for core_rst_n and two fab_clk cycles for
-fab_rst_n), and both clocks must run while either reset is asserted.
-core_rst_n may be asserted and released at any time, and the block
-synchronizes its release. fab_rst_n is the AHB-Lite HRESETn and must be
-released synchronously to fab_clk.
-
-At power-up both resets are asserted with both clocks running and may be
-released in either order. After core_rst_n rises the block initializes its
-history and state memories, in_ready rises at most 262 core cycles later,
-and AHB-Lite accesses end with ERROR until then. A transfer in the first
-fab_clk cycle after fab_rst_n rises is served. A reset of one domain alone
-leaves the other domain's registers unchanged, and the registers written
-over AHB-Lite return to their reset values on a core reset.
-
-5. Software
-===========
-
-5.1 Loading coefficients
-------------------------
+7.2 Coefficients
+----------------
 
 The coefficient memories are not initialized and keep their contents
 through a core reset. After power-up, software loads both prototypes
 before the channelizer starts the stream. Each 64-bit coefficient word
 takes two AHB-Lite writes, the low half (address bit 2 clear) first and
-then the high half, which writes the whole word. The layout of the DCOEF
-and ICOEF windows is given in the interface document, section 3.3. A value
-of 0x8000 is stored as 0x8001.
+then the high half, which writes the whole word. A value of 0x8000 is
+stored as 0x8001.
 
-5.2 Switching prototypes
-------------------------
-
-Each channel selects its prototype by its bit of PROTO_SEL. A change takes
-effect with the next decimation job of that channel, and every narrowband
-sample keeps the prototype that its job started with. To change the
+Each channel selects its prototype by its bit of PROTO_SEL, and a change
+takes effect with the next decimation job of that channel. To change the
 coefficients of a prototype that channels use, software takes these steps:
 
 1. loads the new coefficients into the other prototype, if it is not
@@ -173,34 +346,7 @@ coefficients of a prototype that channels use, software takes these steps:
 3. waits until STATUS.PROTO_IDLE of the old prototype reads 1,
 4. loads the old prototype, and switches the channels back if required.
 
-Coefficient writes to a prototype in use are accepted, but the outputs
-that read the words while they change may use a mix of old and new values.
-
-5.3 Dropped carriers
---------------------
-
-STATUS.CHAN_DROP (bit 2) is set when a sample tagged 24 to 31 arrives and
-stays set. Software clears it by writing 1 to bit 2 of STATUS. The other
-STATUS bits are read-only, so the clearing write needs no read before it.
-If a tagged sample arrives in the cycle of the clear, the bit stays set.
-A core reset also clears it.
-
-6. Power
-========
-
-The block is fed over its M9 straps, which are its VDD and VSS pins, and
-the chip connects its bumps or its upper grid to them. M8 and M9 carry the
-block's power meshes, so chip signals do not route across the block.
-
-The block's static IR drop is held to 3% of the supply on each rail,
-measured from its M9 pins at its workload power, with 93 mW counted for
-its 21 SRAM macros. The drops at the chip and block levels add, so this 3%
-is part of the chip's budget, and the chip must hold the drop from its
-supply to the block's M9 pins to what remains of its own limit. The
-logic's power is to be measured on the workload run and given with the
-hand-off views.
-
-7. Scan
+8. Scan
 =======
 
 Scan is full, in 8 chains. Chain 0 (scan_in[0] to scan_out[0]) holds the
@@ -208,27 +354,25 @@ fab_clk registers, and chains 1 to 7 hold the core_clk registers, so no
 chain crosses a clock. Shift runs at 100 MHz on both clocks with
 scan_enable and scan_mode at 1, and in func mode both are held at 0. In
 scan_mode core_rst_n drives the core reset directly, without its
-synchronizer. Clock gates are held open by scan_enable. Falling-edge
-flip-flops stand ahead of rising-edge ones in each chain. The length of
-each chain is set when the chains are stitched after placement and is
-reported with the hand-off views.
+synchronizer. Clock gates are held open by scan_enable, and falling-edge
+flip-flops stand ahead of rising-edge ones in each chain.
 
-8. Hand-off views
-=================
+9. Typical-only SRAM views
+==========================
 
-The hand-off views are produced by make from the routed database of a
-clean checkout, and none has been built yet. They are listed below. Their timing rests on typical-only SRAM
-views with a 10% derate, so the SRAM paths in them are estimates.
+The fakeram Liberty views have only a typical corner. Sign-off and the
+hand-off sessions read the same typical view at every corner, with a 10%
+derate on the macro arcs (0.90 early, 1.10 late). The following rest on
+these views and are estimates:
 
-=========  ====================================================
-View       Content
-=========  ====================================================
-GDS        full layout, macros included
-LEF        abstract with pins, obstructions and the M9 supply
-           pins
-Liberty    timing model at SS, TT and FF, each written in a
-           session of its own
-netlist    final gate-level Verilog, scan included
-SPEF       extracted parasitics at each corner
-SDC        constraints of the func and shift modes
-=========  ====================================================
+- setup and hold of paths that start or end at an SRAM pin, at SS and FF,
+- the load of the SRAM clock and input pins on the clock tree and nets at
+  SS and FF, and with it part of the insertion delay that the Liberty
+  models give,
+- the power and the IR drop of section 2, whose SRAM share is the
+  specification's allowance of 5 or 2 mW for each macro rather than a
+  figure of the views.
+
+No port arc of the Liberty models passes through an SRAM, because every
+stream and AHB-Lite output comes straight from a flip-flop and every
+input ends at a flip-flop.
