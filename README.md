@@ -100,6 +100,10 @@ figures are sign-off's, with extracted parasitics.
 - Three mutants survive, and the write buffer's depth rests on the worst
   order that the cycle model's search found, not on a proof
   (specification, section 10.6).
+- The hand-off views (`make handoff`) have been built only from the
+  sign-off copy of R019's database, as a trial. Those of R018's database
+  and of revisions B and C are not built, since B and C have no routed
+  database.
 - CI (`make ci` on a clean clone) took 26.2 minutes at commit 656fbb0
   with no other run on the machine, and 28.6 to 31.6 minutes at 410f641,
   f0cc95b and 7130be1 with other runs beside it, against an aim of 20.
@@ -149,6 +153,15 @@ Other targets:
   resized and moved, and fails above 250.
 - `signoff run signoff/arequipa_agc_b.toml` (and `_c`): sign-off of a
   revision after `make eco-design REV=B`, which writes its design file.
+- `make handoff REV=A` (or `B`, `C`): the hand-off views of a revision in
+  build/handoff/A (or B, C). They are the GDS, a LEF abstract, a Liberty
+  model at the slow, typical and fast corners, the netlist, SPEF at each
+  corner and the SDC of the func and shift modes. Each model and each
+  mode is written in an OpenROAD session of its own. The target reads the
+  final stage of the revision's flow variant (base, eco_b or eco_c), or
+  the folder that HANDOFF_SOURCE names, and stops when a file is missing.
+  `make handoff-all` tries all three revisions and fails if any of them
+  fails. *arequipa-agc integration notes* describe the views.
 
 build/ is the output folder and is not committed.
 
@@ -163,12 +176,12 @@ platform of OpenROAD-flow-scripts.
 
 | Folder | Contents |
 | --- | --- |
-| doc/ | specification, interface, integration notes, design review |
+| doc/ | specification, interface, integration notes with the hand-off views, design review |
 | rtl/ | RTL, one module per file |
 | tb/ | testbench and behavioural macro models |
 | model/ | bit-exact reference model and vector generator |
 | tests/cases/ | generated test vectors |
-| flow/ | constraints, flow settings and hooks |
+| flow/ | constraints, flow settings, hooks, ECO and hand-off scripts |
 | eco/ | RTL, document and test patches of revisions B and C |
 | tools/ | run-time macro views, cell count, floorplan and clock checks |
 | signoff/ | sign-off configuration, locked limits and open items |
