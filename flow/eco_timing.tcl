@@ -205,19 +205,123 @@ dict for {name record} $placed_before {
 }
 utl::info FLW 950 "eco_timing: $changed_cells cells added, resized or moved, $removed_cells removed, [dict size $changed_nets] nets routed again"
 
-dict for {name net} $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# The router keeps no access points for pins that old wires already reach.
+# Cells next to a changed cell get new ones, so the nets of their pins are
+# routed again as well.
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $now} {
+    set box [$inst getBBox]
+    lappend changed_boxes [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - $dbu / 2}] \
+      [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + $dbu / 2}]]
   }
 }
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach area $changed_boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
+          dict set changed_nets [$net getName] $net
+          incr neighbour_nets
+        }
+      }
+      break
+    }
+  }
+}
+utl::info FLW 956 "eco_timing: $neighbour_nets nets of neighbouring cells routed again"
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+destroy_wires [dict values $changed_nets]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# ---- Detailed route and fill
+# ---- Detailed route
 # The router's options are the route stage's. Nets that kept their wires
-# count as routed, and its first passes route only the others.
+# count as routed. Its third pass rips up old wires near violations, and it
+# stopped there with DRT-1231 on a pin that the old wires reach. So the
+# route runs first for two passes, and the nets of the violations left are
+# then routed again from their guides. A pin named in DRT-1231 has its
+# cell's nets routed again, and the route starts over, at most three times.
+proc route_with_retries {log_file args} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {detailed_route {*}$args} message]} {
+      return
+    }
+    if {$attempt == 4 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set channel [open $log_file]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [[ord::get_db_block] findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco_timing: no cell for pin $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+    utl::warn FLW 958 "eco_timing: route stopped on a pin without access, [llength $nets] nets routed again"
+    destroy_wires $nets
+  }
+}
+
+proc violation_nets {report_file} {
+  set nets [dict create]
+  if {![file exists $report_file]} {
+    return {}
+  }
+  set channel [open $report_file]
+  foreach line [split [read $channel] "\n"] {
+    foreach token [regexp -all -inline {net:\S+} $line] {
+      set net_name [string range $token 4 end]
+      set net [[ord::get_db_block] findNet $net_name]
+      if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {\\ {}} $net_name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $channel
+  return [dict values $nets]
+}
+
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+set log_file $::env(LOG_DIR)/5_4_eco.log
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+file delete -force $drc_report
+route_with_retries $log_file -output_drc $drc_report \
+  -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 1 -verbose 1
+
+set open_nets [violation_nets $drc_report]
+utl::info FLW 957 "eco_timing: [llength $open_nets] nets with violations after two passes routed again"
+destroy_wires $open_nets
+route_with_retries $log_file -output_drc $drc_report \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 -verbose 1
+
+# ---- Fill
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
