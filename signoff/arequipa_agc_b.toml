@@ -32,8 +32,8 @@ gds   = "build/flow/results/asap7/arequipa_agc/eco_b/6_final.gds"
 [frozen]
 start  = "$base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_gain.exact_half$_DFF_P_", "u_gain.low_nibble_zero$_DFF_P_"]
-reason = "the two registers of the rounding tie test join existing clock leaves as new sinks"
+except = ["u_gain.round_up_q$_DFF_P_", "u_gain.low_nibble_set$_DFF_P_"]
+reason = "the two registers of the round bit join existing clock leaves as new sinks"
 
 # ----------------------------------------------------------------------------
 # Modes

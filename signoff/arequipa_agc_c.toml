@@ -34,11 +34,11 @@ gds   = "build/flow/results/asap7/arequipa_agc/eco_c/6_final.gds"
 start  = "$base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = [
-  "u_gain.exact_half$_DFF_P_",
-  "u_gain.low_nibble_zero$_DFF_P_",
+  "u_gain.round_up_q$_DFF_P_",
+  "u_gain.low_nibble_set$_DFF_P_",
   "u_gain.overload_chan*",
 ]
-reason = "the registers of the rounding tie test and of the overload record join existing clock leaves as new sinks"
+reason = "the registers of the round bit and of the overload record join existing clock leaves as new sinks"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -23,7 +23,7 @@ index 35e8182..da0161a 100644
 +
 +This document describes revision B.
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 17783eb..3c45ec7 100644
+index f0ac055..e222263 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -59,6 +59,24 @@ estimate of about 50,000. The plan (section 1.1) then chose three taps and
@@ -96,24 +96,29 @@ index 17783eb..3c45ec7 100644
  
      a  = min(max(abs(y'_I), abs(y'_Q)), 2^24 - 1)
      d' = d + (((a << 8) - d) >>> DETECT)      (33-bit signed difference)
-@@ -296,6 +346,16 @@ cycles after the read. Narrowband samples of one channel are at least one
+@@ -296,6 +346,21 @@ cycles after the read. Narrowband samples of one channel are at least one
  job (171 cycles) apart, so the gain written for sample m always scales
  sample m + 1.
  
-+The rounding of section 2.3 costs no adder. The product's carry-save rows
-+take 2^11 in the empty low bits of the top row, so the product register
-+holds p + 2^11 and the shift rounds half up. When the 12 low bits of
-+p + 2^11 are zero, p was an exact half, and bit 0 of the shifted value is
-+cleared, which turns an odd result into the even one below it. The zero
-+test is made in two flags, one registered with the slices for bits 3:0,
-+which are those of the first slice, and one with the product for bits 11:4.
-+Synthesis therefore keeps no register for the low product bits, as in
-+revision A.
++The rounding of section 2.3 keeps the product adder and the saturation of
++revision A. The adder's sum bits 12:0, which revision A leaves unused, give
++the round bit r, and r is registered beside product_q (round_up_q), so no
++register holds the low product bits. Bits 3:0 of the product are bits 3:0
++of the first slice. Their zero test is registered with the slices
++(low_nibble_set), because a test of slice_q would keep three flip-flops
++that synthesis otherwise removes.
++
++r is added after saturation, to the 16-bit value sat16(p >>> 12). The
++addition is left out where p >>> 12 is below -32768, because the rounded
++value then saturates to -32768 as well, and where sat16(p >>> 12) is
++32767, because the rounded value is then 32767 or saturates to it. The
++result equals sat16(rne12(p)) for every product, and the increment is 16
++bits wide instead of 29.
 +
  3.6 Interpolation and output pacing
  -----------------------------------
  
-@@ -1222,6 +1282,27 @@ multiplier stages the arrays held 18.6 (interpolator) and 14.0
+@@ -1228,6 +1293,25 @@ multiplier stages the arrays held 18.6 (interpolator) and 14.0
  (decimator) thousand cells, counted with buffers. On these figures the
  plan chose three taps and 24 channels.
  
@@ -121,99 +126,94 @@ index 17783eb..3c45ec7 100644
 +register count is exact, but the logic count of a whole netlist moves by a
 +few hundred cells between runs on different RTL, in units that the change
 +does not touch as well, so it cannot show a change of a few cells. The
-+logic that the change adds was therefore also synthesized on its own, with
-+the flow's ABC script, libraries and excluded cells. The table compares
-+the revisions.
++table compares the revisions.
 +
 +===============================  ==========  ==========
 +Item                             Revision A  Revision B
 +===============================  ==========  ==========
 +registers                        10,915      10,917
-+logic cells, whole netlist       66,485      66,525
-+added cells, own synthesis                   9
++logic cells, whole netlist       66,485      66,571
 +added flip-flops                             2
 +===============================  ==========  ==========
 +
-+The 9 added cells of revision B include its 2 flip-flops. The constant
-+2^11 also changes the sum and the carry of the carry-save logic at bit 11,
-+which alters existing cells rather than adding any.
++The added flip-flops are round_up_q and low_nibble_set (section 3.5). The
++logic that revision B adds is the zero test of the adder's low sum bits
++and the 16-bit increment with its guard, beside the adder and the
++saturation of revision A.
 +
  Cells are LVT first, and SLVT is used only on paths that need it.
  
  9.4 Port budgets
 diff --git a/rtl/gain_loop.sv b/rtl/gain_loop.sv
-index 66fbd2a..9f0ae28 100644
+index 66fbd2a..b40644c 100644
 --- a/rtl/gain_loop.sv
 +++ b/rtl/gain_loop.sv
-@@ -376,10 +376,23 @@ module gain_loop (
+@@ -376,10 +376,16 @@ module gain_loop (
      end
    end
  
-+  logic [3:0][28:0] slice_sum;
-+  logic             low_nibble_zero;
++  logic low_nibble_set;
 +
-+  always_comb begin
-+    for (int k = 0; k < 4; k++) begin
-+      slice_sum[k] = slice_second[k][28:0] + slice_second[k][57:29];
-+    end
-+  end
-+
-+  // The rounding tie is tested in two flags that travel with the slices and
-+  // the product. A test of the registered product would keep 16 low-order
-+  // flip-flops that synthesis otherwise removes.
++  // Product bits 3:0 are bits 3:0 of the first slice. Their test is
++  // registered here, because a test of slice_q would keep three flip-flops
++  // that synthesis otherwise removes.
    always_ff @(posedge slice_clk) begin
      for (int k = 0; k < 4; k++) begin
--      slice_q[k] <= slice_second[k][28:0] + slice_second[k][57:29];
-+      slice_q[k] <= slice_sum[k];
+       slice_q[k] <= slice_second[k][28:0] + slice_second[k][57:29];
      end
-+    low_nibble_zero <= slice_sum[0][3:0] == 4'd0;
++    low_nibble_set <= (slice_second[0][3:0] + slice_second[0][32:29]) != 4'd0;
    end
  
    // Sum of the shifted slices
-@@ -387,16 +400,26 @@ module gain_loop (
-   logic [81:0]      product_first;
-   logic [81:0]      product_second;
- 
-+  // Half of the last kept place, 2^11, rides in the empty low bits of the
-+  // top row, so the rounding needs no adder of its own.
-   always_comb begin
-     for (int k = 0; k < 4; k++) begin
-       product_rows[k] = 41'(slice_q[k]) << (4 * k);
-     end
-+    product_rows[3][11] = 1'b1;
-     product_first  = compress41(product_rows[0], product_rows[1], product_rows[2]);
+@@ -395,8 +401,16 @@ module gain_loop (
      product_second = compress41(product_first[40:0], product_first[81:41], product_rows[3]);
    end
  
 +  logic [40:0] product_sum;
-+  logic        exact_half;
++  logic        round_up_q;
 +
 +  assign product_sum = product_second[40:0] + product_second[81:41];
 +
-+  // Bits 3:0 of the product are bits 3:0 of the first slice
++  // The round bit is taken from the adder's low sum bits here, so that no
++  // register holds them. product_q keeps the truncated bits of revision A.
    always_ff @(posedge product_clk) begin
 -    product_q <= product_second[40:0] + product_second[81:41];
 +    product_q  <= product_sum;
-+    exact_half <= low_nibble_zero && product_sum[11:4] == 8'd0;
++    round_up_q <= product_sum[11] && (product_sum[12] || product_sum[10:4] != 7'd0 || low_nibble_set);
    end
  
    // ---------------------------------------------------------------------------
-@@ -413,12 +436,16 @@ module gain_loop (
-     end
+@@ -414,18 +428,29 @@ module gain_loop (
    endfunction
  
-+  logic signed [28:0] rounded_up;
    logic signed [28:0] scaled;
++  logic signed [15:0] truncated;
++  logic               below_range;
++  logic               round_up;
++  logic signed [15:0] rounded;
    logic signed [15:0] z_i_q;
    logic signed [15:0] z_q_q;
  
 -  // Rounding point, truncation
 -  assign scaled = 29'(product_q >>> 12);
 +  // Rounding point, half to even
-+  // product_q holds p + 2^11, so the shift rounds half up. An exact half
-+  // leaves a zero remainder, and its odd result drops to the even one.
-+  assign rounded_up = 29'(product_q >>> 12);
-+  assign scaled     = {rounded_up[28:1], rounded_up[0] && !exact_half};
++  // The round bit is added after saturation, on 16 bits. It is dropped
++  // below -32768, where the rounded value still saturates, and at 32767,
++  // where it would wrap.
++  assign scaled      = 29'(product_q >>> 12);
++  assign truncated   = saturate16(scaled);
++  assign below_range = scaled < -29'sd32768;
++  assign round_up    = round_up_q && !below_range && truncated != 16'sh7FFF;
++  assign rounded     = truncated + 16'(round_up);
  
    always_ff @(posedge clk) begin
      if (step == SATURATE_I) begin
+-      z_i_q <= saturate16(scaled);
++      z_i_q <= rounded;
+     end
+     if (step == SATURATE_Q) begin
+-      z_q_q <= saturate16(scaled);
++      z_q_q <= rounded;
+     end
+   end
+ 

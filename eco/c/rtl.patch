@@ -82,7 +82,7 @@ index da0161a..5e72c01 100644
 -This document describes revision B.
 +This document describes revision C.
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 3c45ec7..1abfc30 100644
+index b5033b4..8bdb12e 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -73,9 +73,11 @@ Revision  Change                                           Sections
@@ -114,7 +114,7 @@ index 3c45ec7..1abfc30 100644
  takes effect at a sample boundary. One narrowband sample uses either all
  old or all new values of one register, and which sample first sees the new
  value is free.
-@@ -626,6 +635,46 @@ No other logic serves channels 24 to 31. Their memory words are written at
+@@ -631,6 +640,46 @@ No other logic serves channels 24 to 31. Their memory words are written at
  initialization and never read (section 4.1), PROTO_SEL has no bits for
  them, and the channel state registers have no addresses for them.
  
@@ -161,47 +161,54 @@ index 3c45ec7..1abfc30 100644
  4. Memories
  ===========
  
-@@ -1282,26 +1331,30 @@ multiplier stages the arrays held 18.6 (interpolator) and 14.0
+@@ -1293,24 +1342,32 @@ multiplier stages the arrays held 18.6 (interpolator) and 14.0
  (decimator) thousand cells, counted with buffers. On these figures the
  plan chose three taps and 24 channels.
  
 -Revision B was synthesized with the same settings (make eco-synth). Its
 -register count is exact, but the logic count of a whole netlist moves by a
-+Revisions B and C were synthesized with the same settings (make
-+eco-synth). Their register counts are exact, but the logic count of a whole netlist moves by a
- few hundred cells between runs on different RTL, in units that the change
- does not touch as well, so it cannot show a change of a few cells. The
--logic that the change adds was therefore also synthesized on its own, with
-+logic that each change adds was therefore also synthesized on its own, with
- the flow's ABC script, libraries and excluded cells. The table compares
--the revisions.
-+the revisions, and each change is counted against the revision before it.
- 
+-few hundred cells between runs on different RTL, in units that the change
+-does not touch as well, so it cannot show a change of a few cells. The
+-table compares the revisions.
+-
 -===============================  ==========  ==========
 -Item                             Revision A  Revision B
 -===============================  ==========  ==========
 -registers                        10,915      10,917
--logic cells, whole netlist       66,485      66,525
--added cells, own synthesis                   9
+-logic cells, whole netlist       66,485      66,571
 -added flip-flops                             2
 -===============================  ==========  ==========
+-
+-The added flip-flops are round_up_q and low_nibble_set (section 3.5). The
+-logic that revision B adds is the zero test of the adder's low sum bits
+-and the 16-bit increment with its guard, beside the adder and the
+-saturation of revision A.
++Revisions B and C were synthesized with the same settings (make
++eco-synth). Their register counts are exact, but the logic count of a
++whole netlist moves by a few hundred cells between runs on different RTL,
++in units that the change does not touch as well, so it cannot show a
++change of a few cells. The logic that revision C adds was therefore also
++synthesized on its own, with the flow's ABC script, libraries and excluded
++cells. The table compares the revisions, and each change is counted
++against the revision before it.
++
 +===============================  ==========  ==========  ==========
 +Item                             Revision A  Revision B  Revision C
 +===============================  ==========  ==========  ==========
 +registers                        10,915      10,917      10,922
-+logic cells, whole netlist       66,485      66,525      66,139
-+added cells, own synthesis                   9           53
++logic cells, whole netlist       66,485      66,571      66,195
++added cells, own synthesis                               53
 +added flip-flops                             2           5
 +===============================  ==========  ==========  ==========
- 
- The 9 added cells of revision B include its 2 flip-flops. The constant
- 2^11 also changes the sum and the carry of the carry-save logic at bit 11,
--which alters existing cells rather than adding any.
-+which alters existing cells rather than adding any. The 53 cells of
-+revision C include its 5 flip-flops. Most of the rest are the 16-bit
-+comparison of the new gain with FLOOR and the read and clear logic of
-+OVERLOAD in u_config. Neither count includes the repeaters that the ECO adds to the six
-+nets between u_gain and u_config, which cross most of the strip.
++
++The added flip-flops of revision B are round_up_q and low_nibble_set
++(section 3.5). The logic that revision B adds is the zero test of the
++adder's low sum bits and the 16-bit increment with its guard, beside the
++adder and the saturation of revision A. The 53 cells of revision C
++include its 5 flip-flops. Most of the rest are the 16-bit comparison of
++the new gain with FLOOR and the read and clear logic of OVERLOAD in
++u_config. The count does not include the repeaters that the ECO adds to
++the six nets between u_gain and u_config, which cross most of the strip.
  
  Cells are LVT first, and SLVT is used only on paths that need it.
  
@@ -237,7 +244,7 @@ index 4ebadb9..c4c7779 100644
    );
  
 diff --git a/rtl/gain_loop.sv b/rtl/gain_loop.sv
-index 9f0ae28..3d1a7ca 100644
+index b40644c..3f6b656 100644
 --- a/rtl/gain_loop.sv
 +++ b/rtl/gain_loop.sv
 @@ -40,6 +40,9 @@ module gain_loop (
@@ -250,7 +257,7 @@ index 9f0ae28..3d1a7ca 100644
    output logic [1:0]   gain_proto_busy
  );
  
-@@ -566,6 +569,29 @@ module gain_loop (
+@@ -564,6 +567,29 @@ module gain_loop (
      end
    end
  
@@ -280,7 +287,7 @@ index 9f0ae28..3d1a7ca 100644
    // ---------------------------------------------------------------------------
    // Squelched output
    // ---------------------------------------------------------------------------
-@@ -632,4 +658,9 @@ module gain_loop (
+@@ -630,4 +656,9 @@ module gain_loop (
      || step == STATE_READ || step == STATE_WAIT)
      else $error("zb_valid raised while the sample is still being computed");
  
