@@ -354,7 +354,7 @@ ECO_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 
 eco:
 	$(MAKE) --no-print-directory eco-synth NUM_CORES=$(ECO_CORES)
-	$(MAKE) --no-print-directory eco-design eco-odb eco-final eco-count
+	$(MAKE) --no-print-directory eco-design eco-odb eco-route eco-final eco-count
 
 # Sign-off reads sources from the project's root, so the revision's design
 # file names the patched copy's files by their path from there.
@@ -368,17 +368,16 @@ eco-design:
 	  d["spec"] = tree + d["spec"]; d["model"] = tree + d["model"]; \
 	  json.dump(d, open("$(BUILD)/eco/design_$(REV).json", "w"), indent=2)'
 
-# The change on the start's routed database, written as the variant's
-# 5_route. The patched netlist is kept beside it as the variant's synthesis.
-# The edit is saved before detailed routing, which waits for memory.
+# The change on the start's routed database, saved as the variant's
+# 5_eco_edit before detailed routing, which waits for memory. The patched
+# netlist is kept beside it as the variant's synthesis.
 eco-odb: $(VIEWS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_SYNTH)/1_synth.odb $(ECO_SYNTH)/1_2_yosys.v $(ECO_RESULTS)/
 	ECO_BASE=$(BASE_DIR) ECO_REVISION=$(rev) $(ECO_ORFS) \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco run
-	$(MAKE) --no-print-directory eco-route
 
-# Detailed route of the edited database, which can be rerun alone
+# Detailed route of the edited database into the variant's 5_route
 eco-route:
 	ECO_BASE=$(BASE_DIR) $(ECO_ORFS) \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route run
@@ -387,7 +386,10 @@ eco-route:
 eco-final:
 	$(ECO_ORFS) do-finish do-gds
 
-# Fails when more than 250 cells are added, resized or moved
+# Fails when more than 250 cells are added, resized or moved.
+# ECO_STAGE=5_eco_edit counts the edit before its detailed route.
+ECO_STAGE ?= 6_final
+
 eco-count:
-	cd $(PROJECT_DIR) && COUNT_BASE=$(BASE_DIR)/6_final.odb COUNT_ECO=$(ECO_RESULTS)/6_final.odb \
+	cd $(PROJECT_DIR) && COUNT_BASE=$(BASE_DIR)/6_final.odb COUNT_ECO=$(ECO_RESULTS)/$(ECO_STAGE).odb \
 	  openroad -no_init -no_splash -exit tools/count_eco_cells.tcl

@@ -122,6 +122,43 @@ foreach net [$block getNets] {
   }
 }
 
+# Nets of the changed endpoints' cones in the database, nearest to the
+# endpoints first. A copied cone takes these before other nets of the same
+# function, so that it keeps the hold buffers of the base's paths instead of
+# needing delay cells of its own.
+set db_ends [endpoints $block]
+set frontier {}
+foreach name $changed {
+  if {[dict exists $db_ends $name]} {
+    lappend frontier [dict get $db_ends $name]
+  }
+}
+set ::cone_nets {}
+set visited {}
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    if {[dict exists $visited $net]} {
+      continue
+    }
+    dict set visited $net 1
+    set id [signature::of $net]
+    if {![dict exists $::cone_nets $id]} {
+      dict set ::cone_nets $id $net
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [is_register [$driver getInst]] || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend next [$iterm getNet]
+      }
+    }
+  }
+  set frontier $next
+}
+
 # Simulated values of the nets of the changed modules
 set modules {}
 foreach name $changed {
@@ -482,6 +519,8 @@ foreach net [$block getNets] {
 # on a dont_touch net (RSZ-3009), so the edited endpoints get delay cells of
 # their own at the load pin, a pass at a time, once dont_touch is lifted.
 # The delay cell grows with the miss, about 12 ps a stage at the fast corner.
+# Its size is rounded up, because a cell sized down leaves a few ps and
+# takes a second cell in the next pass.
 set hold_pins {}
 foreach name [concat $edited $::scan_pins] {
   if {![string match port:* $name]} {
@@ -498,7 +537,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
     puts [format "eco: hold %7.1f ps at %s" $slack [get_full_name $pin]]
     incr count
-    set cell HB[expr {min(4, 1 + int(($::env(HOLD_SLACK_MARGIN) - $slack) / 12))}]xp67_ASAP7_75t_L
+    set stages [expr {int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / 12.0))}]
+    set cell HB[expr {min(4, 1 + $stages)}]xp67_ASAP7_75t_L
     insert_buffer -buffer_cell $cell -load_pins $pin \
       -buffer_name "${::prefix}hold_$count" -net_name "${::prefix}hold_net_$count"
     incr inserted
@@ -508,6 +548,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
     break
   }
   estimate_parasitics -placement
+}
+foreach pin $hold_pins {
+  if {[get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {
+    utl::warn FLW 958 "eco: hold below the margin at [get_full_name $pin] after the delay cells"
+  }
 }
 
 # ---- Cells added or resized by the repair

@@ -88,7 +88,7 @@ proc copy_net {net} {
   set id [signature::of $net]
   set key [dict get $signature::key_of $id]
   if {$key ni {0 1} && [dict exists $::base_nets $id]} {
-    set ::copy($net) [dict get $::base_nets $id]
+    set ::copy($net) [nearest_net [dict get $::base_nets $id]]
     return $::copy($net)
   }
 
@@ -118,6 +118,7 @@ proc copy_net {net} {
   # whole cone.
   if {[dict exists $::proven_matches $net]} {
     lassign [dict get $::proven_matches $net] source inverted
+    set source [nearest_net $source]
     if {!$inverted} {
       set ::copy($net) $source
       return $::copy($net)
@@ -154,6 +155,17 @@ proc copy_net {net} {
     }
   }
   return $::copy($net)
+}
+
+# ---- Buffered twin
+# The net of the same signature in the changed endpoints' old cones, which
+# may sit behind hold buffers, else the net itself
+proc nearest_net {net} {
+  set id [signature::of $net]
+  if {[dict exists $::cone_nets $id]} {
+    return [dict get $::cone_nets $id]
+  }
+  return $net
 }
 
 proc add_register {source} {
