@@ -131,3 +131,119 @@ Not run: routing, antenna, the timing checks that need extracted
 parasitics (slack, clocks, electrical, parasitics, corners), power, IR
 drop and the decks, since neither revision has a routed database yet, and
 the bench and gate-level runs, which need the patched tests.
+
+=================================================
+Revision B within the cell limit (E002)
+=================================================
+
+6. Run
+======
+
+Revision B ran again on the same copy of the final database of R011, with
+a new patch in eco/b and two changes to the ECO script. Each run
+synthesized the patched copy (`make eco-synth REV=B`), ran the script up
+to the edited database 5_eco_edit (`make eco-odb`, 4 threads) and counted
+that database against R011's with `make eco-count REV=B
+ECO_STAGE=5_eco_edit`. The testbench passed 11 of 11 runs on the patched
+RTL of B, and 12 of 12 on revision C applied on top of it.
+
+7. Cause and fix
+================
+
+E001's patch added 2^11 to the product's carry-save rows. Every kept
+product bit changed, the patched synthesis built a new carry-propagate
+adder, and the script copied it. The new patch leaves the product adder
+as it is in revision A. The round bit is formed from the adder's low sum
+bits and registered beside product_q, and it is added after saturation to
+the 16-bit value, with a guard at both limits (specification, section
+3.5). product_q[40:12] now proves equal to the base, and only z_i_q,
+z_q_q and the two new registers change.
+
+A first wording of the patch made Yosys keep decay_gain_q[17], which
+revision A's synthesis drops because the bit is always 0. After Yosys's
+wreduce pass the first addition of the decay gain kept 18 bits at the
+input of the second, where revision A's was cut to 17, so the top bit of
+the sum no longer showed as constant. The script would have taken that
+register as new and the whole gain update as changed. The test of the low
+product bits was reworded until the patched netlist held the base's
+registers and the two new ones (10,917).
+
+Run 1 copied 177 cells but needed 64 delay cells. The copied input muxes
+of z_i_q and z_q_q took the unbuffered outputs of the saturation logic,
+while the base has hold buffers on those paths, which start on the gated
+product clock. Among nets of the same function, the script now takes the
+one nearest to the changed endpoints in their old cones, so the copies
+keep the base's hold buffers (run 2). The delay cells were sized down, and
+most endpoints then needed a second one. They are now sized up, and one
+cell per endpoint was enough (run 4).
+
+Run 3 tried a single delay cell on a net that the shortest paths of
+several endpoints share. Each endpoint has several short paths, so each
+such cell fixed one of them, and after eight passes 31 endpoints were
+still below the hold margin of 20 ps. That change was dropped.
+
+8. Results
+==========
+
+The table compares E001 with the runs of E002. The figures come from the
+script's log and from tools/count_eco_cells.tcl.
+
+===================================  ==========  =========  =========  =========
+Figure                               E001        Run 1      Run 2      Run 4
+===================================  ==========  =========  =========  =========
+Changed endpoints                    33          34         34         34
+Cells copied from the patched cones  246         177        177        177
+Proved matches of the base reused    104 of 145  43 of 103  43 of 103  43 of 103
+Dead cells swept                     205         113        97         97
+Setup buffers, delay cells           2, 8        4, 64      4, 54      4, 33
+Added, resized or moved (limit 250)  256 (fail)  245        235        214
+Edited endpoints proved equal        33 of 33    34 of 34   34 of 34   34 of 34
+===================================  ==========  =========  =========  =========
+
+The counter's lines for run 4 were:
+
+::
+
+    cells added                 214
+    cells removed                97
+    cells resized                 0
+    cells moved                   0
+    added, resized or moved     214 of 250
+    count_eco_cells: PASS
+
+Of the 177 copied cells, 20 are inverters for matches proved as
+complements. low_nibble_set joined the leaf clknet_3_0__leaf_u_gain/slice_clk
+and the scan chain behind slice_q[0][5], and round_up_q joined
+clknet_2_0__leaf_u_gain/product_clk behind product_q[13].
+
+With placement parasitics and no derates, the worst setup slack on the 34
+edited endpoints is +162.2 ps (z_i_q[14]) and the worst hold slack +21.1
+ps (z_i_q[10]). Before the delay cells the hold slack there went down to
+-10.4 ps. The whole block stays at -107.8 ps of setup and -172.5 ps of hold
+in this estimate, as before the edit.
+
+9. Checks and what was not run
+==============================
+
+The checks that need no routing ran on the edited database of run 4
+(`-D base=build/dev/base -D stage=5_eco_edit`, own output folder). The
+table lists them.
+
+=========  =======  ====================================================
+Check      Result   Items
+=========  =======  ====================================================
+equiv      pass     6 of 6, scan_enable and scan_mode at 0
+structure  pass     7 of 7, 3 listed unread inputs
+placement  pass     4 of 4, 11,225 um2 of cells
+frozen     pass     6 of 6, 2 new registers as clock-tree sinks
+=========  =======  ====================================================
+
+The scan shift simulation passed on the same database, 1,559 bits through
+each of the 8 chains, with all 10,874 scan flip-flops on the traced
+chains.
+
+Not run: the detailed route (`make eco-route`), the final stage and GDS,
+and every check that needs them or extracted parasitics, since the machine's
+memory was held by other routing runs. Revision C's ECO was not run on the
+new B, whose routed database does not exist yet, and no gate-level run was
+made on the edited netlist.

@@ -40,9 +40,10 @@ R018, without the ECO.
 
 Revisions B (rounding half to even) and C (sticky overload flag) exist as
 RTL, document and test patches that pass the testbench. Their ECO script
-edits a routed database (on that of R011, 256 cells for B, 6 over the
-limit of 250, and 224 for C), but neither revision has been routed or
-signed off.
+edits a routed database. On that of R011 it adds 214 cells for B against
+the limit of 250, counted before the detailed route, and it added 224 for
+C on the earlier patch of B. Neither revision has been routed or signed
+off.
 
 ## Targets and results
 
@@ -89,10 +90,12 @@ figures are sign-off's, with extracted parasitics.
   unchanged nets, and its slew repair must not rest on wire-load
   estimates. Its GDS lacked ten M2 wires of the database, not yet
   explained.
-- The ECO script (runs/eco_trial.rst) adds 256 cells for revision B on
-  the first routed database, 6 over the limit of 250, and 224 for C on B.
-  Neither revision has a routed database yet: both detailed routes of B
-  were killed for memory.
+- The ECO script (runs/eco_trial.rst) adds 214 cells for revision B on
+  the first routed database, counted on the edit before its detailed
+  route. Revision C has not been run on this B, and its 224 cells were
+  counted on the earlier one. Neither revision has a routed database yet:
+  both detailed routes of the earlier B were killed for memory, and the
+  edit of run E002 was not routed.
 - The logic cell count is 33% above the requirements' estimate of about
   50,000. The tap arrays shrank less than two product pairs are worth,
   because the three-lane windows take back most of it (specification,
@@ -145,8 +148,10 @@ Other targets:
   the flow variant eco_b or eco_c. B starts from the base database and C
   from B's. `BASE_DIR=folder` names another start, a folder that holds
   6_final.odb, 6_final.sdc and the 1_synth.odb that the database
-  implements. `make eco-count REV=B` counts the cells added, removed,
-  resized and moved, and fails above 250.
+  implements. `make eco-odb` stops at the edited database (5_eco_edit)
+  and `make eco-route` routes it. `make eco-count REV=B` counts the cells
+  added, removed, resized and moved, and fails above 250.
+  `ECO_STAGE=5_eco_edit` counts the edit before its route.
 - `signoff run signoff/arequipa_agc_b.toml` (and `_c`): sign-off of a
   revision after `make eco-design REV=B`, which writes its design file.
 
