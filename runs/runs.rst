@@ -64,6 +64,9 @@ R019    1fc1a98, f0cc95b           GDS        -12.1     -0.033     met        - 
 E001    3f24e05, 95beff4           ECO edit   -107.8    -          -172.5     -         -      11,217           revision B on R011's
                                                                                                                 database: 256 cells,
                                                                                                                 route killed for memory
+E002    44de6de, 17c0cca           ECO edit   -107.8    -          -172.5     -         -      11,225           revision B on R011's
+                                                                                                                database: 214 cells,
+                                                                                                                not routed
 ======  =========================  =========  ========  =========  =========  ========  =====  ===============  =========================
 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
@@ -82,8 +85,9 @@ its DRC count is that of rules beyond a stock block's in 164 of the die's
 819 windows. R010 is a trial
 of the tree settings that was not committed to the flow, and R011 skipped
 the repair after global routing. E001 is the first run of the ECO script
-(eco_trial.rst), with placement parasitics and no derates, so its slack
-figures are estimates. The WNS, TNS and hold of R011 are the
+and E002 the run with the reworked patch of revision B (eco_trial.rst).
+Both use placement parasitics and no derates, so their slack figures are
+estimates. The WNS, TNS and hold of R011 are the
 sign-off figures (setup at SS, hold at FF, extracted parasitics), and its
 DRC count is the deck's. The TNS of R002 adds the core_clk endpoints and
 the fab_rst_n crossing path, which misses its bound by 1,097 ps for a
