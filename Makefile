@@ -54,10 +54,10 @@ FLOORPLAN_HOOKS := floorplan_size.tcl strip.tcl pins.tcl macro_place.tcl \
                    blockages.tcl pdn.tcl
 PLACE_HOOKS     := strip.tcl pins.tcl scan_stitch.tcl padding.tcl post_place.tcl
 CTS_HOOKS       := clock_tree.tcl padding.tcl post_cts.tcl
-ROUTE_HOOKS     := padding.tcl global_route.tcl route_report.tcl
+ROUTE_HOOKS     := padding.tcl global_route.tcl post_global_route.tcl route_report.tcl
 FINAL_HOOKS     := layer_rc.tcl
 
-.PHONY: views flow-synth flow-floorplan flow-place flow-cts flow-route flow-eco flow-final flow-checks \
+.PHONY: views flow-synth flow-floorplan flow-place flow-cts flow-route flow-eco flow-vt flow-final flow-checks \
         ci-flow clean-flow FORCE
 
 # ----------------------------------------------------------------------------
@@ -82,6 +82,7 @@ $(eval $(call content_stamp,place,flow/config.mk $(addprefix flow/hooks/,$(PLACE
 $(eval $(call content_stamp,cts,$(SDC_REL) flow/config.mk $(addprefix flow/hooks/,$(CTS_HOOKS))))
 $(eval $(call content_stamp,route,flow/config.mk $(addprefix flow/hooks/,$(ROUTE_HOOKS))))
 $(eval $(call content_stamp,eco,flow/config.mk flow/eco_extract.tcl flow/eco_timing.tcl flow/hooks/padding.tcl))
+$(eval $(call content_stamp,vt,flow/config.mk flow/eco_extract.tcl flow/eco_vt.tcl))
 $(eval $(call content_stamp,final,flow/config.mk $(addprefix flow/hooks/,$(FINAL_HOOKS))))
 
 views: $(VIEWS)
@@ -104,6 +105,7 @@ flow-place:     $(RESULTS)/3_place.odb
 flow-cts:       $(RESULTS)/4_cts.odb
 flow-route:     $(RESULTS)/5_3_fillcell.odb
 flow-eco:       $(RESULTS)/5_4_eco.odb
+flow-vt:        $(RESULTS)/5_5_vt.odb
 flow-final:     $(RESULTS)/6_final.gds
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/rtl.sha $(VIEWS)
@@ -126,19 +128,29 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" do-route
 	rm -f $(RESULTS)/5_route.odb
 
-# The ECO stage repairs the routed database on extracted parasitics and
-# routes again only the nets that it changed. The final stage reads its
-# database.
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
+# Setup is repaired on the routed database by threshold swaps, which keep
+# every cell's outline and wires. The final stage reads its database.
+$(RESULTS)/5_5_vt.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/vt.sha
 	rm -f $@ $(RESULTS)/5_route.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_extract run
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_vt.tcl \
+	  RUN_LOG_NAME_STEM=5_5_vt run
+	test -f $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_5_vt.odb
+	cp $< $@
+
+# The timing ECO with routing (run R020) repairs the routed database, adds
+# cells and straps and routes again only the nets that it changed. It left
+# router violations and GDS wires missing, so it stays out of make signoff.
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
+	rm -f $@
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $@
-
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb
-	cp $< $@
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" do-finish do-gds

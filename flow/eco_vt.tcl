@@ -1,0 +1,65 @@
+# ============================================================================
+# eco_vt.tcl : setup repair by threshold swaps on the routed database
+# ============================================================================
+#
+# An LVT cell and its SLVT twin share outline and pins, so swapping the
+# master keeps every placement and wire. Only the GDS changes.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
+
+puts "eco_vt: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ---- Swaps on the worst paths
+# Each pass takes the worst path to every endpoint below the margin and
+# swaps its LVT cells to SLVT, the scan flip-flops at both ends included.
+# Clock gates keep their masters, and the clock network is not on these
+# paths.
+set margin 5.0
+set swapped {}
+for {set pass 0} {$pass < 20} {incr pass} {
+  set path_ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 500 \
+    -endpoint_path_count 1 -slack_max $margin]
+  set pass_swaps 0
+  foreach path_end $path_ends {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|DHL|DLL|ICG)} $master]} {
+        continue
+      }
+      set twin [string map {_75t_L _75t_SL} $master]
+      if {[get_lib_cells -quiet */$twin] eq ""} {
+        continue
+      }
+      replace_cell [get_full_name $cell] $twin
+      lappend swapped [get_full_name $cell]
+      incr pass_swaps
+    }
+  }
+  puts "eco_vt: pass $pass, [llength $path_ends] endpoints under $margin ps, $pass_swaps cells swapped"
+  if {$pass_swaps == 0} {
+    break
+  }
+}
+utl::info FLW 960 "eco_vt: [llength $swapped] cells swapped to SLVT"
+
+puts "eco_vt: after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+orfs_write_db $::env(RESULTS_DIR)/5_5_vt.odb
