@@ -15,11 +15,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ---- Extracted parasitics
-# The routed database is extracted in a session of its own (eco_extract.tcl):
-# after extract_parasitics in this session, the router read 841,201
-# violations on the wires of unchanged nets a third of the way through its
-# first pass. The timer falls back on wire-load estimates for the nets that
-# the repair changes (EST-0027).
+# The routed database is extracted in a session of its own (eco_extract.tcl),
+# because extract_parasitics drops the router's patch wires. After an
+# extraction in this session, the router read 841,201 violations on the
+# wires of unchanged nets a third of the way through its first pass. The
+# timer falls back on wire-load estimates for the nets that the repair
+# changes (EST-0027).
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
@@ -329,6 +330,11 @@ if {![design_is_routed]} {
   utl::error FLW 955 "eco_timing: nets left unrouted"
 }
 
+# extract_parasitics drops the router's patch wires, so the database is
+# written first. Run R020 wrote it after the extraction and lost 30,046 M2
+# patches (min-area, V1 enclosure) and 12 M2 wires of the GDS.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
 # ---- Timing after the repair
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -342,4 +348,3 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
