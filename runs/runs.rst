@@ -15,59 +15,63 @@ placement parasitics, and the macro paths rest on typical-only SRAM views,
 so they are estimates. A dash means that the stage did not produce the
 figure.
 
-======  =========================  =========  ========  =========  =========  ========  =====  ===============  =========================
-Run     Commits (RTL, flow)        Stage      WNS (ps)  TNS (ns)   Hold (ps)  Overflow  DRC    Cell area (um2)  Record
-======  =========================  =========  ========  =========  =========  ========  =====  ===============  =========================
-R001    fd96794, 82e78e5           synthesis  -         -          -          -         -      9,265            first synthesis, cell
-                                                                                                                count over the threshold
-R002    fd96794, 82e78e5           placement  -53.5     -2.74      7.7        -         -      10,752           trial placement
-R003    f6149e5, f6149e5           placement  -4.0      -0.008     9.8        -         -      9,823            trial placement after the
-                                                                                                                RTL changes (CI run)
-R004    d4d7d59, d4d7d59           placement  -4.3      -0.008     10.9       -         -      9,846            packed register arrays
-                                                                                                                and one arithmetic
-                                                                                                                package (CI run)
-R005    f2957d2, bd60d9d           placement  +13.7     0.0        6.8        -         -      10,319           write buffer in input
-                                                                                                                staging (C5)
-R006    f099cc1, ec61a91           placement  -59.4     -0.91      5.0        -         -      not measured     three taps, 24 channels:
-                                                                                                                gain slice paths
-R007    1bff9c5, ec61a91           placement  -88.1     -1.99      5.1        -         -      not measured     registered rail select:
-                                                                                                                gain product sum
-R008    1fc1a98, ec61a91           placement  +16.2     0.0        7.7        -         -      9,823            compressors in the gain
-                                                                                                                stage
-R009    1fc1a98, 65c00e5           clock      -107.8    -6.21      -          -         -      not measured     hand trunk: gated and
-                                   tree                                                                         ungated branches apart
-R010    1fc1a98, trial             clock      -54.5     not        -          -         -      not measured     no trunk: less skew
-                                   tree                 measured                                                between branches
-R011    1fc1a98, 5f0dcad           GDS        -102.5    -15.98     -86.3      0         588    11,213           first full pass, repair
-                                                                                                                after global route
-                                                                                                                skipped
-R012    f2957d2, trial             GDS        -42.1     -0.362     -0.8       0         630    not measured     four-tap trial netlist:
-                                                                                                                tree, routing and a
-                                                                                                                whole sign-off run
-R013    1fc1a98, trial             clock      -7.6      -0.017     -76.2      -         -      not measured     -balance_levels
+======  =========================  =========  ========  =========  =========  ========  ======  ===============  =========================
+Run     Commits (RTL, flow)        Stage      WNS (ps)  TNS (ns)   Hold (ps)  Overflow  DRC     Cell area (um2)  Record
+======  =========================  =========  ========  =========  =========  ========  ======  ===============  =========================
+R001    fd96794, 82e78e5           synthesis  -         -          -          -         -       9,265            first synthesis, cell
+                                                                                                                 count over the threshold
+R002    fd96794, 82e78e5           placement  -53.5     -2.74      7.7        -         -       10,752           trial placement
+R003    f6149e5, f6149e5           placement  -4.0      -0.008     9.8        -         -       9,823            trial placement after the
+                                                                                                                 RTL changes (CI run)
+R004    d4d7d59, d4d7d59           placement  -4.3      -0.008     10.9       -         -       9,846            packed register arrays
+                                                                                                                 and one arithmetic
+                                                                                                                 package (CI run)
+R005    f2957d2, bd60d9d           placement  +13.7     0.0        6.8        -         -       10,319           write buffer in input
+                                                                                                                 staging (C5)
+R006    f099cc1, ec61a91           placement  -59.4     -0.91      5.0        -         -       not measured     three taps, 24 channels:
+                                                                                                                 gain slice paths
+R007    1bff9c5, ec61a91           placement  -88.1     -1.99      5.1        -         -       not measured     registered rail select:
+                                                                                                                 gain product sum
+R008    1fc1a98, ec61a91           placement  +16.2     0.0        7.7        -         -       9,823            compressors in the gain
+                                                                                                                 stage
+R009    1fc1a98, 65c00e5           clock      -107.8    -6.21      -          -         -       not measured     hand trunk: gated and
+                                   tree                                                                          ungated branches apart
+R010    1fc1a98, trial             clock      -54.5     not        -          -         -       not measured     no trunk: less skew
+                                   tree                 measured                                                 between branches
+R011    1fc1a98, 5f0dcad           GDS        -102.5    -15.98     -86.3      0         588     11,213           first full pass, repair
+                                                                                                                 after global route
+                                                                                                                 skipped
+R012    f2957d2, trial             GDS        -42.1     -0.362     -0.8       0         630     not measured     four-tap trial netlist:
+                                                                                                                 tree, routing and a
+                                                                                                                 whole sign-off run
+R013    1fc1a98, trial             clock      -7.6      -0.017     -76.2      -         -       not measured     -balance_levels
                                    tree
-R014    1fc1a98, trial             clock      -20.9     -0.329     +3.4       -         -      not measured     hold buffers HB1xp67
-                                   tree                                                                         to HB4xp67 free
-R015    1fc1a98, trial             clock      -20.9     -0.329     +3.4       -         -      not measured     R014 without
-                                   tree                                                                         -balance_levels
-R016    1fc1a98, trial             clock      -18.8     -0.192     +11.6      -         -      not measured     repair_design and 20 ps
-                                   tree                                                                         setup margin
-R017    1fc1a98, c11d13e           clock      -19.1     -0.253     +16.6      -         -      not measured     clock-gate clusters
-                                   tree                                                                         of 4 within 20 um
-R018    1fc1a98, f00f9ff           GDS        -13.2     -0.09      -98.7      0         0      11,188           make signoff from a
-                                                                                                                clean clone: tree of
-                                                                                                                R017, grid with M6 and
-                                                                                                                M7 straps
-R019    1fc1a98, f0cc95b           GDS        -12.1     -0.033     met        -         43,708 not measured     timing ECO on R018:
-                                                                                                                clock pins and shift
-                                                                                                                hold met, routing worse
-E001    3f24e05, 95beff4           ECO edit   -107.8    -          -172.5     -         -      11,217           revision B on R011's
-                                                                                                                database: 256 cells,
-                                                                                                                route killed for memory
-E002    44de6de, 17c0cca           ECO edit   -107.8    -          -172.5     -         -      11,225           revision B on R011's
-                                                                                                                database: 214 cells,
-                                                                                                                not routed
-======  =========================  =========  ========  =========  =========  ========  =====  ===============  =========================
+R014    1fc1a98, trial             clock      -20.9     -0.329     +3.4       -         -       not measured     hold buffers HB1xp67
+                                   tree                                                                          to HB4xp67 free
+R015    1fc1a98, trial             clock      -20.9     -0.329     +3.4       -         -       not measured     R014 without
+                                   tree                                                                          -balance_levels
+R016    1fc1a98, trial             clock      -18.8     -0.192     +11.6      -         -       not measured     repair_design and 20 ps
+                                   tree                                                                          setup margin
+R017    1fc1a98, c11d13e           clock      -19.1     -0.253     +16.6      -         -       not measured     clock-gate clusters
+                                   tree                                                                          of 4 within 20 um
+R018    1fc1a98, f00f9ff           GDS        -13.2     -0.09      -98.7      0         0       11,188           make signoff from a
+                                                                                                                 clean clone: tree of
+                                                                                                                 R017, grid with M6 and
+                                                                                                                 M7 straps
+R019    1fc1a98, f0cc95b           GDS        -12.1     -0.033     met        -         43,708  not measured     timing ECO on R018:
+                                                                                                                 clock pins and shift
+                                                                                                                 hold met, routing worse
+R020    1fc1a98, ec17bba           GDS        -14.3     -0.059     +7.4       -         43,759  11,191           routed ECO on R018:
+                                                                                                                 grid, clock pins and
+                                                                                                                 shift hold met, patch
+                                                                                                                 wires lost
+E001    3f24e05, 95beff4           ECO edit   -107.8    -          -172.5     -         -       11,217           revision B on R011's
+                                                                                                                 database: 256 cells,
+                                                                                                                 route killed for memory
+E002    44de6de, 17c0cca           ECO edit   -107.8    -          -172.5     -         -       11,225           revision B on R011's
+                                                                                                                 database: 214 cells,
+                                                                                                                 not routed
+======  =========================  =========  ========  =========  =========  ========  ======  ===============  =========================
 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
 write_buffer.rst, that of R006 to R008 is three_taps.rst, that of R009 and
@@ -82,7 +86,8 @@ into the reset synchronizer), while hold in func passed at every corner,
 and its DRC count is that of rules beyond a stock block's. R019 is R018
 with the timing ECO stage: hold passed at every corner in both modes, and
 its DRC count is that of rules beyond a stock block's in 164 of the die's
-819 windows. R010 is a trial
+819 windows. R020 is R018 with the ECO stage that routes only the nets
+that it changes, counted the same way. R010 is a trial
 of the tree settings that was not committed to the flow, and R011 skipped
 the repair after global routing. E001 is the first run of the ECO script
 and E002 the run with the reworked patch of revision B (eco_trial.rst).

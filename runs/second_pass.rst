@@ -236,3 +236,67 @@ run does not set the router's options as the flow's route stage does. R019
 is worse than R018, so `make signoff` builds R018's database again, and
 the stage runs only under `make flow-eco` until it keeps the wires of
 unchanged nets and repairs slew on extracted parasitics.
+
+5. Incremental ECO route (R020)
+===============================
+
+R020 runs the ECO stage again on R018's routed database (commit ec17bba),
+now routing only the nets that it changes. Unchanged cells are locked
+around legalization, and only the wires of new, resized or moved cells'
+nets and of their neighbours' nets are removed. It also lays M5 strap pairs
+every 1.08 um over the two 32x46 SRAMs of u_gain. Before the route it
+repaired setup to +10.6 ps and hold to +5.4 ps on extracted parasitics, and
+31 cells were added, resized or moved.
+
+Three trials of the route came first. With the extraction in the same
+session, the router read 841,201 violations at 30% of its first pass on
+the wires of unchanged nets, both from the routed and from the filled
+database. The same router on the routed database alone read 123 there.
+With the extraction in a session of its own it read 203, and then stopped
+in its third pass:
+
+::
+
+    [ERROR DRT-1231] Pin u_bank10/mem_wdata_n\[113\]$_DFF_N_/SE does not have access point
+
+The run itself therefore also removed the wires of 2,339 nets of the cells
+beside changed ones, routed two passes (3,052 and then 462 violations),
+removed the wires of the 298 nets still in violations and routed again. That
+second route held at 462 violations from its 20th pass to its 64th. The
+stage's closing extraction then ran before the database was written, and
+sign-off's routing check notes why the GDS came out wrong:
+
+::
+
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+============  ===========================  ==================================
+Check         R018                         R020
+============  ===========================  ==================================
+slack         setup -13.2 ps (12           setup -14.3 ps (10 endpoints, TNS
+              endpoints); shift hold       -0.059 ns); hold passed in both
+              -98.7 ps                     modes (+7.4 ps)
+clocks        70.0 ps on 9 pins            passed, 53.9 ps at TT
+ir            VDD 3.0096%                  passed, VDD 1.6281% (11.4 mV at
+                                           u_gain/u_state0), VSS 1.9859%
+electrical    passed                       slew 489.8 ps at SS on
+                                           u_decimator/dco_wdata_q[57]/D,
+                                           wire18273/Y at 25.8 fF
+routing       passed                       30,046 M2 min-area markers, 4,233
+                                           M3 corner spacing and more
+drc           passed                       V1.M2.EN.2 (40,984), M3.S.6
+                                           (2,444), M2.S.6 (310) and two more
+                                           beyond a stock block's
+lvs           passed                       12 M2 wires of the database
+                                           missing from the GDS
+============  ===========================  ==================================
+
+The straps, the copied clock buffers and the reset hold buffers did what
+they were for. The routing, DRC and LVS misses come from the patch wires
+that the closing extraction dropped. This also explains R019's DRC markers
+and missing wires, since that stage extracted in the same way. The slew
+miss is again a repeater that repair_design inserted on wire-load
+estimates (wire18273). The stage now writes its database before that
+extraction, but it stays out of `make signoff`: its route did not converge,
+and the nets that it routes again move setup by up to 25 ps. The fixes
+move into the route stage instead (run R021).
