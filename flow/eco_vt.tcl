@@ -21,8 +21,8 @@ report_tns
 # ---- Swaps on the worst paths
 # Each pass takes the worst path to every endpoint below the margin and
 # swaps its LVT cells to SLVT, the scan flip-flops at both ends included.
-# Clock gates keep their masters, and the clock network is not on these
-# paths.
+# Clock gates and hold buffers keep their masters, and the clock network is
+# not on these paths.
 set margin 5.0
 set swapped {}
 for {set pass 0} {$pass < 20} {incr pass} {
@@ -37,7 +37,7 @@ for {set pass 0} {$pass < 20} {incr pass} {
       }
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
-      if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|DHL|DLL|ICG)} $master]} {
+      if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|DHL|DLL|ICG|HB)} $master]} {
         continue
       }
       set twin [string map {_75t_L _75t_SL} $master]

@@ -58,18 +58,37 @@ utl::info FLW 962 "post_global_route: $copies clock buffers copied beside far cl
 # the port's input buffer, after the repair, which would take them out
 # again against the flow's bound. The bound of 941 ps holds in func, where
 # the bypass is off.
+# The chain is built in the database, because the resizer's insert_buffer
+# stops with EST-0104 once the clock copies above have changed the netlist.
 set reset_port_net [[$block findBTerm core_rst_n] getNet]
-set reset_net ""
+set input_buffer ""
 foreach iterm [$reset_port_net getITerms] {
-  set reset_net [[[$iterm getInst] findITerm Y] getNet]
+  set input_buffer [$iterm getInst]
 }
-# Each buffer goes between the net's driver and its loads, so four calls on
-# the same net give a chain of four.
+set reset_net [[$input_buffer findITerm Y] getNet]
+set loads {}
+foreach iterm [$reset_net getITerms] {
+  if {[$iterm getInst] ne $input_buffer} {
+    lappend loads $iterm
+  }
+}
+set hold_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+lassign [$input_buffer getLocation] buffer_x buffer_y
+set stage_net $reset_net
 for {set stage 0} {$stage < 4} {incr stage} {
-  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [get_nets [$reset_net getName]] \
-    -buffer_name reset_hold -net_name reset_hold_net
+  set buffer [odb::dbInst_create $block $hold_master reset_hold_$stage]
+  set next_net [odb::dbNet_create $block reset_hold_net_$stage]
+  [$buffer findITerm A] connect $stage_net
+  [$buffer findITerm Y] connect $next_net
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  set stage_net $next_net
 }
-utl::info FLW 963 "post_global_route: 4 hold buffers after the core_rst_n input buffer"
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $stage_net
+}
+utl::info FLW 963 "post_global_route: 4 hold buffers after the core_rst_n input buffer, [llength $loads] loads moved"
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hook.rpt
