@@ -82,7 +82,7 @@ revisions and fails if any of them fails. The sources are listed below.
 ========  ===================================  =======================================
 Revision  Source                               State
 ========  ===================================  =======================================
-A         final stage of the base flow         routed (run R018), not signed off
+A         final stage of the base flow         routed (run R021), not signed off
 B         final stage of the eco_b variant,    no routed database, so its views
           made by `make eco REV=B`             cannot be built
 C         final stage of the eco_c variant,    no routed database, so its views
@@ -94,12 +94,12 @@ with the name of any file that is missing. HANDOFF_SOURCE names another
 folder that holds these two files. Every session runs at 3 threads, and
 the whole target takes about 7 minutes.
 
-The views have so far been built only from the sign-off copy of the
-database of run R019, as a trial of the target. Its LEF and Liberty models
-were read back in a fresh OpenROAD session, and its netlist, SPEF and func
-SDC gave the same setup slack at SS as that run's sign-off. The views of
-the database of run R018, which `make signoff` builds, have not been
-built.
+The views of revision A were built from the database of run R021, and
+the target exited without error. Its func session on the delivered
+netlist, SPEF and SDC read +8.6 ps of setup and +29.3 ps of hold at SS,
+against +7.9 ps and +29.3 ps at sign-off. The LEF and Liberty models of
+R021 were not read back in a session of their own, which was done only
+for the trial views of run R019.
 
 2. Figures
 ==========
@@ -111,23 +111,21 @@ estimates. Each names its run.
 ======================================  ==============================================  =======
 Figure                                  Value                                           Run
 ======================================  ==============================================  =======
-Core and die                            618.19 x 123.66 um, 620.35 x 125.82 um          R018
-Cells, SLVT share                       80,917 cells, 8.5% SLVT                         R018
-Scan flip-flops, chains                 10,872 in 8 chains, 1,557 bits shifted          R018
-                                        through each
-Setup at SS, func                       -13.2 ps on 12 of 24,398 endpoints, TNS         R018
-                                        -0.09 ns
-Setup at TT and FF, func                +48.6 ps, +68.7 ps                              R018
-Setup at SS, shift                      +152.7 ps                                       R018
-Hold in func at SS, TT and FF           +30.1 ps, +22.8 ps, +2.7 ps                     R018
-Hold in shift at SS, TT and FF          -98.7 ps, -86.0 ps, -78.6 ps, core_rst_n        R018
-                                        into the reset synchronizer
-core_clk insertion delay at SS          438.3 ps mean, 368 to 557 ps                    R018
-Port-register skew at SS                22.0 ps (core_clk), 16.1 ps (fab_clk)           R018
-Clock-pin slew at TT                    70.0 ps on 9 of 10,882 pins                     R018
-Worst data slew at SS                   318.1 ps of 320 ps                              R018
-Static IR drop at TT                    VDD 3.0096% (21.1 mV), VSS 2.519% (estimate)    R018
-Power on the workload at TT             119.4 mW (estimate)                             R018
+Core and die                            618.19 x 123.66 um, 620.35 x 125.82 um          R021
+Cells, SLVT share                       80,927 cells, 8.6% SLVT                         R021
+Scan flip-flops, chains                 10,872 in 8 chains, 1,557 bits shifted through each (placed database)                                         R021
+Setup at SS, func                       +7.9 ps, no endpoint misses                     R021
+Setup at TT and FF, func                +47.8 ps, +70.3 ps                              R021
+Setup at SS, shift                      +151.4 ps                                       R021
+Hold in func at SS, TT and FF           +29.3 ps, +13.3 ps, -6.8 ps on 3 endpoints      R021
+Hold in shift at SS, TT and FF          +29.3 ps, +13.3 ps, -6.8 ps on the same 3       R021
+                                        endpoints
+core_clk insertion delay at SS          438.3 ps mean, 371.7 to 541.0 ps                R021
+Port-register skew at SS                22.2 ps (core_clk), 15.8 ps (fab_clk)           R021
+Clock-pin slew at TT                    45.0 ps at most                                 R021
+Worst data slew at SS                   318.1 ps of 320 ps                              R021
+Static IR drop at TT                    VDD 1.6281% (11.4 mV), VSS 1.9831% (estimate)   R021
+Power on the workload at TT             119.4 mW (estimate)                             R021
 ======================================  ==============================================  =======
 
 3. Pins and port timing

@@ -65,6 +65,9 @@ R020    1fc1a98, ec17bba           GDS        -14.3     -0.059     +7.4       - 
                                                                                                                  grid, clock pins and
                                                                                                                  shift hold met, patch
                                                                                                                  wires lost
+R021    1fc1a98, 1407a42           GDS        +7.9      0.0        -6.8       0         0       11,190           make signoff: fixes in
+                                                                                                                 the route stage, SLVT
+                                                                                                                 swaps after it
 E001    3f24e05, 95beff4           ECO edit   -107.8    -          -172.5     -         -       11,217           revision B on R011's
                                                                                                                  database: 256 cells,
                                                                                                                  route killed for memory
@@ -87,7 +90,8 @@ and its DRC count is that of rules beyond a stock block's. R019 is R018
 with the timing ECO stage: hold passed at every corner in both modes, and
 its DRC count is that of rules beyond a stock block's in 164 of the die's
 819 windows. R020 is R018 with the ECO stage that routes only the nets
-that it changes, counted the same way. R010 is a trial
+that it changes, counted the same way. The figures of R021 are those of
+its whole sign-off run, and its hold figure is at FF in func and shift. R010 is a trial
 of the tree settings that was not committed to the flow, and R011 skipped
 the repair after global routing. E001 is the first run of the ECO script
 and E002 the run with the reworked patch of revision B (eco_trial.rst).

@@ -300,3 +300,73 @@ estimates (wire18273). The stage now writes its database before that
 extraction, but it stays out of `make signoff`: its route did not converge,
 and the nets that it routes again move setup by up to 25 ps. The fixes
 move into the route stage instead (run R021).
+
+6. Fixes in the route stage and SLVT swaps (R021)
+=================================================
+
+R021 is `make signoff` at commit 1407a42 on a clean clone, with the
+databases of R018 up to the clock tree copied into its build folder, since
+no input of those stages changed. The route stage carries the three fixes
+that R020 proved on the routed database:
+
+- M5 strap pairs every 1.08 um over the two 32x46 SRAMs, laid before
+  global routing (flow/hooks/global_route.tcl).
+- Clock pins over 50 ps at SS after the global-route repair moved to a copy
+  of their buffer at their centroid: 6 copies, u_bank1's and u_bank14's
+  command stages among them (flow/hooks/post_global_route.tcl).
+- Four HB4xp67 after the core_rst_n input buffer, built in the database.
+  The resizer's insert_buffer stopped there with EST-0104 once the clock
+  copies had changed the netlist.
+
+Global routing ended with 0 overflow at 11.45% use, and its repair left
++4.2 ps of setup (the core_rst_n bound, which the hold buffers lengthen)
+and +6.9 ps of hold. The detailed route took 59 minutes at 8 threads and
+28.5 GB, with 20,501, 1,888, 1,041, 11, 1, 1 and 0 violations after its
+passes. After it, the new swap stage (flow/eco_vt.tcl) read the extracted
+database:
+
+::
+
+    eco_vt: before
+    worst slack max -13.77
+    worst slack min -6.79
+    eco_vt: pass 0, 24 endpoints under 5.0 ps, 56 cells swapped
+    eco_vt: after
+    worst slack max 7.93
+
+The 56 LVT cells on the worst paths of the 24 endpoints, scan flip-flops
+at both ends included, became their SLVT twins, which share outline and
+pins, so no wire moved.
+
+The whole sign-off run gave these changes against R018:
+
+============  ===========================  ==================================
+Check         R018                         R021
+============  ===========================  ==================================
+slack         setup -13.2 ps (12           setup +7.9 ps at SS; hold -6.8 ps
+              endpoints); shift hold       at FF in both modes on 3
+              -98.7 ps                     endpoints, shift hold from
+                                           core_rst_n passed
+clocks        70.0 ps on 9 pins            passed, 45.0 ps at TT
+ir            VDD 3.0096%                  passed, VDD 1.6281%, VSS 1.9831%
+electrical    passed                       passed, worst slew 318.1 ps of 320
+drc, lvs,     passed                       passed
+routing
+============  ===========================  ==================================
+
+Its verdict was SIGNOFF FAIL, with 24 checks passed. clocks and ir failed
+only because their pending rows of R018 matched no miss any more, and
+slack stayed open on the hold row. Those two rows are removed, and the
+slack row now gives the hold miss. The project's own checks on the final
+database then ran: the floorplan and scan check passed, and the clock
+check passed at the corners that had run when this record was written.
+
+The hold miss that remains is new. The copy of u_bank1's command-stage
+clock buffer gives its registers a sharp edge, so at FF they launch at
+233.8 ps while last_word_q[7] captures at 367.6 ps. The copies come after
+the hold repair of the route stage, which therefore never saw this path.
+A trial on the database of R021 that swapped the one SLVT cell of the path
+(u_bank1/_1161_, INVx1) back to LVT took the miss to -2.05 ps, and no
+other cell of the path has a slower twin among the flow's threshold
+flavours. The next run therefore repairs hold after the copies in the
+same hook.

@@ -11,11 +11,11 @@ discarded. The block is built for 1.0625 GHz in ASAP7, with 21 SRAM
 macros, from SystemVerilog RTL with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed layout of R018](runs/second_pass.png)
+![Routed layout of R021](runs/r021_layout.png)
 
-The picture is the routed layout of run R018: sixteen history banks in
-facing pairs along the north edge, the decimator in the centre and the
-interpolator and gain loop at the east end.
+The picture is the routed layout of run R021, drawn by `make picture`:
+sixteen history banks in facing pairs along the north edge, the decimator
+in the centre and the interpolator and gain loop at the east end.
 
 ## Status
 
@@ -23,27 +23,29 @@ The design is not signed off. The RTL is frozen at commit 1fc1a98 (66,485
 logic cells and 10,915 registers), and later RTL changes come only as the
 late changes of revisions B and C, as patches in eco/.
 
-`make signoff` ran from a clean clone (run R018, record
-runs/second_pass.rst) and routed the block with no router violation. Its
-whole sign-off run ended SIGNOFF FAIL on four figures: setup at SS misses
-by 13.2 ps on 12 endpoints, hold in shift mode misses by 98.7 ps on the
-core_rst_n input, 9 clock pins read up to 70.0 ps of slew at TT against
-60, and the VDD drop reads 3.0096% against 3%. Everything else passed,
-DRC and LVS included. signoff/pending lists the four with their figures.
+`make signoff` at commit 1407a42 (run R021, record runs/second_pass.rst)
+routed the block with no router violation and passed every check of
+sign-off but one. Hold misses by 6.8 ps at FF on 3 of 24,307 endpoints in
+both modes, from u_bank1's command-stage registers into last_word_q of
+u_bank1 and u_bank0. Setup passes at every corner (+7.9 ps at SS), and so
+do the clock-pin slew, the IR drop, DRC and LVS. The run's verdict was
+SIGNOFF FAIL: besides the open hold row, the clocks and ir checks failed
+only on their pending rows of R018, which no longer matched a miss and are
+now removed. signoff/pending lists the hold miss.
 
-A timing ECO stage on the routed database (flow/eco_timing.tcl, `make
-flow-eco`) was run on R018 as run R019. It met hold in shift mode and
-the clock-pin slew, but its detailed route routes every net again, which
-left setup at -12.1 ps and brought slew and capacitance misses and ten
-wires that the GDS lacks. `make signoff` therefore builds the database of
-R018, without the ECO.
+The route stage now lays M5 straps over the two small SRAMs, copies the
+buffer of far clock pins and adds hold buffers on core_rst_n after its
+repair, and a stage after the route swaps LVT cells on the worst setup
+paths to their SLVT twins without moving a wire. The clock copies came
+after the hold repair, which is why the three endpoints miss. The timing
+ECO with its own detailed route (flow/eco_timing.tcl, runs R019 and R020)
+stays outside `make signoff`.
 
 Revisions B (rounding half to even) and C (sticky overload flag) exist as
-RTL, document and test patches that pass the testbench. Their ECO script
-edits a routed database. On that of R011 it adds 214 cells for B against
-the limit of 250, counted before the detailed route, and it added 224 for
-C on the earlier patch of B. Neither revision has been routed or signed
-off.
+RTL, document and test patches that pass the testbench. The ECO script
+edited the database of R021 for B with 181 cells added against the limit
+of 250, counted before its detailed route. Neither revision has been
+signed off.
 
 ## Targets and results
 
@@ -54,62 +56,62 @@ figures are sign-off's, with extracted parasitics.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Throughput, round-robin workload | at least 76.8 Msps | 95.52 Msps | f00f9ff, R018 (signoff bench) |
+| Throughput, round-robin workload | at least 76.8 Msps | 95.52 Msps | 1407a42, R021 (signoff bench) |
 | Exact rate, in_ready never falls | 76.8 Msps | held | c26c77b, signoff bench (rate run) |
 | Frame orders at 76.8 Msps, in_ready never falls | design review C5, D2 | held (buffer case, shuffled, mirrored, coupled, split-pair and same-phase frames) | c26c77b, orders run |
 | Tags 24 to 31 at full rate | discarded, STATUS.CHAN_DROP set | held, outputs bit-exact | c26c77b, chandrop run |
-| Cells at synthesis | about 50,000 (requirements), at most 100,000 | 66,485 logic (71,059 with buffers and ties), 10,915 registers | 1fc1a98, R018 |
-| Core clock setup at SS, func | 0 ps or better at 941 ps | -13.2 ps on 12 of 24,398 endpoints, TNS -0.09 ns | f00f9ff, R018 |
-| Setup at TT and FF, func; setup in shift | 0 ps or better | +48.6 ps (TT), +68.7 ps (FF), +152.7 ps (shift, SS) | f00f9ff, R018 |
-| Hold in func, SS, TT and FF | 0 ps or better | +30.1 ps (SS), +22.8 ps (TT), +2.7 ps (FF) | f00f9ff, R018 |
-| Hold in shift | 0 ps or better | -98.7 ps at SS, -78.6 ps at FF, core_rst_n into the reset synchronizer | f00f9ff, R018 |
-| Port-register skew | 47 ps from the mean | 22.0 ps at SS (core_clk), 16.1 ps (fab_clk) | f00f9ff, R018 |
-| Clock-pin slew at typical | at most 60 ps | 70.0 ps on 9 of 10,882 pins | f00f9ff, R018 |
-| Slew, capacitance, fanout | Liberty and SDC limits | passed, worst slew 318.1 ps of 320 at SS | f00f9ff, R018 |
-| Static IR drop per rail | at most 3% | VDD 3.0096%, VSS 2.519% (estimate) | f00f9ff, R018 |
-| Power on the workload | not limited | 119.4 mW at TT (estimate) | f00f9ff, R018 |
-| Routing, overflow | no open, no short, no overflow | passed, 0 overflow, 0 router violations, 579,384 um | f00f9ff, R018 |
-| DRC | no class beyond a stock block's | passed (91,219 markers in 16 stock rules) | f00f9ff, R018 |
-| LVS, equivalence, netlist against RTL, crossings, structure | proved or clean | passed | f00f9ff, R018 |
-| Gate-level simulation | every run, four starts | passed (22 of 22) | f00f9ff, R018 |
+| Cells at synthesis | about 50,000 (requirements), at most 100,000 | 66,485 logic (71,059 with buffers and ties), 10,915 registers | 1fc1a98, 1407a42, R021 |
+| Core clock setup at SS, func | 0 ps or better at 941 ps | +7.9 ps (u_bank13 merge_lane_q to mem_wdata_n), 0 of 24,398 endpoints miss | 1407a42, R021 |
+| Setup at TT and FF, func; setup in shift | 0 ps or better | +47.8 ps (TT), +70.3 ps (FF), +151.4 ps (shift, SS) | 1407a42, R021 |
+| Hold in func, SS, TT and FF | 0 ps or better | +29.3 ps (SS), +13.3 ps (TT), -6.8 ps (FF) on 3 of 24,307 endpoints, u_bank1 command stage into last_word_q | 1407a42, R021 |
+| Hold in shift | 0 ps or better | +29.3 ps (SS), +13.3 ps (TT), -6.8 ps (FF) on the same 3 endpoints; core_rst_n passes | 1407a42, R021 |
+| Port-register skew | 47 ps from the mean | 22.2 ps at SS (core_clk), 15.8 ps (fab_clk) | 1407a42, R021 |
+| Clock-pin slew at typical | at most 60 ps | 45.0 ps, 0 of 10,882 pins over | 1407a42, R021 |
+| Slew, capacitance, fanout | Liberty and SDC limits | passed, worst slew 318.1 ps of 320 at SS | 1407a42, R021 |
+| Static IR drop per rail | at most 3% | VDD 1.6281% (11.4 mV), VSS 1.9831% (estimate) | 1407a42, R021 |
+| Power on the workload | not limited | 119.4 mW at TT (estimate) | 1407a42, R021 |
+| Routing, overflow | no open, no short, no overflow | passed, 0 overflow, 0 router violations, 579,252 um | 1407a42, R021 |
+| DRC | no class beyond a stock block's | passed (91,474 markers in stock rules) | 1407a42, R021 |
+| LVS, equivalence, netlist against RTL, crossings, structure | proved or clean | passed | 1407a42, R021 |
+| Gate-level simulation | every run, four starts | passed (22 of 22) | 1407a42, R021 |
 | Starting utilization | 46% | 46.18% synthesized | 1fc1a98, R018 |
-| Outline | 5:1 | core 618.19 x 123.66 um (76,446 um2), die 620.35 x 125.82 um (78,053 um2) | f00f9ff, R018 |
-| SLVT share | at most 35% | 8.5% (routed) | f00f9ff, R018 |
-| Pin edges, macro pairs, keep-outs, layers, scan chains | plan, section 7 | floorplan check passed on the routed database | f00f9ff, R018 |
-| Mutants | at least 85%, 70% in control | passed, 3 survivors (specification, section 10.6) | f00f9ff, R018 |
-| Line and branch coverage | at least 90% | passed | f00f9ff, R018 |
-| Constraints (sdc, constrained, exceptions), both modes | limits file | passed, 48,957 timed endpoints | f00f9ff, R018 |
-| Scan shift, four-state run | 8 chains; no control output unknown after reset | 10,872 scan flip-flops, 1,557 bits through each chain of the final netlist; four-state run passed | f00f9ff, R018 |
+| Outline | 5:1 | core 618.19 x 123.66 um (76,446 um2), die 620.35 x 125.82 um (78,053 um2) | 1407a42, R021 |
+| SLVT share | at most 35% | 8.6% (6,945 of 80,927 cells, routed) | 1407a42, R021 |
+| Pin edges, macro pairs, keep-outs, layers, scan chains | plan, section 7 | floorplan check passed on the routed database | 1407a42, R021 |
+| Mutants | at least 85%, 70% in control | passed, 93.3% and 90%, 4 survivors, all listed (specification, section 10.6) | 1407a42, R021 |
+| Line and branch coverage | at least 90% | passed, 99.7% and 99.3% | 1407a42, R021 |
+| Constraints (sdc, constrained, exceptions), both modes | limits file | passed, 48,957 timed endpoints | 1407a42, R021 |
+| Scan shift, four-state run | 8 chains; no control output unknown after reset | 10,872 scan flip-flops, 1,557 bits through each chain of the placed database (CI at 1407a42); on R021's final netlist still running at this landing | 1407a42, CI and R021 |
 
 ## Open items
 
-- Setup at SS, hold in shift from core_rst_n, clock-pin slew and the VDD
-  drop miss on the database of R018 (signoff/pending). The drop needs a
-  denser grid at the east end, which means a new floorplan stage.
-- The timing ECO (run R019) needs a detailed route that keeps the wires of
-  unchanged nets, and its slew repair must not rest on wire-load
-  estimates. Its GDS lacked ten M2 wires of the database, not yet
-  explained.
-- The ECO script (runs/eco_trial.rst) adds 214 cells for revision B on
-  the first routed database, counted on the edit before its detailed
-  route. Revision C has not been run on this B, and its 224 cells were
-  counted on the earlier one. Neither revision has a routed database yet:
-  both detailed routes of the earlier B were killed for memory, and the
-  edit of run E002 was not routed.
+- Hold misses by 6.8 ps at FF on 3 endpoints (signoff/pending). The route
+  stage copies the buffers of far clock pins after its hold repair, so the
+  repair never saw the earlier launch of u_bank1's command stage. The next
+  run repairs hold after the copies in the same hook. Swapping the path's
+  one SLVT cell back to LVT took the miss only to -2.05 ps.
+- The timing ECO with its own detailed route (runs R019 and R020) stays
+  outside `make signoff`. Its second route held at 462 violations, and the
+  run wrote its database after an extraction that drops patch wires, a
+  fault now fixed in the script but not run again.
+- Revision B was edited on the database of R021 with 181 cells added
+  (limit 250), and its detailed route had not ended at this landing. Its
+  final stage, cell count from the routed database and sign-off, and all
+  of revision C on it, are not run.
+- The hand-off views of revision A were built from the database of R021
+  (`make handoff REV=A`), and those of B and C are not built.
+- The mean core_clk insertion delay is 438 ps at SS, over the
+  specification's aim of 400 ps.
 - The logic cell count is 33% above the requirements' estimate of about
   50,000. The tap arrays shrank less than two product pairs are worth,
   because the three-lane windows take back most of it (specification,
   section 9.3).
-- Three mutants survive, and the write buffer's depth rests on the worst
-  order that the cycle model's search found, not on a proof
-  (specification, section 10.6).
-- The hand-off views (`make handoff`) have been built only from the
-  sign-off copy of R019's database, as a trial. Those of R018's database
-  and of revisions B and C are not built, since B and C have no routed
-  database.
-- CI (`make ci` on a clean clone) took 26.2 minutes at commit 656fbb0
-  with no other run on the machine, and 28.6 to 31.6 minutes at 410f641,
-  f0cc95b and 7130be1 with other runs beside it, against an aim of 20.
+- Four mutants survive, all listed with their reasons, and the write
+  buffer's depth rests on the worst order that the cycle model's search
+  found, not on a proof (specification, section 10.6).
+- CI (`make ci` on a clean clone) took 30 minutes at commit 1407a42 and
+  22 minutes at ec17bba, each with a sign-off or detailed route beside it,
+  against an aim of 20.
 
 ## Building and testing
 
@@ -127,10 +129,13 @@ every scan chain of it.
 Other targets:
 
 - `make flow-synth`, `make flow-floorplan`, `make flow-place`,
-  `make flow-cts`, `make flow-route`, `make flow-eco`, `make flow-final`:
+  `make flow-cts`, `make flow-route`, `make flow-vt`, `make flow-eco`,
+  `make flow-final`:
   the flow stages, each saving its database under build/flow and rerun
-  only when the content of its inputs changes. flow-eco is the timing ECO
-  on the routed database.
+  only when the content of its inputs changes. flow-vt swaps LVT cells of
+  the worst setup paths to SLVT on the routed database, and the final
+  stage reads its result. flow-eco is the timing ECO with its own detailed
+  route, which `make signoff` does not run.
 - `make signoff`: every stage to GDS from a clean checkout, then the whole
   `signoff run` and the project's own checks on the final database. It
   takes about three hours at 8 threads and about 30 GB in detailed
