@@ -91,9 +91,9 @@ FF for hold.
 Stage                            Setup WNS   Setup TNS   Hold WNS    Hold buffers
                                  (ps)        (ns)        (ps)
 ===============================  ==========  ==========  ==========  ==============
-tree, after setup repair         -12.5       -0.023      -          -
+tree, after setup repair         -12.5       -0.023      -           -
 tree, after hold repair          -           -           -64.3       12,394
-global route, setup repair       -14.8       -0.032      -          -
+global route, setup repair       -14.8       -0.032      -           -
 global route, after hold repair  -118.8      -0.620      +14.3       819
 ===============================  ==========  ==========  ==========  ==============
 

@@ -117,9 +117,9 @@ structure    pass     7 of 7 items, 3 listed unread       7 of 7 items
 placement    pass     4 of 4 items, 11,217 um2 of cells   4 of 4 items, 11,235 um2 of cells
 frozen       pass     6 of 6 items, 2 new registers as    6 of 6 items, 7 new registers as
                       clock-tree sinks                    clock-tree sinks
-sdc,         pass     23, 19 and 3 items, 48,963 timed    not run
-constrained,          endpoints
-exceptions
+constraints  pass     sdc, constrained and exceptions:    not run
+                      23, 19 and 3 items, 48,963 timed
+                      endpoints
 ===========  =======  ==================================  ==================================
 
 A first frozen run on B without the except list failed clock_tree on
