@@ -114,7 +114,7 @@ Figure                                  Value                                   
 Core and die                            618.19 x 123.66 um, 620.35 x 125.82 um          R021
 Cells, SLVT share                       80,927 cells, 8.6% SLVT                         R021
 Scan flip-flops, chains                 10,872 in 8 chains, 1,557 bits shifted          R021
-                                        through each (placed database)
+                                        through each
 Setup at SS, func                       +7.9 ps, no endpoint misses                     R021
 Setup at TT and FF, func                +47.8 ps, +70.3 ps                              R021
 Setup at SS, shift                      +151.4 ps                                       R021

@@ -358,8 +358,11 @@ Its verdict was SIGNOFF FAIL, with 24 checks passed. clocks and ir failed
 only because their pending rows of R018 matched no miss any more, and
 slack stayed open on the hold row. Those two rows are removed, and the
 slack row now gives the hold miss. The project's own checks on the final
-database then ran: the floorplan and scan check passed, and the clock
-check passed at the corners that had run when this record was written.
+database all passed: the floorplan and scan check, the clock check at SS,
+TT and FF in both modes (mean core_clk insertion 438.3 ps at SS), the scan
+shift of 1,557 bits through each of the 8 chains of the final netlist and
+the four-state run. `make signoff` took 136 minutes from the global route
+on.
 
 The hold miss that remains is new. The copy of u_bank1's command-stage
 clock buffer gives its registers a sharp edge, so at FF they launch at
