@@ -247,3 +247,34 @@ and every check that needs them or extracted parasitics, since the machine's
 memory was held by other routing runs. Revision C's ECO was not run on the
 new B, whose routed database does not exist yet, and no gate-level run was
 made on the edited netlist.
+
+=============================================
+Revision B on the database of R021 (E003)
+=============================================
+
+10. Edit
+========
+
+E003 runs the ECO script of commit 1407a42 for revision B on the final
+database of R021 (`make eco-design eco-odb REV=B` with BASE_DIR at that
+run's final stage, 4 threads). The script's own lines:
+
+::
+
+    [INFO FLW-0940] eco: 34 changed endpoints, 2 new registers, 0 removed
+    [INFO FLW-0941] eco: 177 cells added, 63 removed
+    [INFO FLW-0953] eco: 34 edited endpoints proved equal to the patched netlist
+    [WARNING FLW-0956] eco: repair_timing stopped: RSZ-3006
+    [INFO FLW-0954] eco: pass 0, 1 delay cells before edited endpoints
+    [INFO FLW-0942] eco: 181 cells added, 181 placed or moved
+    [INFO FLW-0943] eco: 295 nets to route
+
+The copied cones are the 177 cells of E002, and one delay cell was needed
+here against 33 on R011's database. At the end of the edit the script read
++18.45 ps of setup and -108.36 ps of hold on global-route estimates
+without derates. That hold figure was not traced and is far from R021's
+sign-off (-6.8 ps), so it is not a result. Its detailed route
+(`make eco-route`, 6 threads) read 982 violations after its first pass and
+had not ended when this record was written. The project's counter, the
+final stage and every check of the routed revision have therefore not run
+on E003, and revision C was not run on it.

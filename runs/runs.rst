@@ -74,6 +74,9 @@ E001    3f24e05, 95beff4           ECO edit   -107.8    -          -172.5     - 
 E002    44de6de, 17c0cca           ECO edit   -107.8    -          -172.5     -         -       11,225           revision B on R011's
                                                                                                                  database: 214 cells,
                                                                                                                  not routed
+E003    44de6de, 1407a42           ECO edit   +18.5     -          -108.4     -         -       not measured     revision B on R021's
+                                                                                                                 database: 181 cells,
+                                                                                                                 route not ended
 ======  =========================  =========  ========  =========  =========  ========  ======  ===============  =========================
 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
@@ -94,7 +97,9 @@ that it changes, counted the same way. The figures of R021 are those of
 its whole sign-off run, and its hold figure is at FF in func and shift. R010 is a trial
 of the tree settings that was not committed to the flow, and R011 skipped
 the repair after global routing. E001 is the first run of the ECO script
-and E002 the run with the reworked patch of revision B (eco_trial.rst).
+and E002 the run with the reworked patch of revision B (eco_trial.rst),
+and E003 that patch on the database of R021, whose slack figures are
+the script's own at the end of its edit, on global-route estimates.
 Both use placement parasitics and no derates, so their slack figures are
 estimates. The WNS, TNS and hold of R011 are the
 sign-off figures (setup at SS, hold at FF, extracted parasitics), and its
