@@ -109,9 +109,9 @@ figures are sign-off's, with extracted parasitics.
 - Four mutants survive, all listed with their reasons, and the write
   buffer's depth rests on the worst order that the cycle model's search
   found, not on a proof (specification, section 10.6).
-- CI (`make ci` on a clean clone) took 30 minutes at commit 1407a42 and
-  22 minutes at ec17bba, each with a sign-off or detailed route beside it,
-  against an aim of 20.
+- CI (`make ci` on a clean clone) took 21 minutes at commit 2a96f17, 30
+  at 1407a42 and 22 at ec17bba, each with a detailed route or a sign-off
+  run beside it, against an aim of 20.
 
 ## Building and testing
 
