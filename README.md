@@ -24,14 +24,15 @@ logic cells and 10,915 registers), and later RTL changes come only as the
 late changes of revisions B and C, as patches in eco/.
 
 `make signoff` at commit 1407a42 (run R021, record runs/second_pass.rst)
-routed the block with no router violation and passed every check of
-sign-off but one, and every own check of `make signoff`. Hold misses by 6.8 ps at FF on 3 of 24,307 endpoints in
-both modes, from u_bank1's command-stage registers into last_word_q of
-u_bank1 and u_bank0. Setup passes at every corner (+7.9 ps at SS), and so
-do the clock-pin slew, the IR drop, DRC and LVS. The run's verdict was
-SIGNOFF FAIL: besides the open hold row, the clocks and ir checks failed
-only on their pending rows of R018, which no longer matched a miss and are
-now removed. signoff/pending lists the hold miss.
+routed the block with no router violation. It passed every check of
+sign-off but one and every own check of `make signoff`. Hold misses by
+6.8 ps at FF on 3 of 24,307 endpoints in both modes, from u_bank1's
+command-stage registers into last_word_q of u_bank1 and u_bank0. Setup
+passes at every corner (+7.9 ps at SS), and so do the clock-pin slew, the
+IR drop, DRC and LVS. The run's verdict was SIGNOFF FAIL. Besides the open
+hold row, the clocks and ir checks failed only on their pending rows of
+R018, which no longer matched a miss and are now removed. signoff/pending
+lists the hold miss.
 
 The route stage now lays M5 straps over the two small SRAMs, copies the
 buffer of far clock pins and adds hold buffers on core_rst_n after its
