@@ -274,7 +274,49 @@ here against 33 on R011's database. At the end of the edit the script read
 +18.45 ps of setup and -108.36 ps of hold on global-route estimates
 without derates. That hold figure was not traced and is far from R021's
 sign-off (-6.8 ps), so it is not a result. Its detailed route
-(`make eco-route`, 6 threads) read 982 violations after its first pass and
-had not ended when this record was written. The project's counter, the
-final stage and every check of the routed revision have therefore not run
-on E003, and revision C was not run on it.
+(`make eco-route`, 6 threads, about 75 minutes beside other runs) read 982,
+415, 396 and then 0 violations after its passes, and check_antennas found
+none. The final stage wrote the GDS (`make eco-final`), and the project's
+counter then read the routed database against R021's:
+
+::
+
+    cells added                 181
+    cells removed                63
+    cells resized                 0
+    cells moved                   0
+    added, resized or moved     181 of 250
+    count_eco_cells: PASS
+
+Revision C was not run on this B.
+
+11. Sign-off checks of the routed B
+===================================
+
+A sign-off run of revision B's configuration on the routed database (`-D
+base` at R021's final stage, `--only` the checks listed, own output folder)
+gave the results below. The routing check was still running when this
+record was written, and drc, ir, power, bench, gatesim, mutants and rtl
+were not run.
+
+===========  =======  =====================================================
+Check        Result   Items
+===========  =======  =====================================================
+equiv        pass     6 of 6, scan_enable and scan_mode at 0
+structure    pass     7 of 7, 3 listed unread inputs
+placement    pass     4 of 4
+frozen       pass     6 of 6, 2 new registers as clock-tree sinks
+electrical   pass     13 of 13
+clocks       pass     16 of 16
+corners      pass     11 of 11
+slack        fail     hold -7.4 ps at FF in both modes on 3 endpoints, the
+                      paths of R021's miss; setup passed
+parasitics   fail     net18262 and net18264 have no or partial parasitics
+lvs          fail     the same two nets are open
+===========  =======  =====================================================
+
+The two open nets join cells that the script added (u_gain/eco_b_10870/B
+and u_gain/eco_b_10872/B2) to rebuffer18271 and rebuffer18273, which the
+setup repair of the script inserted. The router reported no violation, so
+these nets most likely had no global route to follow, as E001 saw for
+rewired nets (RSZ-0074). This was not traced further.

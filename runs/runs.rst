@@ -74,9 +74,9 @@ E001    3f24e05, 95beff4           ECO edit   -107.8    -          -172.5     - 
 E002    44de6de, 17c0cca           ECO edit   -107.8    -          -172.5     -         -       11,225           revision B on R011's
                                                                                                                  database: 214 cells,
                                                                                                                  not routed
-E003    44de6de, 1407a42           ECO edit   +18.5     -          -108.4     -         -       not measured     revision B on R021's
+E003    44de6de, 1407a42           GDS        +18.5     -          -108.4     -         -       not measured     revision B on R021's
                                                                                                                  database: 181 cells,
-                                                                                                                 route not ended
+                                                                                                                 routed clean
 ======  =========================  =========  ========  =========  =========  ========  ======  ===============  =========================
 
 The record of R001 to R004 is trial_placement.rst, that of R005 is

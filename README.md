@@ -43,10 +43,13 @@ ECO with its own detailed route (flow/eco_timing.tcl, runs R019 and R020)
 stays outside `make signoff`.
 
 Revisions B (rounding half to even) and C (sticky overload flag) exist as
-RTL, document and test patches that pass the testbench. The ECO script
-edited the database of R021 for B with 181 cells added against the limit
-of 250, counted before its detailed route. Neither revision has been
-signed off.
+RTL, document and test patches that pass the testbench. On the database of
+R021 the ECO script edited and routed revision B with 181 cells added
+against the limit of 250, by the project's counter on the routed database
+(record E003 in runs/eco_trial.rst). Its partial sign-off run passed
+equivalence, structure, placement, frozen, electrical and clocks, and
+found two of the script's nets open and R021's hold miss (-7.4 ps).
+Revision C has not been run on it, and neither revision is signed off.
 
 ## Targets and results
 
@@ -95,10 +98,10 @@ figures are sign-off's, with extracted parasitics.
   outside `make signoff`. Its second route held at 462 violations, and the
   run wrote its database after an extraction that drops patch wires, a
   fault now fixed in the script but not run again.
-- Revision B was edited on the database of R021 with 181 cells added
-  (limit 250), and its detailed route had not ended at this landing. Its
-  final stage, cell count from the routed database and sign-off, and all
-  of revision C on it, are not run.
+- Revision B's routed database has two open nets (net18262, net18264)
+  between cells that the ECO script added and repeaters of its setup
+  repair. Its routing, DRC, IR, power and simulation checks, its hand-off
+  views and all of revision C are not run.
 - The hand-off views of revision A were built from the database of R021
   (`make handoff REV=A`), and those of B and C are not built.
 - The mean core_clk insertion delay is 438 ps at SS, over the
