@@ -295,9 +295,8 @@ Revision C was not run on this B.
 
 A sign-off run of revision B's configuration on the routed database (`-D
 base` at R021's final stage, `--only` the checks listed, own output folder)
-gave the results below. The routing check was still running when this
-record was written, and drc, ir, power, bench, gatesim, mutants and rtl
-were not run.
+gave the results below and the verdict SIGNOFF FAIL (7 passed). drc, ir,
+power, bench, gatesim, mutants and rtl were not run.
 
 ===========  =======  =====================================================
 Check        Result   Items
@@ -313,6 +312,7 @@ slack        fail     hold -7.4 ps at FF in both modes on 3 endpoints, the
                       paths of R021's miss; setup passed
 parasitics   fail     net18262 and net18264 have no or partial parasitics
 lvs          fail     the same two nets are open
+routing      fail     5 of 6, the same two nets open, no rule violation
 ===========  =======  =====================================================
 
 The two open nets join cells that the script added (u_gain/eco_b_10870/B
