@@ -57,7 +57,7 @@ CTS_HOOKS       := clock_tree.tcl padding.tcl post_cts.tcl
 ROUTE_HOOKS     := padding.tcl global_route.tcl post_global_route.tcl route_report.tcl
 FINAL_HOOKS     := layer_rc.tcl
 
-.PHONY: views flow-synth flow-floorplan flow-place flow-cts flow-route flow-eco flow-vt flow-final flow-checks \
+.PHONY: views flow-synth flow-floorplan flow-place flow-cts flow-route flow-eco flow-vt flow-hold flow-final flow-checks \
         ci-flow clean-flow FORCE
 
 # ----------------------------------------------------------------------------
@@ -83,6 +83,7 @@ $(eval $(call content_stamp,cts,$(SDC_REL) flow/config.mk $(addprefix flow/hooks
 $(eval $(call content_stamp,route,flow/config.mk $(addprefix flow/hooks/,$(ROUTE_HOOKS))))
 $(eval $(call content_stamp,eco,flow/config.mk flow/eco_extract.tcl flow/eco_timing.tcl flow/hooks/padding.tcl))
 $(eval $(call content_stamp,vt,flow/config.mk flow/eco_extract.tcl flow/eco_vt.tcl))
+$(eval $(call content_stamp,hold,flow/config.mk flow/eco_hold.tcl))
 $(eval $(call content_stamp,final,flow/config.mk $(addprefix flow/hooks/,$(FINAL_HOOKS))))
 
 views: $(VIEWS)
@@ -106,6 +107,7 @@ flow-cts:       $(RESULTS)/4_cts.odb
 flow-route:     $(RESULTS)/5_3_fillcell.odb
 flow-eco:       $(RESULTS)/5_4_eco.odb
 flow-vt:        $(RESULTS)/5_5_vt.odb
+flow-hold:      $(RESULTS)/5_6_hold.odb
 flow-final:     $(RESULTS)/6_final.gds
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/rtl.sha $(VIEWS)
@@ -129,7 +131,7 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	rm -f $(RESULTS)/5_route.odb
 
 # Setup is repaired on the routed database by threshold swaps, which keep
-# every cell's outline and wires. The final stage reads its database.
+# every cell's outline and wires.
 $(RESULTS)/5_5_vt.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/vt.sha
 	rm -f $@ $(RESULTS)/5_route.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl \
@@ -138,7 +140,15 @@ $(RESULTS)/5_5_vt.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/vt.sha
 	  RUN_LOG_NAME_STEM=5_5_vt run
 	test -f $@
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_5_vt.odb
+# The last hold misses get a delay cell each on the routed database, and
+# only the nets of those cells are routed again (flow/eco_hold.tcl).
+$(RESULTS)/5_6_hold.odb: $(RESULTS)/5_5_vt.odb $(STAMPS)/hold.sha
+	rm -f $@ $(RESULTS)/5_route.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=5_6_hold run
+	test -f $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_6_hold.odb
 	cp $< $@
 
 # The timing ECO with routing (run R020) repairs the routed database, adds

@@ -1,0 +1,175 @@
+# ============================================================================
+# eco_hold.tcl : hold repair by delay cells on the routed database
+# ============================================================================
+#
+# The last hold misses of the routed block are mended by a delay cell before
+# each endpoint that misses the margin. Every other cell stays where it is,
+# and only the nets of the new cells lose their wires and are routed again.
+#
+# Run R021 left three endpoints at -6.8 to -5.6 ps at FF. Their launch
+# registers hang on a clock buffer copy that the route stage makes after its
+# own hold repair, 134 ps earlier than the capture registers' clock, and the
+# one SLVT cell of the shared path gives back only 4.7 ps as LVT. Each of
+# those endpoints has over 190 ps of setup slack at SS.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_5_vt.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# The threshold swaps of eco_vt.tcl move no wire, so the extraction of the
+# routed database still holds. It was made in a session of its own, because
+# extract_parasitics drops the router's patch wires.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
+
+puts "eco_hold: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ---- Endpoints under the margin
+# The margin covers the difference between this extraction and sign-off's
+# per corner. A delay cell gives about 12 ps a stage at FF, and its size is
+# rounded up. An endpoint whose setup slack at SS could not take the cell is
+# left and reported: that is a path for another fix.
+set margin 5.0
+set setup_reserve 60.0
+set path_ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max $margin]
+set targets {}
+foreach path_end $path_ends {
+  set pin [get_property [lindex [get_property $path_end points] end] pin]
+  set slack [get_property $pin slack_min]
+  set name [get_full_name $pin]
+  if {[get_property $pin is_port]} {
+    utl::warn FLW 971 "eco_hold: output $name at $slack ps left"
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup < $setup_reserve} {
+    utl::warn FLW 972 "eco_hold: $name at $slack ps left, setup slack $setup ps"
+    continue
+  }
+  lappend targets [list $name $slack $setup]
+}
+utl::info FLW 970 "eco_hold: [llength $path_ends] endpoints under $margin ps, [llength $targets] to mend"
+
+# ---- Cells before the edit
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] 1
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+set count 0
+foreach target $targets {
+  lassign $target name slack setup
+  set stages [expr {int(ceil(($margin - $slack) / 12.0))}]
+  set cell HB[expr {min(4, 1 + $stages)}]xp67_ASAP7_75t_L
+  incr count
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+    -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+  puts [format "eco_hold: %-60s hold %6.2f ps, setup %7.2f ps, %s" $name $slack $setup $cell]
+}
+
+# ---- Legalize the new cells only
+set new_insts {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $placed_before [$inst getName]]} {
+    lappend new_insts $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[llength $new_insts] != $count} {
+  utl::error FLW 973 "eco_hold: $count delay cells asked for, [llength $new_insts] cells new"
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ---- Wires of the nets of the new cells
+set rerouted [dict create]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+dict for {name net} $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
+
+# Every net without wires needs a guide, or the router leaves it open.
+set unguided {}
+dict for {name net} $rerouted {
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided] > 0} {
+  utl::error FLW 974 "eco_hold: no global route for [join $unguided {, }]"
+}
+utl::info FLW 975 "eco_hold: $count delay cells placed, [dict size $rerouted] nets to route"
+
+# ---- Detailed route
+# The router's options are the route stage's; nets that kept their wires
+# count as routed. If it stops on a pin without an access point (DRT-1231),
+# the nets of that pin's cell lose their wires and the route starts over.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+set drc_report $::env(REPORTS_DIR)/5_6_hold_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $drc_report \
+      -output_maze $::env(RESULTS_DIR)/maze_hold.log -verbose 1 {*}$route_args} message]} {
+    break
+  }
+  set pins [regexp -all -inline {[Pp]in (\S+) does not have access point} $message]
+  if {$attempt == 3 || [llength $pins] == 0} {
+    utl::error FLW 976 "eco_hold: detailed route stopped: $message"
+  }
+  foreach {match pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 977 "eco_hold: no cell for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  utl::warn FLW 978 "eco_hold: route stopped on a pin without access, attempt $attempt"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_6_hold_antennas.log
+
+# ---- Fill and result
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+if {![design_is_routed]} {
+  utl::error FLW 979 "eco_hold: nets left unrouted"
+}
+
+# No extraction in this session: it would drop the router's patch wires
+# before the database is written (run R020).
+orfs_write_db $::env(RESULTS_DIR)/5_6_hold.odb
