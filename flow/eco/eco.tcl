@@ -471,6 +471,13 @@ global_route -end_incremental
 # only what the change added. Its wires are estimated from placement, since
 # the incremental global route leaves some rewired nets without a tree for
 # the resizer (RSZ-0074).
+#
+# The incremental global route is open from here to the end of the edit, so
+# that it routes every net that the repair and the delay cells rewire. In
+# run E003 it was opened only after the repair, and two nets between added
+# cells and the repair's buffers kept no guide and were left open by the
+# detailed route.
+global_route -start_incremental
 estimate_parasitics -placement
 set free_nets [dict keys $::touched_nets]
 foreach inst $::added_insts {
@@ -566,7 +573,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-global_route -start_incremental
 place_new_cells
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -599,5 +605,36 @@ foreach name [dict keys $rerouted] {
   }
 }
 utl::info FLW 943 "eco: [dict size $rerouted] nets to route"
+
+# The detailed route leaves a net without a guide open. Such a net gets a
+# global route of its own: one of its pins is connected again inside an
+# incremental round, which marks the net for routing.
+proc unguided_nets {block names} {
+  set unguided {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+        [llength [$net getGuides]] == 0} {
+      lappend unguided $net
+    }
+  }
+  return $unguided
+}
+set unguided [unguided_nets $block [dict keys $rerouted]]
+if {[llength $unguided] > 0} {
+  utl::warn FLW 944 "eco: [llength $unguided] nets without a global route:\
+    [join [lmap net $unguided {$net getName}] {, }]"
+  global_route -start_incremental
+  foreach net $unguided {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  set unguided [unguided_nets $block [dict keys $rerouted]]
+  if {[llength $unguided] > 0} {
+    utl::error FLW 945 "eco: no global route for [join [lmap net $unguided {$net getName}] {, }]"
+  }
+}
 
 write_db $::env(RESULTS_DIR)/5_eco_edit.odb
