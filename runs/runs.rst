@@ -68,6 +68,9 @@ R020    1fc1a98, ec17bba           GDS        -14.3     -0.059     +7.4       - 
 R021    1fc1a98, 1407a42           GDS        +7.9      0.0        -6.8       0         0       11,190           make signoff: fixes in
                                                                                                                  the route stage, SLVT
                                                                                                                  swaps after it
+R022    1fc1a98, a43eb3c           GDS        +8.0      0.0        +5.3       0         0       11,190           make signoff: hold
+                                                                                                                 stage on the routed
+                                                                                                                 database
 E001    3f24e05, 95beff4           ECO edit   -107.8    -          -172.5     -         -       11,217           revision B on R011's
                                                                                                                  database: 256 cells,
                                                                                                                  route killed for memory
@@ -82,7 +85,7 @@ E003    44de6de, 1407a42           GDS        +18.5     -          -108.4     - 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
 write_buffer.rst, that of R006 to R008 is three_taps.rst, that of R009 and
 R010 is clock_tree.rst, that of R011 is first_pass.rst, that of R012 is
-clock_tree_route.rst and that of R013 to R019 is second_pass.rst. R012 ran
+clock_tree_route.rst and that of R013 to R022 is second_pass.rst. R012 ran
 on the four-tap netlist of R005 to develop the stages after placement, and
 its figures are those of its whole sign-off run (setup at SS in func, hold
 at FF in func, DRC markers of M6.W.2 and V7.M7.EN.1). R013 to R017 end after
@@ -93,8 +96,9 @@ and its DRC count is that of rules beyond a stock block's. R019 is R018
 with the timing ECO stage: hold passed at every corner in both modes, and
 its DRC count is that of rules beyond a stock block's in 164 of the die's
 819 windows. R020 is R018 with the ECO stage that routes only the nets
-that it changes, counted the same way. The figures of R021 are those of
-its whole sign-off run, and its hold figure is at FF in func and shift. R010 is a trial
+that it changes, counted the same way. The figures of R021 and R022 are those
+of their whole sign-off runs, and their hold figures are at FF in func and
+shift. R010 is a trial
 of the tree settings that was not committed to the flow, and R011 skipped
 the repair after global routing. E001 is the first run of the ECO script
 and E002 the run with the reworked patch of revision B (eco_trial.rst),

@@ -373,3 +373,76 @@ A trial on the database of R021 that swapped the one SLVT cell of the path
 other cell of the path has a slower twin among the flow's threshold
 flavours. The next run therefore repairs hold after the copies in the
 same hook.
+
+7. Hold stage on the routed database (R022)
+===========================================
+
+Repairing hold again after the clock copies, in the same hook, stopped
+with EST-0104 in a trial on R018's global-routed database: the database
+edits of the hook leave the estimator's set of changed nets behind. The
+miss was three endpoints and 7 ps, with at least 198 ps of setup slack on
+each, so R022 mends it where the flow's closing steps belong, on the routed
+database, in a stage of its own after the threshold swaps
+(flow/eco_hold.tcl, `make flow-hold`, in the chain of `make signoff`).
+
+The stage reads the extraction of the routed database that eco_vt.tcl
+also reads (the swaps move no wire), takes every endpoint whose hold slack
+is under 5 ps, and puts a delay cell before it, sized by the miss at about
+12 ps a stage. An endpoint whose setup slack at SS is under 60 ps would be
+left and reported. Every other cell is locked while the new ones are
+legalized, the nets of the new cells lose their wires, the incremental
+global route gives them guides (the stage stops if a net has none), and
+the detailed route runs with the route stage's options. It does not
+extract before writing its database, since extraction drops the router's
+patch wires (R020).
+
+R022 is `make signoff` at commit a43eb3c on a clean clone, with the
+databases of R021 up to the threshold swaps copied into its build folder,
+since no input of those stages changed. The stage's own lines:
+
+::
+
+    eco_hold: before
+    worst slack max 7.93
+    worst slack min -6.79
+    [INFO FLW-0970] eco_hold: 4 endpoints under 5.0 ps, 4 to mend
+    eco_hold: u_bank1/last_word_q[7]$_DFFE_PP_/D      hold  -6.79 ps, setup  198.17 ps, HB2xp67_ASAP7_75t_L
+    eco_hold: u_bank0/last_word_q[0]$_DFFE_PP_/D      hold  -6.09 ps, setup  293.03 ps, HB2xp67_ASAP7_75t_L
+    eco_hold: u_bank0/last_word_q[7]$_DFFE_PP_/D      hold  -5.61 ps, setup  299.91 ps, HB2xp67_ASAP7_75t_L
+    eco_hold: u_bank3/pending_addr_q[6]$_DFFE_PP_/SI  hold   2.11 ps, setup  715.07 ps, HB2xp67_ASAP7_75t_L
+    [INFO FLW-0975] eco_hold: 4 delay cells placed, 8 nets to route
+
+The detailed route went through the whole block, as a route of a routed
+database does: 343, 342, 342 and 0 violations after its four passes, 45
+minutes at 8 threads and 29.6 GB at its peak, and check_antennas found
+none. In a trial of the same edit on R021's database, without the route,
+the HB2xp67 gave 16.7 ps at FF and took u_bank1/last_word_q[7] to +7.4 ps.
+
+The whole sign-off run passed every check but slack, which failed only on
+its pending row of R021: no item failed under it any more. That row is
+removed, so signoff/pending is empty. Figures against R021:
+
+============  ===========================  ==================================
+Check         R021                         R022
+============  ===========================  ==================================
+hold          +29.3 ps (SS), +13.3 ps      +29.7 ps (SS), +21.6 ps (TT),
+              (TT), -6.8 ps (FF) on 3      +5.3 ps (FF), in func and shift
+              endpoints
+setup, func   +7.9, +47.8, +70.3 ps        +8.0, +47.6, +70.4 ps
+(SS, TT, FF)
+setup, shift  +151.4, +197.7, +225.8 ps    +151.6, +198.1, +226.0 ps
+port skew,    22.2 ps (core_clk),          21.8 ps (core_clk), 15.8 ps
+func SS       15.8 ps (fab_clk)            (fab_clk)
+clock-pin     45.0 ps at TT                45.0 ps at TT
+slew
+IR drop       VDD 1.6281%, VSS 1.9831%     VDD 1.6281%, VSS 1.9830%
+electrical    worst slew 318.1 ps of 320   worst slew 318.1 ps of 320
+routing       0 violations, 579,252 um     0 violations, 579,276 um
+drc, lvs      passed (91,474 stock         passed (91,489 stock markers)
+              markers)
+cells         80,927, 6,945 SLVT (8.6%)    80,931, 6,945 SLVT (8.6%)
+============  ===========================  ==================================
+
+Its verdict was SIGNOFF FAIL, with 26 checks passed and slack failed on
+the stale row alone. The lock check found no locked limits to compare in
+the clone's folder, so it was not applicable in this run.

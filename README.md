@@ -133,12 +133,14 @@ every scan chain of it.
 Other targets:
 
 - `make flow-synth`, `make flow-floorplan`, `make flow-place`,
-  `make flow-cts`, `make flow-route`, `make flow-vt`, `make flow-eco`,
-  `make flow-final`:
+  `make flow-cts`, `make flow-route`, `make flow-vt`, `make flow-hold`,
+  `make flow-eco`, `make flow-final`:
   the flow stages, each saving its database under build/flow and rerun
   only when the content of its inputs changes. flow-vt swaps LVT cells of
-  the worst setup paths to SLVT on the routed database, and the final
-  stage reads its result. flow-eco is the timing ECO with its own detailed
+  the worst setup paths to SLVT on the routed database. flow-hold then
+  puts a delay cell before each endpoint whose hold slack is under 5 ps
+  and routes only the nets of those cells again, and the final stage
+  reads its result. flow-eco is the timing ECO with its own detailed
   route, which `make signoff` does not run.
 - `make signoff`: every stage to GDS from a clean checkout, then the whole
   `signoff run` and the project's own checks on the final database. It
