@@ -1,16 +1,16 @@
 name,figure,value
 arequipa_agc,bench_cycles,162726
 arequipa_agc,bench_throughput_msps,95.52
-arequipa_agc,cell_area_um2,11189.6
+arequipa_agc,cell_area_um2,11189.9
 arequipa_agc,core_area_um2,76445.6
 arequipa_agc,die_area_um2,78052.7
 arequipa_agc,excepted_endpoints,360
 arequipa_agc,exceptions,16
-arequipa_agc,hold_slack_ns,-0.00679
+arequipa_agc,hold_slack_ns,0.005268
 arequipa_agc,max_delays_ns,0.941
 arequipa_agc,period_ns,0.941
 arequipa_agc,power_mw,119.43
-arequipa_agc,setup_slack_ns,0.007931
+arequipa_agc,setup_slack_ns,0.008011
 arequipa_agc,synth_cells,71059
 arequipa_agc,timed_endpoints,48957
-arequipa_agc,wire_length_um,579252
+arequipa_agc,wire_length_um,579276
