@@ -388,6 +388,7 @@ eco-design:
 	  d["bench"]["files"] = [tree + f for f in d["bench"]["files"]]; \
 	  d["bench"]["inc"] = [tree + f for f in d["bench"]["inc"]]; \
 	  d["bench"]["data"] = [tree + f for f in d["bench"]["data"]]; \
+	  d["bench"]["plusargs"] = [p + " +cases=" + tree + "tests/cases/" for p in d["bench"]["plusargs"]]; \
 	  d["spec"] = tree + d["spec"]; d["model"] = tree + d["model"]; \
 	  json.dump(d, open("$(BUILD)/eco/design_$(REV).json", "w"), indent=2)'
 

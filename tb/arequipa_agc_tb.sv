@@ -350,7 +350,9 @@ module arequipa_agc_tb;
     string root;
 
     case_name = name;
-    root = {"tests/cases/", name, "/"};
+    // +cases=FOLDER/ names another folder of cases, such as a revision's
+    if (!$value$plusargs("cases=%s", root)) root = "tests/cases/";
+    root = {root, name, "/"};
 
     $readmemh({root, "sizes.hex"}, case_sizes);
     input_total    = int'(case_sizes[0]);

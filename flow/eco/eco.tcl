@@ -507,7 +507,12 @@ foreach inst [$block getInsts] {
 # A buffer that the resizer wants on an unchanged net stops it the same way
 # (RSZ-3006), and that repair is then reported and left out.
 set repair_args {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose}
-if {[catch {repair_design_helper} message]} {
+# The design repair works on placement estimates, so it takes a margin of
+# 20% on slew and capacitance. Without one, in run E004, it repaired
+# nothing, and after the route six pins of u_gain read 321.9 ps of slew at
+# SS against the limit of 320: the copied cones had added 16 loads to one
+# register's output net.
+if {[catch {repair_design -slew_margin 20 -cap_margin 20 -verbose} message]} {
   utl::warn FLW 955 "eco: repair_design stopped: $message"
 }
 if {[catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$repair_args} message]} {
