@@ -82,7 +82,7 @@ revisions and fails if any of them fails. The sources are listed below.
 ========  ===================================  =======================================
 Revision  Source                               State
 ========  ===================================  =======================================
-A         final stage of the base flow         routed (run R021), not signed off
+A         final stage of the base flow         routed (run R022), signed off
 B         final stage of the eco_b variant,    no routed database, so its views
           made by `make eco REV=B`             cannot be built
 C         final stage of the eco_c variant,    no routed database, so its views
@@ -94,12 +94,15 @@ with the name of any file that is missing. HANDOFF_SOURCE names another
 folder that holds these two files. Every session runs at 3 threads, and
 the whole target takes about 7 minutes.
 
-The views of revision A were built from the database of run R021, and
+The views of revision A were built from the database of run R022, and
 the target exited without error. Its func session on the delivered
-netlist, SPEF and SDC read +8.6 ps of setup and +29.3 ps of hold at SS,
-against +7.9 ps and +29.3 ps at sign-off. The LEF and Liberty models of
-R021 were not read back in a session of their own, which was done only
-for the trial views of run R019.
+netlist, SPEF and SDC read +8.0 ps of setup and +5.3 ps of hold, against
++8.0 ps (SS) and +5.3 ps (FF) at sign-off; its shift session read
++141.1 ps and +10.8 ps. The model sessions read +8.7 ps of setup and
++29.7 ps of hold at the slow corner, +47.6 and +21.6 ps at the typical and
++70.1 and +5.3 ps at the fast. The LEF and Liberty models of R022 were not
+read back in a session of their own, which was done only for the trial
+views of run R019.
 
 2. Figures
 ==========
@@ -111,23 +114,28 @@ estimates. Each names its run.
 ======================================  ==============================================  =======
 Figure                                  Value                                           Run
 ======================================  ==============================================  =======
-Core and die                            618.19 x 123.66 um, 620.35 x 125.82 um          R021
-Cells, SLVT share                       80,927 cells, 8.6% SLVT                         R021
-Scan flip-flops, chains                 10,872 in 8 chains, 1,557 bits shifted          R021
+Core and die                            618.19 x 123.66 um, 620.35 x 125.82 um          R022
+Cells, SLVT share                       80,931 cells, 8.6% SLVT                         R022
+Scan flip-flops, chains                 10,872 in 8 chains, 1,557 bits shifted          R022
                                         through each
-Setup at SS, func                       +7.9 ps, no endpoint misses                     R021
-Setup at TT and FF, func                +47.8 ps, +70.3 ps                              R021
-Setup at SS, shift                      +151.4 ps                                       R021
-Hold in func at SS, TT and FF           +29.3 ps, +13.3 ps, -6.8 ps on 3 endpoints      R021
-Hold in shift at SS, TT and FF          +29.3 ps, +13.3 ps, -6.8 ps on the same 3       R021
-                                        endpoints
-core_clk insertion delay at SS          438.3 ps mean, 371.7 to 541.0 ps                R021
-Port-register skew at SS                22.2 ps (core_clk), 15.8 ps (fab_clk)           R021
-Clock-pin slew at TT                    45.0 ps at most                                 R021
-Worst data slew at SS                   318.1 ps of 320 ps                              R021
-Static IR drop at TT                    VDD 1.6281% (11.4 mV), VSS 1.9831% (estimate)   R021
-Power on the workload at TT             119.4 mW (estimate)                             R021
+Setup at SS, func                       +8.0 ps, no endpoint misses                     R022
+Setup at TT and FF, func                +47.6 ps, +70.4 ps                              R022
+Setup at SS, shift                      +151.6 ps                                       R022
+Hold in func at SS, TT and FF           +29.7 ps, +21.6 ps, +5.3 ps                     R022
+Hold in shift at SS, TT and FF          +29.7 ps, +21.6 ps, +5.3 ps                     R022
+core_clk insertion delay at SS          438.7 ps mean, 371.8 to 541.6 ps                R022
+Port-register skew at SS                21.8 ps (core_clk), 15.8 ps (fab_clk)           R022
+Clock-pin slew at TT                    45.0 ps at most                                 R022
+Worst data slew at SS                   318.1 ps of 320 ps                              R022
+Static IR drop at TT                    VDD 1.6281% (11.4 mV), VSS 1.9830% (estimate)   R022
+Power on the workload at TT             119.4 mW (estimate)                             R022
 ======================================  ==============================================  =======
+
+The worst hold slack, +5.3 ps at FF from u_bank1's command stage into
+u_bank3's pending_addr_q scan input, is a thin margin: hold inside a block
+can read a few ps worse in the chip's flat timing than in the block alone.
+Chip integration should time hold at FF flat, with the delivered netlist
+and SPEF, rather than only against the Liberty model.
 
 3. Pins and port timing
 =======================

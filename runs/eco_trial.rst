@@ -320,3 +320,47 @@ and u_gain/eco_b_10872/B2) to rebuffer18271 and rebuffer18273, which the
 setup repair of the script inserted. The router reported no violation, so
 these nets most likely had no global route to follow, as E001 saw for
 rewired nets (RSZ-0074). This was not traced further.
+
+=============================================
+Revision B on the database of R022 (E004)
+=============================================
+
+12. Edit, route and the first sign-off run
+==========================================
+
+E004 runs `make eco-design eco-odb eco-route eco-final eco-count REV=B`
+at commit ecabbb8 on the final database of R022, in the clone of that run,
+at 8 threads. The ECO script now keeps the incremental global route open
+through its repair, and checks that every net that lost its wires has a
+guide. The same check on E003's routed database names exactly its two
+open nets (net18262 and net18264, of 82,593 nets the only ones without a
+guide), so it is seen to fail on that input. On R022 the edit gave the
+same lines as E003 (177 cells copied, 34 edited endpoints proved, 1 delay
+cell, 181 cells added, 295 nets to route), and no net was left without a
+guide. The detailed route read 814, 299, 275, 1 and 0 violations after
+its passes, in 47 minutes and 26.7 GB at its peak, and check_antennas
+found none. The project's counter read 181 added, 63 removed, 0 resized
+and 0 moved: 181 of 250, PASS.
+
+A whole sign-off run of B's configuration with --record was stopped after
+its first 16 checks, once two faults were clear. lock, size, placement,
+structure, design, equiv, crossings, frozen, grid, macros, parasitics,
+slack, corners and lvs passed (slack 36 of 36: hold and setup pass at
+every corner in both modes). Two checks failed:
+
+- bench, 0 of 11 runs: the bench runs from the project's root and read the
+  base's cases in tests/cases, so B's RTL was held to truncated outputs
+  (for example "expected i ffd2 q ffee, got i ffd3 q ffee"), and cases
+  that only B has (scaled.hex) were not found. The bench now takes
+  +cases=FOLDER/, and `make eco-design` adds the revision's own case
+  folder to every run. With that, B's bench passed 15 of 15 items, and
+  the base's passed 15 of 15 unchanged.
+- electrical, slew at SS: 6 pins over, worst 321.9 ps against 320 at
+  u_gain/eco_b_09908/A and eco_b_09917/A. Their net, net2558, is the QN
+  output of one register of u_gain, to which the copied cones added 16
+  loads (26 in all). The script's design repair had run without a margin
+  on placement estimates and repaired nothing. It now takes a margin of
+  20% on slew and capacitance.
+
+drc, ir, power, routing, gatesim, mutants, coverage, rtl and the checks
+after them were not reached in this run.

@@ -444,5 +444,23 @@ cells         80,927, 6,945 SLVT (8.6%)    80,931, 6,945 SLVT (8.6%)
 ============  ===========================  ==================================
 
 Its verdict was SIGNOFF FAIL, with 26 checks passed and slack failed on
-the stale row alone. The lock check found no locked limits to compare in
-the clone's folder, so it was not applicable in this run.
+the stale row alone. Its lock check had no locked copy to compare where
+the clone lay, so it was not applicable there. The project's own checks
+of `make signoff` all passed: the floorplan and scan check, the clock
+check at SS, TT and FF in both modes (mean core_clk insertion 438.7 ps at
+SS), the scan shift of 1,557 bits through each of the 8 chains and the
+four-state run. `make signoff` took 112 minutes from the hold stage on.
+
+Its figures were then written to runs/signoff.csv by its --record run.
+With the pending row removed, `make signoff SIGNOFF_FLAGS=--release` at
+commit 82c799c, on a clean checkout beside the locked limits with the same
+build folder (no stage ran again, since no input changed), gave:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 271 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS arequipa_agc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures equal R022's above. Revision A is signed off.

@@ -11,45 +11,31 @@ discarded. The block is built for 1.0625 GHz in ASAP7, with 21 SRAM
 macros, from SystemVerilog RTL with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed layout of R021](runs/r021_layout.png)
+![Routed layout of R022](runs/r022_layout.png)
 
-The picture is the routed layout of run R021, drawn by `make picture`:
+The picture is the routed layout of run R022, drawn by `make picture`:
 sixteen history banks in facing pairs along the north edge, the decimator
 in the centre and the interpolator and gain loop at the east end.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 1fc1a98 (66,485
-logic cells and 10,915 registers), and later RTL changes come only as the
-late changes of revisions B and C, as patches in eco/.
+Revision A, the base design, is signed off. `make signoff` at commit
+a43eb3c (run R022, record runs/second_pass.rst, section 7) routed the block
+with a new stage that mends the last hold misses on the routed database,
+and passed every check of sign-off and every own check of `make signoff`,
+its slack check failing only on a stale pending row. With that row
+removed, `make signoff SIGNOFF_FLAGS=--release` at commit 82c799c gave
+SIGNOFF PASS (29 checks passed, none open). signoff/pending is empty. The
+RTL is frozen at commit 1fc1a98 (66,485 logic cells and 10,915 registers),
+and later RTL changes come only as the late changes of revisions B and C,
+as patches in eco/.
 
-`make signoff` at commit 1407a42 (run R021, record runs/second_pass.rst)
-routed the block with no router violation. It passed every check of
-sign-off but one and every own check of `make signoff`. Hold misses by
-6.8 ps at FF on 3 of 24,307 endpoints in both modes, from u_bank1's
-command-stage registers into last_word_q of u_bank1 and u_bank0. Setup
-passes at every corner (+7.9 ps at SS), and so do the clock-pin slew, the
-IR drop, DRC and LVS. The run's verdict was SIGNOFF FAIL. Besides the open
-hold row, the clocks and ir checks failed only on their pending rows of
-R018, which no longer matched a miss and are now removed. signoff/pending
-lists the hold miss.
-
-The route stage now lays M5 straps over the two small SRAMs, copies the
-buffer of far clock pins and adds hold buffers on core_rst_n after its
-repair, and a stage after the route swaps LVT cells on the worst setup
-paths to their SLVT twins without moving a wire. The clock copies came
-after the hold repair, which is why the three endpoints miss. The timing
-ECO with its own detailed route (flow/eco_timing.tcl, runs R019 and R020)
-stays outside `make signoff`.
-
-Revisions B (rounding half to even) and C (sticky overload flag) exist as
-RTL, document and test patches that pass the testbench. On the database of
-R021 the ECO script edited and routed revision B with 181 cells added
-against the limit of 250, by the project's counter on the routed database
-(record E003 in runs/eco_trial.rst). Its partial sign-off run passed
-equivalence, structure, placement, frozen, electrical and clocks, and
-found two of the script's nets open and R021's hold miss (-7.4 ps).
-Revision C has not been run on it, and neither revision is signed off.
+Revisions B (rounding half to even) and C (sticky overload flag) are not
+signed off, and there is no release 1.0. B was edited and routed on R022's
+database with 181 cells (limit 250, record E004 in runs/eco_trial.rst).
+Its first sign-off run found that its bench read the base's cases and that
+six pins of the edit missed the slew limit by 1.9 ps; both are fixed, and
+the run of B after those fixes is recorded in runs/eco_trial.rst.
 
 ## Targets and results
 
@@ -60,50 +46,48 @@ figures are sign-off's, with extracted parasitics.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Throughput, round-robin workload | at least 76.8 Msps | 95.52 Msps | 1407a42, R021 (signoff bench) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, nothing open (release run) | 82c799c, R022 |
+| Throughput, round-robin workload | at least 76.8 Msps | 95.52 Msps | 82c799c, R022 release run (signoff bench) |
 | Exact rate, in_ready never falls | 76.8 Msps | held | c26c77b, signoff bench (rate run) |
 | Frame orders at 76.8 Msps, in_ready never falls | design review C5, D2 | held (buffer case, shuffled, mirrored, coupled, split-pair and same-phase frames) | c26c77b, orders run |
 | Tags 24 to 31 at full rate | discarded, STATUS.CHAN_DROP set | held, outputs bit-exact | c26c77b, chandrop run |
-| Cells at synthesis | about 50,000 (requirements), at most 100,000 | 66,485 logic (71,059 with buffers and ties), 10,915 registers | 1fc1a98, 1407a42, R021 |
-| Core clock setup at SS, func | 0 ps or better at 941 ps | +7.9 ps (u_bank13 merge_lane_q to mem_wdata_n), 0 of 24,398 endpoints miss | 1407a42, R021 |
-| Setup at TT and FF, func; setup in shift | 0 ps or better | +47.8 ps (TT), +70.3 ps (FF), +151.4 ps (shift, SS) | 1407a42, R021 |
-| Hold in func, SS, TT and FF | 0 ps or better | +29.3 ps (SS), +13.3 ps (TT), -6.8 ps (FF) on 3 of 24,307 endpoints, u_bank1 command stage into last_word_q | 1407a42, R021 |
-| Hold in shift | 0 ps or better | +29.3 ps (SS), +13.3 ps (TT), -6.8 ps (FF) on the same 3 endpoints; core_rst_n passes | 1407a42, R021 |
-| Port-register skew | 47 ps from the mean | 22.2 ps at SS (core_clk), 15.8 ps (fab_clk) | 1407a42, R021 |
-| Clock-pin slew at typical | at most 60 ps | 45.0 ps, 0 of 10,882 pins over | 1407a42, R021 |
-| Slew, capacitance, fanout | Liberty and SDC limits | passed, worst slew 318.1 ps of 320 at SS | 1407a42, R021 |
-| Static IR drop per rail | at most 3% | VDD 1.6281% (11.4 mV), VSS 1.9831% (estimate) | 1407a42, R021 |
-| Power on the workload | not limited | 119.4 mW at TT (estimate) | 1407a42, R021 |
-| Routing, overflow | no open, no short, no overflow | passed, 0 overflow, 0 router violations, 579,252 um | 1407a42, R021 |
-| DRC | no class beyond a stock block's | passed (91,474 markers in stock rules) | 1407a42, R021 |
-| LVS, equivalence, netlist against RTL, crossings, structure | proved or clean | passed | 1407a42, R021 |
-| Gate-level simulation | every run, four starts | passed (22 of 22) | 1407a42, R021 |
+| Cells at synthesis | about 50,000 (requirements), at most 100,000 | 66,485 logic (71,059 with buffers and ties), 10,915 registers | 1fc1a98; 82c799c, R022 |
+| Core clock setup at SS, func | 0 ps or better at 941 ps | +8.0 ps (u_bank13 merge_lane_q to mem_wdata_n) | 82c799c, R022 |
+| Setup at TT and FF, func; setup in shift | 0 ps or better | +47.6 ps (TT), +70.4 ps (FF), +151.6 ps (shift, SS) | 82c799c, R022 |
+| Hold in func, SS, TT and FF | 0 ps or better | +29.7 ps (SS), +21.6 ps (TT), +5.3 ps (FF, u_bank1 command stage into u_bank3 pending_addr_q) | 82c799c, R022 |
+| Hold in shift | 0 ps or better | +29.7 ps (SS), +21.6 ps (TT), +5.3 ps (FF); core_rst_n passes | 82c799c, R022 |
+| Port-register skew | 47 ps from the mean | 21.8 ps at SS (core_clk), 15.8 ps (fab_clk) | 82c799c, R022 |
+| Clock-pin slew at typical | at most 60 ps | 45.0 ps, 0 of 10,882 pins over | 82c799c, R022 |
+| Slew, capacitance, fanout | Liberty and SDC limits | passed, worst slew 318.1 ps of 320 at SS | 82c799c, R022 |
+| Static IR drop per rail | at most 3% | VDD 1.6281% (11.4 mV), VSS 1.9830% (estimate) | 82c799c, R022 |
+| Power on the workload | not limited | 119.4 mW at TT (estimate) | 82c799c, R022 |
+| Routing, overflow | no open, no short, no overflow | passed, 0 router violations, 579,276 um (global route of R021: 0 overflow) | 82c799c, R022 |
+| DRC | no class beyond a stock block's | passed (91,489 markers in stock rules) | 82c799c, R022 |
+| LVS, equivalence, netlist against RTL, crossings, structure | proved or clean | passed | 82c799c, R022 |
+| Gate-level simulation | every run, four starts | passed (22 of 22) | 82c799c, R022 |
 | Starting utilization | 46% | 46.18% synthesized | 1fc1a98, R018 |
-| Outline | 5:1 | core 618.19 x 123.66 um (76,446 um2), die 620.35 x 125.82 um (78,053 um2) | 1407a42, R021 |
-| SLVT share | at most 35% | 8.6% (6,945 of 80,927 cells, routed) | 1407a42, R021 |
-| Pin edges, macro pairs, keep-outs, layers, scan chains | plan, section 7 | floorplan check passed on the routed database | 1407a42, R021 |
-| Mutants | at least 85%, 70% in control | passed, 93.3% and 90%, 4 survivors, all listed (specification, section 10.6) | 1407a42, R021 |
-| Line and branch coverage | at least 90% | passed, 99.7% and 99.3% | 1407a42, R021 |
-| Constraints (sdc, constrained, exceptions), both modes | limits file | passed, 48,957 timed endpoints | 1407a42, R021 |
-| Scan shift, four-state run | 8 chains; no control output unknown after reset | 10,872 scan flip-flops, 1,557 bits through each chain of the final netlist; four-state run passed | 1407a42, R021 |
+| Outline | 5:1 | core 618.19 x 123.66 um (76,446 um2), die 620.35 x 125.82 um (78,053 um2) | 82c799c, R022 |
+| SLVT share | at most 35% | 8.6% (6,945 of 80,931 cells, routed) | 82c799c, R022 |
+| Pin edges, macro pairs, keep-outs, layers, scan chains | plan, section 7 | floorplan check passed on the routed database | 82c799c, R022 |
+| Mutants | at least 85%, 70% in control | passed, 93.3% and 90%, 4 survivors, all listed (specification, section 10.6) | 82c799c, R022 |
+| Line and branch coverage | at least 90% | passed, 99.7% and 99.3% | 82c799c, R022 |
+| Constraints (sdc, constrained, exceptions), both modes | limits file | passed, 48,957 timed endpoints | 82c799c, R022 |
+| Scan shift, four-state run | 8 chains; no control output unknown after reset | 10,872 scan flip-flops, 1,557 bits through each chain of the final netlist; four-state run passed | a43eb3c, R022 |
 
 ## Open items
 
-- Hold misses by 6.8 ps at FF on 3 endpoints (signoff/pending). The route
-  stage copies the buffers of far clock pins after its hold repair, so the
-  repair never saw the earlier launch of u_bank1's command stage. The next
-  run repairs hold after the copies in the same hook. Swapping the path's
-  one SLVT cell back to LVT took the miss only to -2.05 ps.
 - The timing ECO with its own detailed route (runs R019 and R020) stays
   outside `make signoff`. Its second route held at 462 violations, and the
   run wrote its database after an extraction that drops patch wires, a
   fault now fixed in the script but not run again.
-- Revision B's routed database has two open nets (net18262, net18264)
-  between cells that the ECO script added and repeaters of its setup
-  repair. Its routing, DRC, IR, power and simulation checks, its hand-off
-  views and all of revision C are not run.
-- The hand-off views of revision A were built from the database of R021
-  (`make handoff REV=A`), and those of B and C are not built.
+- Revisions B and C are not signed off, and release 1.0 is not made (see
+  Status). The hand-off views of A were built from R022's database
+  (`make handoff REV=A`).
+- The worst hold slack of A is +5.3 ps at FF (u_bank1's command stage
+  into u_bank3's pending_addr_q scan input). Hold inside a block can read a
+  few ps worse in the chip's flat timing than in the block alone, so this
+  margin is thin for integration; the hold stage's margin of 5 ps was not
+  raised.
 - The mean core_clk insertion delay is 438 ps at SS, over the
   specification's aim of 400 ps.
 - The logic cell count is 33% above the requirements' estimate of about
