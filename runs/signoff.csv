@@ -14,3 +14,18 @@ arequipa_agc,setup_slack_ns,0.008011
 arequipa_agc,synth_cells,71059
 arequipa_agc,timed_endpoints,48957
 arequipa_agc,wire_length_um,579276
+arequipa_agc-b,bench_cycles,162726
+arequipa_agc-b,bench_throughput_msps,95.52
+arequipa_agc-b,cell_area_um2,11202
+arequipa_agc-b,core_area_um2,76445.6
+arequipa_agc-b,die_area_um2,78052.7
+arequipa_agc-b,excepted_endpoints,360
+arequipa_agc-b,exceptions,16
+arequipa_agc-b,hold_slack_ns,0.005194
+arequipa_agc-b,max_delays_ns,0.941
+arequipa_agc-b,period_ns,0.941
+arequipa_agc-b,power_mw,119.434
+arequipa_agc-b,setup_slack_ns,0.008155
+arequipa_agc-b,synth_cells,71154
+arequipa_agc-b,timed_endpoints,48965
+arequipa_agc-b,wire_length_um,580808
