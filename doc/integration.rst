@@ -83,10 +83,10 @@ revisions and fails if any of them fails. The sources are listed below.
 Revision  Source                               State
 ========  ===================================  =======================================
 A         final stage of the base flow         routed (run R022), signed off
-B         final stage of the eco_b variant,    no routed database, so its views
-          made by `make eco REV=B`             cannot be built
-C         final stage of the eco_c variant,    no routed database, so its views
-          made by `make eco REV=C`             cannot be built
+B         final stage of the eco_b variant,    routed (run E005), signed off
+          made by `make eco REV=B`
+C         final stage of the eco_c variant,    no signed-off database, so its
+          made by `make eco REV=C`             views are not built
 ========  ===================================  =======================================
 
 The target reads 6_final.odb and 6_final.gds of the source, and stops
@@ -103,6 +103,11 @@ netlist, SPEF and SDC read +8.0 ps of setup and +5.3 ps of hold, against
 +70.1 and +5.3 ps at the fast. The LEF and Liberty models of R022 were not
 read back in a session of their own, which was done only for the trial
 views of run R019.
+
+The views of revision B were built from the database of run E005, and
+the target exited without error. Its func session read +8.2 ps of setup
+and +5.2 ps of hold, against +8.2 ps (SS) and +5.2 ps (FF) at sign-off;
+its shift session read +140.8 ps and +10.8 ps.
 
 2. Figures
 ==========

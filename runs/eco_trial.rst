@@ -364,3 +364,61 @@ every corner in both modes). Two checks failed:
 
 drc, ir, power, routing, gatesim, mutants, coverage, rtl and the checks
 after them were not reached in this run.
+
+=============================================
+Revision B after the two fixes (E005)
+=============================================
+
+13. Edit, route and sign-off
+============================
+
+E005 runs `make eco-design eco-odb eco-route eco-final eco-count REV=B`
+at commit 361bf8e on R022's final database, at 8 threads, with the bench's
+case folder and the 20% repair margin. The design repair now inserted 2
+buffers on net2558 (RSZ-0038), so the edit added 183 cells; every other
+line of the script equals E004's, and no net was left without a guide.
+The detailed route read 814, 299, 285, 7 and 0 violations after its
+passes, in 52 minutes and 26.8 GB at its peak, and check_antennas found
+none. The project's counter:
+
+::
+
+    cells added                 183
+    cells removed                63
+    cells resized                 0
+    cells moved                   0
+    added, resized or moved     183 of 250
+    count_eco_cells: PASS
+
+A whole sign-off run of B's configuration with --record at commit 9742994
+gave SIGNOFF PASS with 29 checks passed (antenna, rebuilt, levels, faults
+and record not applicable), and wrote B's rows into runs/signoff.csv:
+
+======================================  ==================================
+Figure                                  Revision B (E005)
+======================================  ==================================
+Setup, func, SS / TT / FF               +8.2 / +47.6 / +70.4 ps
+Setup, shift, SS                        +149.8 ps
+Hold, func and shift, SS / TT / FF      +29.6 / +21.5 / +5.2 ps
+Port-register skew, func, SS            21.8 ps (core_clk), 15.8 ps
+                                        (fab_clk)
+Clock-pin slew, TT                      45.0 ps, 0 of 10,884 pins over
+Worst data slew, SS                     318.1 ps of 320
+Static IR drop                          VDD 1.6281%, VSS 1.9830%
+                                        (estimate)
+Routing, DRC, LVS                       0 router violations, 580,808 um;
+                                        DRC passed (91,555 stock markers);
+                                        LVS passed
+Equivalence, netlist against RTL        passed (10,884 registers, 73
+                                        outputs); the ECO's own proof
+                                        covers all 34 edited endpoints
+Frozen                                  ports, pins, pin order, outline and
+                                        clock tree unchanged; the 2 new
+                                        registers are listed sinks
+Bench, gate-level runs                  15 of 15 items, 22 of 22
+Mutants, coverage                       93.3% and 90%; 99.7% lines, 99.3%
+                                        branches
+Cells                                   81,051 placed, 66,571 logic cells,
+                                        10,917 registers
+Power at TT                             119.4 mW (estimate)
+======================================  ==================================

@@ -30,19 +30,33 @@ RTL is frozen at commit 1fc1a98 (66,485 logic cells and 10,915 registers),
 and later RTL changes come only as the late changes of revisions B and C,
 as patches in eco/.
 
-Revisions B (rounding half to even) and C (sticky overload flag) are not
-signed off, and there is no release 1.0. B was edited and routed on R022's
-database with 181 cells (limit 250, record E004 in runs/eco_trial.rst).
-Its first sign-off run found that its bench read the base's cases and that
-six pins of the edit missed the slew limit by 1.9 ps; both are fixed, and
-the run of B after those fixes is recorded in runs/eco_trial.rst.
+Revision B (rounding half to even) was edited on R022's routed database
+with 183 cells added against the limit of 250, by the project's counter
+(record E005 in runs/eco_trial.rst), and its own sign-off configuration
+(signoff/arequipa_agc_b.toml) gave SIGNOFF PASS with 29 checks at commit
+9742994. Revision C (sticky overload flag) was edited on B's database
+with 162 cells; its route and sign-off had not ended (see Open items).
+There is no release 1.0, since C is not signed off.
+
+## Revisions
+
+| | A (base) | B (round half to even) | C (overload flag, on B) |
+| --- | --- | --- | --- |
+| Verdict | SIGNOFF PASS, release run (82c799c, R022) | SIGNOFF PASS (9742994, E005) | not signed off |
+| Setup WNS, SS / TT / FF, func | +8.0 / +47.6 / +70.4 ps | +8.2 / +47.6 / +70.4 ps | - |
+| Hold WNS, SS / TT / FF, func and shift | +29.7 / +21.6 / +5.3 ps | +29.6 / +21.5 / +5.2 ps | - |
+| Cells added or moved (limit 250) | - | 183 added, 63 removed, 0 resized, 0 moved | 162 added in the edit, before its route |
+| Equivalence | RTL against netlist passed | passed; ECO proof of all 34 edited endpoints | ECO proof of all 11 edited endpoints (edit only) |
+| IR drop VDD / VSS | 1.6281% / 1.9830% (estimate) | 1.6281% / 1.9830% (estimate) | - |
+| Hand-off views | built from R022 | built from E005 | not built |
 
 ## Targets and results
 
-Each figure names the commit and the run that produced it. Figures before
-clock tree synthesis use ideal clocks and placement parasitics, and macro
-paths rest on typical-only SRAM views, so they are estimates. Routed
-figures are sign-off's, with extracted parasitics.
+The table below is revision A's. Each figure names the commit and the
+run that produced it. Figures before clock tree synthesis use ideal
+clocks and placement parasitics, and macro paths rest on typical-only
+SRAM views, so they are estimates. Routed figures are sign-off's, with
+extracted parasitics.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
@@ -80,9 +94,18 @@ figures are sign-off's, with extracted parasitics.
   outside `make signoff`. Its second route held at 462 violations, and the
   run wrote its database after an extraction that drops patch wires, a
   fault now fixed in the script but not run again.
-- Revisions B and C are not signed off, and release 1.0 is not made (see
-  Status). The hand-off views of A were built from R022's database
-  (`make handoff REV=A`).
+- Revision C is not signed off, so release 1.0 is not made: its route on
+  B's database, its final stage, its cell count, its sign-off runs and
+  its hand-off views are still to do. The hand-off views of A and B were
+  built from R022's and E005's databases.
+- No targeted mutants of the logic that revisions B and C add were drawn;
+  the sign-off mutant draw covers the whole RTL of each revision.
+- The hold stage of A (flow/eco_hold.tcl) reads the pins of a DRT-1231
+  stop from the error message, which carries only the code, so such a stop
+  would end the stage with an error instead of routing again. The ECO
+  route of the revisions reads them from its log. The hold stage was left
+  as it is because A is signed off with it; its routes so far did not
+  meet DRT-1231.
 - The worst hold slack of A is +5.3 ps at FF (u_bank1's command stage
   into u_bank3's pending_addr_q scan input). Hold inside a block can read a
   few ps worse in the chip's flat timing than in the block alone, so this
@@ -97,8 +120,8 @@ figures are sign-off's, with extracted parasitics.
 - Four mutants survive, all listed with their reasons, and the write
   buffer's depth rests on the worst order that the cycle model's search
   found, not on a proof (specification, section 10.6).
-- CI (`make ci` on a clean clone) took 21 minutes at commit 2a96f17, 30
-  at 1407a42 and 22 at ec17bba, each with a detailed route or a sign-off
+- CI (`make ci` on a clean clone) took 29 minutes at commit 9742994, 30
+  at 1407a42 and 21 at 2a96f17, each with a detailed route or a sign-off
   run beside it, against an aim of 20.
 
 ## Building and testing
