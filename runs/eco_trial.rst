@@ -422,3 +422,16 @@ Cells                                   81,051 placed, 66,571 logic cells,
                                         10,917 registers
 Power at TT                             119.4 mW (estimate)
 ======================================  ==================================
+
+With B's rows committed, `signoff run signoff/arequipa_agc_b.toml
+--release` at commit bf3e382, on a clean checkout beside the locked
+limits, gave:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS arequipa_agc-b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Revision B is signed off. Its hand-off views were built from this
+database (`make handoff REV=B`), and their func session read +8.2 ps of
+setup and +5.2 ps of hold.

@@ -34,7 +34,7 @@ Revision B (rounding half to even) was edited on R022's routed database
 with 183 cells added against the limit of 250, by the project's counter
 (record E005 in runs/eco_trial.rst), and its own sign-off configuration
 (signoff/arequipa_agc_b.toml) gave SIGNOFF PASS with 29 checks at commit
-9742994. Revision C (sticky overload flag) was edited on B's database
+9742994, and with --release at commit bf3e382 (30 checks, nothing open). Revision C (sticky overload flag) was edited on B's database
 with 162 cells; its route and sign-off had not ended (see Open items).
 There is no release 1.0, since C is not signed off.
 
@@ -42,7 +42,7 @@ There is no release 1.0, since C is not signed off.
 
 | | A (base) | B (round half to even) | C (overload flag, on B) |
 | --- | --- | --- | --- |
-| Verdict | SIGNOFF PASS, release run (82c799c, R022) | SIGNOFF PASS (9742994, E005) | not signed off |
+| Verdict | SIGNOFF PASS, release run (82c799c, R022) | SIGNOFF PASS, release run (bf3e382, E005) | not signed off |
 | Setup WNS, SS / TT / FF, func | +8.0 / +47.6 / +70.4 ps | +8.2 / +47.6 / +70.4 ps | - |
 | Hold WNS, SS / TT / FF, func and shift | +29.7 / +21.6 / +5.3 ps | +29.6 / +21.5 / +5.2 ps | - |
 | Cells added or moved (limit 250) | - | 183 added, 63 removed, 0 resized, 0 moved | 162 added in the edit, before its route |
