@@ -80,6 +80,12 @@ E002    44de6de, 17c0cca           ECO edit   -107.8    -          -172.5     - 
 E003    44de6de, 1407a42           GDS        +18.5     -          -108.4     -         -       not measured     revision B on R021's
                                                                                                                  database: 181 cells,
                                                                                                                  routed clean
+E004    44de6de, ecabbb8           GDS        -         -          -          -         -       not measured     revision B on R022's
+                                                                                                                 database: bench read the
+                                                                                                                 base's cases, 6 slew pins
+E005    44de6de, 361bf8e           GDS        +8.2      0.0        +5.2       -         0       11,202           revision B on R022's
+                                                                                                                 database: 183 cells,
+                                                                                                                 signed off
 ======  =========================  =========  ========  =========  =========  ========  ======  ===============  =========================
 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
@@ -103,7 +109,10 @@ of the tree settings that was not committed to the flow, and R011 skipped
 the repair after global routing. E001 is the first run of the ECO script
 and E002 the run with the reworked patch of revision B (eco_trial.rst),
 and E003 that patch on the database of R021, whose slack figures are
-the script's own at the end of its edit, on global-route estimates.
+the script's own at the end of its edit, on global-route estimates. E004
+and E005 are revision B on the database of R022; E004's sign-off run was
+stopped after its first checks, so it gives no figure here, and E005's
+figures are those of its whole sign-off run (hold at FF).
 Both use placement parasitics and no derates, so their slack figures are
 estimates. The WNS, TNS and hold of R011 are the
 sign-off figures (setup at SS, hold at FF, extracted parasitics), and its
