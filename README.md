@@ -176,6 +176,8 @@ Other targets:
   `ECO_STAGE=5_eco_edit` counts the edit before its route.
 - `signoff run signoff/arequipa_agc_b.toml` (and `_c`): sign-off of a
   revision after `make eco-design REV=B`, which writes its design file.
+  That file names the patched copy's sources and gives every bench run
+  `+cases=` with the copy's own test cases.
 - `make handoff REV=A` (or `B`, `C`): the hand-off views of a revision in
   build/handoff/A (or B, C). They are the GDS, a LEF abstract, a Liberty
   model at the slow, typical and fast corners, the netlist, SPEF at each
