@@ -435,3 +435,46 @@ limits, gave:
 Revision B is signed off. Its hand-off views were built from this
 database (`make handoff REV=B`), and their func session read +8.2 ps of
 setup and +5.2 ps of hold.
+
+=============================================
+Revision C on the database of E005 (E006)
+=============================================
+
+14. Edit and two stopped routes
+===============================
+
+E006 runs `make eco-design eco-odb eco-route REV=C` at commit 361bf8e on
+E005's final database, at 8 threads. The script's own lines:
+
+::
+
+    [INFO FLW-0940] eco: 11 changed endpoints, 5 new registers, 0 removed
+    [INFO FLW-0941] eco: 151 cells added, 55 removed
+    [INFO FLW-0953] eco: 11 edited endpoints proved equal to the patched netlist
+    [WARNING FLW-0955] eco: repair_design stopped: RSZ-3006
+    [WARNING FLW-0956] eco: repair_timing stopped: RSZ-3006
+    [INFO FLW-0954] eco: pass 0, 5 delay cells before edited endpoints
+    [INFO FLW-0954] eco: pass 1, 1 delay cells before edited endpoints
+    [INFO FLW-0942] eco: 162 cells added, 162 placed or moved
+    [INFO FLW-0943] eco: 313 nets to route
+
+No net was left without a guide. The design repair stopped on a buffer
+that it wanted on an unchanged net (RSZ-3006), so the slew margin of
+E005 did not act on all of C's nets; whether any pin misses the slew
+limit is known only after the route.
+
+The first detailed route stopped 40% into its first pass:
+
+::
+
+    [ERROR DRT-1231] Pin u_interpolator/coef_first_q\[38\]$_DFF_P_/SE does not have access point
+
+That scan flip-flop is not one of C's cells. The ECO route
+(flow/eco/eco_route.tcl, commit 3875545) now reads such pins from its log,
+takes the wires of their cells' nets away and routes again, at most three
+times. The second route, started at that commit, was killed by the
+kernel's out-of-memory handler 30% into its first pass, at 24.2 GB, while
+a sign-off run, the hand-off views of B and a CI run went on beside it;
+it had not reached the point of the first stop, so the new retry was not
+exercised. C therefore has no routed database, no count on it, no
+sign-off run and no hand-off views.

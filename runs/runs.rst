@@ -86,6 +86,9 @@ E004    44de6de, ecabbb8           GDS        -         -          -          - 
 E005    44de6de, 361bf8e           GDS        +8.2      0.0        +5.2       -         0       11,202           revision B on R022's
                                                                                                                  database: 183 cells,
                                                                                                                  signed off
+E006    44de6de, 3875545           ECO edit   -         -          -          -         -       not measured     revision C on E005's
+                                                                                                                 database: 162 cells,
+                                                                                                                 route not ended
 ======  =========================  =========  ========  =========  =========  ========  ======  ===============  =========================
 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
@@ -112,7 +115,9 @@ and E003 that patch on the database of R021, whose slack figures are
 the script's own at the end of its edit, on global-route estimates. E004
 and E005 are revision B on the database of R022; E004's sign-off run was
 stopped after its first checks, so it gives no figure here, and E005's
-figures are those of its whole sign-off run (hold at FF).
+figures are those of its whole sign-off run (hold at FF). E006 is revision
+C on the database of E005, whose routes stopped (DRT-1231, then out of
+memory).
 Both use placement parasitics and no derates, so their slack figures are
 estimates. The WNS, TNS and hold of R011 are the
 sign-off figures (setup at SS, hold at FF, extracted parasitics), and its
