@@ -34,9 +34,13 @@ Revision B (rounding half to even) was edited on R022's routed database
 with 183 cells added against the limit of 250, by the project's counter
 (record E005 in runs/eco_trial.rst), and its own sign-off configuration
 (signoff/arequipa_agc_b.toml) gave SIGNOFF PASS with 29 checks at commit
-9742994, and with --release at commit bf3e382 (30 checks, nothing open). Revision C (sticky overload flag) was edited on B's database
-with 162 cells; its route and sign-off had not ended (see Open items).
-There is no release 1.0, since C is not signed off.
+9742994, and with --release at commit bf3e382 (30 checks, nothing open).
+
+Revision C (sticky overload flag) was edited on B's database with 162
+cells and all 11 edited endpoints proved (record E006). Its first
+detailed route stopped on a pin without an access point, which the ECO
+route now handles, and the second was killed for memory, so C has no
+routed database and is not signed off. There is no release 1.0.
 
 ## Revisions
 
@@ -45,7 +49,7 @@ There is no release 1.0, since C is not signed off.
 | Verdict | SIGNOFF PASS, release run (82c799c, R022) | SIGNOFF PASS, release run (bf3e382, E005) | not signed off |
 | Setup WNS, SS / TT / FF, func | +8.0 / +47.6 / +70.4 ps | +8.2 / +47.6 / +70.4 ps | - |
 | Hold WNS, SS / TT / FF, func and shift | +29.7 / +21.6 / +5.3 ps | +29.6 / +21.5 / +5.2 ps | - |
-| Cells added or moved (limit 250) | - | 183 added, 63 removed, 0 resized, 0 moved | 162 added in the edit, before its route |
+| Cells added or moved (limit 250) | - | 183 added, 63 removed, 0 resized, 0 moved | 162 added by the edit (E006), not routed |
 | Equivalence | RTL against netlist passed | passed; ECO proof of all 34 edited endpoints | ECO proof of all 11 edited endpoints (edit only) |
 | IR drop VDD / VSS | 1.6281% / 1.9830% (estimate) | 1.6281% / 1.9830% (estimate) | - |
 | Hand-off views | built from R022 | built from E005 | not built |
@@ -95,8 +99,10 @@ extracted parasitics.
   run wrote its database after an extraction that drops patch wires, a
   fault now fixed in the script but not run again.
 - Revision C is not signed off, so release 1.0 is not made: its route on
-  B's database, its final stage, its cell count, its sign-off runs and
-  its hand-off views are still to do. The hand-off views of A and B were
+  B's database (`make eco-route eco-final eco-count REV=C`, with about
+  27 GB free), its cell count on the routed database, its sign-off runs
+  and its hand-off views are still to do. Its design repair stopped on
+  RSZ-3006, so its slew is unknown until then. The hand-off views of A and B were
   built from R022's and E005's databases.
 - No targeted mutants of the logic that revisions B and C add were drawn;
   the sign-off mutant draw covers the whole RTL of each revision.
