@@ -21,7 +21,7 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 # If the router stops on a pin without an access point (DRT-1231), which
-# run E006 met on a scan flip-flop beside revision C's new cells, the nets
+# run E006 met on a scan flip-flop that revision C did not change, the nets
 # of that pin's cell lose their wires and the route starts over, at most
 # three times.
 set block [ord::get_db_block]
