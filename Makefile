@@ -86,6 +86,22 @@ $(eval $(call content_stamp,vt,flow/config.mk flow/eco_extract.tcl flow/eco_vt.t
 $(eval $(call content_stamp,hold,flow/config.mk flow/eco_hold.tcl flow/eco/edit.tcl))
 $(eval $(call content_stamp,final,flow/config.mk $(addprefix flow/hooks/,$(FINAL_HOOKS))))
 
+# ---- Memory
+# The machine has 47 GB. A detailed route takes up to 28 GB (base route,
+# hold stage, ECO routes) and a sign-off run up to 18 GB; the own checks and
+# the hand-off each open OpenROAD sessions of up to about 10 GB, and the
+# other stages stay under 5 GB. In run R023 an ECO route beside a sign-off
+# run and a hand-off session was killed for want of memory. So routes and
+# sign-off runs take LARGE_LOCK, one at a time, and own checks and hand-off
+# sessions take MEDIUM_LOCK, one at a time: at most 28 + 10 + two 5 GB
+# stages run together. Two builds on one machine share the locks when both
+# name the same LOCK_DIR.
+LOCK_DIR    ?= $(BUILD)/locks
+LARGE_LOCK  := $(LOCK_DIR)/large.lock
+MEDIUM_LOCK := $(LOCK_DIR)/medium.lock
+LOCKED_LARGE  = mkdir -p $(LOCK_DIR) && flock $(LARGE_LOCK)
+LOCKED_MEDIUM = mkdir -p $(LOCK_DIR) && flock $(MEDIUM_LOCK)
+
 views: $(VIEWS)
 
 $(VIEWS) &: $(STAMPS)/views.sha
@@ -127,7 +143,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(MAKE) --no-print-directory check-clock CHECK_STAGE=4_cts CHECK_MODES=func
 
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" do-route
+	$(LOCKED_LARGE) $(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" do-route
 	rm -f $(RESULTS)/5_route.odb
 
 # Setup is repaired on the routed database by threshold swaps, which keep
@@ -146,8 +162,8 @@ $(RESULTS)/5_5_vt.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/vt.sha
 # the next attempt, in a session of its own, routes that cell's nets again.
 $(RESULTS)/5_6_hold.odb: $(RESULTS)/5_5_vt.odb $(STAMPS)/hold.sha
 	rm -f $@ $(RESULTS)/5_route.odb $(RESULTS)/5_6_hold_pins.txt
-	@for attempt in 1 2 3; do \
-	  if HOLD_ROUTE_LOG=5_6_hold_$$attempt $(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" \
+	@mkdir -p $(LOCK_DIR); for attempt in 1 2 3; do \
+	  if flock $(LARGE_LOCK) env HOLD_ROUTE_LOG=5_6_hold_$$attempt $(ORFS) DONT_USE_CELLS="$(DONT_USE_HOLD)" \
 	      RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_hold_$$attempt run; then \
 	    break; \
 	  fi; \
@@ -400,8 +416,8 @@ $(ECO_RESULTS_$(1))/5_eco_edit.odb: $(BUILD)/eco/$(1)/build/flow/results/asap7/a
 # own, routes that cell's nets again.
 $(ECO_RESULTS_$(1))/5_3_fillcell.odb: $(ECO_RESULTS_$(1))/5_eco_edit.odb $(STAMPS)/eco_route.sha
 	rm -f $$@ $(ECO_RESULTS_$(1))/5_eco_route_pins.txt
-	@for attempt in 1 2 3; do \
-	  if ECO_BASE=$(START_$(1)) ECO_ROUTE_LOG=5_eco_route_$$$$attempt $(call eco_orfs,$(2)) \
+	@mkdir -p $(LOCK_DIR); for attempt in 1 2 3; do \
+	  if flock $(LARGE_LOCK) env ECO_BASE=$(START_$(1)) ECO_ROUTE_LOG=5_eco_route_$$$$attempt $(call eco_orfs,$(2)) \
 	      RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_$$$$attempt run; then \
 	    break; \
 	  fi; \
@@ -518,20 +534,22 @@ $(JUDGE)/C.pass: $(FINAL_C)/6_final.gds $(BUILD)/eco/design_C.json $(STAMPS)/jud
 judge: $(JUDGE)/$(REV).pass
 
 # Sign-off and the own checks of revision REV's final database. Every
-# check runs even after a miss. Sign-off runs one at a time, since they
-# share runs/signoff.csv when recording. The own checks of B and C read
-# their final databases, and the four-state run reads the patched copy.
+# check runs even after a miss. Sign-off runs take LARGE_LOCK, so they run
+# one at a time and never beside a detailed route; the own checks take
+# MEDIUM_LOCK. The own checks of B and C read their final databases, and
+# the four-state run reads the patched copy.
 judge-run:
-	@mkdir -p $(JUDGE)
+	@mkdir -p $(JUDGE) $(LOCK_DIR)
 	@rm -f $(JUDGE)/$(REV).pass $(JUDGE)/$(REV).line
 	@failed=""; \
 	log=$(JUDGE)/$(REV)_signoff.log; \
-	cd $(PROJECT_DIR) && flock $(JUDGE)/signoff.lock \
+	cd $(PROJECT_DIR) && flock $(LARGE_LOCK) \
 	  signoff run $(CONFIG_$(REV)) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(REV) > $$log 2>&1; \
 	cat $$log; \
 	verdict=$$(grep -E "^SIGNOFF [A-Z]+ " $$log | tail -1 | cut -d: -f1); \
 	test -n "$$verdict" || verdict="SIGNOFF none"; \
 	case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed signoff";; esac; \
+	exec 9>> $(MEDIUM_LOCK); flock 9; \
 	$(MAKE) --no-print-directory -j1 check-layout VARIANT=$(VARIANT_$(REV)) || failed="$$failed layout"; \
 	$(MAKE) --no-print-directory -j1 check-clock VARIANT=$(VARIANT_$(REV)) || failed="$$failed clock"; \
 	bash tools/scan_shift_sim.sh --odb $(FINAL_$(REV))/6_final.odb \
@@ -542,6 +560,7 @@ judge-run:
 	  bash $(BUILD)/eco/$(REV)/tools/xcheck_sim.sh || failed="$$failed xcheck"; \
 	  $(MAKE) --no-print-directory -j1 eco-count REV=$(REV) || failed="$$failed cells"; \
 	fi; \
+	flock -u 9; exec 9>&-; \
 	if [ -z "$$failed" ]; then own="every own check passed"; else own="failed:$$failed"; fi; \
 	echo "revision $(REV): $$verdict; $$own" > $(JUDGE)/$(REV).line; \
 	cat $(JUDGE)/$(REV).line; \
@@ -645,7 +664,7 @@ $(eval $(call content_stamp,handoff,$(SDC_REL) flow/config.mk flow/handoff/layou
 
 define handoff_revision
 $(BUILD)/handoff/$(1)/done: $(FINAL_$(1))/6_final.gds $(STAMPS)/handoff.sha
-	$$(MAKE) --no-print-directory handoff REV=$(1) HANDOFF_SOURCE=$(FINAL_$(1))
+	$(LOCKED_MEDIUM) $$(MAKE) --no-print-directory handoff REV=$(1) HANDOFF_SOURCE=$(FINAL_$(1))
 	touch $$@
 endef
 
