@@ -86,8 +86,9 @@ A         final stage of the base flow         routed in run R023 (commit 808d50
                                                signed off
 B         final stage of the eco_b variant,    routed in run R023, signed off
           built by `make signoff` on A's
-C         final stage of the eco_c variant,    routed in release 1.0 (run E008),
-          built by `make signoff` on B's       signed off; run R023 did not finish it
+C         final stage of the eco_c variant,    routed in run R023 (edit at 808d509,
+          built by `make signoff` on B's       route and sign-off at 677228e),
+                                               signed off
 ========  ===================================  =======================================
 
 The target reads 6_final.odb and 6_final.gds of the source, and stops
@@ -112,13 +113,13 @@ read +8.2 ps of setup and +5.2 ps of hold, against +8.2 ps (SS) and
 The model sessions read +8.9 and +29.6 ps at the slow corner, +47.6 and
 +21.6 ps at the typical and +70.1 and +5.2 ps at the fast.
 
-Run R023 did not finish revision C, so its views were not built again.
-Those of release 1.0 were built from the database of run E008, after its
-threshold swaps, and the target exited without error. Its func session
+The views of revision C were built in run R023 at commit 677228e, after
+its threshold swaps, and the target exited without error. Its func session
 read +8.0 ps of setup and +5.4 ps of hold, against +8.0 ps (SS) and
 +5.4 ps (FF) at sign-off; its shift session read +142.3 ps and +10.8 ps.
 The model sessions read +8.7 and +29.8 ps at the slow corner, +47.6 and
-+21.8 ps at the typical and +70.1 and +5.4 ps at the fast.
++21.8 ps at the typical and +70.1 and +5.4 ps at the fast. These equal
+the views of release 1.0 (run E008).
 
 2. Figures
 ==========
@@ -149,12 +150,12 @@ Power on the workload at TT             119.4 mW (estimate)                     
 ======================================  ==============================================  =======
 
 The revisions differ from these figures by a few ps, as listed below
-from their sign-off runs, A and B in R023 and C in E008 (release 1.0),
-since R023 did not finish C. Each table entry of B and C is
-measured on the revision's own routed database.
+from their sign-off runs in R023 (C's at commit 677228e), which equal
+those of release 1.0 (R022, E005 and E008). Each table entry of B and C
+is measured on the revision's own routed database.
 
 ======================================  ===================  ===================  ===================
-Figure                                  A (R023)             B (R023)             C (E008)
+Figure                                  A (R023)             B (R023)             C (R023)
 ======================================  ===================  ===================  ===================
 Setup at SS, TT and FF, func (ps)       +8.0, +47.6, +70.4   +8.2, +47.6, +70.4   +8.0, +47.6, +70.4
 Hold at SS, TT and FF, both modes (ps)  +29.7, +21.6, +5.3   +29.6, +21.5, +5.2   +29.8, +21.8, +5.4

@@ -140,9 +140,16 @@ hand-off                    make handoff for the revision                   buil
 
 A judge runs every check even after a miss and writes one line, and make
 signoff prints the three lines at its end and fails unless each says
-SIGNOFF PASS with every own check passed and the views written. Sign-off
-runs take a lock, one at a time, since with --record they write the same
-runs/signoff.csv.
+SIGNOFF PASS with every own check passed and the views written.
+
+From commit 677228e the stages share the machine's memory by two locks
+(section 8). Detailed routes (A's route and hold stage, B's and C's ECO
+routes) and sign-off runs take LARGE_LOCK, one at a time; the own checks
+and the hand-off sessions take MEDIUM_LOCK, one at a time. A route peaks
+near 28 GB and a sign-off run near 18 GB, an own check or hand-off
+session stays under about 10 GB, and every other stage under 5 GB, so at
+most about 28 + 10 + 5 + 5 GB run together on the 47 GB machine. Two
+builds on one machine share the locks when both name the same LOCK_DIR.
 
 3. The hold stage of A
 ======================
@@ -293,6 +300,16 @@ this record and the README to 808d509, .ci/run with nothing else running
 over the aim of 20: synthesis 2.9 minutes, global placement 8.5 (1.8 and
 6.7 in its two passes), resizing and detailed placement 2.1.
 
+At commit 677228e (section 8), .ci/run on a clean clone, with only PATH
+set and an empty HOME, took 896 s (15 minutes) and passed, with C's
+sign-off run of R023 at 6 cores beside it (R024 waited for its lock):
+synthesis 2.4 minutes, global placement 6.1 (1.1 and 5.1), resizing and
+detailed placement 1.4, and the scan shift simulation passed (1,557 bits
+through each of the 8 chains). That is under the aim of 20 minutes,
+although the run at f46cd98 with nothing beside it took 1,261 s; the
+cause of the spread between the two was not found, so the aim is not
+claimed as met.
+
 7. Before and after
 ===================
 
@@ -303,36 +320,129 @@ Sign-off's record check allows 2% (for a slack, 2% of the period,
 18.8 ps), and it passed in both of R023's sign-off runs against
 runs/signoff.csv, which holds the figures of R022, E005 and E008.
 
-====================================  ====================  ====================
-Figure                                A: R022, R023         B: E005, R023
-====================================  ====================  ====================
-Verdict                               PASS, PASS            PASS, PASS
-Setup at SS, func (ps)                +8.011, +8.011        +8.155, +8.155
-Hold at FF (ps)                       +5.268, +5.268        +5.194, +5.194
-Setup at SS, shift (ps)               +151.6, +151.6        +149.8, +149.8
-Data slew at SS (ps)                  318.1, 318.1          318.1, 318.1
-core_clk insertion at SS, mean (ps)   438.7, 438.7          438.7, 438.7
-Power at TT (mW, estimate)            119.430, 119.430      119.434, 119.434
-Static IR drop, VSS (estimate)        1.9830%, 1.9830%      1.9830%, 1.9830%
-Wire length (um)                      579,276, 579,276      580,808, 580,808
-DRC stock markers                     91,489, 91,489        91,555, 91,555
-Cell area (um2)                       11,189.9, 11,189.9    11,202.0, 11,202.0
-Placed cells                          80,931, 80,931        81,051, 81,051
-Synthesized cells                     71,059, 71,059        71,154, 71,154
-Timed endpoints                       48,957, 48,957        48,965, 48,965
-Die area (um2)                        78,052.7, 78,052.7    78,052.7, 78,052.7
-Cells added, resized or moved         -                     183, 183
-====================================  ====================  ====================
+====================================  ====================  ====================  ====================
+Figure                                A: R022, R023         B: E005, R023         C: E008, R023
+====================================  ====================  ====================  ====================
+Verdict                               PASS, PASS            PASS, PASS            PASS, PASS
+Setup at SS, func (ps)                +8.011, +8.011        +8.155, +8.155        +8.029, +8.029
+Hold at FF (ps)                       +5.268, +5.268        +5.194, +5.194        +5.440, +5.440
+Setup at SS, shift (ps)               +151.6, +151.6        +149.8, +149.8        +151.7, +151.7
+Data slew at SS (ps)                  318.1, 318.1          318.1, 318.1          318.1, 318.1
+core_clk insertion at SS, mean (ps)   438.7, 438.7          438.7, 438.7          438.7, 438.7
+Power at TT (mW, estimate)            119.430, 119.430      119.434, 119.434      119.444, 119.444
+Static IR drop, VSS (estimate)        1.9830%, 1.9830%      1.9830%, 1.9830%      1.9830%, 1.9830%
+Wire length (um)                      579,276, 579,276      580,808, 580,808      582,263, 582,263
+DRC stock markers                     91,489, 91,489        91,555, 91,555        91,718, 91,718
+Cell area (um2)                       11,189.9, 11,189.9    11,202.0, 11,202.0    11,213.3, 11,213.3
+Placed cells                          80,931, 80,931        81,051, 81,051        81,148, 81,148
+Synthesized cells                     71,059, 71,059        71,154, 71,154        70,851, 70,851
+Timed endpoints                       48,957, 48,957        48,965, 48,965        48,985, 48,985
+Die area (um2)                        78,052.7, 78,052.7    78,052.7, 78,052.7    78,052.7, 78,052.7
+Cells added, resized or moved         -                     183, 183              159, 159
+====================================  ====================  ====================  ====================
 
-
-A and B rebuilt exactly: every figure that sign-off reads equals
+A, B and C rebuilt exactly: every figure that sign-off reads equals
 release 1.0's, at the same thread count (8). No figure moved, so none
-needs a cause.
+needs a cause. C's figures of R023 are those of section 8, and its
+record check compared each with runs/signoff.csv and found it equal (for
+example setup 0.008029 ns, recorded as 0.008029; wire 582,263 um,
+recorded as 582,263). For C the record figures of E008 are those of
+release 1.0, so the column compares with them.
 
 Release 1.0's README gave B's control mutants as 95%; E005's run record
 and R023 both read 90% (18 of 20 caught, one proved equivalent), so the
 95% was a transcription slip in that README.
 
 The record, runs/signoff.csv, was not written again, since sign-off
-refuses --record in a release run and A's and B's figures equal it.
-C was not judged, so its row was not renewed either.
+refuses --record in a release run and the figures of all three
+revisions equal it. No sign-off run with --record was made in R023.
+
+8. R023 finished at 677228e
+===========================
+
+Commit 677228e adds the two locks of section 2 to the Makefile and
+changes nothing else. It enters no stage's content stamp except the
+copies of the tracked tree for B and C, which were laid again; their
+syntheses found their inputs unchanged and did not run, and both
+revisions' design files came out equal. So, in R023's build folder,
+make signoff at 677228e took A's and B's saved stages, judges and views
+as built at 808d509, and built C from its saved edit:
+
+::
+
+    make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release LOCK_DIR=/var/cache/arequipa-agc/locks
+
+LOCK_DIR named a folder shared with run R024 (section 9), which ran on
+the same machine at the same time, so that the two runs' routes and
+sign-off runs never overlapped.
+
+==============================  ===============  ==========================================
+Stage                           UTC              Notes
+==============================  ===============  ==========================================
+copies of the tree              14:37 to 14:38   syntheses and design files unchanged
+C: route, attempt 1             14:38 to 14:50   stopped on DRT-1231 after 7 minutes of
+                                                 its first pass (below)
+C: route, attempt 2             14:50 to 15:31   0 violations (FLW-0965), 36.8 minutes of
+                                                 detailed route, peak 26.8 GB
+C: threshold swaps              15:31 to 15:32   19 cells to SLVT (5 endpoints under 5 ps,
+                                                 then none), as in E008
+C: final report and GDS         15:32 to 15:38
+C: views                        15:38 to 15:44   every session without error
+C: waiting for LARGE_LOCK       15:38 to 16:33   R024's detailed route of A held it
+C: sign-off run                 16:33 to 17:16   43 minutes at 6 cores: SIGNOFF PASS
+                                                 arequipa_agc-c, 30 checks
+C: own checks                   17:16 to 17:25   floorplan, clock (6 of 6), scan shift
+                                                 (1,562 bits through each of 8 chains),
+                                                 four-state run, cell count (159 of 250)
+==============================  ===============  ==========================================
+
+The command ended with exit 0 and printed::
+
+    make signoff: one line per revision
+    revision A: SIGNOFF PASS arequipa_agc; every own check passed; hand-off views written
+    revision B: SIGNOFF PASS arequipa_agc-b; every own check passed; hand-off views written
+    revision C: SIGNOFF PASS arequipa_agc-c; every own check passed; hand-off views written
+
+This is one make signoff at one commit that gives all three verdicts,
+but not from a clean clone: A's and B's stages and judges were built at
+808d509, whose stage inputs 677228e leaves unchanged by content, and C's
+edit at 808d509 as well. The clean-clone run at 677228e is R024.
+
+C's views equal those of release 1.0 in every session: func +8.0 ps of
+setup and +5.4 ps of hold, shift +142.3 and +10.8 ps; the models +8.7 and
++29.8 ps at the slow corner, +47.6 and +21.8 ps at the typical and +70.1
+and +5.4 ps at the fast.
+
+**The stop on a pin without an access point recurs.** C's first attempt
+stopped as in release 1.0, on the SE pin of
+u_interpolator/coef_first_q[38], a cell that C does not change, and the
+second attempt routed clean once that cell's nets had lost their wires.
+The edit does not move or touch the cell: its neighbours in C's edited
+database are those of B's final database, fillers aside, and all of its
+nets still have their wires. The route's pin-access step analysed only
+8,072 pins, those of the nets that the edit left without wires. The
+cause read from that is that the router then rips up routed nets near
+the new wires to clear violations (370 in the first pass's first 30% of
+the die), and a pin of such a net that the step did not analyse has no
+access point. One of C's new cells, u_config/eco_c_2181, stands 3.7 um
+from coef_first_q[38], and the cell's scan-enable net (net9389, 42 pins)
+spreads over 10 x 29 um around it. This was read from the logs and the
+databases, not shown by a route that avoids the stop.
+
+**Memory.** A 30 s sample of the machine from 14:48 to the end of this
+run (R023's and R024's processes together) read at most 30.5 GB in use,
+at 17:25, with R024's hold-stage route at 26.1 GB and C's scan shift
+simulation beside it. In the first invocations of R023 C's route was
+killed at 47 GB.
+
+9. R024: make signoff on a clean clone at 677228e
+=================================================
+
+R024 is the release run: a new clone at 677228e with an empty build
+folder, started at 14:39 with
+
+::
+
+    make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release LOCK_DIR=/var/cache/arequipa-agc/locks
+
+beside section 8's run, sharing its locks.

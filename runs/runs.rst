@@ -101,10 +101,19 @@ R023A   1fc1a98, 808d509           GDS        +8.0      0.0        +5.3       - 
                                                                                                                  equal to R022
 R023B   1fc1a98, 808d509           GDS        +8.2      0.0        +5.2       -         0       11,202           B in the same run, equal
                                                                                                                  to E005
-R023C   1fc1a98, 808d509           ECO edit   -         -          -          -         -       not measured     revision C in the same
-                                                                                                                 run: 152 cells; route
-                                                                                                                 killed (memory), then
-                                                                                                                 stopped before its end
+R023C   1fc1a98, 808d509,          GDS        +8.0      0.0        +5.4       -         0       11,213           revision C in the same
+        677228e                                                                                                  build folder: edit at
+                                                                                                                 808d509 (152 cells);
+                                                                                                                 route killed (memory),
+                                                                                                                 then finished by make
+                                                                                                                 signoff at 677228e (two
+                                                                                                                 attempts, 19 swaps),
+                                                                                                                 equal to E008
+R024    1fc1a98, 677228e           GDS        -         -          -          -         -       -                make signoff from a
+                                                                                                                 clean clone, beside
+                                                                                                                 R023C, sharing its
+                                                                                                                 locks; not finished
+                                                                                                                 in its first session
 ======  =========================  =========  ========  =========  =========  ========  ======  ===============  =========================
 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
@@ -139,7 +148,12 @@ violations left. E008 routed E007's edit again and its figures are those
 of its whole sign-off run (hold at FF). R023A to R023C are the three
 revisions of run R023, one make signoff from a clean clone at 808d509
 (release_1_0_1.rst). R023A and R023B give the figures of their sign-off
-runs (hold at FF), and R023C ended in its route.
+runs (hold at FF). R023C's edit was made at 808d509; its route ran out
+of memory there, and make signoff at 677228e in the same build folder
+took A's and B's saved stages and judges and built, judged and handed
+off C (release_1_0_1.rst, section 8). R024 is make signoff at 677228e on
+a new clean clone, whose first session did not reach its end (section 9
+of the same record).
 Both use placement parasitics and no derates, so their slack figures are
 estimates. The WNS, TNS and hold of R011 are the
 sign-off figures (setup at SS, hold at FF, extracted parasitics), and its

@@ -28,29 +28,34 @@ made by script on the routed database of the revision before them, with
 the floorplan, pins, macros and clock tree kept. No RTL and no target
 changed from release 1.0.
 
-The figures of A and B below come from run R023: `make signoff
-NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone at commit 808d509,
-with an empty build folder. The command builds A to GDS, B on A's final
-database and C on B's, and judges each with `signoff run --release` and
-the project's own checks (runs/release_1_0_1.rst). R023 did not go
-through in one invocation. Sign-off refused `--release` with `--record`
-in the first, so A's judge was run again with `--release` alone. C's
-route was killed by the kernel for want of memory while it ran beside
-B's sign-off run, and started again alone, and it had not finished when
-the run was stopped. A and B gave SIGNOFF PASS; C has no verdict from
-R023, and its column gives release 1.0's figures (E008) except where it
-names R023. Routed figures are sign-off's, with extracted parasitics.
-Power, IR drop and the paths through the SRAMs rest on typical-only SRAM
-views, so they are estimates.
+The figures below come from run R023: `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release` on a clean clone at commit 808d509, with an
+empty build folder. The command builds A to GDS, B on A's final database
+and C on B's, and judges each with `signoff run --release` and the
+project's own checks (runs/release_1_0_1.rst). A and B were built and
+judged at 808d509. C's edit was made there too, but its route was killed
+by the kernel for want of memory beside B's sign-off run. Commit 677228e
+then gave detailed routes and sign-off runs one lock and the own checks
+and hand-off sessions another, and `make signoff` at 677228e in the same
+build folder took A's and B's saved stages and judges (677228e changes
+none of their inputs), built and judged C, and ended with exit 0 and
+SIGNOFF PASS for all three revisions. Every figure of the three equals
+release 1.0's. So one command at one commit has given the three verdicts,
+but not yet from a clean clone: run R024, `make signoff` on a clean clone
+at 677228e, was started for that and had not reached its end at the
+time of this README (runs/release_1_0_1.rst, section 9). Routed figures
+are sign-off's, with extracted parasitics. Power, IR drop and the paths
+through the SRAMs rest on typical-only SRAM views, so they are
+estimates.
 
 | | A (base) | B (round half to even) | C (overload record, on B) |
 | --- | --- | --- | --- |
-| Run, commit | R023, 808d509 | R023, 808d509 | E008 (release 1.0, record run at d8fd97f); R023 did not finish C |
+| Run, commit | R023, 808d509 | R023, 808d509 | R023: edit at 808d509, route, swaps, final and sign-off by make signoff at 677228e |
 | Sign-off configuration | signoff/arequipa_agc.toml | signoff/arequipa_agc_b.toml | signoff/arequipa_agc_c.toml |
 
 | Target | Specification | A | B | C |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict (`--release`) | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | not judged in R023; E008: PASS, 30 checks |
+| Sign-off verdict (`--release`) | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
 | Setup at SS, func | 0 ps or better at 941 ps | +8.0 ps | +8.2 ps | +8.0 ps |
 | Setup at TT and FF, func | 0 ps or better | +47.6, +70.4 ps | +47.6, +70.4 ps | +47.6, +70.4 ps |
 | Setup at SS, shift | 0 ps or better | +151.6 ps | +149.8 ps | +151.7 ps |
@@ -64,19 +69,19 @@ views, so they are estimates.
 | DRC | no class beyond a stock block's | passed, 91,489 stock markers | passed, 91,555 | passed, 91,718 |
 | Routing | no open, short or router violation | passed, 579,276 um | passed, 580,808 um | passed, 582,263 um |
 | LVS, equivalence, netlist against RTL | clean or proved | passed (10,882 registers, 73 outputs) | passed (10,884 registers) | passed (10,889 registers) |
-| ECO edit proof | every edited endpoint | - | 34 of 34 | 11 of 11 (R023's edit) |
+| ECO edit proof | every edited endpoint | - | 34 of 34 | 11 of 11 |
 | Cells added, resized or moved, against the revision before | at most 250 | - | 183 added, 63 removed, 0 resized, 0 moved (183) | 152 added, 55 removed, 7 resized, 0 moved (159) |
 | Frozen ports, pins, pin order, outline, clock tree | unchanged | - | passed | passed |
 | Bench on RTL; gate-level runs | every run | 15 of 15; 22 of 22 | 15 of 15; 22 of 22 | 16 of 16; 24 of 24 |
 | Throughput, workload | at least 76.8 Msps | 95.52 Msps | 95.52 Msps | 95.52 Msps |
-| Mutants, all and control | at least 85% and 70% | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% |
+| Mutants, all and control | at least 85% and 70% | 93.3%, 90% | 93.3%, 90% | 93.3%, 95% |
 | Line and branch coverage | at least 90% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.3% |
 | Logic cells and registers, synthesis | at most 100,000 | 66,485, 10,915 | 66,571, 10,917 | 66,271, 10,922 |
 | Placed cells, SLVT share | at most 35% SLVT | 80,931, 8.6% | 81,051, 8.6% | 81,148, 8.6% |
 | Utilization | 46% at start | 48.3% | 48.3% | 48.3% |
 | Power on the workload at TT | not limited | 119.4 mW (estimate) | 119.4 mW (estimate) | 119.4 mW (estimate) |
 | Floorplan and scan check, clock check, scan shift, four-state run | pass | pass; pass (6 of 6); 1,557 bits through 8 chains; pass | pass; pass (6 of 6); 1,559 bits; pass | pass; pass (6 of 6); 1,562 bits; pass |
-| Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC | written in R023 | written in R023 | built from E008 in release 1.0 |
+| Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC | written in R023 | written in R023 | written in R023 |
 
 The own checks ran on each revision's final database after its sign-off
 run, as `make signoff` runs them: tools/check_floorplan.tcl,
@@ -86,16 +91,15 @@ RTL) and, for B and C, tools/count_eco_cells.tcl. The RTL is frozen at
 commit 1fc1a98, and revisions B and C change it only through the patches
 in eco/. The locked list of open items, tb/pending, has one row, '*'.
 
-A and B equal release 1.0's databases (R022 and E005) in every figure
-that sign-off reads. C's edit in R023 equals E008's in its proof (11 of
-11 edited endpoints) and its 152 added cells; its route, threshold swaps
-and sign-off were not reached. The before-and-after table is in
-runs/release_1_0_1.rst, section 7.
+A, B and C equal release 1.0's databases (R022, E005 and E008) in every
+figure that sign-off reads; C's route again took a second attempt after
+a stop on a pin without an access point (Open items). The
+before-and-after table is in runs/release_1_0_1.rst, section 7.
 
-Closed: every target of the specification, for A and B in R023 and for
-C in release 1.0 (E008). Open: the items listed under Open items below,
-none of which is a missed target; the first is that one `make signoff`
-has not yet given all three verdicts. The thinnest margins are hold at FF (+5.2 to
+Closed: every target of the specification, for A, B and C in R023.
+Open: the items listed under Open items below, none of which is a missed
+target; the first is that `make signoff` on a clean clone has not yet
+reached its end in one run. The thinnest margins are hold at FF (+5.2 to
 +5.4 ps, on the same path in every revision) and the data slew at SS
 (318.1 of 320 ps).
 
@@ -140,10 +144,12 @@ extracted parasitics.
 ## Open items
 
 - One `make signoff` from a clean checkout has not yet given all three
-  verdicts. R023 at 808d509 gave SIGNOFF PASS for A and B with every own
-  check passed and their views written, but it stopped on C's route (see
-  the memory item below), and C's route run again alone had not finished
-  when the run was stopped. C's figures are release 1.0's (E008).
+  verdicts in one run. R023 gave them at one commit (677228e), but from
+  A's and B's stages built at 808d509 in the same folder (their inputs
+  unchanged by content). R024, the same command on a clean clone at
+  677228e, had not reached its end at the time of this README; it goes
+  on at the same commit from its saved stages
+  (runs/release_1_0_1.rst, section 9).
 - The worst hold slack is +5.3 ps at FF in A, +5.2 ps in B and +5.4 ps
   in C, on the same path (u_bank1's command stage into u_bank3's
   pending_addr_q scan input). Hold inside a block can read a few ps worse
@@ -168,23 +174,27 @@ extracted parasitics.
 - A new register joins the nearest clock leaf. C's record flip-flops sit
   on a leaf 12 ps earlier than that of the register that launches their
   worst path.
-- In release 1.0, C's route stopped twice on a pin without an access
-  point (u_interpolator/coef_first_q[38], SE), a cell that C does not
-  change, and routed clean once that cell's nets were routed again in a
-  new session. Why the pin lost its access was not found. In R023 C's
-  route was killed for want of memory (below) before it ended, and its
-  second attempt had not finished when the run was stopped, so whether
-  the stop recurs is not known.
-- `make signoff` runs up to three stages side by side, and on a 48 GB
-  machine a detailed route (near 28 GB at 8 threads) does not fit beside
-  a sign-off run (one of its processes held 17.3 GB) and a hand-off
-  session (10.0 GB). In R023 the kernel killed C's route for that, and
-  it was run again alone (runs/release_1_0_1.rst, section 1). The fix,
-  one lock that keeps detailed routes and sign-off runs apart, would
-  lengthen the run, and it has not been made.
+- C's route stops on a pin without an access point
+  (u_interpolator/coef_first_q[38], SE), a cell that C does not change,
+  in release 1.0 and again in R023, and routes clean in its second
+  attempt once that cell's nets are routed again in a new session. The
+  route's pin-access step analyses only the pins of the nets that the
+  edit left without wires (8,072 pins in R023), and the router then rips
+  up routed nets near the new wires to clear violations; a pin of such a
+  net that the step did not analyse has no access point. That cause was
+  read from the logs and the databases (runs/release_1_0_1.rst,
+  section 8), not shown by a route that avoids the stop.
+- Since commit 677228e, detailed routes and sign-off runs take one lock
+  and the own checks and hand-off sessions another, after the kernel
+  killed C's route in R023 beside a sign-off run and a hand-off session
+  (47 GB). With R023's last invocation and R024 running side by side on
+  the shared locks, the machine held at most 30.5 GB. The locks make a
+  clean-clone run longer: about 7 to 8 hours for three revisions, estimated
+  from R023's stage times, so it takes more than one session.
 - Sign-off refuses `--release` with `--record`. R023 ran with
-  `--release` alone, and runs/signoff.csv was not written again: A's and
-  B's figures equal the recorded ones, and C was not judged.
+  `--release` alone, and runs/signoff.csv was not written again: the
+  figures of A, B and C equal the recorded ones. No sign-off run with
+  `--record` has been made for release 1.0.1.
 - The timing ECO with its own detailed route (runs R019 and R020) stays
   outside `make signoff`. Its second route held at 462 violations, and the
   run wrote its database after an extraction that drops patch wires, a
@@ -209,8 +219,11 @@ extracted parasitics.
   (146 s in place of 562 s on the same placed database). On the present
   machine CI took 1,261 s (21 minutes) at commit f46cd98 with nothing
   else running (only PATH set, an empty HOME), still over the aim of 20;
-  global placement (8.5 minutes) sets most of it (runs/release_1_0_1.rst,
-  section 6).
+  global placement (8.5 minutes) sets most of it. At commit 677228e it
+  took 896 s (15 minutes) and passed, with C's sign-off run of R023
+  (6 cores) beside it, and global placement took 6.1 minutes. Why the
+  run beside a sign-off run was the faster was not found
+  (runs/release_1_0_1.rst, section 6).
 
 ## Building and testing
 
@@ -243,10 +256,13 @@ Other targets:
   runs/signoff.csv by a sign-off run of its own after the release run,
   for example
   `signoff run signoff/arequipa_agc.toml --record --out build/signoff/record_A`.
-  In R023 A took 2 h 37 min to GDS at 8 threads, each sign-off run about
-  an hour, and each ECO edit, route and final stage about 75 minutes;
-  the whole run takes about five hours when nothing fails. It runs
-  outside CI.
+  Detailed routes and sign-off runs take one lock and the own checks and
+  hand-off sessions another, so that the run fits in 47 GB; two builds on
+  one machine share them when both set `LOCK_DIR` to the same folder.
+  In R023 A took 2 h 37 min to GDS at 8 threads, each sign-off run 43 to
+  57 minutes, and each ECO edit, route and final stage 50 to 75 minutes;
+  with the locks the whole run takes about 7 to 8 hours when nothing
+  fails. It runs outside CI.
 - `make flow-synth`, `make flow-floorplan`, `make flow-place`,
   `make flow-cts`, `make flow-route`, `make flow-vt`, `make flow-hold`,
   `make flow-eco`, `make flow-final`:
