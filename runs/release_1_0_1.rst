@@ -445,4 +445,42 @@ folder, started at 14:39 with
 
     make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release LOCK_DIR=/var/cache/arequipa-agc/locks
 
-beside section 8's run, sharing its locks.
+beside section 8's run, sharing its locks. A's stages:
+
+==============================  ===============  ==========================================
+Stage                           UTC              Notes
+==============================  ===============  ==========================================
+A: synthesis to placement       14:39 to 14:53   B's and C's syntheses beside it
+A: clock tree and its check     14:53 to 14:59   func clock check at SS, TT and FF passed
+A: waiting for LARGE_LOCK       14:59 to 15:31   C's route of section 8 held it
+A: global route                 15:31 to 15:40   inside the lock, as part of the flow's
+                                                 route step
+A: detailed route and fill      15:40 to 16:33   0 violations, 53 minutes
+A: threshold swaps              16:33 to 16:35   56 cells to SLVT, as in R022 and R023
+A: waiting for LARGE_LOCK       16:35 to 17:16   C's sign-off run held it
+A: hold stage                   17:16 to 17:54   4 delay cells; its route left no violation
+                                                 (FLW-0982), in one attempt
+A: final report and GDS         17:55 to 17:59
+A: views                        17:59 to 18:05   every session without error
+A: sign-off run                 17:59 to 18:35   SIGNOFF PASS arequipa_agc, 29 checks
+A: own checks                   18:35 to 18:42   floorplan, clock (6 of 6), scan shift
+                                                 (1,557 bits through each of 8 chains),
+                                                 four-state run: every own check passed
+B: edit                         17:59 to 18:03   on A's final database of R024
+B: detailed route               from 18:35       after A's sign-off run released the lock
+==============================  ===============  ==========================================
+
+A's figures in R024 equal R022's and R023's in every sign-off figure of
+section 7: setup +8.011 ps at SS, hold +5.268 ps at FF, shift setup
++151.6 ps, data slew 318.1 ps, insertion 438.7 ps, 119.430 mW, VSS drop
+1.9830%, 579,276 um of wire, 91,489 stock markers, 11,189.9 um2 of cells,
+80,931 placed cells (6,945 SLVT), 71,059 synthesized cells, 48,957 timed
+endpoints, die 78,052.7 um2 against the goal of at most 78,400; the
+record check passed. One figure moved: control mutants read 95% (19 of
+20) against 90% (18 of 20) in R023. The mutant of job_valid in the
+decimator's pending prototype load was proved equivalent in R024 and
+survived in R023, and one more mutant was drawn in its place and caught;
+the other mutants and their verdicts are the same. So the proof of that
+mutant's equivalence does not decide the same way in every run
+(specification, section 10.6). It is no target miss: 90% and 95% both
+pass the bar of 70%.
