@@ -467,7 +467,17 @@ A: own checks                   18:35 to 18:42   floorplan, clock (6 of 6), scan
                                                  (1,557 bits through each of 8 chains),
                                                  four-state run: every own check passed
 B: edit                         17:59 to 18:03   on A's final database of R024
-B: detailed route               from 18:35       after A's sign-off run released the lock
+B: waiting for LARGE_LOCK       18:03 to 18:35   A's sign-off run held it
+B: detailed route and fill      18:35 to 19:10   0 violations (FLW-0965) in one attempt,
+                                                 32 minutes of detailed route
+B: final report and GDS         19:10 to 19:15
+B: views                        19:15 to 19:20   every session without error
+B: sign-off run                 19:15 to 19:53   SIGNOFF PASS arequipa_agc-b, 30 checks
+B: own checks                   19:53 to 20:02   every own check passed
+C: edit                         19:15 to 19:19   152 cells added, as in E008 and R023
+C: route, attempt 1             19:53 to 20:01   stopped on DRT-1231 on the same pin as in
+                                                 release 1.0 and R023
+C: route, attempt 2             from 20:01       running when this record was written
 ==============================  ===============  ==========================================
 
 A's figures in R024 equal R022's and R023's in every sign-off figure of
@@ -484,3 +494,18 @@ the other mutants and their verdicts are the same. So the proof of that
 mutant's equivalence does not decide the same way in every run
 (specification, section 10.6). It is no target miss: 90% and 95% both
 pass the bar of 70%.
+
+B's figures in R024 equal E005's and R023's in every sign-off figure of
+section 7: setup +8.155 ps at SS, hold +5.194 ps at FF, shift setup
++149.8 ps, 119.434 mW, 580,808 um of wire, 91,555 stock markers,
+11,202.0 um2 of cells, 81,051 placed cells, 71,154 synthesized cells,
+48,965 timed endpoints; the frozen and record checks passed. Its control
+mutants read 95% (19 of 20, 2 proved equivalent) against 90% in R023,
+the same movement as A's.
+
+When this record was written R024 had given SIGNOFF PASS for A and B,
+with every own check passed and both revisions' views written, and C's
+route was in its second attempt. So the clean-clone run has not yet
+ended with three verdicts. It goes on at 677228e from its saved stages
+(C's edit and B's final database are saved), and the record of its end
+will say so.

@@ -109,11 +109,17 @@ R023C   1fc1a98, 808d509,          GDS        +8.0      0.0        +5.4       - 
                                                                                                                  signoff at 677228e (two
                                                                                                                  attempts, 19 swaps),
                                                                                                                  equal to E008
-R024    1fc1a98, 677228e           GDS        -         -          -          -         -       -                make signoff from a
-                                                                                                                 clean clone, beside
-                                                                                                                 R023C, sharing its
-                                                                                                                 locks; not finished
-                                                                                                                 in its first session
+R024A   1fc1a98, 677228e           GDS        +8.0      0.0        +5.3       -         0       11,190           make signoff from a
+                                                                                                                 clean clone at 677228e
+                                                                                                                 beside R023C, sharing
+                                                                                                                 its locks: A equal to
+                                                                                                                 R023A
+R024B   1fc1a98, 677228e           GDS        +8.2      0.0        +5.2       -         0       11,202           B in the same run, equal
+                                                                                                                 to R023B
+R024C   1fc1a98, 677228e           ECO edit   -         -          -          -         -       not measured     C in the same run: 152
+                                                                                                                 cells; route in its
+                                                                                                                 second attempt when
+                                                                                                                 recorded
 ======  =========================  =========  ========  =========  =========  ========  ======  ===============  =========================
 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
@@ -153,7 +159,8 @@ of memory there, and make signoff at 677228e in the same build folder
 took A's and B's saved stages and judges and built, judged and handed
 off C (release_1_0_1.rst, section 8). R024 is make signoff at 677228e on
 a new clean clone, whose first session did not reach its end (section 9
-of the same record).
+of the same record); R024A and R024B give the figures of their sign-off
+runs (hold at FF).
 Both use placement parasitics and no derates, so their slack figures are
 estimates. The WNS, TNS and hold of R011 are the
 sign-off figures (setup at SS, hold at FF, extracted parasitics), and its

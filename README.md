@@ -42,7 +42,10 @@ none of their inputs), built and judged C, and ended with exit 0 and
 SIGNOFF PASS for all three revisions. Every figure of the three equals
 release 1.0's. So one command at one commit has given the three verdicts,
 but not yet from a clean clone: run R024, `make signoff` on a clean clone
-at 677228e, was started for that and had not reached its end at the
+at 677228e, was started for that. It gave SIGNOFF PASS for A and B with
+every own check passed and their views written, equal to R023 in every
+sign-off figure but the control mutants (95% for 90%, a mutant proved
+equivalent this time), and C's route was in its second attempt at the
 time of this README (runs/release_1_0_1.rst, section 9). Routed figures
 are sign-off's, with extracted parasitics. Power, IR drop and the paths
 through the SRAMs rest on typical-only SRAM views, so they are
@@ -147,8 +150,9 @@ extracted parasitics.
   verdicts in one run. R023 gave them at one commit (677228e), but from
   A's and B's stages built at 808d509 in the same folder (their inputs
   unchanged by content). R024, the same command on a clean clone at
-  677228e, had not reached its end at the time of this README; it goes
-  on at the same commit from its saved stages
+  677228e, had judged A and B (SIGNOFF PASS, every own check passed)
+  but not C at the time of this README; it goes on at the same commit
+  from its saved stages
   (runs/release_1_0_1.rst, section 9).
 - The worst hold slack is +5.3 ps at FF in A, +5.2 ps in B and +5.4 ps
   in C, on the same path (u_bank1's command stage into u_bank3's
