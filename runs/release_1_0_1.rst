@@ -475,9 +475,10 @@ B: views                        19:15 to 19:20   every session without error
 B: sign-off run                 19:15 to 19:53   SIGNOFF PASS arequipa_agc-b, 30 checks
 B: own checks                   19:53 to 20:02   every own check passed
 C: edit                         19:15 to 19:19   152 cells added, as in E008 and R023
-C: route, attempt 1             19:53 to 20:01   stopped on DRT-1231 on the same pin as in
+C: waiting for LARGE_LOCK       19:19 to 19:53   B's sign-off run held it
+C: route, attempt 1             19:53 to 20:03   stopped on DRT-1231 on the same pin as in
                                                  release 1.0 and R023
-C: route, attempt 2             from 20:01       running when this record was written
+C: route, attempt 2             from 20:03       running when this record was written
 ==============================  ===============  ==========================================
 
 A's figures in R024 equal R022's and R023's in every sign-off figure of
