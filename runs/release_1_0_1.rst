@@ -308,7 +308,9 @@ detailed placement 1.4, and the scan shift simulation passed (1,557 bits
 through each of the 8 chains). That is under the aim of 20 minutes,
 although the run at f46cd98 with nothing beside it took 1,261 s; the
 cause of the spread between the two was not found, so the aim is not
-claimed as met.
+claimed as met. At commit 1284c79, which changes only documents from
+677228e, .ci/run took 856 s and passed, with R024's route of C at 8
+threads beside it.
 
 7. Before and after
 ===================
