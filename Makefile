@@ -321,8 +321,10 @@ picture:
 REV           ?= B
 rev           := $(shell echo $(REV) | tr A-Z a-z)
 ECO_REVISIONS := B C
+METAL_REVISIONS := D
 ECO_FOLDERS_B := eco/b
 ECO_FOLDERS_C := eco/b eco/c
+ECO_FOLDERS_D := eco/d
 ECO_MODELS    := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv \
                  tb/models/fakeram_256x64.sv tb/models/fakeram_32x46.sv
 ECO_CORES     ?= 4
@@ -359,7 +361,7 @@ $(eval $(call content_stamp,eco_route,flow/config.mk flow/eco/eco_route.tcl flow
 # which keep every outline and wire. B met setup without them.
 ECO_VT_REVISIONS := C
 
-define eco_revision
+define eco_copy
 $(STAMPS)/eco_tree_$(1).sha: FORCE
 	@mkdir -p $(STAMPS)
 	@cd $(PROJECT_DIR) && { git ls-files -z -- . ':!runs' ':!README.md' ':!eco'; \
@@ -399,6 +401,9 @@ $(BUILD)/eco/design_$(1).json: $(BUILD)/eco/$(1)/.tree
 	  json.dump(d, open("$$@.new", "w"), indent=2)'
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
+endef
+
+define eco_stages
 # The change on the start's routed database, saved before detailed
 # routing. The patched netlist is kept beside it as the variant's synthesis.
 $(ECO_RESULTS_$(1))/5_eco_edit.odb: $(BUILD)/eco/$(1)/build/flow/results/asap7/arequipa_agc/base/1_synth.odb \
@@ -446,8 +451,10 @@ $(ECO_RESULTS_$(1))/6_final.gds: $(ECO_RESULTS_$(1))/5_route.odb $(STAMPS)/final
 	test -f $$@
 endef
 
+$(foreach revision,$(ECO_REVISIONS) $(METAL_REVISIONS), \
+  $(eval $(call eco_copy,$(revision))))
 $(foreach revision,$(ECO_REVISIONS), \
-  $(eval $(call eco_revision,$(revision),$(shell echo $(revision) | tr A-Z a-z))))
+  $(eval $(call eco_stages,$(revision),$(shell echo $(revision) | tr A-Z a-z))))
 
 .PHONY: eco eco-tree eco-lint eco-synth eco-cells eco-design eco-odb eco-route eco-vt eco-final eco-count
 
