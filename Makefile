@@ -52,7 +52,7 @@ SDC_REL    := flow/arequipa_agc.sdc
 # Hook scripts by the stage that sources them
 FLOORPLAN_HOOKS := floorplan_size.tcl strip.tcl pins.tcl macro_place.tcl \
                    blockages.tcl pdn.tcl
-PLACE_HOOKS     := strip.tcl pins.tcl scan_stitch.tcl padding.tcl post_place.tcl
+PLACE_HOOKS     := strip.tcl pins.tcl skip_io.tcl spares.tcl scan_stitch.tcl padding.tcl post_place.tcl
 CTS_HOOKS       := clock_tree.tcl padding.tcl post_cts.tcl
 ROUTE_HOOKS     := padding.tcl global_route.tcl post_global_route.tcl route_report.tcl
 FINAL_HOOKS     := layer_rc.tcl
@@ -134,7 +134,17 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	cp $(SDC) $(RESULTS)/1_synth.sdc
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
+# The spare-cell groups of the specification, section 6.9, are placed with
+# SPARE_CELLS=1. They are not yet part of the signed-off base.
+SPARE_CELLS ?= 0
+export SPARE_CELLS
+
+$(STAMPS)/spare_cells.txt: FORCE
+	@mkdir -p $(STAMPS)
+	@echo "$(SPARE_CELLS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha $(STAMPS)/spare_cells.txt
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
 
 # The tree is judged at every corner before anything is routed.

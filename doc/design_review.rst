@@ -20,8 +20,12 @@ come from a review of the write buffer that closes C5, by an engineer who
 had no part in it. Cases D1 to D4 come from the review of the move to
 three taps and 24 channels (specification, section 1.1). The earlier cases
 keep their wording at four taps and 32 channels, and their tests run on
-the three-tap design. Run names are those of the specification, section
-10.1, and the assertions are those of its section 10.2.
+the three-tap design. Cases S1 to S9 come from the review of the spare
+cells (specification, section 6.9) and of revision D, the overload record
+made in metal only on revision A, by an engineer who had no part in
+either. Run names are those of the specification, section 10.1, and the
+assertions are those of its section 10.2. A run named for revision D
+belongs to its test patch, and its state is given in the README.
 
 ====  ============================================  ========  ============================================  ============================
 Case  Failing case                                  Severity  Fix, or reason for none                       Covered by
@@ -146,4 +150,43 @@ D4    The revision let writes use a bank's idle     low       Removed. Writes wa
       single (3, 7, 11 of the job), and a                     slot between outputs for the write from       (throughput figure)
       read-modify-write needs two in a row, so no             u_gain.
       write fits.
+S1    D tests the floor event in WRITE_BACK from    high      u_config performs no access in a cycle in     D's overload run (GAIN_LIMIT
+      gain_next_q, FLOOR and AGC_EN. A GAIN_LIMIT             which u_gain is in UPDATE, so CTRL and        and CTRL writes swept across
+      write performed in UPDATE (0x03000100 to                GAIN_LIMIT hold in WRITE_BACK the values      updates), assertion that CTRL
+      0xFFFF0300, g' = 0x0300 at the ceiling)                 that the update used (D's specification,      and GAIN_LIMIT are stable
+      records a channel that never reached its                section 3.11). An access waits at most one    from UPDATE to WRITE_BACK
+      floor, and FLOOR raised from 0x0100 to                  core cycle more.
+      0x0180 in UPDATE misses a real event.
+S2    The plan's record loaded a channel only when  high      The record loads on a floor event when it is  D's overload run (clearing
+      empty, so a clear in the cycle of a floor               empty or cleared in the same cycle, so the    write swept across the
+      event lost the event.                                   set wins, as in revision C.                   write-back cycle)
+S3    The spare cells change a released base:       high      Revision A is rebuilt with the groups and     release 1.1 run of make
+      placement, tree, chains and hold repair.                signed off again as a new base, and B and C   signoff (not yet run)
+      Counted as an ECO that is 756 cells against             are rebuilt on it by the same command. A's
+      the limit of 250.                                       RTL does not change (specification, section
+                                                              6.9).
+S4    The record's input chan_q leaves a gated      medium    Each group holds two HB4xp67 delay cells for  D's sign-off hold at FF (not
+      leaf and reaches a spare flip-flop on                   such paths.                                   yet run)
+      another leaf through one gate. Revision C
+      needed three delay cells on each record bit
+      at FF, and no cell can be added in metal.
+S5    Three groups at u_gain held 12                medium    Four groups at u_gain and three at u_config,  D's change script on the
+      exclusive-ORs against 16 for the equality,              each with six exclusive-ORs, three NAND2 and  placed base (not yet run)
+      and D's hand mapping used every NOR3, NAND3             three NOR2.
+      and NOR2 there.
+S6    The plan put u_config's groups in the west    medium    Groups are targeted by query at u_config's    floorplan and scan check
+      region, but the placement puts u_config                 rsp_rdata registers and u_gain's              (spare cells, distance to the
+      beside u_gain at the east end                           gain_next_q, wherever they stand.             nearest group)
+      (specification, sections 6.3 and 7.2                    Section 6.3 states where the placement puts
+      disagreed).                                             u_config.
+S7    C's interface sets the record in the cycle    low       D's interface document gives the write-back   D's overload run (reads
+      of the gain update; D sets it one cycle                 cycle and the cycles to the first output      around the setting sample)
+      later.                                                  phase and to CH_GAIN.
+S8    A read term ORed at rsp_rdata for control     low       D's read term is decoded under is_control,    D's overload run (CH_SQUELCH
+      index 2 without is_control corrupts reads of            as every register's.                          of channel 0 and a DCOEF
+      CH_SQUELCH of channel 0 (0x0408) and of                                                               word read while the record
+      DCOEF at 0x1008.                                                                                      is full)
+S9    The plan gave the spare area as 0.9% of the   low       The specification gives 1.0% of the 10,525    none needed
+      synthesized cell area, which is 1.06% of                um2 with scan flip-flops.
+      9,115 um2 without scan flip-flops.
 ====  ============================================  ========  ============================================  ============================

@@ -85,7 +85,8 @@ export PLACE_DENSITY                 = 0.58
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PRE_IO_PLACEMENT_TCL          = $(HOOKS)/pins.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/scan_stitch.tcl
+export SPARE_CELLS                   ?= 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/$(if $(filter 1,$(SPARE_CELLS)),skip_io.tcl,scan_stitch.tcl)
 export PRE_DETAIL_PLACE_TCL          = $(HOOKS)/padding.tcl
 export POST_DETAIL_PLACE_TCL         = $(HOOKS)/post_place.tcl
 

@@ -120,6 +120,15 @@ R024C   1fc1a98, 677228e           ECO edit   -         -          -          - 
                                                                                                                  cells; route in its
                                                                                                                  second attempt when
                                                                                                                  recorded
+S001    1fc1a98, trial             clock      -         -          -27.2      -         -       not measured     27 spare groups (4
+                                   tree                                                                          threads): port-register
+                                                                                                                 skew at SS failed with
+                                                                                                                 spare flip-flops as
+                                                                                                                 tree sinks
+S002    1fc1a98, trial             clock      -12.0     -0.20      -7.5       -         -       not measured     spare flip-flops joined
+                                   tree                                                                          to free-running leaves
+                                                                                                                 after the tree: clock
+                                                                                                                 check passed
 ======  =========================  =========  ========  =========  =========  ========  ======  ===============  =========================
 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
@@ -160,7 +169,12 @@ took A's and B's saved stages and judges and built, judged and handed
 off C (release_1_0_1.rst, section 8). R024 is make signoff at 677228e on
 a new clean clone, whose first session did not reach its end (section 9
 of the same record); R024A and R024B give the figures of their sign-off
-runs (hold at FF).
+runs (hold at FF). S001 and S002 are trials of the spare-cell groups of
+the specification, section 6.9 (spare_cells.rst), run with SPARE_CELLS=1
+at 4 threads up to the clock tree, so their placement and tree differ
+from the 8-thread runs in more than the groups; their figures are the
+flow's after its repair at the clock tree, and S001's hold figure is the
+repair's last.
 Both use placement parasitics and no derates, so their slack figures are
 estimates. The WNS, TNS and hold of R011 are the
 sign-off figures (setup at SS, hold at FF, extracted parasitics), and its

@@ -236,6 +236,14 @@ foreach clock [all_clocks] {
   pass [format "%-9s insertion delay min %6.1f  mean %6.1f  max %6.1f ps over %d registers" \
     $name $low $mean $high [llength $values]]
 
+  # Spare flip-flops are sinks of the tree like any register.
+  set spares [lsearch -all -inline -glob [dict keys $latencies] spare_*]
+  if {[llength $spares]} {
+    set spare_values [lmap register $spares {dict get $latencies $register}]
+    pass [format "%-9s spare flip-flops %d, insertion delay %6.1f to %6.1f ps" $name [llength $spares] \
+      [tcl::mathfunc::min {*}$spare_values] [tcl::mathfunc::max {*}$spare_values]]
+  }
+
   set worst 0.0
   set worst_name ""
   set count 0

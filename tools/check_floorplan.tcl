@@ -420,6 +420,121 @@ if {$stitched == 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# With SPARE_CELLS=1, 27 groups of the mix below, each fixed in place, with
+# gates and tie cell dont_touch, and none without it. An unused gate has
+# every input on its group's tie net and no load; a used one, connected by
+# a stepping, is counted.
+puts "spare cells"
+set want_groups [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "1" ? 27 : 0}]
+set group_mix {SDFHx1 2 XOR2x1 3 XNOR2x1 3 NAND2x1 3 NOR2x1 3 NAND3x1 1 NOR3x1 1
+               AOI22x1 2 OAI22x1 2 AO22x1 1 INVx2 2 BUFx4 2 HB4xp67 2 TIELOx1 1}
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d+)_} [$inst getName] -> group]} {
+    dict lappend groups $group $inst
+  }
+}
+set spare_cells 0
+set spare_area 0.0
+set used 0
+set group_problems {}
+set centres {}
+dict for {group members} $groups {
+  set mix {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set cell [regsub {_ASAP7_75t_L$} [$master getName] {}]
+    dict incr mix $cell
+    incr spare_cells
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend group_problems "[$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+    if {$cell eq "SDFHx1"} {
+      continue
+    }
+    if {![$inst isDoNotTouch]} {
+      lappend group_problems "[$inst getName] is not dont_touch"
+    }
+    if {$cell eq "TIELOx1"} {
+      continue
+    }
+    set tied 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "${group}_tie_lo")} {
+        set tied 0
+      }
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        set tied 0
+      }
+    }
+    if {!$tied} {
+      incr used
+    }
+  }
+  foreach {cell count} $group_mix {
+    if {![dict exists $mix $cell] || [dict get $mix $cell] != $count} {
+      lappend group_problems "$group holds [expr {[dict exists $mix $cell] ? [dict get $mix $cell] : 0}] $cell, want $count"
+    }
+  }
+  lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+
+set logic_cells 0
+foreach inst [[[$synth_db getChip] getBlock] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock] && ![regexp {^(BUF|TIE|HB)} $name]} {
+    incr logic_cells
+  }
+}
+
+# Distance from each standard cell to the nearest group centre
+set farthest 0.0
+set far_cell ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set nearest 1e12
+  foreach centre $centres {
+    lassign $centre cx cy
+    set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set far_cell [$inst getName]
+  }
+}
+
+set message [format "%d groups, %d cells, %.1f um2, %.2f%% of %d logic cells, %d gates used" \
+  [dict size $groups] $spare_cells $spare_area [expr {100.0 * $spare_cells / max(1, $logic_cells)}] \
+  $logic_cells $used]
+if {[dict size $groups] != $want_groups} {
+  fail "$message (want $want_groups groups, SPARE_CELLS=[expr {$want_groups ? 1 : 0}])"
+} elseif {[llength $group_problems]} {
+  fail "$message, [lindex $group_problems 0] ([llength $group_problems] problems)"
+} else {
+  pass $message
+}
+if {[llength $centres]} {
+  pass [format "every cell within %.1f um of a group centre (farthest %s)" [expr {$farthest / $dbu}] $far_cell]
+}
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 

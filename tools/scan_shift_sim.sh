@@ -52,11 +52,16 @@ write_verilog $::env(SCAN_OUT)/netlist.v
 set block [ord::get_db_block]
 
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match {SDF[HL]*} [[$inst getMaster] getName]]} {
     incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    }
   }
 }
+set spare_on_chains 0
 
 set report [open $::env(SCAN_OUT)/chains.txt w]
 puts $report "scan_flops $scan_flops"
@@ -106,6 +111,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {[string match {SDF[HL]*} $master] && [[$driver getMTerm] getName] eq "QN"} {
       incr flops
       incr inversions
+      if {[string match spare_* [$inst getName]]} {
+        incr spare_on_chains
+      }
       set net [[$inst findITerm SI] getNet]
     } elseif {[regexp {^(BUF|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
@@ -118,6 +126,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   puts $report "chain $chain $flops [expr {$inversions % 2}] $problem"
 }
+puts $report "spare_flops $spare_flops $spare_on_chains"
 close $report
 EOF
 touch -r "$odb" "$out/database.stamp"
@@ -167,6 +176,8 @@ scan_flops=$(awk '$1 == "scan_flops" {print $2}' "$out/chains.txt")
 echo "database $odb, netlist $netlist"
 grep -v '^SCAN \|: Verilog \$finish$' "$out/sim.log"
 echo "scan flip-flops $scan_flops, on traced chains $traced"
+read -r spare_total spare_traced < <(awk '$1 == "spare_flops" {print $2, $3}' "$out/chains.txt")
+echo "spare flip-flops $spare_total, on traced chains $spare_traced"
 
 # ---- Stitch report
 # The stitch hook logs each chain's length as it builds it, and the trace

@@ -29,6 +29,19 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 930 "clock_tree: $sram_pins SRAM clock pins taken off the tree"
 
+# ---- Spare flip-flops off the tree
+# As sinks of the tree builder they broke the port-register skew (run
+# S001), so they join the nearest free-running leaf after CTS (post_cts.tcl).
+set spare_pins 0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {[string match spare_* [$inst getName]] && $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    $clock_pin disconnect
+    incr spare_pins
+  }
+}
+utl::info FLW 997 "clock_tree: $spare_pins spare flip-flop clock pins taken off the tree"
+
 # ---- Clock gates
 # The RTL instantiates ICGx1, which cannot drive the wire to the middle of
 # its registers with a sharp edge. Every gate is raised to ICGx4 here.

@@ -129,6 +129,72 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 933 "post_cts: $hung SRAM clock pins hung on the register tree"
 
+# ---- Spare flip-flops on the nearest leaf
+# As sinks of the tree builder, the 54 spare flip-flops along the strip
+# broke the port-register skew at SS (run S001). They join the nearest leaf
+# that no clock gate drives instead, so that a stepping can use one as a
+# free-running register.
+set free_leaves {}
+set frontier [list [[$block findBTerm core_clk] getNet]]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  set sinks 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend frontier $output
+      }
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      incr sinks
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {$sinks > 0} {
+    lappend free_leaves [list $net [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]]
+  }
+}
+
+set spare_sinks 0
+set farthest 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {[$clock_pin getNet] ne "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $free_leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 995 "post_cts: no free-running core_clk leaf for [$inst getName]"
+  }
+  $clock_pin connect $best
+  set farthest [expr {max($farthest, $best_distance)}]
+  incr spare_sinks
+}
+utl::info FLW 996 [format "post_cts: %d spare flip-flops on %d free-running leaves, farthest %.1f um from its leaf's sinks" \
+  $spare_sinks [llength $free_leaves] [expr {$farthest / double($dbu)}]]
+
 # ---- Port budgets on the built tree
 # at_mean_arrival gives a reference pin only once the tree exists, so the
 # constraints are read again here. The flow has unset SDC_FILE by now.
