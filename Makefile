@@ -343,14 +343,17 @@ eco_patches = $(foreach folder,$(addprefix $(PROJECT_DIR)/,$(ECO_FOLDERS_$(1))),
                 $(wildcard $(folder)/rtl.patch) $(wildcard $(folder)/test.patch) \
                 $(sort $(filter-out %/rtl.patch %/test.patch,$(wildcard $(folder)/*.patch))))
 
-# Revision B starts from the base database and C from B's. BASE_DIR names
-# another start for revision REV: a folder with 6_final.odb, 6_final.gds,
-# 6_final.sdc and the 1_synth.odb that the database implements.
+# Revision B starts from the base database, C from B's and D from the
+# base's. BASE_DIR names another start for revision REV: a folder with
+# 6_final.odb, 6_final.gds, 6_final.sdc and the 1_synth.odb that the
+# database implements.
 BASE_RESULTS  := $(FLOW_WORK)/results/asap7/arequipa_agc/base
 ECO_RESULTS_B := $(FLOW_WORK)/results/asap7/arequipa_agc/eco_b
 ECO_RESULTS_C := $(FLOW_WORK)/results/asap7/arequipa_agc/eco_c
 START_B       := $(if $(and $(BASE_DIR),$(filter B,$(REV))),$(BASE_DIR),$(BASE_RESULTS))
 START_C       := $(if $(and $(BASE_DIR),$(filter C,$(REV))),$(BASE_DIR),$(ECO_RESULTS_B))
+ECO_RESULTS_D := $(FLOW_WORK)/results/asap7/arequipa_agc/eco_d
+START_D       := $(if $(and $(BASE_DIR),$(filter D,$(REV))),$(BASE_DIR),$(BASE_RESULTS))
 
 ECO_TREE      := $(BUILD)/eco/$(REV)
 ECO_RESULTS   := $(ECO_RESULTS_$(REV))
@@ -465,6 +468,24 @@ $(foreach revision,$(ECO_REVISIONS) $(METAL_REVISIONS), \
   $(eval $(call eco_copy,$(revision))))
 $(foreach revision,$(ECO_REVISIONS), \
   $(eval $(call eco_stages,$(revision),$(shell echo $(revision) | tr A-Z a-z))))
+
+# ---- Revision D
+# Revision D is made in metal only on A's database: the change is mapped
+# onto the spare cells (flow/eco/metal.tcl), and no cell is added, moved or
+# resized. Only the edit is a stage so far, and eco_route.tcl can route its
+# result.
+$(eval $(call content_stamp,eco_metal,flow/config.mk flow/eco/metal.tcl flow/eco/changes.tcl \
+  flow/eco/edit.tcl flow/eco/equivalence.tcl flow/eco/signature.tcl flow/eco/simulation.tcl))
+
+$(ECO_RESULTS_D)/5_eco_edit.odb: $(BUILD)/eco/D/build/flow/results/asap7/arequipa_agc/base/1_synth.odb \
+    $(START_D)/6_final.gds $(STAMPS)/eco_metal.sha $(VIEWS)
+	rm -f $@
+	mkdir -p $(ECO_RESULTS_D)
+	cp $(BUILD)/eco/D/build/flow/results/asap7/arequipa_agc/base/1_synth.odb \
+	  $(BUILD)/eco/D/build/flow/results/asap7/arequipa_agc/base/1_2_yosys.v $(ECO_RESULTS_D)/
+	ECO_BASE=$(START_D) ECO_REVISION=d $(call eco_orfs,d) \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/metal.tcl RUN_LOG_NAME_STEM=5_eco_metal run
+	test -f $@
 
 .PHONY: eco eco-tree eco-lint eco-synth eco-cells eco-design eco-odb eco-route eco-vt eco-final eco-count
 

@@ -129,6 +129,11 @@ S002    1fc1a98, trial             clock      -12.0     -0.20      -7.5       - 
                                    tree                                                                          to free-running leaves
                                                                                                                  after the tree: clock
                                                                                                                  check passed
+D001    1fc1a98, trial             ECO edit   -2153.3   -          +114.1     -         -       not measured     revision D in metal
+                                                                                                                 only on S002's database:
+                                                                                                                 233 spare gates, every
+                                                                                                                 edited endpoint misses
+                                                                                                                 setup
 ======  =========================  =========  ========  =========  =========  ========  ======  ===============  =========================
 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
@@ -174,7 +179,9 @@ the specification, section 6.9 (spare_cells.rst), run with SPARE_CELLS=1
 at 4 threads up to the clock tree, so their placement and tree differ
 from the 8-thread runs in more than the groups; their figures are the
 flow's after its repair at the clock tree, and S001's hold figure is the
-repair's last.
+repair's last. D001 is revision D's metal-only edit on S002's database
+(spare_cells.rst, section 5), whose figures are the script's own on the
+edited endpoints with placement parasitics.
 Both use placement parasitics and no derates, so their slack figures are
 estimates. The WNS, TNS and hold of R011 are the
 sign-off figures (setup at SS, hold at FF, extracted parasitics), and its

@@ -135,7 +135,44 @@ passed placement (taps), exceptions, constrained (19 of 19) and sdc (23 of
 23), with 49,063 timed endpoints. The tied D pins of the spare flip-flops
 left no endpoint unconstrained.
 
-5. Open
+5. Revision D on S002's database (trial D001)
+=============================================
+
+flow/eco/metal.tcl makes revision D on a start database by connecting
+spare cells only. It finds what D changes with the machinery of the B and
+C script (flow/eco/changes.tcl), copies the changed cones, maps them with
+ABC onto the spare gate types, puts each gate on the nearest free spare of
+its type and each new register on a spare flip-flop, buffers long nets
+with spare BUFx4, pads hold misses with the groups' delay cells, proves
+every edited endpoint, and fails if a cell of the start was added,
+removed, moved or resized. D001 ran it on S002's database after the tree,
+as a stand-in start without routing, at 2 threads:
+
+::
+
+    [INFO FLW-0940] eco: 22 changed endpoints, 5 new registers, 0 removed
+    [INFO FLW-0807] metal: 155 copied cells map onto 233 spare gates, 0 outputs equal to another port
+    [WARNING FLW-0810] metal: 175 nets keep loads beyond 80 um for want of a spare buffer on the way
+    [INFO FLW-0812] metal: longest new connection 325.0 um on u_config/_0714_
+    [INFO FLW-0813] metal: worst setup at SS -2153.3 ps (u_gain/overload_chan\[0\]$_SDFFE_PN1P_/D), worst hold at FF 114.1 ps (u_config/rsp_rdata\[9\]$_DFF_P_/D) on 22 edited endpoints, 0 delay cells
+    [INFO FLW-0817] metal: 22 edited endpoints proved equal to the patched netlist
+    [INFO FLW-0819] metal: frozen base kept, 92056 cells in place with their masters
+    [INFO FLW-0821] metal: 258 spares used
+
+On its result, sign-off's frozen (base layers), equiv, structure and
+placement checks passed (`--only`, with the stand-in as base and
+5_eco_edit as stage), the cell count found nothing added, removed,
+resized or moved, and the scan shift passed with 1,565 bits through each
+chain. Every edited endpoint misses setup at SS, so the spare plan cannot
+carry D as it stands. The change is about four times the plan's estimate
+of 95 cells. The OVERLOAD read takes about 130 gates, because ABC
+restructured D's read multiplexer and no net of A matches the new one,
+the access hold about 60 and the record about 60. Only 8 groups stand
+within 50 um of u_config and u_gain, so the gates spread over 16 groups
+from x = 387 to 589 um. ABC built the comparison without exclusive-ORs
+(5 of 48 used), and two BUFx4 a group left 175 nets without a repeater.
+
+6. Open
 =======
 
 - The base with the groups has not been routed or signed off. The skew
@@ -146,4 +183,10 @@ left no endpoint unconstrained.
   A copy of the leaf buffer beside each group, as the SRAM clock pins
   get, would keep that wire short.
 - Equivalence and the netlist check of A with spare flip-flops that the
-  RTL lacks were not run.
+  RTL lacks were not run on A; on D001's result equiv passed with the
+  spare flip-flops in place.
+- D needs either more groups at u_config and u_gain, with more NAND2,
+  NOR2, inverters, AO22 and buffers, or a smaller change: a read term
+  that keeps A's read multiplexer and a mapping that uses the
+  exclusive-ORs. D001 ran without routing, so its setup figures rest on
+  placement estimates.

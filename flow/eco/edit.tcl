@@ -417,6 +417,21 @@ proc scan_neighbour {inst leaf} {
   utl::error FLW 946 "eco: no scan flip-flop beside [$inst getName]"
 }
 
+# ---- Nets without a guide
+# Nets of the list that join two pins or more but have no global route.
+# The detailed route leaves such a net open.
+proc unguided_nets {block names} {
+  set unguided {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+        [llength [$net getGuides]] == 0} {
+      lappend unguided $net
+    }
+  }
+  return $unguided
+}
+
 # ---- Memory
 proc wait_for_memory {gigabytes} {
   while 1 {
