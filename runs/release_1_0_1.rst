@@ -512,3 +512,52 @@ route was in its second attempt. So the clean-clone run has not yet
 ended with three verdicts. It goes on at 677228e from its saved stages
 (C's edit and B's final database are saved), and the record of its end
 will say so.
+
+10. R025: make signoff on a new clean clone at a1efa4d
+======================================================
+
+R024's saved stages did not survive into the next session: its build
+folder was gone, so the run could not go on from them. R025 is the same
+command on a new clone at a1efa4d, whose code equals 677228e's (the
+commits between them change only run records and documents), with an
+empty build folder, started at 20:33 UTC:
+
+::
+
+    make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release LOCK_DIR=/var/cache/arequipa-agc/locks
+
+Trials of the next release ran beside it for most of the session (spare
+cells to the clock tree at 4 threads, revision D's change script and
+simulations at 2 threads, a CI run at 8 threads), with the machine's load
+between 9 and 12. Each of A's stages took about twice as long as in R024:
+
+==============================  ===============  ==========================================
+Stage                           UTC              Notes
+==============================  ===============  ==========================================
+A: synthesis to placement       20:33 to 20:57   B's and C's syntheses beside it
+A: clock tree and its check     20:57 to 21:09   func clock check at SS, TT and FF passed
+A: global route                 21:09 to 21:29   19 minutes, against 9 in R024
+A: detailed route and fill      21:29 to 23:41   0 violations, 2 h 12 min against 53 min
+A: threshold swaps              23:42 to 23:44   56 cells to SLVT, as in R022 to R024
+A: hold stage                   23:45 to 01:27   the same 4 delay cells as R024; its route
+                                                 left 343, 342 and 342 violations after
+                                                 its first three passes and none after the
+                                                 fourth (FLW-0982), in one attempt
+A: final report and GDS         01:27 to 01:36
+A: views and sign-off run       from 01:36       running when this record was written
+B: edit                         from 01:36       on A's final database of R025
+==============================  ===============  ==========================================
+
+A's stages repeat R024's where the flow prints a figure: no router
+violation after the detailed route, the same 56 cells swapped to SLVT and
+the same 4 delay cells of the hold stage. The hold stage's route took
+four passes here, where R024's took one attempt in 38 minutes; whether
+its first passes left violations in R024 too is not known, since that
+log was lost with the build folder.
+
+When this record was written, A's sign-off run (--release) had passed
+its first checks (placement, design) and was running, and B's edit had
+started. The run goes on at a1efa4d from its saved stages, and the record
+of its end will say so. On an idle machine R024's stage times add up to
+about 5.5 hours for the whole run, so a release run must start a session
+and have the machine to itself.

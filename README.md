@@ -26,7 +26,11 @@ even, and C adds, on B, a sticky record of the first channel whose gain
 reaches its floor, read at the OVERLOAD address. B and C are late changes
 made by script on the routed database of the revision before them, with
 the floorplan, pins, macros and clock tree kept. No RTL and no target
-changed from release 1.0.
+changed from release 1.0. The release's code is that of commit 677228e
+(a1efa4d adds only records); later commits add release 1.1's work, which
+leaves what `make signoff` builds for A, B and C unchanged while
+SPARE_CELLS is 0 (by reading the changes; no run at those commits has
+shown it yet).
 
 The figures below come from run R023: `make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--release` on a clean clone at commit 808d509, with an
@@ -41,12 +45,17 @@ build folder took A's and B's saved stages and judges (677228e changes
 none of their inputs), built and judged C, and ended with exit 0 and
 SIGNOFF PASS for all three revisions. Every figure of the three equals
 release 1.0's. So one command at one commit has given the three verdicts,
-but not yet from a clean clone: run R024, `make signoff` on a clean clone
-at 677228e, was started for that. It gave SIGNOFF PASS for A and B with
-every own check passed and their views written, equal to R023 in every
-sign-off figure but the control mutants (95% for 90%, a mutant proved
-equivalent this time), and C's route was in its second attempt at the
-time of this README (runs/release_1_0_1.rst, section 9). Routed figures
+but not yet from a clean clone. Run R024, `make signoff` on a clean
+clone at 677228e, gave SIGNOFF PASS for A and B with every own check
+passed and their views written, equal to R023 in every sign-off figure
+but the control mutants (95% for 90%, a mutant proved equivalent this
+time), and its saved stages were lost with its build folder before C was
+judged (runs/release_1_0_1.rst, section 9). Run R025 is the same command
+on a new clean clone at a1efa4d, whose code equals 677228e's
+(section 10). At the time of this README, A was routed through its hold
+stage with 0 router violations and the same swaps and delay cells as
+R024, and A's sign-off run and B's edit were running; the run goes on at
+a1efa4d from its saved stages. Routed figures
 are sign-off's, with extracted parasitics. Power, IR drop and the paths
 through the SRAMs rest on typical-only SRAM views, so they are
 estimates.
@@ -106,6 +115,44 @@ reached its end in one run. The thinnest margins are hold at FF (+5.2 to
 +5.4 ps, on the same path in every revision) and the data slew at SS
 (318.1 of 320 ps).
 
+## Release 1.1, in progress
+
+Release 1.1 adds spare-cell groups to the base and a revision D, change 2
+of the requirements alone, made on A's routed database in metal only by
+connecting spare cells. What has landed so far:
+
+- The spare plan (specification, section 6.9): 27 groups of 28 cells,
+  756 cells and 105.5 um2 in all, 1.14% of the logic cells. The flow
+  places them with `SPARE_CELLS=1`, and the floorplan check, the clock
+  check and the scan shift simulation count them. Trials S001 and S002
+  ran the flow with them to the clock tree at 4 threads
+  (runs/spare_cells.rst). Once the spare flip-flops joined free-running
+  leaves after the tree, the clock check passed at SS, TT and FF and
+  1,565 bits shifted through each chain. No base with the groups has been
+  routed or signed off, so the default stays 0.
+- Revision D's RTL and test patches (eco/d). The floor test runs in the
+  write-back step from registers, and u_config holds an access for the
+  cycle of a gain update, so that the test sees the CTRL and GAIN_LIMIT
+  values the update used. D's bench passes 16 of 16 runs on the patched
+  copy. Coverage, mutants and every layout check of D have not been run.
+- D's sign-off configuration (signoff/arequipa_agc_d.toml), which
+  freezes ports, pins, pin order, outline, base layers and clock tree.
+- A review of the spare plan and of D by an engineer who had no part in
+  them (design review, cases S1 to S9), with the fixes above.
+- D's change script, flow/eco/metal.tcl (`make eco-odb REV=D` on a base
+  built with `SPARE_CELLS=1`). Its trial D001 on S002's unrouted database
+  proved all 22 edited endpoints equal to D's netlist and kept every cell
+  of the start in place, but used 233 spare gates, about four times the
+  plan's estimate, and every edited endpoint misses setup at SS (worst
+  -2,153 ps on placement estimates). So the groups as planned cannot
+  carry D (runs/spare_cells.rst, section 5), and either the groups near
+  u_config and u_gain or the form of the change must grow or shrink
+  before a base with spares is built.
+
+Not yet done: a spare plan that carries D, A closed again with the
+groups, B and C rebuilt on that base, D routed and judged, and the
+release run.
+
 ## Revision A in detail
 
 The table below is revision A's. Each figure names the commit and the
@@ -150,10 +197,14 @@ extracted parasitics.
   verdicts in one run. R023 gave them at one commit (677228e), but from
   A's and B's stages built at 808d509 in the same folder (their inputs
   unchanged by content). R024, the same command on a clean clone at
-  677228e, had judged A and B (SIGNOFF PASS, every own check passed)
-  but not C at the time of this README; it goes on at the same commit
-  from its saved stages
-  (runs/release_1_0_1.rst, section 9).
+  677228e, had judged A and B when its session ended, and its saved
+  stages did not survive into the next session. R025 is the same command
+  on a new clean clone at a1efa4d, whose code equals 677228e's
+  (runs/release_1_0_1.rst, section 10), which was running A's sign-off
+  and B's edit at the time of this README. With other work beside it,
+  each of A's stages took about twice as long as in R024, so a release
+  run must start a session and have the machine to itself (about 5.5
+  hours from R024's stage times).
 - The worst hold slack is +5.3 ps at FF in A, +5.2 ps in B and +5.4 ps
   in C, on the same path (u_bank1's command stage into u_bank3's
   pending_addr_q scan input). Hold inside a block can read a few ps worse
@@ -165,11 +216,12 @@ extracted parasitics.
   middle of the strip and padded toward the gated groups at the east end,
   and a shorter tree would need a new base tree, hold repair and routing.
 - u_config and u_reset_core are placed at the east end (u_config's cells
-  at x = 522 um on average), while the specification's region table
-  (section 6.3) puts them in the west region. Their buses to u_decimator
-  and u_input run about 230 um, and bit 57 of the coefficient write data
-  gives the worst data slew at SS, 318.1 ps of 320 ps on an internal net.
-  No script holds a unit to its region.
+  at x = 522 um on average), while the plan's region table (specification,
+  section 6.3) puts them in the west region; the section now states where
+  the placement puts them. Their buses to u_decimator and u_input run
+  about 230 um, and bit 57 of the coefficient write data gives the worst
+  data slew at SS, 318.1 ps of 320 ps on an internal net. No script holds
+  a unit to its region.
 - The ECO's own design and timing repair stop on RSZ-3006 (a buffer
   that the resizer wants on an unchanged, dont_touch net), so they sized
   nothing for B or C. C's setup miss of 14 ps after its route was mended
@@ -199,6 +251,10 @@ extracted parasitics.
   `--release` alone, and runs/signoff.csv was not written again: the
   figures of A, B and C equal the recorded ones. No sign-off run with
   `--record` has been made for release 1.0.1.
+- flow/eco/changes.tcl repeats the change analysis of flow/eco/eco.tcl
+  for the metal-only script. eco.tcl keeps its own copy until B and C are
+  rebuilt and judged with it sourcing changes.tcl, which was tried and
+  compared line by line but not run.
 - The timing ECO with its own detailed route (runs R019 and R020) stays
   outside `make signoff`. Its second route held at 462 violations, and the
   run wrote its database after an extraction that drops patch wires, a
@@ -227,7 +283,9 @@ extracted parasitics.
   took 896 s (15 minutes) and passed, with C's sign-off run of R023
   (6 cores) beside it, and global placement took 6.1 minutes. Why the
   run beside a sign-off run was the faster was not found
-  (runs/release_1_0_1.rst, section 6).
+  (runs/release_1_0_1.rst, section 6). At commit e0e513c it took 2,021 s
+  (34 minutes) and passed, with R025's hold-stage route (8 threads) and
+  other work beside it.
 
 ## Building and testing
 
@@ -308,6 +366,14 @@ Other targets:
   `ECO_STAGE=5_eco_edit` counts the edit before its route.
 - `signoff run signoff/arequipa_agc_b.toml` (and `_c`): sign-off of a
   revision after `make eco-design`.
+- `make eco-tree eco-lint eco-synth eco-design REV=D`: revision D's
+  patched copy (eco/d, change 2 alone on A), its lint, synthesis and
+  design file, and `signoff run signoff/arequipa_agc_d.toml --only
+  lock,design,bench` its bench. D's metal-only change script is not yet
+  part of the Makefile.
+- `make flow-place SPARE_CELLS=1` (and the later stages): the base flow
+  with the spare-cell groups of the specification, section 6.9. The
+  default is 0 until a base with them is signed off.
 - `make handoff REV=A` (or `B`, `C`): the hand-off views of a revision in
   build/handoff/A (or B, C). They are the GDS, a LEF abstract, a Liberty
   model at the slow, typical and fast corners, the netlist, SPEF at each
@@ -338,7 +404,7 @@ platform of OpenROAD-flow-scripts.
 | model/ | bit-exact reference model and vector generator |
 | tests/cases/ | generated test vectors |
 | flow/ | constraints, flow settings, hooks, ECO and hand-off scripts |
-| eco/ | RTL, document and test patches of revisions B and C |
+| eco/ | RTL, document and test patches of revisions B, C and D |
 | tools/ | run-time macro views, cell count, floorplan and clock checks |
 | signoff/ | sign-off configurations and locked limits |
 | runs/ | run table, run records and the layout picture |
