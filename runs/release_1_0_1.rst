@@ -544,8 +544,15 @@ A: hold stage                   23:45 to 01:27   the same 4 delay cells as R024;
                                                  its first three passes and none after the
                                                  fourth (FLW-0982), in one attempt
 A: final report and GDS         01:27 to 01:36
-A: views and sign-off run       from 01:36       running when this record was written
-B: edit                         from 01:36       on A's final database of R025
+A: views                        from 01:36       every session without error
+A: sign-off run                 01:36 to 02:50   SIGNOFF PASS arequipa_agc, 28 checks
+A: own checks                   02:50 to 03:01   floorplan, clock (6 of 6), scan shift
+                                                 (1,557 bits through each of 8 chains),
+                                                 four-state run: every own check passed
+B: edit                         01:36 to 01:46   183 cells added, 34 of 34 edited
+                                                 endpoints proved, as in E005 and R024
+B: detailed route               from 02:50       after A's sign-off run freed the lock;
+                                                 running at this stop
 ==============================  ===============  ==========================================
 
 A's stages repeat R024's where the flow prints a figure: no router
@@ -555,9 +562,24 @@ four passes here, where R024's took one attempt in 38 minutes; whether
 its first passes left violations in R024 too is not known, since that
 log was lost with the build folder.
 
-When this record was written, A's sign-off run (--release) had passed
-its first checks (placement, design) and was running, and B's edit had
-started. The run goes on at a1efa4d from its saved stages, and the record
-of its end will say so. On an idle machine R024's stage times add up to
+A's judge printed
+
+::
+
+    revision A: SIGNOFF PASS arequipa_agc; every own check passed
+
+and its sign-off figures equal R022's, R023's and R024's: setup +8.011 ps
+at SS, hold +5.268 ps at FF, shift setup +151.6 ps, mean core_clk
+insertion 438.7 ps at SS, 119.430 mW, VSS drop 1.9830%, 579,276 um of
+wire, 91,489 stock markers, 11,189.9 um2 of cells, 80,931 placed cells,
+71,059 synthesized cells, 48,957 timed endpoints, and die 78,052.7 um2
+against the goal of at most 78,400; goals and record passed. Control
+mutants read 90%, as in R023 (R024 read 95%, section 9). The verdict
+counts 28 checks where R024's counted 29: lock was not applicable in the
+clone's folder, which holds no locked files to compare, as in the tool's
+own line. A's views were written.
+
+At this stop B's route was running. The run goes on at a1efa4d from its
+saved stages, and the record of its end will say so. On an idle machine R024's stage times add up to
 about 5.5 hours for the whole run, so a release run must start a session
 and have the machine to itself.

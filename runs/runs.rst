@@ -120,10 +120,9 @@ R024C   1fc1a98, 677228e           ECO edit   -         -          -          - 
                                                                                                                  cells; route in its
                                                                                                                  second attempt when
                                                                                                                  recorded
-R025A   1fc1a98, a1efa4d           GDS        -         -          -          -         0       not measured     make signoff from a new
-                                                                                                                 clean clone: A to GDS,
-                                                                                                                 sign-off running when
-                                                                                                                 recorded
+R025A   1fc1a98, a1efa4d           GDS        +8.0      0.0        +5.3       -         0       11,190           make signoff from a new
+                                                                                                                 clean clone at a1efa4d:
+                                                                                                                 A equal to R024A
 S001    1fc1a98, trial             clock      -         -          -27.2      -         -       not measured     27 spare groups (4
                                    tree                                                                          threads): port-register
                                                                                                                  skew at SS failed with
@@ -179,8 +178,8 @@ off C (release_1_0_1.rst, section 8). R024 is make signoff at 677228e on
 a new clean clone, whose first session did not reach its end (section 9
 of the same record); R024A and R024B give the figures of their sign-off
 runs (hold at FF). R025 is the same command on a new clean clone at
-a1efa4d (section 10 of the same record); its DRC figure for A is the
-router's count. S001 and S002 are trials of the spare-cell groups of
+a1efa4d (section 10 of the same record), and R025A gives the figures of
+its sign-off run (hold at FF). S001 and S002 are trials of the spare-cell groups of
 the specification, section 6.9 (spare_cells.rst), run with SPARE_CELLS=1
 at 4 threads up to the clock tree, so their placement and tree differ
 from the 8-thread runs in more than the groups; their figures are the

@@ -52,9 +52,9 @@ but the control mutants (95% for 90%, a mutant proved equivalent this
 time), and its saved stages were lost with its build folder before C was
 judged (runs/release_1_0_1.rst, section 9). Run R025 is the same command
 on a new clean clone at a1efa4d, whose code equals 677228e's
-(section 10). At the time of this README, A was routed through its hold
-stage with 0 router violations and the same swaps and delay cells as
-R024, and A's sign-off run and B's edit were running; the run goes on at
+(section 10). It gave SIGNOFF PASS for A with every own check passed
+and A's views written, equal to R022 to R024 in every sign-off figure,
+and B's route was running at the time of this README; the run goes on at
 a1efa4d from its saved stages. Routed figures
 are sign-off's, with extracted parasitics. Power, IR drop and the paths
 through the SRAMs rest on typical-only SRAM views, so they are
@@ -200,8 +200,9 @@ extracted parasitics.
   677228e, had judged A and B when its session ended, and its saved
   stages did not survive into the next session. R025 is the same command
   on a new clean clone at a1efa4d, whose code equals 677228e's
-  (runs/release_1_0_1.rst, section 10), which was running A's sign-off
-  and B's edit at the time of this README. With other work beside it,
+  (runs/release_1_0_1.rst, section 10), which had judged A (SIGNOFF
+  PASS, every own check passed) and was routing B at the time of this
+  README. With other work beside it,
   each of A's stages took about twice as long as in R024, so a release
   run must start a session and have the machine to itself (about 5.5
   hours from R024's stage times).
