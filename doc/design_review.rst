@@ -170,12 +170,12 @@ S4    The record's input chan_q leaves a gated      medium    Each group holds t
       another leaf through one gate. Revision C
       needed three delay cells on each record bit
       at FF, and no cell can be added in metal.
-S5    Three groups at u_gain held 12                medium    Four groups at u_gain and two at u_config,    trial D001 of D's change
-      exclusive-ORs against 16 for the equality,              each with six exclusive-ORs, three NAND2 and  script: still short (233
-      and D's hand mapping used every NOR3, NAND3             three NOR2. Trial D001 needed 233 spare       spare gates, setup missed),
-      and NOR2 there.                                         gates, so the groups near u_config and        open
-                                                              u_gain, or the form of D's change, must
-                                                              change again.
+S5    Three groups at u_gain held 12                medium    D's RTL keeps A's enable and response terms   trials D002 and D003: 135
+      exclusive-ORs against 16 for the equality,              whole and joins the change to them at the     spare gates, all within
+      and D's hand mapping used every NOR3, NAND3             registers (access_hold, overload_read), and   reach, 22 endpoints
+      and NOR2 there.                                         the mix follows D's mapped demand: four       proved; D's timing on a
+                                                              NAND2, NOR2 and inverters, two NOR3 and AO22  closed base still open
+                                                              a group, and four groups at u_config.
 S6    The plan put u_config's groups in the west    medium    Groups are targeted by query at u_config's    floorplan and scan check
       region, but the placement puts u_config                 rsp_rdata registers and u_gain's              (spare cells, distance to the
       beside u_gain at the east end                           gain_next_q, wherever they stand.             nearest group)

@@ -137,6 +137,22 @@ D001    1fc1a98, trial             ECO edit   -2153.3   -          +114.1     - 
                                                                                                                  233 spare gates, every
                                                                                                                  edited endpoint misses
                                                                                                                  setup
+D002    1fc1a98, trial             ECO edit   -         -          -          -         -       not measured     D in its smaller form on
+                                                                                                                 R026's placed A without
+                                                                                                                 spares, to count it: 100
+                                                                                                                 copied cells, 135 spare
+                                                                                                                 gates
+S003    1fc1a98, trial             clock      +7.8      0.0        -57.5      -         -       not measured     second mix, 27 groups of
+                                   tree                                                                          30 cells (4 threads):
+                                                                                                                 clock check passed, hold
+                                                                                                                 repair stopped behind an
+                                                                                                                 east-end leaf
+D003    1fc1a98, trial             ECO edit   -207.1    -          +31.4      -         -       not measured     D on S003's database: 151
+                                                                                                                 spares, every gate within
+                                                                                                                 50 um, 22 endpoints
+                                                                                                                 proved; hold padding at
+                                                                                                                 the record's D pins broke
+                                                                                                                 its setup
 ======  =========================  =========  ========  =========  =========  ========  ======  ===============  =========================
 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
@@ -186,7 +202,10 @@ from the 8-thread runs in more than the groups; their figures are the
 flow's after its repair at the clock tree, and S001's hold figure is the
 repair's last. D001 is revision D's metal-only edit on S002's database
 (spare_cells.rst, section 5), whose figures are the script's own on the
-edited endpoints with placement parasitics.
+edited endpoints with placement parasitics. D002 counts D's smaller form
+on a database without spares, S003 is the flow with the second mix of
+groups to the clock tree, and D003 is D on S003's database
+(spare_cells.rst, sections 6 to 8).
 Both use placement parasitics and no derates, so their slack figures are
 estimates. The WNS, TNS and hold of R011 are the
 sign-off figures (setup at SS, hold at FF, extracted parasitics), and its

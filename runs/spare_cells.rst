@@ -1,11 +1,11 @@
 ..
    ===========================================================================
-   spare_cells.rst : trials S001 and S002 of the spare-cell groups
+   spare_cells.rst : trials of the spare-cell groups and of revision D
    ===========================================================================
 
-==============================================
-Spare-cell groups: trials S001 and S002
-==============================================
+=====================================================
+Spare-cell groups and revision D: trials S001 to D004
+=====================================================
 
 1. The runs
 ===========
@@ -172,7 +172,136 @@ within 50 um of u_config and u_gain, so the gates spread over 16 groups
 from x = 387 to 589 um. ABC built the comparison without exclusive-ORs
 (5 of 48 used), and two BUFx4 a group left 175 nets without a repeater.
 
-6. Open
+6. Revision D in a smaller form (D002)
+======================================
+
+D001 spent about 130 spare gates on the OVERLOAD read, because synthesis
+folded the new term into D's read multiplexer and no net of A matched the
+result, and about 60 on the access hold, whose gating reached every enable
+of u_config through new logic. D's RTL now keeps revision A's terms whole
+and joins the change to them at the registers, in two small units of
+u_config (D's specification, section 3.11): access_hold gates A's enables
+of the configuration, staging and memory request registers with
+gain_update, and overload_read ORs the OVERLOAD fields into A's response
+word ahead of rsp_rdata. Synthesis keeps every unit apart
+(SYNTH_MINIMUM_KEEP_SIZE = 0), so the enable and response nets of A stand
+in D's netlist and the change analysis matches them.
+
+The new register_bank was proved equal to the one of commit 731e3ed by
+Yosys (equiv_make, equiv_simple and equiv_induct with two cycles, every
+register and output: 762 of 762 proved, with the internal nets
+control_rdata, decode_rdata and performing left unpaired, since they are
+meant to differ). With the memory request gate of access_hold removed, 3
+stayed unproved. D's bench passed 16 of 16 runs on the new patched copy
+(`signoff run signoff/arequipa_agc_d.toml --only lock,design,bench`), and
+synthesis still gives 10,920 registers.
+
+D002 ran the change script on R026's placed database of A (3_place, no
+spare cells) as a stand-in start, only to count the change: it stopped,
+as it had to, at the first spare flip-flop it looked for. The copied cone
+fell from 155 to 100 cells and the spare gates from 233 to 135:
+
+::
+
+    [INFO FLW-0951] eco: 6848 nets of u_config, u_gain simulated, 21 of 31 matches proved
+    [INFO FLW-0805] metal: 100 cells copied, 5 new registers
+    [INFO FLW-0807] metal: 100 copied cells map onto 135 spare gates, 0 outputs equal to another port
+
+The 135 gates are 41 NOR2, 26 inverters, 19 NAND2, 14 NOR3, 11 AO22, 10
+exclusive-NORs, 8 NAND3, 4 AOI22 and 2 OAI22. Mapping the same cone onto
+a wider set of types (AND2, OR2, AND3, OR3, AO21, OA21, AOI21 and OAI21
+beside the group's) still took 116 to 136 gates, so the count is set by
+the logic rather than by the types.
+
+7. Second mix of the groups (S003)
+==================================
+
+The groups now follow D002's demand (specification, section 6.9): per
+group two exclusive-ORs and two exclusive-NORs in place of three each, one
+AOI22 and one OAI22 in place of two each, and four NAND2, four NOR2, two
+NOR3, two AO22 and four inverters, 30 cells in the same 14.3 um of rows.
+Two groups moved from the farthest cells to the centroid of u_config's
+clock gates, whose enables carry the access hold. S003 is the flow of S002
+with the new mix, on the RTL of commit 1fc1a98, at 4 threads to the clock
+tree (`make flow-place flow-cts NUM_CORES=4 SPARE_CELLS=1`), beside
+R026's detailed route of A.
+
+::
+
+    [INFO FLW-0992] spares: spare_21, 30 cells at 574.67 99.09, 11.3 um from its target (centroid of u_config/rsp_rdata*)
+    [INFO FLW-0992] spares: spare_23, 30 cells at 538.16 97.20, 0.1 um from its target (centroid of u_config/u_gate_*)
+    [INFO FLW-0994] spares: 27 groups, 810 cells
+
+    spare cells
+      ok   27 groups, 810 cells, 103.9 um2, 1.22% of 66485 logic cells, 0 gates used
+      ok   every cell within 82.5 um of a group centre (farthest wire3271)
+
+The floorplan check of commit d032cf2, which wants the first mix, failed
+on S003's database (`spare_00 holds 2 XOR2x1, want 3 (243 problems)`).
+The clock check after the tree passed at SS, TT and FF (placement
+estimate): mean core_clk insertion 516.8 ps at SS, port-register skew
++37.7 ps against 47, the 54 spare flip-flops at 481.2 to 576.0 ps, and the
+farthest of them 85.3 um from its leaf's sinks.
+
+The hold repair after the tree stopped again short of its margin
+(RSZ-0064), at -57.5 ps on u_gain/gain_next_q[9]/SI, after 9,100 passes
+that only resized cells, with 67 hold buffers in all. The path starts at
+u_gain/sto_rdata[7], whose leaf is fed directly, and ends behind
+clkbuf_leaf_356_core_clk_regs, which stands at x = 589 um and is driven by
+clkbuf_6_62__f_core_clk_regs at x = 491 um, together with 14 other leaves
+between 531 and 590 um. Its input wire takes 114.6 ps with 345 ps of slew
+at SS, so the capture clock comes 210 ps after the launch clock on a scan
+path of one wire. This is the east-end branch of the tree that section 5
+of the release 1.0.1 record found in R022 (171 ps of slew at a leaf
+input), made worse here. The hold stage on the routed database mends only
+endpoints under 5 ps, so the base with the groups needs that branch
+mended before it can be closed.
+
+8. Revision D on S003 (D003, D004)
+==================================
+
+D003 ran the change script on S003's database after the tree, as a
+stand-in start without routing, at 2 threads:
+
+::
+
+    [INFO FLW-0828] metal: mapping 0, 135 gates, 0 beyond the spares within reach ()
+    [INFO FLW-0830] metal: 0 gates more than 50 um from the mean of their neighbours ()
+    [INFO FLW-0826] metal: 135 gates on spares, 9 of them on another type with joined inputs
+    [INFO FLW-0811] metal: 0 spare buffers on long nets
+    [INFO FLW-0812] metal: longest new connection 66.5 um on u_config/eco_d_staging_open
+    [INFO FLW-0813] metal: worst setup at SS -207.1 ps (u_gain/overload_chan\[4\]$_SDFFE_PN1P_/D), worst hold at FF 31.4 ps (u_config/sto_req$_SDFFE_PN0P_/D) on 22 edited endpoints, 11 delay cells
+    [INFO FLW-0831] metal: other endpoints, worst setup at SS -107.3 ps before and -107.3 ps after, worst hold at FF -112.9 ps before and -112.9 ps after
+    [INFO FLW-0817] metal: 22 edited endpoints proved equal to the patched netlist
+    [INFO FLW-0819] metal: frozen base kept, 92233 cells in place with their masters
+    [INFO FLW-0821] metal: 151 spares used
+
+So the groups now carry D: 135 gates, 5 spare flip-flops and 11 delay
+cells, 151 of the 810 spares, every gate within 50 um of its neighbours
+and no net that needs a repeater. Every edited endpoint was proved, and
+no cell of the start moved. Two timing faults remain, both on placement
+estimates:
+
+- The record's D pins. The record flip-flops took spare flip-flops of
+  the groups at u_config's clock gates (x = 538 um), whose leaf is 123 ps
+  later at FF than that of u_gain/zb_chan, which feeds them through two
+  gates, so the record's D pins missed hold by 57 to 64 ps. The script put two delay cells in series in front of each D
+  pin, which left hold at +77 to +111 ps and added 348 ps to the clearing
+  write's path from u_config/access_write (-207.1 ps at SS, against
+  about +140 ps without them). The script now puts each delay cell in
+  front of the first spare gate input on the short path whose setup slack
+  has 150 ps to spare, and in front of the D pin only where none has.
+- The OVERLOAD read. rsp_rdata[0] and [8] to [12] miss setup by 119 to
+  162 ps. The path is A's own read path, from u_config/dco_req through
+  the response multiplexer, whose net reaches 1,598 ps at SS against
+  1,490 ps required at the pin, then the spare AOI22 and inverter of the
+  read term (54 ps). So A's own path to these pins misses by about 108 ps
+  on this stand-in, which is taken before the routed flow's repair (the
+  worst setup of the endpoints that D leaves is -107.3 ps, before and
+  after the change). Whether the read term fits has to be judged on a
+  closed base.
+
+9. Open
 =======
 
 - The base with the groups has not been routed or signed off. The skew
@@ -185,8 +314,9 @@ from x = 387 to 589 um. ABC built the comparison without exclusive-ORs
 - Equivalence and the netlist check of A with spare flip-flops that the
   RTL lacks were not run on A; on D001's result equiv passed with the
   spare flip-flops in place.
-- D needs either more groups at u_config and u_gain, with more NAND2,
-  NOR2, inverters, AO22 and buffers, or a smaller change: a read term
-  that keeps A's read multiplexer and a mapping that uses the
-  exclusive-ORs. D001 ran without routing, so its setup figures rest on
-  placement estimates.
+- The east-end branch of the tree (clkbuf_6_62__f_core_clk_regs driving
+  leaves 100 um away) must be mended before a base with the groups can
+  meet hold (section 7).
+- D's timing must be judged on a closed, routed base with the groups:
+  the record's hold padding after the change of section 8, and the
+  read term's setup on the response path.

@@ -429,8 +429,8 @@ if {$stitched == 0} {
 # a stepping, is counted.
 puts "spare cells"
 set want_groups [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "1" ? 27 : 0}]
-set group_mix {SDFHx1 2 XOR2x1 3 XNOR2x1 3 NAND2x1 3 NOR2x1 3 NAND3x1 1 NOR3x1 1
-               AOI22x1 2 OAI22x1 2 AO22x1 1 INVx2 2 BUFx4 2 HB4xp67 2 TIELOx1 1}
+set group_mix {SDFHx1 2 XOR2x1 2 XNOR2x1 2 NAND2x1 4 NOR2x1 4 NAND3x1 1 NOR3x1 2
+               AOI22x1 1 OAI22x1 1 AO22x1 2 INVx2 4 BUFx4 2 HB4xp67 2 TIELOx1 1}
 set groups {}
 foreach inst [$block getInsts] {
   if {[regexp {^(spare_\d+)_} [$inst getName] -> group]} {

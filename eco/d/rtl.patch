@@ -121,7 +121,7 @@ index 35e8182..6573e67 100644
 +
 +This document describes revision D.
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 7bd7a0f..0aebf1f 100644
+index 8045470..8426b50 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -59,6 +59,28 @@ estimate of about 50,000. The plan (section 1.1) then chose three taps and
@@ -169,7 +169,7 @@ index 7bd7a0f..0aebf1f 100644
  takes effect at a sample boundary. One narrowband sample uses either all
  old or all new values of one register, and which sample first sees the new
  value is free.
-@@ -566,6 +595,94 @@ No other logic serves channels 24 to 31. Their memory words are written at
+@@ -566,6 +595,103 @@ No other logic serves channels 24 to 31. Their memory words are written at
  initialization and never read (section 4.1), PROTO_SEL has no bits for
  them, and the channel state registers have no addresses for them.
  
@@ -247,6 +247,15 @@ index 7bd7a0f..0aebf1f 100644
 +register, so its path into u_config's access logic also starts at a
 +flip-flop, and it crosses most of the strip.
 +
++Two small units of u_config carry the change there. access_hold gates
++revision A's enables of the configuration, staging and memory request
++registers with gain_update, and overload_read adds the OVERLOAD fields to
++revision A's response word just ahead of rsp_rdata. Synthesis keeps every
++unit apart, so revision A's enable and read terms stay whole in the
++netlist of revision D, and the metal-only change (section 6.9) connects a
++few spare gates to them instead of building the read multiplexer and the
++enables again.
++
 +A clearing write empties the record in the cycle in which u_config
 +performs the write. A floor event in that same cycle is recorded, so the
 +set wins over the clear, as for STATUS.CHAN_DROP.
@@ -264,7 +273,7 @@ index 7bd7a0f..0aebf1f 100644
  4. Memories
  ===========
  
-@@ -635,7 +752,7 @@ coefficient memories keep their contents through a reset.
+@@ -635,7 +761,7 @@ coefficient memories keep their contents through a reset.
  
  A waiting AHB-Lite access takes a coefficient or state macro before the
  owning array's next job, output or sample starts. Its wait is therefore
@@ -273,7 +282,7 @@ index 7bd7a0f..0aebf1f 100644
  core cycles, even when the arrays never idle.
  
  The longest wait is at the decimator's coefficient memory. u_decimator
-@@ -652,6 +769,10 @@ across the second job's start, gave the same 183 cycles. The
+@@ -652,6 +778,10 @@ across the second job's start, gave the same 183 cycles. The
  interpolator's coefficient memory and the state memories wait at most for
  the output or narrowband sample in progress.
  
@@ -284,7 +293,7 @@ index 7bd7a0f..0aebf1f 100644
  5. Clocks, resets and modes
  ===========================
  
-@@ -1269,6 +1390,34 @@ multiplier stages the arrays held 18.6 (interpolator) and 14.0
+@@ -1377,6 +1507,34 @@ multiplier stages the arrays held 18.6 (interpolator) and 14.0
  (decimator) thousand cells, counted with buffers. On these figures the
  plan chose three taps and 24 channels.
  
@@ -319,6 +328,46 @@ index 7bd7a0f..0aebf1f 100644
  Cells are LVT first, and SLVT is used only on paths that need it.
  
  9.4 Port budgets
+diff --git a/design.json b/design.json
+index fc83934..c6d3178 100644
+--- a/design.json
++++ b/design.json
+@@ -10,6 +10,8 @@
+     "rtl/sram_32x46.sv",
+     "rtl/core_reset.sv",
+     "rtl/ahb_slave.sv",
++    "rtl/access_hold.sv",
++    "rtl/overload_read.sv",
+     "rtl/register_bank.sv",
+     "rtl/input_stage.sv",
+     "rtl/history_bank.sv",
+diff --git a/rtl/access_hold.sv b/rtl/access_hold.sv
+new file mode 100644
+index 0000000..9929f25
+--- /dev/null
++++ b/rtl/access_hold.sv
+@@ -0,0 +1,21 @@
++// ============================================================================
++// access_hold.sv : register access held during a gain update
++// ============================================================================
++
++module access_hold (
++  input  logic gain_update,
++  input  logic rst_n,
++  input  logic config_enable,
++  input  logic staging_enable,
++  input  logic macro_enable,
++  output logic config_open,
++  output logic staging_open,
++  output logic macro_open
++);
++
++  // The reset term of the configuration enable stays open
++  assign config_open  = config_enable && (!gain_update || !rst_n);
++  assign staging_open = staging_enable && !gain_update;
++  assign macro_open   = macro_enable && !gain_update;
++
++endmodule
 diff --git a/rtl/arequipa_agc.sv b/rtl/arequipa_agc.sv
 index 4ebadb9..9675f87 100644
 --- a/rtl/arequipa_agc.sv
@@ -419,8 +468,37 @@ index 66fbd2a..ea4ba5b 100644
 +    else $error("CTRL or GAIN_LIMIT changed between the gain update and the floor test");
 +
  endmodule
+diff --git a/rtl/overload_read.sv b/rtl/overload_read.sv
+new file mode 100644
+index 0000000..1471a10
+--- /dev/null
++++ b/rtl/overload_read.sv
+@@ -0,0 +1,23 @@
++// ============================================================================
++// overload_read.sv : OVERLOAD fields in the register response word
++// ============================================================================
++
++module overload_read (
++  input  logic [31:0] response_base,
++  input  logic        select,
++  input  logic [4:0]  overload_chan,
++  output logic [31:0] response
++);
++
++  // An empty record holds all ones and reads 0
++  logic valid;
++
++  assign valid = !(&overload_chan);
++
++  always_comb begin
++    response        = response_base;
++    response[0]     = response_base[0] || (select && valid);
++    response[12:8]  = response_base[12:8] | (overload_chan & {5{select && valid}});
++  end
++
++endmodule
 diff --git a/rtl/register_bank.sv b/rtl/register_bank.sv
-index 136b9d5..cc96c68 100644
+index 136b9d5..5ee8d59 100644
 --- a/rtl/register_bank.sv
 +++ b/rtl/register_bank.sv
 @@ -35,6 +35,9 @@ module register_bank
@@ -433,19 +511,43 @@ index 136b9d5..cc96c68 100644
    output logic         dco_req,
    output logic         dco_we,
    output logic [7:0]   dco_addr,
-@@ -174,7 +177,10 @@ module register_bank
+@@ -174,10 +177,32 @@ module register_bank
      end
    end
  
--  assign performing    = (state == ST_DECODE) && fab_rst_sync_n;
 +  // An access is held in ST_DECODE for the cycle of a gain update, so that
 +  // u_gain tests the new gain against the CTRL and GAIN_LIMIT values that
 +  // computed it.
-+  assign performing    = (state == ST_DECODE) && fab_rst_sync_n && !gain_update;
-   assign control_write = performing && access_write && is_control;
-   assign staging_write = performing && access_write && (is_dcoef || is_icoef) && !high_half;
-   assign macro_start   = performing && macro_needed;
-@@ -199,11 +205,13 @@ module register_bank
+   assign performing    = (state == ST_DECODE) && fab_rst_sync_n;
+-  assign control_write = performing && access_write && is_control;
+-  assign staging_write = performing && access_write && (is_dcoef || is_icoef) && !high_half;
+-  assign macro_start   = performing && macro_needed;
++  assign control_write = performing && access_write && is_control && !gain_update;
++
++  // Access hold
++  // The enables keep revision A's terms and are gated at the end, so that a
++  // metal-only change finds the terms in place.
++  logic config_enable;
++  logic staging_open;
++  logic macro_open;
++
++  access_hold u_access_hold (
++    .gain_update    (gain_update),
++    .rst_n          (rst_n_q),
++    .config_enable  (performing && access_write && is_control || !rst_n_q),
++    .staging_enable (performing && access_write && (is_dcoef || is_icoef) && !high_half),
++    .macro_enable   (performing && macro_needed),
++    .config_open    (config_enable),
++    .staging_open   (staging_open),
++    .macro_open     (macro_open)
++  );
++
++  assign staging_write = staging_open;
++  assign macro_start   = macro_open;
+   assign macro_ack     = (dco_req && dco_ack) || (ico_req && ico_ack) || (sto_req && sto_ack);
+   assign macro_done    = (state == ST_MACRO) && macro_ack;
+ 
+@@ -199,11 +224,13 @@ module register_bank
            abandoned <= 1'b0;
            if (!fab_rst_sync_n) begin
              state <= ST_IDLE;
@@ -464,25 +566,44 @@ index 136b9d5..cc96c68 100644
            end
          end
  
-@@ -317,6 +325,12 @@ module register_bank
+@@ -246,7 +273,7 @@ module register_bank
+ 
+   clock_gate u_gate_config (
+     .clk         (clk),
+-    .enable      (control_write || !rst_n_q),
++    .enable      (config_enable),
+     .test_enable (scan_enable),
+     .gclk        (config_clk)
+   );
+@@ -317,6 +344,9 @@ module register_bank
      end
    end
  
 +  // Overload record in u_gain
-+  logic overload_valid;
-+
-+  assign overload_valid = !(&overload_chan);
 +  assign overload_clear = control_write && control_index == 4'h2 && access_wdata[0];
 +
    // Prototype idle flags
    // u_scheduler uses PROTO_SEL one cycle late, from its own register, so the
    // flags take a copy of the same age.
-@@ -343,7 +357,7 @@ module register_bank
-     case (control_index)
-       4'h0:    control_rdata = {30'd0, cfg_sq_en, cfg_agc_en};
-       4'h1:    control_rdata = {29'd0, chan_drop_q, proto_idle};
--      4'h2:    control_rdata = 32'd0;
-+      4'h2:    control_rdata = {19'd0, overload_chan & {5{overload_valid}}, 7'd0, overload_valid};
-       4'h3:    control_rdata = 32'(cfg_proto_sel);
-       4'h4:    control_rdata = {16'd0, cfg_agc_ref};
-       4'h5:    control_rdata = {12'd0, cfg_detect, 4'd0, cfg_decay, 4'd0, cfg_attack};
+@@ -388,8 +418,20 @@ module register_bank
+     .gclk        (response_clk)
+   );
+ 
++  // OVERLOAD read term
++  // The term joins revision A's response word at the register, so that a
++  // metal-only change leaves the read multiplexer as it is.
++  logic [31:0] response;
++
++  overload_read u_overload_read (
++    .response_base ((state == ST_MACRO) ? macro_rdata : decode_rdata),
++    .select        (state != ST_MACRO && is_control && control_index == 4'h2),
++    .overload_chan (overload_chan),
++    .response      (response)
++  );
++
+   always_ff @(posedge response_clk) begin
+-    rsp_rdata <= (state == ST_MACRO) ? macro_rdata : decode_rdata;
++    rsp_rdata <= response;
+   end
+ 
+   // ==========================================================================

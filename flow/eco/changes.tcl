@@ -14,6 +14,7 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -1021,8 +1021,44 @@ proc endpoint_slack {term delay corner} {
 estimate_parasitics -placement
 
 # ---- Hold at FF
-# A spare delay cell goes in front of each endpoint that misses, as near
-# to it as the groups allow, a pass at a time.
+# A spare delay cell goes in front of the first spare gate input on the
+# short path, counted from its start, whose setup slack can take it, so
+# that the long paths into the same endpoint keep their time. Only where no
+# such input exists does it go in front of the endpoint. In trial D003 the
+# cells stood at the record's D pins and put 348 ps on the path of the
+# clearing write.
+proc pin_setup_slack {pin} {
+  set path [lindex [find_timing_paths -through $pin -path_delay max -corner slow] 0]
+  return [expr {$path eq "" ? "" : [get_property $path slack]}]
+}
+
+proc hold_entry {term} {
+  set path [lindex [find_timing_paths -to [sta_pin $term] -path_delay min -corner fast] 0]
+  if {$path eq ""} {
+    return $term
+  }
+  foreach pin [get_property $path pins] {
+    set name [get_full_name $pin]
+    if {![regexp {^(spare_\d+_[a-z0-9]+_\d+)/(\w+)$} $name -> inst_name pin_name]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL" || ![dict exists $::used_spares $inst]} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {![$iterm isInputSignal] || [string match HB* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set setup [pin_setup_slack $pin]
+    if {$setup ne "" && $setup >= $::hold_cell_room} {
+      return $iterm
+    }
+  }
+  return $term
+}
+
+set hold_cell_room 150.0
 set delay_cells 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set inserted 0
@@ -1034,20 +1070,22 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {$slack eq "" || $slack >= $::env(HOLD_SLACK_MARGIN)} {
       continue
     }
-    set cell [take_spare HB4xp67_ASAP7_75t_L [pin_point $term]]
+    set entry [hold_entry $term]
+    set cell [take_spare HB4xp67_ASAP7_75t_L [pin_point $entry]]
     release_inputs $cell
     incr delay_cells
     incr inserted
-    set net [$term getNet]
+    set net [$entry getNet]
     set delayed [odb::dbNet_create $block [unique_name net "metal_hold_$delay_cells"]]
     [$cell findITerm A] connect $net
     [$cell findITerm Y] connect $delayed
-    $term disconnect
-    $term connect $delayed
+    $entry disconnect
+    $entry connect $delayed
     foreach touched [list $net $delayed] {
       dict set ::touched_nets [$touched getName] 1
     }
-    puts [format "metal: hold %7.1f ps at %s, %s in front" $slack $name [$cell getName]]
+    puts [format "metal: hold %7.1f ps at %s, %s in front of %s/%s" $slack $name [$cell getName] \
+      [[$entry getInst] getName] [[$entry getMTerm] getName]]
   }
   if {$inserted == 0} {
     break

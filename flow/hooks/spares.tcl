@@ -14,11 +14,11 @@ source [file join [file dirname [info script]] strip.tcl]
 # Rows of one group, west to east. The last cell of the first row is the
 # tie cell that holds every spare input low.
 set group_rows {
-  {SDFHx1 XOR2x1 XOR2x1 XOR2x1 TIELOx1}
-  {SDFHx1 XNOR2x1 XNOR2x1 XNOR2x1}
-  {NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1 NAND3x1 NOR3x1}
-  {AOI22x1 AOI22x1 OAI22x1 OAI22x1 AO22x1 INVx2 INVx2}
-  {BUFx4 BUFx4 HB4xp67 HB4xp67}
+  {SDFHx1 XOR2x1 XOR2x1 TIELOx1}
+  {SDFHx1 XNOR2x1 XNOR2x1}
+  {NAND2x1 NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1 NOR2x1 INVx2}
+  {NAND3x1 NOR3x1 NOR3x1 AOI22x1 OAI22x1}
+  {AO22x1 AO22x1 INVx2 INVx2 INVx2 BUFx4 BUFx4 HB4xp67 HB4xp67}
 }
 
 proc spare_master {name} {
@@ -255,7 +255,7 @@ foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
 }
 lappend targets [list $west_banks_x0 $south_y "south band, west edge of the banks"]
 
-foreach {pattern count} {u_gain/gain_next_q* 4 u_config/rsp_rdata* 2} {
+foreach {pattern count} {u_gain/gain_next_q* 4 u_config/rsp_rdata* 2 u_config/u_gate_* 2} {
   lassign [centroid $pattern] x y
   for {set copy 0} {$copy < $count} {incr copy} {
     lappend targets [list $x $y "centroid of $pattern"]
@@ -284,7 +284,7 @@ foreach inst [$block getInsts] {
     lappend cells [$inst getLocation]
   }
 }
-for {set extra 0} {$extra < 4} {incr extra} {
+for {set extra 0} {$extra < 2} {incr extra} {
   set farthest -1
   foreach cell $cells {
     lassign $cell x y

@@ -140,18 +140,27 @@ connecting spare cells. What has landed so far:
 - A review of the spare plan and of D by an engineer who had no part in
   them (design review, cases S1 to S9), with the fixes above.
 - D's change script, flow/eco/metal.tcl (`make eco-odb REV=D` on a base
-  built with `SPARE_CELLS=1`). Its trial D001 on S002's unrouted database
-  proved all 22 edited endpoints equal to D's netlist and kept every cell
-  of the start in place, but used 233 spare gates, about four times the
-  plan's estimate, and every edited endpoint misses setup at SS (worst
-  -2,153 ps on placement estimates). So the groups as planned cannot
-  carry D (runs/spare_cells.rst, section 5), and either the groups near
-  u_config and u_gain or the form of the change must grow or shrink
-  before a base with spares is built.
+  built with `SPARE_CELLS=1`). Its first trial, D001, used 233 spare
+  gates and missed setup by 2,153 ps, so D's RTL now keeps revision A's
+  enable and response terms whole and joins the change to them at the
+  registers (proved equal to the earlier form by Yosys, 16 of 16 bench
+  runs), and the group mix follows D's mapped demand (30 cells a group,
+  810 cells, 103.9 um2, 1.22% of the logic cells). On trial S003's
+  unrouted database with the new mix, D003 placed D on 151 spares (135
+  gates, 5 flip-flops, 11 delay cells), every gate within 50 um of its
+  neighbours and the longest new wire 66.5 um, and proved all 22 edited
+  endpoints. Its setup still missed at SS on placement estimates, on the
+  record's D pins, where the hold padding added 348 ps, and on the
+  OVERLOAD read behind A's own response path (runs/spare_cells.rst,
+  sections 6 to 8). The script now pads hold on the short path's first
+  spare gate input instead.
+- S003 also showed that the hold repair after the tree stops at -57.5 ps
+  behind an east-end leaf whose input wire takes 115 ps, so the base tree
+  at the east end needs mending before a base with the groups can close.
 
-Not yet done: a spare plan that carries D, A closed again with the
-groups, B and C rebuilt on that base, D routed and judged, and the
-release run.
+Not yet done: the east-end branch of the tree mended, A closed again
+with the groups, B and C rebuilt on that base, D routed and judged at its
+timing, and the release run.
 
 ## Revision A in detail
 
