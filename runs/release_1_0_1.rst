@@ -583,3 +583,63 @@ At this stop B's route was running. The run goes on at a1efa4d from its
 saved stages, and the record of its end will say so. On an idle machine R024's stage times add up to
 about 5.5 hours for the whole run, so a release run must start a session
 and have the machine to itself.
+
+11. R026: make signoff on a clean clone at d032cf2
+==================================================
+
+R025's build folder was gone at the start of the next session, so its
+saved stages could not be taken up. R026 is the same command on a new
+clone at d032cf2, with an empty build folder, started at 03:31 UTC:
+
+::
+
+    make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release LOCK_DIR=/var/cache/arequipa-agc/locks
+
+d032cf2 differs from a1efa4d only by release 1.1's work behind
+SPARE_CELLS, whose default of 0 leaves every stage of A, B and C as it
+was, and by documents. The clone stands beside the project's checkout, so
+sign-off's lock check had the locked files to compare this time. A first
+start two minutes earlier passed `--release --record`, which sign-off
+refuses together (section 1), and was stopped in synthesis and started
+again from an empty folder with `--release` alone.
+
+Beside the run, release 1.1's trials ran for most of the session: CI
+(8 threads, 03:31 to 03:51), a flow to the clock tree at 4 threads (S003,
+04:35 to 05:04) and revision D's change script at 2 threads (D002 to
+D004). The machine's load stayed between 9 and 13.
+
+==============================  ===============  ==========================================
+Stage                           UTC              Notes
+==============================  ===============  ==========================================
+A: synthesis to placement       03:31 to 03:45
+A: clock tree and its check     03:45 to 03:52
+A: global route                 03:52 to 04:03
+A: detailed route and fill      04:03 to 05:19   0 violations, 76 minutes
+A: threshold swaps              05:19 to 05:21   56 cells to SLVT, as in R022 to R025
+A: hold stage                   05:21 to 06:17   the same 4 delay cells; its route left
+                                                 343, 342 and 342 violations after its
+                                                 first three passes and none after the
+                                                 fourth (FLW-0982), in one attempt, as in
+                                                 R025
+A: final report and GDS         06:17 to 06:24
+A: sign-off run                 06:24 to 07:14   SIGNOFF PASS arequipa_agc, 29 checks
+B: edit                         06:24 to 06:31   183 cells added, 63 removed, 34 of 34
+                                                 edited endpoints proved, as in E005
+B: detailed route               from 07:14       after A's sign-off run freed the lock
+==============================  ===============  ==========================================
+
+A's sign-off run printed
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 2947 s
+    PASS  drc          3 of 3 items passed, 3003 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS arequipa_agc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and its figures equal R022's to R025's: setup +8.011 ps at SS, hold
++5.268 ps at FF, 119.43 mW, 579,276 um of wire, 11,189.9 um2 of cells,
+71,059 synthesized cells, 48,957 timed endpoints, and die 78,052.7 um2
+against the goal of at most 78,400. The mutant and DRC checks ran side by
+side and set the run's 50 minutes.

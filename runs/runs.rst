@@ -153,6 +153,11 @@ D003    1fc1a98, trial             ECO edit   -207.1    -          +31.4      - 
                                                                                                                  proved; hold padding at
                                                                                                                  the record's D pins broke
                                                                                                                  its setup
+D004    1fc1a98, trial             ECO edit   -114.3    -          +25.5      -         -       not measured     D003 with hold padding on
+                                                                                                                 the short path and the
+                                                                                                                 flow's clock wire: record
+                                                                                                                 met, OVERLOAD read misses
+                                                                                                                 setup
 ======  =========================  =========  ========  =========  =========  ========  ======  ===============  =========================
 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
@@ -204,7 +209,7 @@ repair's last. D001 is revision D's metal-only edit on S002's database
 (spare_cells.rst, section 5), whose figures are the script's own on the
 edited endpoints with placement parasitics. D002 counts D's smaller form
 on a database without spares, S003 is the flow with the second mix of
-groups to the clock tree, and D003 is D on S003's database
+groups to the clock tree, and D003 and D004 are D on S003's database
 (spare_cells.rst, sections 6 to 8).
 Both use placement parasitics and no derates, so their slack figures are
 estimates. The WNS, TNS and hold of R011 are the

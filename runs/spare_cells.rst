@@ -292,14 +292,47 @@ estimates:
   front of the first spare gate input on the short path whose setup slack
   has 150 ps to spare, and in front of the D pin only where none has.
 - The OVERLOAD read. rsp_rdata[0] and [8] to [12] miss setup by 119 to
-  162 ps. The path is A's own read path, from u_config/dco_req through
-  the response multiplexer, whose net reaches 1,598 ps at SS against
-  1,490 ps required at the pin, then the spare AOI22 and inverter of the
-  read term (54 ps). So A's own path to these pins misses by about 108 ps
-  on this stand-in, which is taken before the routed flow's repair (the
-  worst setup of the endpoints that D leaves is -107.3 ps, before and
-  after the change). Whether the read term fits has to be judged on a
-  closed base.
+  162 ps, on the path from u_config/dco_req through A's response
+  multiplexer and then the spare AOI22 and inverter of the read term.
+  D003 estimated the clock wires with the platform's resistance, as the
+  stand-in's own figures show (below), so D004 reads this again.
+
+D004 is the same run after two changes to the script: the delay cells go
+on the short path's first spare gate input (above), and the change
+analysis estimates clock wires on M5 as the flow does after the tree
+(`set_wire_rc -clock -layer M5`). D003 used the platform's clock wire,
+which put the stand-in's own worst setup at -107.3 ps where the flow's
+report after the tree read +7.8 ps. A first start of D004 stopped on a
+property name in the new hold code (`pins` for `points`), and was run
+again:
+
+::
+
+    metal: hold   -15.8 ps at u_gain/overload_chan\[0\]$_SDFFE_PN1P_/D, spare_24_hb4xp67_0 in front of spare_24_ao22_0/B2
+    [INFO FLW-0813] metal: worst setup at SS -114.3 ps (u_config/rsp_rdata\[12\]$_DFF_P_/D), worst hold at FF 25.5 ps (u_gain/overload_chan\[1\]$_SDFFE_PN1P_/D) on 22 edited endpoints, 10 delay cells
+    [INFO FLW-0831] metal: other endpoints, worst setup at SS 7.8 ps before and -45.9 ps after, worst hold at FF -56.4 ps before and -56.4 ps after
+    [INFO FLW-0817] metal: 22 edited endpoints proved equal to the patched netlist
+    [INFO FLW-0821] metal: 150 spares used
+
+The record's D pins now meet setup at SS with 139 to 149 ps and hold at
+FF with 25.5 to 44.2 ps, each with its delay cells on the channel input
+of its AO22. Every edited endpoint of u_config's access hold meets setup
+with 108 ps or more. The OVERLOAD read still misses, by 71 to 114 ps on
+rsp_rdata[0] and [8] to [12]. On the same start without the change,
+rsp_rdata[12] meets setup with +29.8 ps, so the change costs its path
+144 ps:
+
+- 63 ps from a new load on u_config/dco_req's output, whose net the
+  copied request logic reads through a spare gate some way off (2.5 fF
+  before, 10.2 fF after, and the inverter after it slows with the slew).
+- 18 ps from the new load on A's response net, and 53 ps in the spare
+  AOI22 and inverter that form the OR of the read term.
+
+The change also slows an endpoint that it does not edit by 54 ps (+7.8
+to -45.9 ps). So a metal-only change here must shield the start's nets
+on critical paths from its new loads, with a spare buffer beside the
+driver, and form the read term in one stage (an AO22 with joined inputs
+serves as an AND-OR of three inputs). Neither is in the script yet.
 
 9. Open
 =======
@@ -317,6 +350,7 @@ estimates:
 - The east-end branch of the tree (clkbuf_6_62__f_core_clk_regs driving
   leaves 100 um away) must be mended before a base with the groups can
   meet hold (section 7).
-- D's timing must be judged on a closed, routed base with the groups:
-  the record's hold padding after the change of section 8, and the
-  read term's setup on the response path.
+- D's timing must be judged on a closed, routed base with the groups.
+  On S003 the OVERLOAD read misses setup by up to 114 ps, and an
+  endpoint that D does not edit loses 54 ps to new loads on the start's
+  nets (section 8).

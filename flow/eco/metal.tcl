@@ -1037,7 +1037,8 @@ proc hold_entry {term} {
   if {$path eq ""} {
     return $term
   }
-  foreach pin [get_property $path pins] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
     set name [get_full_name $pin]
     if {![regexp {^(spare_\d+_[a-z0-9]+_\d+)/(\w+)$} $name -> inst_name pin_name]} {
       continue

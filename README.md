@@ -149,11 +149,12 @@ connecting spare cells. What has landed so far:
   unrouted database with the new mix, D003 placed D on 151 spares (135
   gates, 5 flip-flops, 11 delay cells), every gate within 50 um of its
   neighbours and the longest new wire 66.5 um, and proved all 22 edited
-  endpoints. Its setup still missed at SS on placement estimates, on the
-  record's D pins, where the hold padding added 348 ps, and on the
-  OVERLOAD read behind A's own response path (runs/spare_cells.rst,
-  sections 6 to 8). The script now pads hold on the short path's first
-  spare gate input instead.
+  endpoints. With hold padded on the short path's first spare gate input
+  instead of the D pins (D004), the record meets setup and hold on
+  placement estimates, but the OVERLOAD read misses setup by up to 114 ps
+  and an endpoint that D does not edit loses 54 ps, both from new loads
+  on the start's critical nets and a two-stage read term
+  (runs/spare_cells.rst, sections 6 to 8).
 - S003 also showed that the hold repair after the tree stops at -57.5 ps
   behind an east-end leaf whose input wire takes 115 ps, so the base tree
   at the east end needs mending before a base with the groups can close.
