@@ -29,8 +29,9 @@ the floorplan, pins, macros and clock tree kept. No RTL and no target
 changed from release 1.0. The release's code is that of commit 677228e
 (a1efa4d adds only records); later commits add release 1.1's work, which
 leaves what `make signoff` builds for A, B and C unchanged while
-SPARE_CELLS is 0 (by reading the changes; no run at those commits has
-shown it yet).
+SPARE_CELLS is 0. Run R026 at d032cf2 rebuilt A equal to release 1.0
+and B's edit equal to E005, and the later commits change only revision
+D, the spare-cell hooks and documents.
 
 The figures below come from run R023: `make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--release` on a clean clone at commit 808d509, with an
@@ -50,12 +51,13 @@ clone at 677228e, gave SIGNOFF PASS for A and B with every own check
 passed and their views written, equal to R023 in every sign-off figure
 but the control mutants (95% for 90%, a mutant proved equivalent this
 time), and its saved stages were lost with its build folder before C was
-judged (runs/release_1_0_1.rst, section 9). Run R025 is the same command
-on a new clean clone at a1efa4d, whose code equals 677228e's
-(section 10). It gave SIGNOFF PASS for A with every own check passed
-and A's views written, equal to R022 to R024 in every sign-off figure,
-and B's route was running at the time of this README; the run goes on at
-a1efa4d from its saved stages. Routed figures
+judged (runs/release_1_0_1.rst, section 9). Runs R025 and R026 are the
+same command on new clean clones, at a1efa4d and d032cf2, whose code for
+A, B and C equals 677228e's (sections 10 and 11). R025's saved stages
+were lost with its build folder at the end of its session. R026 gave
+SIGNOFF PASS for A (29 checks, the lock check included) with every own
+check passed, equal to R022 to R025 in every sign-off figure, and B's
+route was running at the time of this README. Routed figures
 are sign-off's, with extracted parasitics. Power, IR drop and the paths
 through the SRAMs rest on typical-only SRAM views, so they are
 estimates.
@@ -206,16 +208,14 @@ extracted parasitics.
 - One `make signoff` from a clean checkout has not yet given all three
   verdicts in one run. R023 gave them at one commit (677228e), but from
   A's and B's stages built at 808d509 in the same folder (their inputs
-  unchanged by content). R024, the same command on a clean clone at
-  677228e, had judged A and B when its session ended, and its saved
-  stages did not survive into the next session. R025 is the same command
-  on a new clean clone at a1efa4d, whose code equals 677228e's
-  (runs/release_1_0_1.rst, section 10), which had judged A (SIGNOFF
-  PASS, every own check passed) and was routing B at the time of this
-  README. With other work beside it,
-  each of A's stages took about twice as long as in R024, so a release
-  run must start a session and have the machine to itself (about 5.5
-  hours from R024's stage times).
+  unchanged by content). R024, R025 and R026, the same command on clean
+  clones, each judged A (SIGNOFF PASS, every own check passed) within
+  its session, and the saved stages did not survive into the next one
+  (runs/release_1_0_1.rst, sections 9 to 11). The stages that take
+  LARGE_LOCK run one after another, and in R026 they add up to about 7.5
+  hours (A's two routes 132 minutes, its sign-off run 50, B's and C's
+  routes and sign-off runs about 4 hours from R023's times), more than a
+  session can give a run before its work must land.
 - The worst hold slack is +5.3 ps at FF in A, +5.2 ps in B and +5.4 ps
   in C, on the same path (u_bank1's command stage into u_bank3's
   pending_addr_q scan input). Hold inside a block can read a few ps worse
