@@ -158,6 +158,11 @@ D004    1fc1a98, trial             ECO edit   -114.3    -          +25.5      - 
                                                                                                                  flow's clock wire: record
                                                                                                                  met, OVERLOAD read misses
                                                                                                                  setup
+D005    1fc1a98, trial             ECO edit   -142.4    -          +21.9      -         -       not measured     D004 with shields on
+                                                                                                                 critical start nets and a
+                                                                                                                 one-stage read term: other
+                                                                                                                 endpoints kept, read
+                                                                                                                 term worse
 ======  =========================  =========  ========  =========  =========  ========  ======  ===============  =========================
 
 The record of R001 to R004 is trial_placement.rst, that of R005 is
@@ -209,7 +214,7 @@ repair's last. D001 is revision D's metal-only edit on S002's database
 (spare_cells.rst, section 5), whose figures are the script's own on the
 edited endpoints with placement parasitics. D002 counts D's smaller form
 on a database without spares, S003 is the flow with the second mix of
-groups to the clock tree, and D003 and D004 are D on S003's database
+groups to the clock tree, and D003 to D005 are D on S003's database
 (spare_cells.rst, sections 6 to 8).
 Both use placement parasitics and no derates, so their slack figures are
 estimates. The WNS, TNS and hold of R011 are the

@@ -4,7 +4,7 @@
    ===========================================================================
 
 =====================================================
-Spare-cell groups and revision D: trials S001 to D004
+Spare-cell groups and revision D: trials S001 to D005
 =====================================================
 
 1. The runs
@@ -257,8 +257,8 @@ input), made worse here. The hold stage on the routed database mends only
 endpoints under 5 ps, so the base with the groups needs that branch
 mended before it can be closed.
 
-8. Revision D on S003 (D003, D004)
-==================================
+8. Revision D on S003 (D003 to D005)
+====================================
 
 D003 ran the change script on S003's database after the tree, as a
 stand-in start without routing, at 2 threads:
@@ -334,6 +334,33 @@ on critical paths from its new loads, with a spare buffer beside the
 driver, and form the read term in one stage (an AO22 with joined inputs
 serves as an AND-OR of three inputs). Neither is in the script yet.
 
+D005 adds the two measures to the script: an AND-OR of three inputs that
+ABC may use and that takes an AO22 with joined inputs, and a spare buffer
+beside the driver of each start net that the change reads where the
+driver's worst path has less than 100 ps at SS:
+
+::
+
+    [INFO FLW-0828] metal: mapping 0, 136 gates, 7 beyond the spares within reach (AO21x1 7)
+    [INFO FLW-0826] metal: 135 gates on spares, 22 of them on another type with joined inputs
+    metal: u_config/_0004_ shielded by spare_15_buf_0 (-103.5 ps, 2 new loads)
+    [INFO FLW-0832] metal: 10 nets of the start shielded from their new loads
+    [INFO FLW-0813] metal: worst setup at SS -142.4 ps (u_config/rsp_rdata\[10\]$_DFF_P_/D), worst hold at FF 21.9 ps (u_gain/overload_chan\[3\]$_SDFFE_PN1P_/D) on 22 edited endpoints, 8 delay cells
+    [INFO FLW-0831] metal: other endpoints, worst setup at SS 7.8 ps before and 7.8 ps after, worst hold at FF -56.4 ps before and -56.4 ps after
+
+The endpoints that D leaves keep their slack now (+7.8 ps before and
+after), and u_config/dco_req's output is back to 83.6 ps. The record
+still meets setup and hold. The OVERLOAD read got worse, -75 to -142 ps:
+six of the ten shields stand on A's response nets, whose new load is the
+read term itself, so the buffer (52 ps) sits in series on the edited
+path, and the one-stage term took an AO22 of a u_gain group (x = 586
+um), whose 8.3 fF wire to rsp_rdata costs 84 ps. A shield belongs only
+where the start's own loads, not the new ones, are critical, and the read
+term's spare must be chosen near its register. Even then A's response
+path has only +29.8 ps on this stand-in for a stage of about 40 ps, so
+the read term may need a closed base with more margin on rsp_rdata, or a
+place earlier in the read path. This is where D stands at this record.
+
 9. Open
 =======
 
@@ -351,6 +378,7 @@ serves as an AND-OR of three inputs). Neither is in the script yet.
   leaves 100 um away) must be mended before a base with the groups can
   meet hold (section 7).
 - D's timing must be judged on a closed, routed base with the groups.
-  On S003 the OVERLOAD read misses setup by up to 114 ps, and an
-  endpoint that D does not edit loses 54 ps to new loads on the start's
-  nets (section 8).
+  On S003 the OVERLOAD read misses setup by up to 142 ps (D005), behind
+  A's response path with +29.8 ps of its own (section 8). The shields
+  must skip nets whose new loads are the critical ones, and the read
+  term must take a spare near rsp_rdata.

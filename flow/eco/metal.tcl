@@ -331,13 +331,16 @@ set alternatives {
            NAND2x1 {A A B A} NOR2x1 {A A B A} NAND3x1 {A A B A C A} NOR3x1 {A A B A C A}}
   NAND2x1 {AOI22x1 {A1 A A2 B B1 A B2 B} OAI22x1 {A1 A A2 A B1 B B2 B} NAND3x1 {A A B B C B}}
   NOR2x1  {OAI22x1 {A1 A A2 B B1 A B2 B} AOI22x1 {A1 A A2 A B1 B B2 B} NOR3x1 {A A B B C B}}
+  AO21x1  {AO22x1 {A1 A1 A2 A2 B1 B B2 B}}
 }
 set penalty [expr {round(5.0 * $dbu)}]
 
 # ---- Liberty view of the spare gates
 # The gates that every group holds, from the slow corner's LVT views. The
 # delay cells stay out, since they serve hold only.
-set spare_gates {NAND2x1 NOR2x1 NAND3x1 NOR3x1 XOR2x1 XNOR2x1 AOI22x1 OAI22x1 AO22x1 INVx2 BUFx4}
+# AO21 stands for an AO22 with joined inputs, so that a term ORed into a
+# late net of the start takes one stage.
+set spare_gates {NAND2x1 NOR2x1 NAND3x1 NOR3x1 XOR2x1 XNOR2x1 AOI22x1 OAI22x1 AO22x1 AO21x1 INVx2 BUFx4}
 set header ""
 set views {}
 foreach library [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib.gz]] {
@@ -1020,6 +1023,66 @@ proc endpoint_slack {term delay corner} {
 # changed nets have no route yet.
 estimate_parasitics -placement
 
+proc pin_setup_slack {pin} {
+  set path [lindex [find_timing_paths -through $pin -path_delay max -corner slow] 0]
+  return [expr {$path eq "" ? "" : [get_property $path slack]}]
+}
+
+# ---- Shields on critical nets of the start
+# A net of the start that the change reads, and whose driver lies on a
+# path with less than the shield slack at SS, hands its new loads to a
+# spare buffer beside the driver, so that only the buffer's input loads
+# it. In trial D004 a copied gate on u_config/dco_req cost A's response
+# path 63 ps.
+set shield_slack 100.0
+set shield_reach [expr {round(30.0 * $dbu)}]
+set shields 0
+estimate_parasitics -placement
+dict for {port net} $net_of {
+  if {![string match in_* $port] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $::used_spares [$driver getInst]]} {
+    continue
+  }
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $::used_spares [$iterm getInst]]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {![llength $new_loads]} {
+    continue
+  }
+  set slack [pin_setup_slack [sta_pin $driver]]
+  if {$slack eq "" || $slack >= $shield_slack} {
+    continue
+  }
+  set buffer [nearest_free BUFx4_ASAP7_75t_L [pin_point $driver]]
+  if {$buffer eq "" || [distance [pin_point [$buffer findITerm A]] [pin_point $driver]] > $shield_reach} {
+    puts [format "metal: no spare buffer within reach to shield %s (%.1f ps)" [$net getName] $slack]
+    continue
+  }
+  claim $buffer
+  release_inputs $buffer
+  incr shields
+  set shielded [odb::dbNet_create $block [unique_name net "metal_shield_$shields"]]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $shielded
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $shielded
+  }
+  dict set ::touched_nets [$net getName] 1
+  dict set ::touched_nets [$shielded getName] 1
+  puts [format "metal: %s shielded by %s (%.1f ps, %d new loads)" [$net getName] [$buffer getName] $slack [llength $new_loads]]
+}
+utl::info FLW 832 "metal: $shields nets of the start shielded from their new loads"
+if {$shields > 0} {
+  estimate_parasitics -placement
+}
+
 # ---- Hold at FF
 # A spare delay cell goes in front of the first spare gate input on the
 # short path, counted from its start, whose setup slack can take it, so
@@ -1027,11 +1090,6 @@ estimate_parasitics -placement
 # such input exists does it go in front of the endpoint. In trial D003 the
 # cells stood at the record's D pins and put 348 ps on the path of the
 # clearing write.
-proc pin_setup_slack {pin} {
-  set path [lindex [find_timing_paths -through $pin -path_delay max -corner slow] 0]
-  return [expr {$path eq "" ? "" : [get_property $path slack]}]
-}
-
 proc hold_entry {term} {
   set path [lindex [find_timing_paths -to [sta_pin $term] -path_delay min -corner fast] 0]
   if {$path eq ""} {

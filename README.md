@@ -155,8 +155,11 @@ connecting spare cells. What has landed so far:
   instead of the D pins (D004), the record meets setup and hold on
   placement estimates, but the OVERLOAD read misses setup by up to 114 ps
   and an endpoint that D does not edit loses 54 ps, both from new loads
-  on the start's critical nets and a two-stage read term
-  (runs/spare_cells.rst, sections 6 to 8).
+  on the start's critical nets and a two-stage read term. D005 shields
+  critical start nets with spare buffers, which keeps every endpoint
+  that D leaves at its slack, but the read term still misses by up to
+  142 ps behind A's response path, which has +29.8 ps of its own on
+  that stand-in (runs/spare_cells.rst, sections 6 to 8).
 - S003 also showed that the hold repair after the tree stops at -57.5 ps
   behind an east-end leaf whose input wire takes 115 ps, so the base tree
   at the east end needs mending before a base with the groups can close.
