@@ -625,7 +625,15 @@ A: final report and GDS         06:17 to 06:24
 A: sign-off run                 06:24 to 07:14   SIGNOFF PASS arequipa_agc, 29 checks
 B: edit                         06:24 to 06:31   183 cells added, 63 removed, 34 of 34
                                                  edited endpoints proved, as in E005
-B: detailed route               from 07:14       after A's sign-off run freed the lock
+A: own checks                   07:14 to 07:26   floorplan, clock, scan shift and four-state
+                                                  run: every own check passed
+B: detailed route               07:14 to 08:05   after A's sign-off run freed the lock; 0
+                                                  violations in one attempt (FLW-0965)
+B: final report and GDS         08:05 to 08:13
+B: views                        08:13 to 08:20   every session without error
+B: sign-off run                 from 08:13       running at the time of this record
+C: edit                         08:13 to 08:20   152 cells added, 11 of 11 edited endpoints
+                                                  proved, as in E008
 ==============================  ===============  ==========================================
 
 A's sign-off run printed
@@ -643,3 +651,15 @@ and its figures equal R022's to R025's: setup +8.011 ps at SS, hold
 71,059 synthesized cells, 48,957 timed endpoints, and die 78,052.7 um2
 against the goal of at most 78,400. The mutant and DRC checks ran side by
 side and set the run's 50 minutes.
+
+A's judge printed
+
+::
+
+    revision A: SIGNOFF PASS arequipa_agc; every own check passed
+
+At the time of this record B's sign-off run was running, and C's route
+was waiting for the lock behind it. On R023's times, C's route and its
+second attempt, its swaps, final database, sign-off run and own checks
+take about two hours more, so R026 ends near eight hours after its
+start, if at all within its session.

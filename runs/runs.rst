@@ -123,6 +123,10 @@ R024C   1fc1a98, 677228e           ECO edit   -         -          -          - 
 R025A   1fc1a98, a1efa4d           GDS        +8.0      0.0        +5.3       -         0       11,190           make signoff from a new
                                                                                                                  clean clone at a1efa4d:
                                                                                                                  A equal to R024A
+R026A   1fc1a98, d032cf2           GDS        +8.0      0.0        +5.3       -         0       11,190           make signoff from a new
+                                                                                                                 clean clone at d032cf2,
+                                                                                                                 lock check included: A
+                                                                                                                 equal to R025A
 S001    1fc1a98, trial             clock      -         -          -27.2      -         -       not measured     27 spare groups (4
                                    tree                                                                          threads): port-register
                                                                                                                  skew at SS failed with
@@ -205,7 +209,8 @@ a new clean clone, whose first session did not reach its end (section 9
 of the same record); R024A and R024B give the figures of their sign-off
 runs (hold at FF). R025 is the same command on a new clean clone at
 a1efa4d (section 10 of the same record), and R025A gives the figures of
-its sign-off run (hold at FF). S001 and S002 are trials of the spare-cell groups of
+its sign-off run (hold at FF). R026 is the same command on a new clean
+clone at d032cf2 (section 11), and R026A gives its sign-off figures. S001 and S002 are trials of the spare-cell groups of
 the specification, section 6.9 (spare_cells.rst), run with SPARE_CELLS=1
 at 4 threads up to the clock tree, so their placement and tree differ
 from the 8-thread runs in more than the groups; their figures are the
