@@ -663,3 +663,7 @@ was waiting for the lock behind it. On R023's times, C's route and its
 second attempt, its swaps, final database, sign-off run and own checks
 take about two hours more, so R026 ends near eight hours after its
 start, if at all within its session.
+
+CI ran beside R026 twice on clean clones with only PATH set and an empty
+HOME: at d032cf2 it passed in 1,185 s (03:31 to 03:51), and at 6b99f21,
+at the lowest scheduling priority during B's sign-off run, in 1,308 s.
