@@ -631,7 +631,7 @@ B: detailed route               07:14 to 08:05   after A's sign-off run freed th
                                                   violations in one attempt (FLW-0965)
 B: final report and GDS         08:05 to 08:13
 B: views                        08:13 to 08:20   every session without error
-B: sign-off run                 from 08:13       running at the time of this record
+B: sign-off run                 08:13 to 09:27   SIGNOFF PASS arequipa_agc-b, 30 checks
 C: edit                         08:13 to 08:20   152 cells added, 11 of 11 edited endpoints
                                                   proved, as in E008
 ==============================  ===============  ==========================================
@@ -658,8 +658,9 @@ A's judge printed
 
     revision A: SIGNOFF PASS arequipa_agc; every own check passed
 
-At the time of this record B's sign-off run was running, and C's route
-was waiting for the lock behind it. On R023's times, C's route and its
+B's sign-off run printed `SIGNOFF PASS arequipa_agc-b: 30 passed` with
+its record check at 17 of 17, and B's own checks were running at the
+time of this record, with C's route started behind the lock. On R023's times, C's route and its
 second attempt, its swaps, final database, sign-off run and own checks
 take about two hours more, so R026 ends near eight hours after its
 start, if at all within its session.

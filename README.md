@@ -56,8 +56,9 @@ same command on new clean clones, at a1efa4d and d032cf2, whose code for
 A, B and C equals 677228e's (sections 10 and 11). R025's saved stages
 were lost with its build folder at the end of its session. R026 gave
 SIGNOFF PASS for A (29 checks, the lock check included) with every own
-check passed, equal to R022 to R025 in every sign-off figure, and B's
-route was running at the time of this README. Routed figures
+check passed, equal to R022 to R025 in every sign-off figure, and
+SIGNOFF PASS for B (30 checks, record 17 of 17); B's own checks and C's
+route were running at the time of this README. Routed figures
 are sign-off's, with extracted parasitics. Power, IR drop and the paths
 through the SRAMs rest on typical-only SRAM views, so they are
 estimates.
