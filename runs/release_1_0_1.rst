@@ -631,7 +631,7 @@ B: detailed route               07:14 to 08:05   after A's sign-off run freed th
                                                   violations in one attempt (FLW-0965)
 B: final report and GDS         08:05 to 08:13
 B: views                        08:13 to 08:20   every session without error
-B: sign-off run                 08:13 to 09:27   SIGNOFF PASS arequipa_agc-b, 30 checks
+B: sign-off run                 08:13 to 09:07   SIGNOFF PASS arequipa_agc-b, 30 checks
 C: edit                         08:13 to 08:20   152 cells added, 11 of 11 edited endpoints
                                                   proved, as in E008
 ==============================  ===============  ==========================================
