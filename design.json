@@ -4,6 +4,7 @@
     "rtl/arequipa_pkg.sv",
     "rtl/arithmetic_pkg.sv",
     "rtl/sync2.sv",
+    "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",

@@ -208,8 +208,10 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
 } else {
   set_input_delay {*}$core_port 0 [get_ports core_rst_n]
-  # core_rst_n is asynchronous and enters the core through u_reset_core's
-  # two-stage synchronizer. One core period bounds it.
+  # core_rst_n is asynchronous. It enters the core through u_reset_core's
+  # two-stage synchronizer, and clears the reset synchronizer of the stream
+  # handshake registers, whose release is timed as recovery and removal from
+  # its second stage. One core period bounds it.
   set_max_delay $bound -ignore_clock_latency -from [get_ports core_rst_n]
   # Asynchronous input, as above, so hold has no launch edge.
   set_false_path -hold -from [get_ports core_rst_n]

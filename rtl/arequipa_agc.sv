@@ -6,7 +6,12 @@ module arequipa_agc
   import arequipa_pkg::*;
 (
   input  logic         core_clk,
+  // core_rst_n resets the units through a level synchronizer and clears the
+  // two stream handshake registers asynchronously through a reset
+  // synchronizer, so it is both a synchronous and an asynchronous reset.
+  // verilator lint_off SYNCASYNCNET
   input  logic         core_rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic         fab_clk,
   input  logic         fab_rst_n,
 
@@ -47,6 +52,7 @@ module arequipa_agc
 
   // Core reset and initialization
   logic         rst_n;
+  logic         port_rst_n;
   logic         init;
   logic [7:0]   init_addr;
   logic         core_ready;
@@ -145,6 +151,7 @@ module arequipa_agc
     .core_rst_n (core_rst_n),
     .scan_mode  (scan_mode),
     .rst_n      (rst_n),
+    .port_rst_n (port_rst_n),
     .init       (init),
     .init_addr  (init_addr),
     .core_ready (core_ready)
@@ -227,6 +234,7 @@ module arequipa_agc
   input_stage u_input (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .port_rst_n     (port_rst_n),
     .init           (init),
     .init_addr      (init_addr),
     .scan_enable    (scan_enable),
@@ -604,6 +612,7 @@ module arequipa_agc
   interpolator u_interpolator (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .port_rst_n     (port_rst_n),
     .init           (init),
     .init_addr      (init_addr),
     .scan_enable    (scan_enable),

@@ -7,6 +7,7 @@ module input_stage
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        init,
   input  logic [7:0]  init_addr,
   input  logic        scan_enable,
@@ -292,8 +293,12 @@ module input_stage
   // Port ready
   // A sample accepted now enters the buffer two cycles later, so in_ready
   // counts the port register and the sample that may arrive next.
-  always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
+  // port_rst_n clears it at once when core_rst_n falls, and rst_n_q holds it
+  // clear until the unit leaves reset.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      in_ready_q <= 1'b0;
+    end else if (!rst_n_q) begin
       in_ready_q <= 1'b0;
     end else begin
       in_ready_q <= !init_q && !valid_next[DEPTH-1] && !(accept_kept && valid_next[DEPTH-2]);

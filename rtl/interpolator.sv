@@ -7,6 +7,7 @@ module interpolator
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         init,
   input  logic [7:0]   init_addr,
   input  logic         scan_enable,
@@ -829,14 +830,22 @@ module interpolator
   assign queue_push   = result_valid && !(head_free && queue_count == 2'd0);
   assign queue_slot   = queue_count == 2'd2 || (queue_count == 2'd1 && !queue_pop);
 
+  // port_rst_n clears out_valid at once when core_rst_n falls, and rst_n_q
+  // holds it clear until the unit leaves reset.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      out_valid <= 1'b0;
+    end else if (!rst_n_q) begin
+      out_valid <= 1'b0;
+    end else if (head_free) begin
+      out_valid <= queue_count != 2'd0 || result_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      out_valid   <= 1'b0;
       queue_count <= 2'd0;
     end else begin
-      if (head_free) begin
-        out_valid <= queue_count != 2'd0 || result_valid;
-      end
       queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
     end
   end

@@ -91,7 +91,7 @@ reason = "request and acknowledge levels of the four-phase handshake, the core-r
 scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
-reason = "asynchronous core reset, synchronized by u_reset_core"
+reason = "asynchronous core reset, into the level synchronizer of the units' reset and the reset synchronizer of the stream handshake registers in u_reset_core"
 
 [[crossing]]
 scheme = "qualified"

@@ -308,23 +308,36 @@ if {$misplaced} {
 
 # Each chain runs from scan_in[k] through SI and QN to scan_out[k]. Chain 0
 # holds u_ahb's fab_clk flip-flops, chains 1 to 7 the rest, each with its
-# falling-edge flip-flops first and no synchronizer stage.
+# falling-edge flip-flops first and no synchronizer stage. The two stream
+# handshake registers clear asynchronously, and ASAP7 has no scan flip-flop
+# with a clear, so they stay plain as well; any other plain flip-flop fails.
 puts "scan chains"
+set failures_before [llength $failures]
 set scan_flops 0
 set sync_flops 0
+set handshake_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  set name [$inst getName]
   if {[string match {SDF[HL]x*} $master]} {
     incr scan_flops
   } elseif {[string match {DFF*} $master]} {
-    if {[regexp {/stage1_q|u_sync} [$inst getName]]} {
+    if {[regexp {/stage1_q|u_sync} $name]} {
       incr sync_flops
+    } elseif {[string match {DFFASRHQN*} $master]
+              && [regexp {^u_input/in_ready_q|^u_interpolator/out_valid} $name]} {
+      incr handshake_flops
     } else {
-      fail "[$inst getName] is a $master, not a scan flip-flop"
+      fail "$name is a $master, not a scan flip-flop"
     }
   }
 }
-pass "$scan_flops scan flip-flops, $sync_flops synchronizer stages kept plain"
+if {$handshake_flops != 2} {
+  fail "$handshake_flops stream handshake registers with a clear, not 2"
+}
+if {[llength $failures] == $failures_before} {
+  pass "$scan_flops scan flip-flops, $sync_flops synchronizer stages and $handshake_flops handshake registers kept plain"
+}
 
 # Port, repair and hold buffers may sit anywhere on a chain, so the walk
 # passes through buffers and inverters to the next SI pin or to the port.
