@@ -58,7 +58,11 @@ also gives it as the clock tree path of its clock pins
 (max_clock_tree_path and min_clock_tree_path), to which the chip balances
 its own tree (section 4.1). Shift timing at the chip level uses the
 netlist, the SPEF and the shift SDC, since the models hold the func mode
-only.
+only. It must read the ASAP7 SEQ libraries with the condition
+(ENA) + (!ENA * SE) removed from the clock gate's CLK to GCLK arc. With
+scan_enable at 1 OpenSTA otherwise disables the gate's unconditional arc,
+and the registers behind the clock gates have no clock in shift mode. The
+block's own shift session reads such copies.
 
 The three SPEF files hold one extraction with the platform's rules, which
 have a single process corner. Every slash inside a name is escaped, so the
@@ -315,7 +319,9 @@ asserted. Their minimum lengths are listed below.
 Reset        Timing                                 Minimum length
 ===========  =====================================  ==========================
 core_rst_n   asynchronous, low active, released     16 ns (16 core_clk and
-             through the block's synchronizer       4 fab_clk cycles)
+             through the block's synchronizer,      4 fab_clk cycles)
+             and in_ready and out_valid fall
+             with it
 fab_rst_n    AHB-Lite HRESETn, low active,          2 fab_clk cycles
              released synchronously to fab_clk
 ===========  =====================================  ==========================
@@ -432,13 +438,15 @@ coefficients of a prototype that channels use, software takes these steps:
 8. Scan
 =======
 
-Scan is full, in 8 chains. Chain 0 (scan_in[0] to scan_out[0]) holds the
-fab_clk registers, and chains 1 to 7 hold the core_clk registers, so no
-chain crosses a clock. Shift runs at 100 MHz on both clocks with
-scan_enable and scan_mode at 1, and in func mode both are held at 0. In
-scan_mode core_rst_n drives the core reset directly, without its
-synchronizer. Clock gates are held open by scan_enable, and falling-edge
-flip-flops stand ahead of rising-edge ones in each chain.
+Scan is full, in 8 chains, but for the synchronizer stages and the two
+stream handshake registers (in_ready and out_valid), which clear
+asynchronously and drive ports directly. Chain 0 (scan_in[0] to
+scan_out[0]) holds the fab_clk registers, and chains 1 to 7 hold the
+core_clk registers, so no chain crosses a clock. Shift runs at 100 MHz on
+both clocks with scan_enable and scan_mode at 1, and in func mode both are
+held at 0. In scan_mode core_rst_n drives the core resets directly,
+without their synchronizers. Clock gates are held open by scan_enable, and
+falling-edge flip-flops stand ahead of rising-edge ones in each chain.
 
 9. Typical-only SRAM views
 ==========================
