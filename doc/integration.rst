@@ -399,10 +399,11 @@ so software can poll OVERLOAD on every revision.
 -----------
 
 The block filters 24 channels, tagged 0 to 23, at 3.2 Msps each. In frame
-order, where every 24 consecutive samples of these channels hold one
-sample of each channel in any order, in_ready stays high at the full rate
-of 76.8 Msps once initialization has ended, so the channelizer needs no
-buffer for the block. Other orders fill the block's write buffer and are
+order, where the samples of channels 0 to 23, taken in groups of 24 from
+the first after a core reset, hold one sample of each channel in every
+group, in_ready stays high at the full rate of 76.8 Msps once
+initialization has ended, so the channelizer needs no buffer for the
+block. Other orders fill the block's write buffer and are
 then accepted at a lower rate, and they are processed correctly. Samples
 tagged 24 to 31 are accepted whenever in_ready is high, never make it
 fall, produce no output and set STATUS.CHAN_DROP. The carriers on those
@@ -432,7 +433,9 @@ coefficients of a prototype that channels use, software takes these steps:
 1. loads the new coefficients into the other prototype, if it is not
    already loaded,
 2. switches the channels to the other prototype in PROTO_SEL,
-3. waits until STATUS.PROTO_IDLE of the old prototype reads 1,
+3. waits until STATUS.PROTO_IDLE of the old prototype reads 1, which
+   needs the channelizer stream running, since pending phases leave only
+   as input arrives,
 4. loads the old prototype, and switches the channels back if required.
 
 8. Scan

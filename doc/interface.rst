@@ -58,11 +58,13 @@ complex value of two 16-bit two's complement words.
 ----------------------
 
 The block serves channels 0 to 23, and the channelizer may present their
-samples in any channel order. In frame order, where every 24 consecutive
-samples of channels 0 to 23 hold one sample of each channel in any order,
-the block accepts them at 76.8 Msps (one every 13.83 core cycles) with
-in_ready held high after initialization, while out_ready is
-high and no AHB-Lite access to a coefficient or state memory is waiting.
+samples in any channel order. In frame order, where the samples of
+channels 0 to 23, taken in groups of 24 from the first after a core reset,
+hold one sample of each channel in every group, the block accepts them at
+76.8 Msps (one every 13.83 core cycles), or at a lower rate with evenly
+spaced samples, with in_ready held high after initialization, while
+out_ready is high and no AHB-Lite access to a coefficient or state memory
+is waiting.
 This holds with two channels of the same decimation phase side by side
 (the specification, section 3.3). Other orders are processed correctly,
 and in_ready may fall while the write buffer waits for a decimation job
@@ -126,8 +128,11 @@ any other                              OKAY after the core completes it
 An ERROR response takes two cycles, as AHB-Lite requires. The fabric side
 learns that initialization has ended through a two-stage synchronizer, so
 accesses in the first 4 fab_clk cycles after in_ready rises can still end
-with ERROR. A register access takes 5 fab_clk cycles in the data phase,
-and a coefficient or state access up to one decimation job more. A write completes
+with ERROR. An access that needs no memory (every access but reads of the
+coefficient windows and of the channel state registers, and writes of a
+high coefficient half) takes 5 fab_clk cycles in the data phase, or 6 when
+its address phase is the last data cycle of an OKAY access. An access to a
+memory takes up to one decimation job more. A write completes
 only after the core has performed it, so a read that follows a write sees
 the written value.
 
@@ -206,9 +211,10 @@ Each 64-bit coefficient word takes two AHB-Lite addresses. Bit 2 of the
 address selects the half: the low half holds lanes 1 and 0 (bits 31:16 and
 15:0), and the high half lanes 3 and 2. A write to the low half is held in
 a staging register. A write to the high half writes the whole word, with
-the staged low half. Software therefore writes the low half first. Reads
-return the selected half of the stored word and do not touch the staging
-register. Every 16-bit value 0x8000 written is stored as 0x8001.
+the staged low half. Software therefore writes the low half first. DCOEF
+and ICOEF share one staging register, which keeps its value through a core
+reset. Reads return the selected half of the stored word and do not touch
+the staging register. Every 16-bit value 0x8000 written is stored as 0x8001.
 
 =========  ===============================  ===================================
 Window     Word index from offset           Lane l of the word holds
@@ -263,14 +269,26 @@ PROTO_SEL change in mid-frame                    each narrowband sample uses
                                                  decimation job starts
 Parameter write during traffic                   each sample sees all old or
                                                  all new fields of the
-                                                 register. Which sample first
-                                                 sees the new value is free
+                                                 register. A new value is seen
+                                                 by every narrowband sample
+                                                 whose decimation job starts
+                                                 after the write's OKAY, and
+                                                 by none whose first output
+                                                 phase left before the
+                                                 write's address phase
 AHB-Lite access while core_rst_n is low or       ERROR
 the core initializes
-Access in progress when core_rst_n falls         valid data and OKAY, or ERROR
+Access in progress when core_rst_n falls         valid data and OKAY, or
+                                                 ERROR. A write that ends
+                                                 with OKAY may leave its
+                                                 value or the reset value
 fab_rst_n low during an access                   the access is abandoned. The
                                                  core may or may not have
-                                                 performed a write
+                                                 performed a write. The next
+                                                 access waits until a memory
+                                                 access that the core had
+                                                 started ends, up to 183 core
+                                                 cycles
 Access in the first fab_clk cycle after          served
 fab_rst_n rises
 Combiner not ready                               the stream stops without loss

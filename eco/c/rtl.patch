@@ -112,8 +112,8 @@ index b5033b4..e7f8d00 100644
 +CTRL.AGC_EN at 0 no floor event occurs. Floor events are recorded as
 +section 3.11 describes. A parameter register written while traffic runs
  takes effect at a sample boundary. One narrowband sample uses either all
- old or all new values of one register, and which sample first sees the new
- value is free.
+ old or all new values of one register. A new value is seen by every
+ narrowband sample whose decimation job starts after the write's OKAY, and
 @@ -631,6 +640,49 @@ No other logic serves channels 24 to 31. Their memory words are written at
  initialization and never read (section 4.1), PROTO_SEL has no bits for
  them, and the channel state registers have no addresses for them.

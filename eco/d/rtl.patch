@@ -2,17 +2,17 @@ diff --git a/doc/interface.rst b/doc/interface.rst
 index 35e8182..6573e67 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -127,7 +127,9 @@ An ERROR response takes two cycles, as AHB-Lite requires. The fabric side
- learns that initialization has ended through a two-stage synchronizer, so
- accesses in the first 4 fab_clk cycles after in_ready rises can still end
- with ERROR. A register access takes 5 fab_clk cycles in the data phase,
--and a coefficient or state access up to one decimation job more. A write completes
-+or 6 when the core holds it for one core cycle during a gain update (the
-+specification, section 3.11), and a coefficient or state access up to one
-+decimation job more. A write completes
+@@ -131,7 +131,9 @@ An ERROR response takes two cycles, as AHB-Lite requires. The fabric side
+ with ERROR. An access that needs no memory (every access but reads of the
+ coefficient windows and of the channel state registers, and writes of a
+ high coefficient half) takes 5 fab_clk cycles in the data phase, or 6 when
+-its address phase is the last data cycle of an OKAY access. An access to a
++its address phase is the last data cycle of an OKAY access or when the
++core holds it for one core cycle during a gain update (the specification,
++section 3.11). An access to a
+ memory takes up to one decimation job more. A write completes
  only after the core has performed it, so a read that follows a write sees
  the written value.
- 
 @@ -142,8 +144,8 @@ Offset     Name        Acc     Reset       Fields
  0x0000     CTRL        rw      0x3         0 AGC_EN, 1 SQ_EN
  0x0004     STATUS      ro,     0x2         0 PROTO_IDLE[0], 1 PROTO_IDLE[1],
@@ -89,16 +89,16 @@ index 35e8182..6573e67 100644
  Coefficient write to a prototype in use          accepted. Outputs that read
                                                   the words while they change
                                                   may use old or new values
-@@ -265,6 +314,9 @@ Parameter write during traffic                   each sample sees all old or
-                                                  all new fields of the
-                                                  register. Which sample first
-                                                  sees the new value is free
+@@ -276,6 +325,9 @@ Parameter write during traffic                   each sample sees all old or
+                                                  by none whose first output
+                                                  phase left before the
+                                                  write's address phase
 +CTRL or GAIN_LIMIT write while the gain of a     the floor event is judged
 +sample is updated                                with the values that the
 +                                                 update used
  AHB-Lite access while core_rst_n is low or       ERROR
  the core initializes
- Access in progress when core_rst_n falls         valid data and OKAY, or ERROR
+ Access in progress when core_rst_n falls         valid data and OKAY, or
 @@ -275,3 +327,20 @@ Access in the first fab_clk cycle after          served
  fab_rst_n rises
  Combiner not ready                               the stream stops without loss
@@ -167,8 +167,8 @@ index 8045470..8426b50 100644
 +CTRL.AGC_EN at 0 no floor event occurs. Floor events are recorded as
 +section 3.11 describes. A parameter register written while traffic runs
  takes effect at a sample boundary. One narrowband sample uses either all
- old or all new values of one register, and which sample first sees the new
- value is free.
+ old or all new values of one register. A new value is seen by every
+ narrowband sample whose decimation job starts after the write's OKAY, and
 @@ -566,6 +595,103 @@ No other logic serves channels 24 to 31. Their memory words are written at
  initialization and never read (section 4.1), PROTO_SEL has no bits for
  them, and the channel state registers have no addresses for them.

@@ -78,7 +78,7 @@ estimates.
 | Setup at TT and FF, func | 0 ps or better | +47.6, +70.4 ps | +47.6, +70.4 ps | +47.6, +70.4 ps |
 | Setup at SS, shift | 0 ps or better | +151.6 ps | +149.8 ps | +151.7 ps |
 | Hold at SS, TT and FF, func and shift | 0 ps or better | +29.7, +21.6, +5.3 ps | +29.6, +21.5, +5.2 ps | +29.8, +21.8, +5.4 ps |
-| Port-register skew at SS, core_clk and fab_clk | 47 ps from the mean | 21.8, 15.8 ps | 21.8, 15.8 ps | 21.9, 15.8 ps |
+| Port-register skew at SS, core_clk and fab_clk | 47 ps (core_clk), 200 ps (fab_clk) | 21.8, 15.8 ps | 21.8, 15.8 ps | 21.9, 15.8 ps |
 | Clock-pin slew at TT | at most 60 ps | 45.0 ps | 45.0 ps | 45.0 ps |
 | core_clk insertion delay at SS, mean | stated in the specification, section 7.2 | 438.7 ps | 438.7 ps | 438.7 ps |
 | Data slew at SS | at most 320 ps | 318.1 ps | 318.1 ps | 318.1 ps |
@@ -208,7 +208,7 @@ extracted parasitics.
 | Setup at TT and FF, func; setup in shift | 0 ps or better | +47.6 ps (TT), +70.4 ps (FF), +151.6 ps (shift, SS) | 808d509, R023 |
 | Hold in func, SS, TT and FF | 0 ps or better | +29.7 ps (SS), +21.6 ps (TT), +5.3 ps (FF, u_bank1 command stage into u_bank3 pending_addr_q) | 808d509, R023 |
 | Hold in shift | 0 ps or better | +29.7 ps (SS), +21.6 ps (TT), +5.3 ps (FF); core_rst_n passes | 808d509, R023 |
-| Port-register skew | 47 ps from the mean | 21.8 ps at SS (core_clk), 15.8 ps (fab_clk) | 808d509, R023 |
+| Port-register skew | 47 ps (core_clk), 200 ps (fab_clk) | 21.8 ps at SS (core_clk), 15.8 ps (fab_clk) | 808d509, R023 |
 | Clock-pin slew at typical | at most 60 ps | 45.0 ps, 0 of 10,882 pins over | 808d509, R023 |
 | Slew, capacitance, fanout | Liberty and SDC limits | passed, worst slew 318.1 ps of 320 at SS | 808d509, R023 |
 | Static IR drop per rail | at most 3% | VDD 1.6281% (11.4 mV), VSS 1.9830% (estimate) | 808d509, R023 |
