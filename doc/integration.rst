@@ -332,7 +332,8 @@ its history and state memories, in_ready rises at most 262 core cycles
 later, and AHB-Lite accesses end with ERROR until then. A transfer in the
 first fab_clk cycle after fab_rst_n rises is served. A reset of one domain
 leaves the other domain's registers unchanged, and the registers written
-over AHB-Lite return to their reset values on a core reset.
+over AHB-Lite return to their reset values on a core reset, but for the
+coefficient staging register, which keeps its contents.
 
 5. Power
 ========
