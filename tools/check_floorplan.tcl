@@ -325,7 +325,7 @@ foreach inst [$block getInsts] {
     if {[regexp {/stage1_q|u_sync} $name]} {
       incr sync_flops
     } elseif {[string match {DFFASRHQN*} $master]
-              && [regexp {^u_input/in_ready_q|^u_interpolator/out_valid} $name]} {
+              && [regexp {^u_input/in_ready|^u_interpolator/out_valid} $name]} {
       incr handshake_flops
     } else {
       fail "$name is a $master, not a scan flip-flop"
