@@ -3027,6 +3027,70 @@ module arequipa_agc_tb;
     check_coefficient(ADDR_DCOEF, word, clamp_word(case_dcoef[word]), "coefficient restored after sweep");
   endtask
 
+  localparam int OFFER_WAIT_LIMIT = 20000;
+
+  // At full rate, core_rst_n falls part of a cycle after an edge at which
+  // both streams offer a transfer, once in each quarter of the cycle.
+  task automatic core_reset_offered();
+    int percent;
+    int waited;
+    int input_seen;
+    int output_seen;
+    int input_transfers;
+    int output_transfers;
+
+    input_transfers  = 0;
+    output_transfers = 0;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      load_registers();
+      stream_start(order_length, 1'b0);
+
+      // both handshakes offered
+      percent = random_range(25 * quarter + 5, 25 * quarter + 20);
+      waited  = 0;
+      do begin
+        @(posedge core_clk);
+        #(core_period_ns * real'(percent) / 100.0);
+        waited++;
+      end while (!(in_valid && in_ready && out_valid && out_ready) && waited < OFFER_WAIT_LIMIT);
+      if (!(in_valid && in_ready && out_valid && out_ready)) begin
+        fail($sformatf("core_reset: no cycle with both handshakes offered in %0d cycles at full rate", waited));
+      end
+
+      // transfers while core_rst_n is low
+      input_seen  = 0;
+      output_seen = 0;
+      fork
+        core_reset_pulse(1'b0);
+        begin
+          // Both ports are read before the next edge, since they must clear
+          // without one.
+          #(core_period_ns / 100.0);
+          if (in_ready || out_valid) begin
+            fail($sformatf("core_reset: in_ready %b and out_valid %b after core_rst_n fell %0d%% of a cycle after an edge",
+                           in_ready, out_valid, percent));
+          end
+          @(posedge core_clk);
+          while (!core_rst_n) begin
+            input_seen  += int'(in_valid && in_ready);
+            output_seen += int'(out_valid && out_ready);
+            @(posedge core_clk);
+          end
+        end
+      join
+      stream_stop();
+      if (input_seen > 0 || output_seen > 0) begin
+        fail($sformatf("core_reset: %0d input and %0d output transfers while core_rst_n was low, fall %0d%% of a cycle after an edge",
+                       input_seen, output_seen, percent));
+      end
+      input_transfers  += input_seen;
+      output_transfers += output_seen;
+      wait_ready();
+    end
+    note($sformatf("core_reset: 4 resets with both handshakes offered at full rate, %0d input and %0d output transfers while core_rst_n was low",
+                   input_transfers, output_transfers));
+  endtask
+
   task automatic check_ready_held(input int cycles, input string what);
     repeat (cycles) begin
       @(posedge core_clk);
@@ -3102,6 +3166,8 @@ module arequipa_agc_tb;
     run_order(CHANNELS * frames, 1'b0, "after mid-traffic core reset");
 
     core_reset_sweeps();
+
+    core_reset_offered();
 
     load_registers();
     run_order(CHANNELS * frames, 1'b0, "after core reset sweeps");
