@@ -335,6 +335,12 @@ leaves the other domain's registers unchanged, and the registers written
 over AHB-Lite return to their reset values on a core reset, but for the
 coefficient staging register, which keeps its contents.
 
+in_ready and out_valid fall without a clock as core_rst_n falls, so the
+fall can come within the setup window of the channelizer's and the
+combiner's registers at the next core_clk edge. The chip must reset both
+neighbours' stream logic with core_rst_n, or ignore a transfer at that
+edge.
+
 5. Power
 ========
 
