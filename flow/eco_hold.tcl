@@ -68,6 +68,89 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# ---- Setup misses that the threshold swaps left
+# On the path of each endpoint under the margin at SS, cells are resized:
+# first a hold buffer that the route stage put on a shared net, to a smaller
+# one, then a buffer, an inverter or the scan flip-flop, to a larger drive.
+# The first size that brings the endpoint to the margin is kept, or the one
+# that gains most, and only while the hold slack through the cell keeps the
+# margin. Resized cells are legalized with the delay cells below and their
+# nets routed again.
+proc setup_paths {margin} {
+  set result {}
+  foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+    set points [get_property $path_end points]
+    set cells {}
+    foreach point $points {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF|INV|HB|SDF[HL])x?\d+(f|xp67)?_ASAP7_75t_\w+$} $master -> family]} {
+        set rank [lsearch {HB BUF INV SDFH SDFL} $family]
+        lappend cells [list $rank [get_full_name $cell] [get_full_name $pin]]
+      }
+    }
+    set cells [lmap cell [lsort -integer -index 0 $cells] {lrange $cell 1 2}]
+    lappend result [list [get_full_name [get_property [lindex $points end] pin]] $cells]
+  }
+  return $result
+}
+
+set resized {}
+foreach entry [setup_paths $margin] {
+  lassign $entry end_pin items
+  foreach item $items {
+    set setup [get_property [get_pins $end_pin] slack_max]
+    if {$setup >= $margin} {
+      break
+    }
+    lassign $item cell_name pin_name
+    set master [get_property [get_cells $cell_name] ref_name]
+    regexp {^(BUF|INV|HB|SDF[HL])x?(\d+)(?:f|xp67)?_ASAP7_75t_(\w+)$} $master -> family size vt
+    set candidates {}
+    foreach lib_cell [get_lib_cells */${family}*_ASAP7_75t_$vt] {
+      set candidate [get_name $lib_cell]
+      if {![regexp "^${family}x?(\\d+)(?:f|xp67)?_ASAP7_75t_$vt\$" $candidate -> other]} {
+        continue
+      }
+      if {($family eq "HB" && $other < $size) || ($family ne "HB" && $other > $size)} {
+        lappend candidates [list $other $candidate]
+      }
+    }
+    set order [expr {$family eq "HB" ? "-decreasing" : "-increasing"}]
+    set best $master
+    set best_setup $setup
+    foreach candidate [lsort -integer -index 0 $order $candidates] {
+      set candidate [lindex $candidate 1]
+      replace_cell $cell_name $candidate
+      set candidate_setup [get_property [get_pins $end_pin] slack_max]
+      set hold [get_property [get_pins $pin_name] slack_min]
+      if {$candidate_setup > $best_setup + 0.5 && $hold >= $margin} {
+        set best $candidate
+        set best_setup $candidate_setup
+        if {$best_setup >= $margin} {
+          break
+        }
+      }
+    }
+    replace_cell $cell_name $best
+    if {$best ne $master} {
+      lappend resized $cell_name
+      utl::info FLW 983 [format "eco_hold: %s %s to %s, setup at %s %.2f to %.2f ps" \
+        $cell_name $master $best $end_pin $setup $best_setup]
+    }
+  }
+}
+foreach entry [setup_paths $margin] {
+  lassign $entry end_pin items
+  utl::warn FLW 984 [format "eco_hold: setup at %s %.2f ps left" $end_pin \
+    [get_property [get_pins $end_pin] slack_max]]
+}
+
 set count 0
 foreach target $targets {
   lassign $target name slack setup
@@ -79,12 +162,18 @@ foreach target $targets {
   puts [format "eco_hold: %-60s hold %6.2f ps, setup %7.2f ps, %s" $name $slack $setup $cell]
 }
 
-# ---- Legalize the new cells only
+# ---- Legalize the new and resized cells only
 set new_insts {}
 set locked {}
+set resized_insts {}
+foreach name $resized {
+  lappend resized_insts [sta::sta_to_db_inst [get_cells $name]]
+}
 foreach inst [$block getInsts] {
   if {![dict exists $placed_before [$inst getName]]} {
     lappend new_insts $inst
+  } elseif {[lsearch -exact $resized_insts $inst] >= 0} {
+    continue
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -99,9 +188,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# ---- Wires of the nets of the new cells
+# ---- Wires of the nets of the new and resized cells
 set rerouted [dict create]
-foreach inst $new_insts {
+foreach inst [concat $new_insts $resized_insts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -126,7 +215,7 @@ dict for {name net} $rerouted {
 if {[llength $unguided] > 0} {
   utl::error FLW 974 "eco_hold: no global route for [join $unguided {, }]"
 }
-utl::info FLW 975 "eco_hold: $count delay cells placed, [dict size $rerouted] nets to route"
+utl::info FLW 975 "eco_hold: $count delay cells placed, [llength $resized] cells resized, [dict size $rerouted] nets to route"
 
 # ---- Pins without an access point
 # A route that stops on a pin without an access point (DRT-1231) lists the
