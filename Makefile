@@ -722,3 +722,14 @@ $(foreach revision,$(REVISIONS),$(eval $(call handoff_revision,$(revision))))
 # of them failed.
 handoff-all:
 	$(MAKE) --no-print-directory -k $(foreach revision,$(REVISIONS),$(BUILD)/handoff/$(revision)/done)
+
+# Hold by interface at one corner and the worst slews, read from the views
+# of revision REV for the integration notes. It writes no view.
+FIGURES_CORNER ?= fast
+
+.PHONY: interface-figures
+
+interface-figures:
+	@test -s $(HANDOFF_DIR)/arequipa_agc_func.sdc || { echo "interface-figures: write the views of revision $(REV) first"; exit 1; }
+	FIGURES_CORNER=$(FIGURES_CORNER) $(HANDOFF_ORFS) FLOW_VARIANT=figures_$(rev) \
+	  RUN_SCRIPT=$(PROJECT_DIR)/tools/interface_figures.tcl RUN_LOG_NAME_STEM=figures_$(FIGURES_CORNER) run
