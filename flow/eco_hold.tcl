@@ -71,11 +71,26 @@ global_route -start_incremental
 # ---- Setup misses that the threshold swaps left
 # On the path of each endpoint under the margin at SS, cells are resized:
 # first a hold buffer that the route stage put on a shared net, to a smaller
-# one, then a buffer, an inverter or the scan flip-flop, to a larger drive.
-# The first size that brings the endpoint to the margin is kept, or the one
-# that gains most, and only while the hold slack through the cell keeps the
-# margin. Resized cells are legalized with the delay cells below and their
-# nets routed again.
+# one, then a buffer or an inverter, to a larger drive. The first size that
+# brings the endpoint to the margin is kept, or the one that gains most, and
+# only while the hold slack through the cell keeps the margin. Resized cells
+# are legalized with the delay cells below and their nets routed again, so
+# flip-flops, whose clock and scan enable nets reach dozens of cells, and
+# cells on nets of more than 16 pins are left as they are: in run R029 an
+# SDFL resized this way took its scan enable net into the route, and three
+# attempts stopped on other flip-flops' SE pins without an access point.
+proc max_pins_on_nets {inst} {
+  set most 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+      set most [expr {max($most, $pins)}]
+    }
+  }
+  return $most
+}
+
 proc setup_paths {margin} {
   set result {}
   foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100 \
@@ -89,8 +104,9 @@ proc setup_paths {margin} {
       }
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
-      if {[regexp {^(BUF|INV|HB|SDF[HL])x?\d+(f|xp67)?_ASAP7_75t_\w+$} $master -> family]} {
-        set rank [lsearch {HB BUF INV SDFH SDFL} $family]
+      if {[regexp {^(BUF|INV|HB)x?\d+(f|xp67)?_ASAP7_75t_\w+$} $master -> family]
+          && [max_pins_on_nets [sta::sta_to_db_inst $cell]] <= 16} {
+        set rank [lsearch {HB BUF INV} $family]
         lappend cells [list $rank [get_full_name $cell] [get_full_name $pin]]
       }
     }
@@ -110,7 +126,7 @@ foreach entry [setup_paths $margin] {
     }
     lassign $item cell_name pin_name
     set master [get_property [get_cells $cell_name] ref_name]
-    regexp {^(BUF|INV|HB|SDF[HL])x?(\d+)(?:f|xp67)?_ASAP7_75t_(\w+)$} $master -> family size vt
+    regexp {^(BUF|INV|HB)x?(\d+)(?:f|xp67)?_ASAP7_75t_(\w+)$} $master -> family size vt
     set candidates {}
     foreach lib_cell [get_lib_cells */${family}*_ASAP7_75t_$vt] {
       set candidate [get_name $lib_cell]

@@ -302,20 +302,52 @@ if {$misplaced} {
   pass $message
 }
 
+# A flip-flop with a clear counts as a scan cell when its D is driven, through
+# buffers only, by an AO22 named after it with the suffix _scan_mux.
+proc scan_muxed {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    return [expr {[string match AO22* $master]
+                  && [$driver getName] eq "[$inst getName]_scan_mux"}]
+  }
+  return 0
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
 # Each chain runs from scan_in[k] through SI and QN to scan_out[k]. Chain 0
 # holds u_ahb's fab_clk flip-flops, chains 1 to 7 the rest, each with its
-# falling-edge flip-flops first and no synchronizer stage. The two stream
-# handshake registers clear asynchronously, and ASAP7 has no scan flip-flop
-# with a clear, so they stay plain as well; any other plain flip-flop fails.
+# falling-edge flip-flops first. Every register except the synchronizer
+# stages is in a chain. A flip-flop with a clear (DFFASRHQN) is a scan cell
+# only behind its scan multiplexer (scan_swap.tcl), whose A2 is its SI;
+# any other plain flip-flop fails.
 puts "scan chains"
 set failures_before [llength $failures]
 set scan_flops 0
 set sync_flops 0
-set handshake_flops 0
+set muxed_flops 0
+set ::scan_mux_flop {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)_scan_mux$} [$inst getName] -> flop_name]} {
+    dict set ::scan_mux_flop [$inst getName] $flop_name
+  }
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
@@ -324,19 +356,16 @@ foreach inst [$block getInsts] {
   } elseif {[string match {DFF*} $master]} {
     if {[regexp {/stage1_q|u_sync} $name]} {
       incr sync_flops
-    } elseif {[string match {DFFASRHQN*} $master]
-              && [regexp {^u_input/in_ready|^u_interpolator/out_valid} $name]} {
-      incr handshake_flops
+    } elseif {[string match {DFFASRHQN*} $master] && [scan_muxed $inst]} {
+      incr scan_flops
+      incr muxed_flops
     } else {
-      fail "$name is a $master, not a scan flip-flop"
+      fail "$name is a $master, not a scan cell"
     }
   }
 }
-if {$handshake_flops != 2} {
-  fail "$handshake_flops stream handshake registers with a clear, not 2"
-}
 if {[llength $failures] == $failures_before} {
-  pass "$scan_flops scan flip-flops, $sync_flops synchronizer stages and $handshake_flops handshake registers kept plain"
+  pass "$scan_flops scan cells ($muxed_flops of them flip-flops with a clear behind a scan multiplexer), $sync_flops synchronizer stages kept plain"
 }
 
 # Port, repair and hold buffers may sit anywhere on a chain, so the walk
@@ -355,8 +384,11 @@ proc chain_loads {net} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
           lappend found $inst
+        } elseif {$pin eq "A2" && [dict exists $::scan_mux_flop [$inst getName]]} {
+          lappend found [[ord::get_db_block] findInst [dict get $::scan_mux_flop [$inst getName]]]
         } elseif {[regexp {^(BUF|INV|HB)} $master]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -429,7 +461,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 if {$stitched == 0} {
   puts "  note chains not stitched yet"
 } elseif {$stitched != 8 || $on_chains != $scan_flops} {
-  fail "$stitched chains hold $on_chains of $scan_flops scan flip-flops"
+  fail "$stitched chains hold $on_chains of $scan_flops scan cells"
 }
 
 # ----------------------------------------------------------------------------

@@ -51,20 +51,56 @@ read_db $::env(SCAN_ODB)
 write_verilog $::env(SCAN_OUT)/netlist.v
 set block [ord::get_db_block]
 
+# Every register except the synchronizer stages must be on a chain, so
+# every flip-flop and latch is counted, whatever its cell.
 set scan_flops 0
+set sync_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match {SDF[HL]*} [[$inst getMaster] getName]]} {
-    incr scan_flops
-    if {[string match spare_* [$inst getName]]} {
-      incr spare_flops
+  if {![regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[regexp {/stage1_q|u_sync} [$inst getName]]} {
+    incr sync_flops
+    continue
+  }
+  incr scan_flops
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  }
+}
+
+# A flip-flop with a clear (DFFASRHQN) is a scan cell behind the AO22 named
+# after it with the suffix _scan_mux (scan_swap.tcl), whose A2 is its SI.
+# The multiplexer drives D directly or through buffers.
+proc scan_mux_input {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match AO22* $master] && [$driver getName] eq "[$inst getName]_scan_mux"} {
+      return [[$driver findITerm A2] getNet]
+    } else {
+      return ""
     }
   }
+  return ""
 }
 set spare_on_chains 0
 
 set report [open $::env(SCAN_OUT)/chains.txt w]
 puts $report "scan_flops $scan_flops"
+puts $report "sync_flops $sync_flops"
 for {set chain 0} {$chain < 8} {incr chain} {
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set flops 0
@@ -115,6 +151,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
         incr spare_on_chains
       }
       set net [[$inst findITerm SI] getNet]
+    } elseif {[string match DFFASRHQN* $master] && [[$driver getMTerm] getName] eq "QN"} {
+      set net [scan_mux_input $inst]
+      if {$net eq ""} {
+        set problem "reaches $master [$inst getName] without a scan multiplexer"
+        break
+      }
+      incr flops
+      incr inversions
     } elseif {[regexp {^(BUF|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[string match INV* $master]} {
@@ -175,7 +219,8 @@ trap - ERR
 scan_flops=$(awk '$1 == "scan_flops" {print $2}' "$out/chains.txt")
 echo "database $odb, netlist $netlist"
 grep -v '^SCAN \|: Verilog \$finish$' "$out/sim.log"
-echo "scan flip-flops $scan_flops, on traced chains $traced"
+sync_flops=$(awk '$1 == "sync_flops" {print $2}' "$out/chains.txt")
+echo "registers other than the $sync_flops synchronizer stages $scan_flops, on traced chains $traced"
 read -r spare_total spare_traced < <(awk '$1 == "spare_flops" {print $2, $3}' "$out/chains.txt")
 echo "spare flip-flops $spare_total, on traced chains $spare_traced"
 
@@ -204,7 +249,7 @@ fi
 
 status=0
 if [ "$trace_failures" -gt 0 ] || [ "$traced" -ne "$scan_flops" ] || [ "$hook_failures" -gt 0 ]; then
-  echo "trace: $trace_failures chains not traced, $((scan_flops - traced)) scan flip-flops off the chains"
+  echo "trace: $trace_failures chains not traced, $((scan_flops - traced)) registers off the chains"
   status=1
 fi
 verdict=$(grep "^SCAN " "$out/sim.log" | tail -1 || true)

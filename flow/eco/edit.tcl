@@ -26,19 +26,30 @@ proc auto_registers {block} {
 # ---- Endpoints
 # Data pins of registers, clock gates and macros, and output ports. Clock and
 # scan pins are left to the clock and scan steps.
+# A flip-flop with a clear behind its scan multiplexer (scan_swap.tcl) ends
+# its functional cone at the multiplexer's B2: D carries the scan path too,
+# and A2 is the chain, left to the scan step.
 proc endpoints {block} {
   set ends {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match *_scan_mux [$inst getName]]} {
+      set iterm [$inst findITerm B2]
+      if {[$iterm getNet] ne "NULL"} {
+        dict set ends "[$inst getName]/B2" [$iterm getNet]
+      }
+      continue
+    }
     if {![$master isBlock] && ![$master isSequential]} {
       continue
     }
+    set muxed [expr {[$block findInst "[$inst getName]_scan_mux"] ne "NULL"}]
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
       set pin [[$iterm getMTerm] getName]
-      if {$pin in {CLK clk SI SE}} {
+      if {$pin in {CLK clk SI SE} || ($muxed && $pin eq "D")} {
         continue
       }
       dict set ends "[$inst getName]/$pin" [$iterm getNet]
@@ -253,9 +264,14 @@ proc has_loads {net} {
 # input, scan_out, or a hold buffer that leads only to one of them. A buffer
 # that also drives functional loads is passed through, and the scan input
 # behind it is returned.
+proc scan_input {iterm} {
+  set pin [[$iterm getMTerm] getName]
+  return [expr {$pin eq "SI" || ($pin eq "A2" && [string match *_scan_mux [[$iterm getInst] getName]])}]
+}
+
 proc scan_successor {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+    if {[$iterm isInputSignal] && [scan_input $iterm]} {
       return $iterm
     }
   }
@@ -298,7 +314,7 @@ proc scan_only {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
+    if {[scan_input $iterm]} {
       incr found
     } elseif {[regexp {^(BUF|HB)} [signature::family [$inst getMaster]]]
               && [[$inst findITerm Y] getNet] ne "NULL"

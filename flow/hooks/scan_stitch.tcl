@@ -36,10 +36,24 @@ while {[llength $frontier]} {
   }
 }
 
+# A flip-flop with a clear is a scan cell when scan_swap.tcl has put its
+# multiplexer in front of it: the chain then enters at the multiplexer's A2.
+set ::scan_mux_input {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)_scan_mux$} [$inst getName] -> flop_name]} {
+    set flop [$block findInst $flop_name]
+    if {$flop eq "NULL" || ![string match DFFASRHQN* [[$flop getMaster] getName]]} {
+      utl::error FLW 916 "scan_stitch: [$inst getName] has no flip-flop with a clear"
+    }
+    dict set ::scan_mux_input $flop_name [$inst findITerm A2]
+  }
+}
+
 set fab_flops {}
 set core_flops {}
 foreach inst [$block getInsts] {
-  if {![string match {SDF[HL]x*} [[$inst getMaster] getName]]} {
+  if {![string match {SDF[HL]x*} [[$inst getMaster] getName]]
+      && ![dict exists $::scan_mux_input [$inst getName]]} {
     continue
   }
   lassign [$inst getLocation] x y
@@ -94,11 +108,18 @@ foreach flops $chains {
   set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set previous $scan_in
   foreach inst $flops {
-    set si [$inst findITerm SI]
+    if {[dict exists $::scan_mux_input [$inst getName]]} {
+      set si [dict get $::scan_mux_input [$inst getName]]
+    } else {
+      set si [$inst findITerm SI]
+    }
     if {[$si getNet] ne "NULL"} {
       $si disconnect
     }
     $si connect $previous
+    if {[dict exists $::scan_mux_input [$inst getName]]} {
+      [$si getInst] setDoNotTouch 1
+    }
     set previous [[$inst findITerm QN] getNet]
   }
 

@@ -66,3 +66,59 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 911 "scan_swap: $swapped flip-flops swapped, $kept synchronizer stages kept"
+
+# ---- Flip-flops with a clear
+# ASAP7 has no scan flip-flop with a clear, so each DFFASRHQN outside a
+# synchronizer (the stream handshake registers in_ready and out_valid) gets
+# a scan multiplexer in front of D: an AO22 that passes SI (A2) while
+# scan_enable (A1) is high and the functional D (B2) while its inverse (B1)
+# is high. The pair is a scan cell like an SDFH: the stitch hook connects
+# the chain to the multiplexer's A2 and takes the next link from QN, and the
+# clear stays on RESETN. The multiplexer is named after its flip-flop with
+# the suffix _scan_mux; the stitch hook makes it dont_touch once its A2 is
+# connected, so that no repair swaps its pins.
+set muxed 0
+set scan_enable_n NULL
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFASRHQNx\d_ASAP7_75t_(\w+)$} $master_name -> vt]} {
+    continue
+  }
+  set name [$inst getName]
+  set in_synchronizer 0
+  foreach pattern $synchronizers {
+    if {[string match $pattern $name]} {
+      set in_synchronizer 1
+    }
+  }
+  if {$in_synchronizer} {
+    continue
+  }
+  set mux_master [$db findMaster "AO22x1_ASAP7_75t_${vt}"]
+  set inv_master [$db findMaster "INVx1_ASAP7_75t_${vt}"]
+  if {$mux_master eq "NULL" || $inv_master eq "NULL"} {
+    utl::error FLW 913 "scan_swap: no AO22x1 or INVx1 in the $vt library"
+  }
+  if {$scan_enable_n eq "NULL"} {
+    set scan_enable_n [odb::dbNet_create $block scan_enable_n]
+    set inverter [odb::dbInst_create $block $inv_master scan_enable_inv]
+    [$inverter findITerm A] connect $scan_enable
+    [$inverter findITerm Y] connect $scan_enable_n
+  }
+  set d_pin [$inst findITerm D]
+  set functional [$d_pin getNet]
+  if {$functional eq "NULL"} {
+    utl::error FLW 914 "scan_swap: $name has no D net"
+  }
+  set mux [odb::dbInst_create $block $mux_master "${name}_scan_mux"]
+  set mux_out [odb::dbNet_create $block "${name}_scan_d"]
+  $d_pin disconnect
+  $d_pin connect $mux_out
+  [$mux findITerm Y]  connect $mux_out
+  [$mux findITerm A1] connect $scan_enable
+  [$mux findITerm B1] connect $scan_enable_n
+  [$mux findITerm B2] connect $functional
+  incr muxed
+}
+
+utl::info FLW 915 "scan_swap: $muxed flip-flops with a clear get a scan multiplexer"
