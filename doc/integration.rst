@@ -448,9 +448,11 @@ coefficients of a prototype that channels use, software takes these steps:
 8. Scan
 =======
 
-Scan is full, in 8 chains, but for the synchronizer stages and the two
-stream handshake registers (in_ready and out_valid), which clear
-asynchronously and drive ports directly. Chain 0 (scan_in[0] to
+Scan is full: every register except the synchronizer stages is in one of
+8 chains. The two stream handshake registers (in_ready and out_valid)
+clear asynchronously and drive their ports directly from the flip-flop;
+each sits in its chain behind a scan multiplexer, since ASAP7 has no scan
+flip-flop with a clear. Chain 0 (scan_in[0] to
 scan_out[0]) holds the fab_clk registers, and chains 1 to 7 hold the
 core_clk registers, so no chain crosses a clock. Shift runs at 100 MHz on
 both clocks with scan_enable and scan_mode at 1, and in func mode both are

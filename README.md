@@ -372,8 +372,9 @@ Other targets:
   rerun only when the content of its inputs changes. flow-vt swaps LVT
   cells of the worst setup paths to SLVT on the routed database.
   flow-hold then resizes cells on the paths of endpoints still under
-  5 ps of setup (a hold buffer to a smaller one, a buffer, inverter or
-  scan flip-flop to a larger drive, where hold allows), puts a delay cell
+  5 ps of setup (a hold buffer to a smaller one, a buffer or inverter
+  to a larger drive, where hold allows; not flip-flops, nor cells on nets
+  of more than 16 pins), puts a delay cell
   before each endpoint whose hold slack is under 5 ps, and routes only
   the nets of those cells again. It fails on
   any violation that its route leaves, and a stop on a pin without an
