@@ -83,7 +83,7 @@ $(eval $(call content_stamp,cts,$(SDC_REL) flow/config.mk $(addprefix flow/hooks
 $(eval $(call content_stamp,route,flow/config.mk $(addprefix flow/hooks/,$(ROUTE_HOOKS))))
 $(eval $(call content_stamp,eco,flow/config.mk flow/eco_extract.tcl flow/eco_timing.tcl flow/hooks/padding.tcl))
 $(eval $(call content_stamp,vt,flow/config.mk flow/eco_extract.tcl flow/eco_vt.tcl))
-$(eval $(call content_stamp,hold,flow/config.mk flow/eco_hold.tcl flow/eco/edit.tcl))
+$(eval $(call content_stamp,hold,flow/config.mk flow/eco_hold.tcl flow/eco/edit.tcl flow/scan_mux.tcl))
 $(eval $(call content_stamp,final,flow/config.mk $(addprefix flow/hooks/,$(FINAL_HOOKS)) tools/release_reserve.py))
 
 # ---- Memory
@@ -373,9 +373,9 @@ eco_orfs = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
            WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco_$(1) NUM_CORES=$(ECO_CORES) \
            DONT_USE_CELLS="$(DONT_USE)"
 
-$(eval $(call content_stamp,eco_edit,flow/config.mk flow/eco/eco.tcl flow/eco/edit.tcl \
+$(eval $(call content_stamp,eco_edit,flow/config.mk flow/eco/eco.tcl flow/eco/edit.tcl flow/scan_mux.tcl \
   flow/eco/equivalence.tcl flow/eco/signature.tcl flow/eco/simulation.tcl))
-$(eval $(call content_stamp,eco_route,flow/config.mk flow/eco/eco_route.tcl flow/eco/edit.tcl))
+$(eval $(call content_stamp,eco_route,flow/config.mk flow/eco/eco_route.tcl flow/eco/edit.tcl flow/scan_mux.tcl))
 
 # ---- Stages of one revision
 # $(1) is the revision, $(2) its variant's suffix. Revision C's record
@@ -485,7 +485,7 @@ $(foreach revision,$(ECO_REVISIONS), \
 # resized. Only the edit is a stage so far, and eco_route.tcl can route its
 # result.
 $(eval $(call content_stamp,eco_metal,flow/config.mk flow/eco/metal.tcl flow/eco/changes.tcl \
-  flow/eco/edit.tcl flow/eco/equivalence.tcl flow/eco/signature.tcl flow/eco/simulation.tcl))
+  flow/eco/edit.tcl flow/scan_mux.tcl flow/eco/equivalence.tcl flow/eco/signature.tcl flow/eco/simulation.tcl))
 
 $(ECO_RESULTS_D)/5_eco_edit.odb: $(BUILD)/eco/D/build/flow/results/asap7/arequipa_agc/base/1_synth.odb \
     $(START_D)/6_final.gds $(STAMPS)/eco_metal.sha $(VIEWS)
@@ -566,7 +566,7 @@ $(STAMPS)/signoff_flags.txt: FORCE
 	@echo "$(SIGNOFF_FLAGS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call content_stamp,judge,signoff/*.toml tools/check_clock_tree.tcl tools/check_floorplan.tcl \
+$(eval $(call content_stamp,judge,signoff/*.toml tools/check_clock_tree.tcl tools/check_floorplan.tcl flow/scan_mux.tcl \
   tools/count_eco_cells.tcl tools/scan_shift_sim.sh tools/scan_cell_models.py tools/xcheck_sim.sh \
   tb/xcheck_tb.v tb/scan_shift_tb.v))
 

@@ -302,27 +302,29 @@ if {$misplaced} {
   pass $message
 }
 
+source [file join [file dirname [info script]] .. flow scan_mux.tcl]
+
 # A flip-flop with a clear counts as a scan cell when its D is driven, through
-# buffers only, by an AO22 named after it with the suffix _scan_mux.
+# buffers only, by its scan multiplexer, whose pins have their roles.
 proc scan_muxed {inst} {
+  set block [ord::get_db_block]
+  set mux [scan_mux_of $block $inst]
+  if {$mux eq "NULL" || [catch {scan_mux_pins $mux}]} {
+    return 0
+  }
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
       return 0
     }
-    set master [[$driver getMaster] getName]
-    if {[regexp {^(BUF|HB)} $master]} {
-      set net [[$driver findITerm A] getNet]
-      continue
+    if {[$driver getInst] eq $mux} {
+      return 1
     }
-    return [expr {[string match AO22* $master]
-                  && [$driver getName] eq "[$inst getName]_scan_mux"}]
+    if {![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return 0
 }
@@ -342,10 +344,13 @@ set failures_before [llength $failures]
 set scan_flops 0
 set sync_flops 0
 set muxed_flops 0
+# The chain input of each scan multiplexer, by ITerm, leads to its flip-flop.
 set ::scan_mux_flop {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(.*)_scan_mux$} [$inst getName] -> flop_name]} {
-    dict set ::scan_mux_flop [$inst getName] $flop_name
+  if {[regexp {^(.*)_scan_mux$} [$inst getName] -> flop_name]
+      && [$block findInst $flop_name] ne "NULL"
+      && ![catch {scan_mux_pins $inst} pins]} {
+    dict set ::scan_mux_flop [dict get $pins chain] [$block findInst $flop_name]
   }
 }
 foreach inst [$block getInsts] {
@@ -387,8 +392,8 @@ proc chain_loads {net} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SI"} {
           lappend found $inst
-        } elseif {$pin eq "A2" && [dict exists $::scan_mux_flop [$inst getName]]} {
-          lappend found [[ord::get_db_block] findInst [dict get $::scan_mux_flop [$inst getName]]]
+        } elseif {[dict exists $::scan_mux_flop $iterm]} {
+          lappend found [dict get $::scan_mux_flop $iterm]
         } elseif {[regexp {^(BUF|INV|HB)} $master]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

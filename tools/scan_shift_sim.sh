@@ -71,32 +71,32 @@ foreach inst [$block getInsts] {
 }
 
 # A flip-flop with a clear (DFFASRHQN) is a scan cell behind the AO22 named
-# after it with the suffix _scan_mux (scan_swap.tcl), whose A2 is its SI.
-# The multiplexer drives D directly or through buffers.
+# after it with the suffix _scan_mux (flow/hooks/scan_swap.tcl), whose
+# chain input is found by its net (flow/scan_mux.tcl). The multiplexer
+# drives D directly or through buffers.
+source $::env(SCAN_MUX_TCL)
 proc scan_mux_input {inst} {
+  set block [ord::get_db_block]
+  set mux [scan_mux_of $block $inst]
+  if {$mux eq "NULL" || [catch {scan_mux_pins $mux} pins]} {
+    return ""
+  }
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
       return ""
     }
-    set master [[$driver getMaster] getName]
-    if {[regexp {^(BUF|HB)} $master]} {
-      set net [[$driver findITerm A] getNet]
-    } elseif {[string match AO22* $master] && [$driver getName] eq "[$inst getName]_scan_mux"} {
-      return [[$driver findITerm A2] getNet]
-    } else {
+    if {[$driver getInst] eq $mux} {
+      return [[dict get $pins chain] getNet]
+    }
+    if {![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
       return ""
     }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return ""
 }
-set spare_on_chains 0
 
 set report [open $::env(SCAN_OUT)/chains.txt w]
 puts $report "scan_flops $scan_flops"
@@ -174,7 +174,7 @@ puts $report "spare_flops $spare_flops $spare_on_chains"
 close $report
 EOF
 touch -r "$odb" "$out/database.stamp"
-SCAN_ODB=$odb SCAN_OUT=$out openroad -no_init -no_splash -threads 4 -exit "$out/trace.tcl" \
+SCAN_ODB=$odb SCAN_OUT=$out SCAN_MUX_TCL=$PWD/flow/scan_mux.tcl openroad -no_init -no_splash -threads 4 -exit "$out/trace.tcl" \
   > "$out/openroad.log" 2>&1
 [ "$(grep -c '^chain ' "$out/chains.txt")" -eq 8 ]
 

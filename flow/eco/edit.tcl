@@ -26,31 +26,46 @@ proc auto_registers {block} {
 # ---- Endpoints
 # Data pins of registers, clock gates and macros, and output ports. Clock and
 # scan pins are left to the clock and scan steps.
-# A flip-flop with a clear behind its scan multiplexer (scan_swap.tcl) ends
-# its functional cone at the multiplexer's B2: D carries the scan path too,
-# and A2 is the chain, left to the scan step.
+# A flip-flop with a clear behind its scan multiplexer (scan_swap.tcl) keeps
+# the endpoint name <flip-flop>/D, but its net is the multiplexer's
+# functional input: D carries the scan path too, and the chain input is
+# left to the scan step. endpoint_iterm gives the pin behind a name.
+source [file join [file dirname [info script]] .. scan_mux.tcl]
+
+proc endpoint_iterm {block inst_name pin} {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  if {$pin eq "D"} {
+    set mux [scan_mux_of $block $inst]
+    if {$mux ne "NULL"} {
+      return [dict get [scan_mux_pins $mux] functional]
+    }
+  }
+  return [$inst findITerm $pin]
+}
+
 proc endpoints {block} {
   set ends {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match *_scan_mux [$inst getName]]} {
-      set iterm [$inst findITerm B2]
-      if {[$iterm getNet] ne "NULL"} {
-        dict set ends "[$inst getName]/B2" [$iterm getNet]
-      }
-      continue
-    }
     if {![$master isBlock] && ![$master isSequential]} {
       continue
     }
-    set muxed [expr {[$block findInst "[$inst getName]_scan_mux"] ne "NULL"}]
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
       set pin [[$iterm getMTerm] getName]
-      if {$pin in {CLK clk SI SE} || ($muxed && $pin eq "D")} {
+      if {$pin in {CLK clk SI SE}} {
         continue
+      }
+      if {$pin eq "D" && [scan_mux_of $block $inst] ne "NULL"} {
+        set iterm [endpoint_iterm $block [$inst getName] D]
+        if {[$iterm getNet] eq "NULL"} {
+          continue
+        }
       }
       dict set ends "[$inst getName]/$pin" [$iterm getNet]
     }
@@ -265,8 +280,14 @@ proc has_loads {net} {
 # that also drives functional loads is passed through, and the scan input
 # behind it is returned.
 proc scan_input {iterm} {
-  set pin [[$iterm getMTerm] getName]
-  return [expr {$pin eq "SI" || ($pin eq "A2" && [string match *_scan_mux [[$iterm getInst] getName]])}]
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![string match *_scan_mux [$inst getName]] || [catch {scan_mux_pins $inst} pins]} {
+    return 0
+  }
+  return [expr {[dict get $pins chain] eq $iterm}]
 }
 
 proc scan_successor {net} {

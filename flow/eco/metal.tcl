@@ -206,8 +206,8 @@ foreach name $changed {
     if {[$block findInst $inst_name] eq "NULL"} {
       continue
     }
-    set sink [[$block findInst $inst_name] findITerm $pin]
-    set source [[[$new_block findInst $inst_name] findITerm $pin] getNet]
+    set sink [endpoint_iterm $block $inst_name $pin]
+    set source [[endpoint_iterm $new_block $inst_name $pin] getNet]
   }
   set net [copy_net $source]
   dict set sinks $name $sink

@@ -37,7 +37,8 @@ while {[llength $frontier]} {
 }
 
 # A flip-flop with a clear is a scan cell when scan_swap.tcl has put its
-# multiplexer in front of it: the chain then enters at the multiplexer's A2.
+# multiplexer in front of it: the chain then enters at the multiplexer's A2,
+# which no repair has swapped yet at this stage.
 set ::scan_mux_input {}
 foreach inst [$block getInsts] {
   if {[regexp {^(.*)_scan_mux$} [$inst getName] -> flop_name]} {
@@ -117,9 +118,6 @@ foreach flops $chains {
       $si disconnect
     }
     $si connect $previous
-    if {[dict exists $::scan_mux_input [$inst getName]]} {
-      [$si getInst] setDoNotTouch 1
-    }
     set previous [[$inst findITerm QN] getNet]
   }
 

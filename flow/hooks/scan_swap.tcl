@@ -70,15 +70,14 @@ utl::info FLW 911 "scan_swap: $swapped flip-flops swapped, $kept synchronizer st
 # ---- Flip-flops with a clear
 # ASAP7 has no scan flip-flop with a clear, so each DFFASRHQN outside a
 # synchronizer (the stream handshake registers in_ready and out_valid) gets
-# a scan multiplexer in front of D: an AO22 that passes SI (A2) while
-# scan_enable (A1) is high and the functional D (B2) while its inverse (B1)
-# is high. The pair is a scan cell like an SDFH: the stitch hook connects
-# the chain to the multiplexer's A2 and takes the next link from QN, and the
-# clear stays on RESETN. The multiplexer is named after its flip-flop with
-# the suffix _scan_mux; the stitch hook makes it dont_touch once its A2 is
-# connected, so that no repair swaps its pins.
+# a scan multiplexer in front of D: an AO22 named <flip-flop>_scan_mux that
+# passes SI (A2) while scan_enable (A1) is high and the functional D (B2)
+# while its inverse (B1, from an inverter of its own) is high. The pair is
+# a scan cell like an SDFH: the stitch hook connects the chain to A2 and
+# takes the next link from QN, and the clear stays on RESETN. Repair may
+# later swap A1 with A2 or B1 with B2, so the checks find the pins by their
+# nets (flow/scan_mux.tcl).
 set muxed 0
-set scan_enable_n NULL
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFASRHQNx\d_ASAP7_75t_(\w+)$} $master_name -> vt]} {
@@ -99,24 +98,23 @@ foreach inst [$block getInsts] {
   if {$mux_master eq "NULL" || $inv_master eq "NULL"} {
     utl::error FLW 913 "scan_swap: no AO22x1 or INVx1 in the $vt library"
   }
-  if {$scan_enable_n eq "NULL"} {
-    set scan_enable_n [odb::dbNet_create $block scan_enable_n]
-    set inverter [odb::dbInst_create $block $inv_master scan_enable_inv]
-    [$inverter findITerm A] connect $scan_enable
-    [$inverter findITerm Y] connect $scan_enable_n
-  }
   set d_pin [$inst findITerm D]
   set functional [$d_pin getNet]
   if {$functional eq "NULL"} {
     utl::error FLW 914 "scan_swap: $name has no D net"
   }
+  set inverter [odb::dbInst_create $block $inv_master "${name}_scan_inv"]
+  set enable_n [odb::dbNet_create $block "${name}_scan_enable_n"]
+  [$inverter findITerm A] connect $scan_enable
+  [$inverter findITerm Y] connect $enable_n
+
   set mux [odb::dbInst_create $block $mux_master "${name}_scan_mux"]
   set mux_out [odb::dbNet_create $block "${name}_scan_d"]
   $d_pin disconnect
   $d_pin connect $mux_out
   [$mux findITerm Y]  connect $mux_out
   [$mux findITerm A1] connect $scan_enable
-  [$mux findITerm B1] connect $scan_enable_n
+  [$mux findITerm B1] connect $enable_n
   [$mux findITerm B2] connect $functional
   incr muxed
 }
