@@ -98,6 +98,8 @@ proc scan_mux_input {inst} {
   return ""
 }
 
+set spare_on_chains 0
+
 set report [open $::env(SCAN_OUT)/chains.txt w]
 puts $report "scan_flops $scan_flops"
 puts $report "sync_flops $sync_flops"
