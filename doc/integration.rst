@@ -95,6 +95,13 @@ C         final stage of the eco_c variant,    routed in run R023 (edit at 808d5
                                                signed off
 ========  ===================================  =======================================
 
+The sources in the table are those of release 1.0.1, whose RTL predates
+the core reset mend of the specification, section 5.2, and whose two
+stream handshake registers were synchronous. Views of the mended
+revisions are written by `make signoff` after each revision's final
+database; none had been written when this section was last changed, and
+the figures below are release 1.0.1's.
+
 The target reads 6_final.odb and 6_final.gds of the source, and stops
 with the name of any file that is missing. HANDOFF_SOURCE names another
 folder that holds these two files. Every session runs at 3 threads, and
@@ -128,10 +135,14 @@ the views of release 1.0 (run E008).
 2. Figures
 ==========
 
-The figures below are those of revision A, measured by sign-off on the
-routed database with extracted parasitics unless they are marked as
-estimates, in run R023 at commit 808d509. They equal those of release
-1.0 (run R022).
+The figures below are those of revision A of release 1.0.1, before the
+core reset mend, measured by sign-off on the routed database with
+extracted parasitics unless they are marked as estimates, in run R023 at
+commit 808d509. They equal those of release 1.0 (run R022). The mended
+revision A (run R030) had not yet been judged by sign-off when this
+section was last changed; its routed database had 0 router violations
+and, by the flow's own extraction, +5.06 ps of setup at SS and +4.31 ps
+of hold at FF before its hold stage.
 
 ======================================  ==============================================  =======
 Figure                                  Value                                           Run

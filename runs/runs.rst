@@ -127,6 +127,16 @@ R026A   1fc1a98, d032cf2           GDS        +8.0      0.0        +5.3       - 
                                                                                                                  clean clone at d032cf2,
                                                                                                                  lock check included: A
                                                                                                                  equal to R025A
+R029    553fe45, 553fe45,          hold       -5.1      -0.009     -          0         -       not measured     core reset mend: route
+        b9316fb                                                                                                  clean, 118 SLVT swaps;
+                                                                                                                 hold stage stopped three
+                                                                                                                 times on SE pins without
+                                                                                                                 access (release_1_0_2.rst)
+R030A   553fe45, 9c7ac75           hold       +5.1      0.0        +4.3       0         -       not measured     mend with the handshake
+                                                                                                                 registers in the chains:
+                                                                                                                 13 SLVT swaps; hold
+                                                                                                                 stage in its third
+                                                                                                                 attempt when recorded
 S001    1fc1a98, trial             clock      -         -          -27.2      -         -       not measured     27 spare groups (4
                                    tree                                                                          threads): port-register
                                                                                                                  skew at SS failed with
@@ -247,7 +257,7 @@ of the same record); R024A and R024B give the figures of their sign-off
 runs (hold at FF). R025 is the same command on a new clean clone at
 a1efa4d (section 10 of the same record), and R025A gives the figures of
 its sign-off run (hold at FF). R026 is the same command on a new clean
-clone at d032cf2 (section 11), and R026A gives its sign-off figures. S001 and S002 are trials of the spare-cell groups of
+clone at d032cf2 (section 11), and R026A gives its sign-off figures. R029 and R030 build the core reset mend (release_1_0_2.rst); their figures are those of the threshold-swap stage's own extraction on the routed database, before the hold stage, since sign-off had not judged either. S001 and S002 are trials of the spare-cell groups of
 the specification, section 6.9 (spare_cells.rst), run with SPARE_CELLS=1
 at 4 threads up to the clock tree, so their placement and tree differ
 from the 8-thread runs in more than the groups; their figures are the

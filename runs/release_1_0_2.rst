@@ -1,0 +1,312 @@
+..
+   ===========================================================================
+   release_1_0_2.rst : core reset of the stream handshakes, runs R029 and R030
+   ===========================================================================
+
+=====================================================================
+Release 1.0.2: the stream handshakes in core reset (R029 and R030)
+=====================================================================
+
+1. The fault
+============
+
+The requirements allow no port to accept a transfer while the logic
+behind it is in reset, and the specification (section 5.2) holds in_ready
+and out_valid low while the core is in reset. In releases 1.0 and 1.0.1
+both stayed high for four core_clk edges after core_rst_n fell. With a
+round-robin stream at full rate, in_valid and out_ready held high and
+core_rst_n falling between two edges, the input took a sample and the
+output gave one at each of those edges, and the accepted samples were
+lost.
+
+u_reset_core passed core_rst_n through sync2, a two-stage level
+synchronizer without a clear, so the assertion was synchronized as well as
+the release and rst_n fell at the second edge. Every unit registers rst_n
+once more (rst_n_q, third edge), and in_ready_q in u_input and out_valid
+in u_interpolator were cleared synchronously from rst_n_q, at the fourth.
+
+The testbench's port monitor did not see it. It judges in_ready and
+out_valid only from the fifth edge of each reset (RESET_GRACE, 4 edges),
+to let a random start state settle before the first reset, and it applies
+that grace to every reset, not only the first. The monitor is unchanged,
+so the window stays unwatched outside the new case of section 3.
+
+2. The mend
+===========
+
+Commit 553fe45 keeps the units' reset as it was and adds a second path for
+the two port registers:
+
+- rtl/reset_sync.sv, a two-stage reset synchronizer whose stages are
+  cleared by core_rst_n. Its output falls with core_rst_n, without a
+  clock, and rises at the second edge after core_rst_n rises.
+- u_reset_core drives port_rst_n from it, behind the same scan bypass as
+  rst_n (core_rst_n straight through in scan_mode).
+- in_ready_q and out_valid clear asynchronously from port_rst_n, and
+  rst_n_q keeps them clear until the unit leaves reset, one edge after
+  port_rst_n rises. Both ports still come straight from a flip-flop.
+
+The reset release of the two registers is timed as recovery and removal
+from the second synchronizer stage, and the assertion path from
+core_rst_n stays under the existing bound of one core period. ASAP7's only
+flip-flop with a clear, DFFASRHQNx1, has no scan version, and at 553fe45
+the two registers stayed out of the chains (10,870 scan flip-flops in
+place of 10,872, the same 1,557 bits through each chain), with
+tools/check_floorplan.tcl allowing exactly these two plain flip-flops
+besides the synchronizer stages. Section 6 puts them back in the chains.
+
+On the placed database of the mend (flow to placement in the project's
+checkout), sign-off's crossings check took the reset synchronizer under
+the existing reset scheme of core_rst_n (3 crossings, 6 of 6 items), and
+its structure, equivalence, early constraint and tap checks passed, as did
+the scan shift simulation and the four-state run.
+
+3. The testbench case
+=====================
+
+The core_reset run gained one case (commit f9de19f), written from the
+specification. Four times, a
+round-robin stream at full rate runs until an edge at which both
+handshakes are offered (in_valid, in_ready, out_valid and out_ready high),
+and core_rst_n falls a seeded part of a cycle after it, once in each
+quarter of the cycle. The reset is held for its minimum length with
+in_valid and out_ready high. The case fails if in_ready or out_valid is
+high 1% of a cycle after the fall, and on any input or output transfer at
+a core_clk edge while core_rst_n is low. Nothing else in the testbench
+changed.
+
+On the RTL before the mend (seed 11) it failed at all four falls::
+
+    BENCH FAIL 107028.117 ns: core_reset: in_ready 1 and out_valid 1 after core_rst_n fell 19% of a cycle after an edge
+    BENCH FAIL 107045.808 ns: core_reset: 1 input and 1 output transfers while core_rst_n was low, fall 19% of a cycle after an edge
+    ...
+    109411.800 ns: core_reset: 4 resets with both handshakes offered at full rate, 4 input and 4 output transfers while core_rst_n was low
+    BENCH FAIL: 8 errors
+
+With the mend it passes with no transfer, and so do the other ten runs and
+the core_reset run of the patched copies of revisions B, C and D. The
+patches of B, C and D apply to the new testbench unchanged. The fall
+offsets lie between 5% and 95% of the cycle, about 47 ps or more from an
+edge, so the case does not probe a fall inside the neighbours' setup
+window (integration notes, section 4.2).
+
+4. The hand-off shift session
+=============================
+
+flow/handoff/mode_sdc.tcl, which writes each mode's SDC of the hand-off
+and reports its slack, read the kit's SEQ libraries as installed. With
+scan_enable at 1 the clock gate's CLK to GCLK arc, conditioned by
+(ENA) + (!ENA * SE), left the registers behind the gates without a clock,
+so its shift figures timed fewer than half of the registers. It now reads
+copies with the condition removed, as sign-off and tools/check_clock_tree.tcl
+do, and fails if a SEQ library has no condition to remove. The integration
+notes (section 1.1) tell the chip team to do the same.
+
+5. Setup after the threshold swaps
+==================================
+
+The detailed route of A took 1 h 34 min at 12 threads (peak 28.8 GB) and
+ended with 0 violations. The threshold swaps then read -45.04 ps before
+and -5.13 ps after 118 swaps to SLVT (TNS -9.31 ps), with two endpoints
+left under the stage's 5 ps margin and no cell left to swap on them::
+
+    eco_vt: pass 0, 49 endpoints under 5.0 ps, 116 cells swapped
+    eco_vt: pass 1, 15 endpoints under 5.0 ps, 2 cells swapped
+    eco_vt: pass 2, 2 endpoints under 5.0 ps, 0 cells swapped
+    eco_vt: after
+    worst slack max -5.13
+
+The stage's extraction read sign-off's setup figure within 0.1 ps in
+R021, so A would have missed setup at sign-off. The two paths:
+
+- u_gain/sto_rdata[18] to u_gain/detect_diff_q[31] (-5.13 ps), a long
+  arithmetic path whose start net carries two hold buffers (hold9727 and
+  u_gain/hold18206, HB4xp67, about 100 ps each at SS) that the route
+  stage's hold repair put there for a short path from the same register.
+  The hold slack through them was +31.6 ps.
+- u_decimator/coef_wdata_n[61] to the write data pin wd_in[61] of the
+  coefficient memory (-4.17 ps), a half-cycle path with 75 ps of
+  uncertainty, whose falling-edge scan flip-flop of drive 1 drives an
+  inverter and two BUFx12f repeaters, all SLVT already.
+
+The run was stopped in the hold stage (started 06:41), and commit b9316fb
+gave the hold stage a resizing step before its delay cells
+(flow/eco_hold.tcl, specification section 9.6). Inside its incremental
+route window it resizes cells on the paths of endpoints under 5 ps: hold
+buffers to a smaller size first, then buffers, inverters and scan
+flip-flops to a larger drive, keeping the first size that reaches the
+margin, or the best gain, and only where the hold slack through the cell
+stays at 5 ps or more. Resized cells are legalized with the delay cells
+and their nets routed again. A dry run of the stage on R029's database,
+stopped before its route, read::
+
+    [INFO FLW-0983] eco_hold: hold9727 HB4xp67_ASAP7_75t_L to HB3xp67_ASAP7_75t_L, setup at u_gain/detect_diff_q[31]$_DFFE_PP_/D -5.13 to 18.69 ps
+    [INFO FLW-0983] eco_hold: u_decimator/coef_wdata_n[61]$_DFF_N_ SDFLx1_ASAP7_75t_SL to SDFLx4_ASAP7_75t_SL, setup at u_decimator/u_coef/u_mem/wd_in[61] -4.17 to 15.05 ps
+    eco_hold: u_input/wcmd_data_q[24]$_DFF_P_/SI   hold   4.94 ps, setup  786.44 ps, HB2xp67_ASAP7_75t_L
+    [INFO FLW-0975] eco_hold: 1 delay cells placed, 2 cells resized, 9 nets to route
+
+After it the stage's own timer read +5.4 ps as the worst setup path (the
+report_worst_slack command printed -534.71 ps in the same session, with
+no path behind it in find_timing_paths or report_checks, and the same
+happened after a trial threshold swap of the hold buffers without any
+placement change; sign-off's figure is the one that counts).
+
+The stage's incremental route then stopped three times on a pin without an
+access point, each time on the SE pin of a flip-flop that the stage had
+not changed, in a new session each time with the nets of the pins listed
+before routed again:
+
+=======  ===============  ============================================  ==========================
+Attempt  Ended (UTC)      Stopped on                                    Router state at the stop
+=======  ===============  ============================================  ==========================
+1        about 07:45      u_bank10/merge_data_q[3] SE                   first pass, 40%
+2        08:04 (log)      u_input/g_entry[6].bank_q[0] SE               first pass
+3        09:04            u_bank9/pending_addr_q[4] SE                  third pass, 40%, 364
+                                                                        violations
+=======  ===============  ============================================  ==========================
+
+The make target gives up after three attempts, so R029 ended at 09:04
+without A's hold stage, final database or sign-off run. The nine nets
+that the stage routed again held the two resized cells' nets: the
+SDFLx4's clock leaf (13 pins) and scan enable net (33 pins) among them.
+In R025, R026 and R028 the same stage routed only the nets of four delay
+cells and ended clean after four passes. The three stopped pins lie on
+other scan enable nets (14 to 37 pins), which the stage did not route;
+each retry routed the listed cell's nets again, its scan enable net
+among them, and stopped on another pin. Commit 6a442ba keeps flip-flops
+and cells on nets of more than 16 pins out of the resizing step, so that
+the stage routes only small nets again. That did not remove the stops:
+R030's hold stage resized nothing and routed only the four nets of two
+delay cells, and its first attempt stopped the same way (section 7).
+The larger rerouted nets were therefore not their cause alone.
+
+6. in_ready and out_valid in the scan chains
+============================================
+
+With the two handshake registers outside the chains, their state could
+not be set or read by scan, and the block was not full scan. Commit
+6a442ba puts each behind a scan multiplexer in scan_swap.tcl: an AO22
+whose A1 and A2 take scan_enable and the chain, and whose B1 and B2 take
+the inverse of scan_enable (one INVx1 for both) and the functional input.
+The DFFASRHQNx1 keeps its clear from port_rst_n, and in_ready and
+out_valid still come straight from its QN through the port buffer. The
+stitch hook connects the chain to the multiplexer's A2 and takes the next
+link from the flip-flop's QN, as for an SDFH.
+
+The first form (commit 6a442ba) shared one inverter between the two
+multiplexers and made them dont_touch, so that no repair would swap their
+pins. R030's first start, on a clean clone at that commit, stopped at
+15:36 UTC in timing-driven global placement::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_input/in_ready$_DFF_PN0__scan_mux/B1' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net scan_enable_n
+
+A dont_touch pin also stops hold repair from buffering the chain into the
+multiplexer. Commit 9c7ac75 leaves the multiplexers free, each with an
+inverter of its own, and since repair may swap A1 with A2 or B1 with B2
+(pin swapping keeps the function), flow/scan_mux.tcl finds the chain and
+functional inputs by their nets: scan_enable reaches the enable input
+through buffers only and the inverse input through one inverter. The
+floorplan check, the scan shift trace and the revision edit use it, and
+the edit keeps the endpoint name <flip-flop>/D for the multiplexer's
+functional input. On R029's synthesized database with the new hooks and
+with A1 and A2 of one multiplexer and B1 and B2 of the other swapped by
+hand, the roles were found (chain on A1 and functional on B1 where
+swapped), every one of the 13,679 endpoints of the edit kept its net, and
+the shift simulation passed with 10,905 registers on the chains.
+
+The floorplan check and the scan shift simulation now hold every register
+except the synchronizer stages to a chain: the simulation counts every
+flip-flop and latch, whatever its cell, and the floorplan check fails on
+any plain flip-flop that is not a synchronizer stage or a DFFASRHQN
+behind its multiplexer. Both fail on R029's placed database, from before
+this change::
+
+    registers other than the 12 synchronizer stages 10872, on traced chains 10870
+    trace: 0 chains not traced, 2 registers off the chains
+    SCAN FAIL: chain trace
+
+    FAIL u_input/in_ready$_DFF_PN0_ is a DFFASRHQNx1_ASAP7_75t_L, not a scan cell
+    FAIL u_interpolator/out_valid$_DFFE_PN0P_ is a DFFASRHQNx1_ASAP7_75t_L, not a scan cell
+
+On R029's synthesized database with the new swap and stitch hooks run in
+a session of their own (no placement, so the chains are not ordered by
+location), the simulation passed::
+
+    registers other than the 12 synchronizer stages 10905, on traced chains 10905
+    SCAN PASS: 1562 bits through each of 8 chains
+
+7. Run R030
+===========
+
+R030 is the release command on a clean clone next to the project's
+checkout, with its build folder under /var/cache, in two phases as in
+R029: `make flow-final NUM_CORES=12` at the flow's commit, then, in the
+same build folder, `make signoff NUM_CORES=12 SIGNOFF_CORES=10
+SIGNOFF_FLAGS=--release` at a later commit that changes no input of A's
+stages. The first start at 6a442ba stopped in global placement
+(section 6). The second start, at 9c7ac75 from 16:03 UTC, ran alone on
+the machine but for the project's CI (`.ci/run`, at the lowest priority,
+16:51 to 17:22) beside its detailed route:
+
+========================  ===============  ==========================================
+Stage                     UTC              Result
+========================  ===============  ==========================================
+synthesis                 16:03 to 16:06   71,032 cells (66,425 logic), 10,917
+                                           registers
+floorplan, placement      16:06 to 16:19   scan_swap: 10,903 flip-flops swapped, 2
+                                           flip-flops with a clear behind a scan
+                                           multiplexer; 8 chains of 86 and 1,540
+                                           to 1,541 cells
+clock tree                16:19 to 16:30   setup -14.8 ps, hold -12.6 ps after its
+                                           repair (placement parasitics)
+global route              16:30 to 16:46   no overflow; after its repair
+                                           -14.6 ps on core_clk (u_gain slice
+                                           registers), hold +3.1 ps
+detailed route            16:46 to 18:17   0 violations after 4 passes (20,916,
+                                           1,831, then 18 and 0), 575,428 um,
+                                           1 h 31 min, 28.6 GB peak
+threshold swaps           18:19 to 18:21   -13.67 ps before, 13 cells to SLVT,
+                                           +5.06 ps after (hold +4.31 ps at FF)
+hold stage, attempt 1     18:21 to 19:27   2 delay cells, 0 cells resized, 4 nets;
+                                           passes of 373 and 373 violations, then
+                                           DRT-1231 on u_interpolator/
+                                           ico_rdata[52] SI at the third pass
+hold stage, attempt 2     19:28 to 20:53   the listed cell's nets routed again;
+                                           passes of 395 and 376 violations, then
+                                           DRT-1231 on u_bank4/merge_data_q[21] SE
+                                           and u_bank12/g_read_stage.
+                                           rbus_data_q[121] D at the third pass
+hold stage, attempt 3     from 20:53       running when this record was written
+========================  ===============  ==========================================
+
+The figures of the clock tree, global route and threshold swap rows are
+the flow's own, with placement, global-route or its own extraction's
+parasitics; sign-off had not judged A when this record was written.
+
+The own checks ran on R030's placed database in the project's checkout:
+the floorplan check passed with "10872 scan cells (2 of them flip-flops
+with a clear behind a scan multiplexer), 12 synchronizer stages kept
+plain", the scan shift simulation passed with 10,872 registers on the
+traced chains and 1,557 bits through each, and `signoff run --only
+crossings,structure` on that database passed (6 of 6 crossing items with
+core_rst_n under the reset scheme, structure 7 of 7).
+
+On a clean clone at 53ba87f, `.ci/run` with only PATH set and an empty
+HOME passed in 1,850 s beside R030's detailed route. Its first try at
+4baf5be stopped at once: with PATH alone, python3 is the distribution's
+interpreter, which refuses pip (externally managed), and commit 53ba87f
+installs the distribution's pytest package there instead.
+
+Every stop of the hold stage's route in R029 and R030 came at the start
+of the router's third pass (its 2nd optimization iteration), on pins of
+cells that the stage had not changed: SE pins in R029, and SI, SE and D
+pins in R030. In R025, R026 and R028 the same stage ended clean in its
+fourth pass. The cause was not found. A next step is to run the router's
+pin access on the whole design before the stage's route, which the
+command pin_access allows; it was not tried, since a second route beside
+R030 would not fit in the machine's memory.
+
+Not run in R030 when this record was written: A's final stage, its
+sign-off run, its own checks on the final database, its hand-off views,
+and all of B and C.
