@@ -53,9 +53,9 @@ typical-only SRAM views, so they are estimates.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Sign-off verdict (`--release`) | SIGNOFF PASS | not yet judged (R030 in its hold stage) | 53ba87f, R030 |
-| Stream handshakes in core reset | no transfer while core_rst_n is low | held: core_reset run, 4 falls between edges, no transfer (bench 15 of 15) | 53ba87f, R030 (sign-off bench) |
-| Throughput, round-robin workload | at least 76.8 Msps | 95.52 Msps | 53ba87f, R030 (sign-off bench) |
+| Sign-off verdict (`--release`) | SIGNOFF PASS | not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
+| Stream handshakes in core reset | no transfer while core_rst_n is low | held: core_reset run, 4 falls between edges, no transfer (bench 15 of 15) | 53ba87f, CI (sign-off bench) |
+| Throughput, round-robin workload | at least 76.8 Msps | 95.52 Msps | 53ba87f, CI (sign-off bench) |
 | Exact rate, in_ready never falls | 76.8 Msps | held | c26c77b, signoff bench (rate run) |
 | Frame orders at 76.8 Msps, in_ready never falls | design review C5, D2 | held (buffer case, shuffled, mirrored, coupled, split-pair and same-phase frames) | c26c77b, orders run |
 | Tags 24 to 31 at full rate | discarded, STATUS.CHAN_DROP set | held, outputs bit-exact | c26c77b, chandrop run |
@@ -76,8 +76,8 @@ typical-only SRAM views, so they are estimates.
 | Outline | 5:1; die at most 78,400 um2 (goal) | core 618.19 x 123.66 um (4.999:1) and 46.19% synthesized utilization, read by the floorplan check on the placed database; die area not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
 | Starting utilization | 46% | 46.18% synthesized | 1fc1a98, R018 |
 | SLVT share | at most 35% | not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
-| Mutants | at least 85%, 70% in control | passed, 93.3% and 90%, 4 survivors, all listed (specification, section 10.6) | 53ba87f, R030 |
-| Line and branch coverage | at least 90% | passed, 99.75% and 99.33% | 53ba87f, R030 |
+| Mutants | at least 85%, 70% in control | passed, 93.3% and 90%, 4 survivors, all listed (specification, section 10.6) | 53ba87f, CI |
+| Line and branch coverage | at least 90% | passed, 99.75% and 99.33% | 53ba87f, CI |
 | Constraints (sdc, constrained, exceptions), both modes | limits file | passed on the placed database (early run in CI at 53ba87f), 48,961 timed endpoints, 16 exceptions | 9c7ac75, R030 |
 | Full scan: every register but the synchronizer stages in a chain | requirements: full scan, 8 chains | placed database: 10,872 registers in 8 chains (2 of them flip-flops with a clear behind scan multiplexers), 12 synchronizer stages outside, 1,557 bits shifted through each chain; final netlist not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
 | Floorplan check, clock check, four-state run | pass | floorplan check passed on the placed database; the rest not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
