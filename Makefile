@@ -166,10 +166,12 @@ $(RESULTS)/5_5_vt.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/vt.sha
 	  RUN_LOG_NAME_STEM=5_5_vt run
 	test -f $@
 
-# The last hold misses get a delay cell each on the routed database, and
-# only the nets of those cells are routed again (flow/eco_hold.tcl). An
-# attempt that stops on a pin without an access point lists the pin, and
-# the next attempt, in a session of its own, routes that cell's nets again.
+# The last hold misses are mended on the routed database, first by
+# threshold swaps back to LVT, which move no wire, then by a delay cell
+# each, and only the nets of those cells are routed again
+# (flow/eco_hold.tcl). An attempt that stops on a pin without an access
+# point lists the pin, and the next attempt, in a session of its own,
+# routes that pin's net again.
 $(RESULTS)/5_6_hold.odb: $(RESULTS)/5_5_vt.odb $(STAMPS)/hold.sha
 	rm -f $@ $(RESULTS)/5_route.odb $(RESULTS)/5_6_hold_pins.txt
 	@mkdir -p $(LOCK_DIR); for attempt in 1 2 3; do \

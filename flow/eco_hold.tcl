@@ -11,6 +11,12 @@
 # own hold repair, 134 ps earlier than the capture registers' clock, and the
 # one SLVT cell of the shared path gives back only 4.7 ps as LVT. Each of
 # those endpoints has over 190 ps of setup slack at SS.
+#
+# Threshold swaps come first: an SLVT cell on the path of an endpoint under
+# the margin goes back to LVT where setup keeps the margin. The twins share
+# outline and pins, so no wire moves. Only what the swaps leave gets delay
+# cells and a route. In runs R029 and R030 that route stopped on pins
+# without an access point (DRT-1231), on cells the stage had not changed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco edit.tcl]
@@ -40,7 +46,7 @@ set margin 5.0
 set setup_reserve 60.0
 set path_ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 \
   -endpoint_path_count 1 -slack_max $margin]
-set targets {}
+set all_targets {}
 foreach path_end $path_ends {
   set pin [get_property [lindex [get_property $path_end points] end] pin]
   set slack [get_property $pin slack_min]
@@ -54,9 +60,105 @@ foreach path_end $path_ends {
     utl::warn FLW 972 "eco_hold: $name at $slack ps left, setup slack $setup ps"
     continue
   }
-  lappend targets [list $name $slack $setup]
+  lappend all_targets [list $name $slack $setup]
 }
-utl::info FLW 970 "eco_hold: [llength $path_ends] endpoints under $margin ps, [llength $targets] to mend"
+utl::info FLW 970 "eco_hold: [llength $path_ends] endpoints under $margin ps, [llength $all_targets] to mend"
+
+# ---- Hold misses mended by threshold swaps
+# The threshold-swap stage takes the scan flip-flops at both ends of a setup
+# path to SLVT, which shortens their clock-to-output on the scan path to the
+# next cell of the chain too. On the worst hold path of each endpoint under
+# the margin, an SLVT cell goes back to LVT when that raises the endpoint's
+# hold slack, every pin of the cell keeps the setup margin at SS, and the
+# block's worst setup slack does not fall below the margin or its value
+# before. The first cell on the path that does so is kept, and the next one
+# is tried while the endpoint stays under the margin.
+proc setup_of_cell {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The paths are read before any swap, since a swap updates the timing
+# that the path objects point into.
+set hold_paths {}
+foreach path_end $path_ends {
+  set end_pin [get_property [lindex [get_property $path_end points] end] pin]
+  if {[get_property $end_pin is_port]} {
+    continue
+  }
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  lappend hold_paths [list [get_full_name $end_pin] $cells]
+}
+
+set vt_swapped {}
+foreach entry $hold_paths {
+  lassign $entry end_name cell_names
+  foreach cell_name $cell_names {
+    set hold_before [get_property [get_pins $end_name] slack_min]
+    if {$hold_before >= $margin} {
+      break
+    }
+    set cell [get_cells $cell_name]
+    set master [get_property $cell ref_name]
+    if {![string match *_ASAP7_75t_SL $master]} {
+      continue
+    }
+    set twin [string map {_75t_SL _75t_L} $master]
+    if {[get_lib_cells -quiet */$twin] eq ""} {
+      continue
+    }
+    set wns_before [worst_slack -max]
+    replace_cell $cell_name $twin
+    set hold_after [get_property [get_pins $end_name] slack_min]
+    set setup_after [setup_of_cell [get_cells $cell_name]]
+    set wns_after [worst_slack -max]
+    if {$hold_after > $hold_before + 0.1 && $setup_after >= $margin
+        && $wns_after >= min($wns_before, $margin)} {
+      lappend vt_swapped $cell_name
+      utl::info FLW 985 [format "eco_hold: %s %s to %s, hold at %s %.2f to %.2f ps, setup through the cell %.2f ps" \
+        $cell_name $master $twin $end_name $hold_before $hold_after $setup_after]
+    } else {
+      replace_cell $cell_name $master
+    }
+  }
+}
+utl::info FLW 986 "eco_hold: [llength $vt_swapped] cells swapped back to LVT"
+
+# The endpoints that the swaps left under the margin
+set targets {}
+foreach target $all_targets {
+  lassign $target name slack setup
+  set slack [get_property [get_pins $name] slack_min]
+  if {$slack < $margin} {
+    lappend targets [list $name $slack [get_property [get_pins $name] slack_max]]
+  }
+}
+utl::info FLW 987 "eco_hold: [llength $targets] endpoints left under $margin ps for delay cells"
+
+puts "eco_hold: after the threshold swaps"
+report_worst_slack -max
+report_worst_slack -min
+
+# ---- Nothing left to route
+# With no endpoint left for a delay cell and setup at the margin, no cell
+# moves and no wire changes, and the database is written as it is.
+if {[llength $targets] == 0 && [worst_slack -max] >= $margin} {
+  utl::info FLW 988 "eco_hold: no delay cell and no resizing needed, no route"
+  orfs_write_db $::env(RESULTS_DIR)/5_6_hold.odb
+  return
+}
 
 # ---- Cells before the edit
 set placed_before [dict create]
@@ -236,9 +338,12 @@ utl::info FLW 975 "eco_hold: $count delay cells placed, [llength $resized] cells
 # ---- Pins without an access point
 # A route that stops on a pin without an access point (DRT-1231) lists the
 # pin in 5_6_hold_pins.txt, and make runs this script again in a new
-# session, where every net of a listed pin's cell loses its wires before
-# the route. A retry in the same session can leave hundreds of violations
-# on unchanged wires (run E007).
+# session, where the net of each listed pin loses its wires before the
+# route. A retry in the same session can leave hundreds of violations on
+# unchanged wires (run E007). In run R030 the second attempt also took the
+# clock and scan enable nets of the listed flip-flop into the route, and it
+# stopped on two other flip-flops, so only the listed pin's net is routed
+# again now.
 set pins_file $::env(RESULTS_DIR)/5_6_hold_pins.txt
 set log_file  $::env(LOG_DIR)/$::env(HOLD_ROUTE_LOG).log
 
@@ -249,7 +354,9 @@ if {[file exists $pins_file]} {
   close $channel
 }
 foreach pin $listed {
-  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set split_at [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$split_at - 1}]]
+  set term_name [string range $pin [expr {$split_at + 1}] end]
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {\\ {}} $inst_name]]
@@ -257,13 +364,18 @@ foreach pin $listed {
   if {$inst eq "NULL"} {
     utl::error FLW 977 "eco_hold: no cell for pin $pin"
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  set iterm [$inst findITerm $term_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 989 "eco_hold: no net on pin $pin"
   }
-  utl::info FLW 978 "eco_hold: nets of [$inst getName] routed again for $pin"
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [$net getGuides]] == 0} {
+    utl::error FLW 969 "eco_hold: net [$net getName] of $pin has no global route"
+  }
+  utl::info FLW 978 "eco_hold: net [$net getName] routed again for $pin"
 }
 
 # ---- Detailed route
@@ -276,7 +388,7 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
 set drc_report $::env(REPORTS_DIR)/5_6_hold_drc.rpt
 file delete $drc_report
-if {[catch {detailed_route -output_drc $drc_report \
+if {[catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
     -output_maze $::env(RESULTS_DIR)/maze_hold.log -verbose 1 {*}$route_args} message]} {
   # The error carries only its code, so the pin names come from the log.
   set channel [open $log_file]

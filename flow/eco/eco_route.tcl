@@ -23,8 +23,10 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
 # ---- Pins without an access point
 # A stop on a pin without an access point (DRT-1231) lists the pin in
-# 5_eco_route_pins.txt, and make runs this script again. Every net of a
-# listed pin's cell then loses its wires before the route. Run E006 met one
+# 5_eco_route_pins.txt, and make runs this script again. The net of each
+# listed pin then loses its wires before the route. (Until run R031 every
+# net of the pin's cell did, clock and scan enable included; in R030's hold
+# stage that spread the stop to other flip-flops.) Run E006 met one
 # on a scan flip-flop that revision C did not change. In E007 the route was
 # started again in the same session instead, and it ended with 428
 # violations on unchanged clock and supply wires across the block, so each
@@ -40,7 +42,9 @@ if {[file exists $pins_file]} {
   close $channel
 }
 foreach pin $listed {
-  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set split_at [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$split_at - 1}]]
+  set term_name [string range $pin [expr {$split_at + 1}] end]
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {\\ {}} $inst_name]]
@@ -48,16 +52,21 @@ foreach pin $listed {
   if {$inst eq "NULL"} {
     utl::error FLW 961 "eco: no cell for pin $pin"
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  set iterm [$inst findITerm $term_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 967 "eco: no net on pin $pin"
   }
-  utl::info FLW 964 "eco: nets of [$inst getName] routed again for $pin"
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [$net getGuides]] == 0} {
+    utl::error FLW 968 "eco: net [$net getName] of $pin has no global route"
+  }
+  utl::info FLW 964 "eco: net [$net getName] routed again for $pin"
 }
 
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -drc_report_iter_step 1 \
     -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$route_args} message]} {
   # The error carries only its code, so the pin names come from the log.
   set channel [open $log_file]
