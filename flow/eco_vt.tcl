@@ -22,9 +22,25 @@ report_tns
 # Each pass takes the worst path to every endpoint below the margin and
 # swaps its LVT cells to SLVT, the scan flip-flops at both ends included.
 # Clock gates and hold buffers keep their masters, and the clock network is
-# not on these paths.
+# not on these paths. A faster cell also shortens the short paths through
+# it, such as a flip-flop's scan path to the next cell of its chain, so a
+# swap stands only where the hold slack at every pin of the cell stays at
+# the margin, or no lower than before where it was already under it. In
+# run R030 the swaps left endpoints under the margin of hold that only
+# delay cells, and with them a new route, could mend.
 set margin 5.0
+proc hold_of_cell {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
 set swapped {}
+set kept {}
 for {set pass 0} {$pass < 20} {incr pass} {
   set path_ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 500 \
     -endpoint_path_count 1 -slack_max $margin]
@@ -41,11 +57,20 @@ for {set pass 0} {$pass < 20} {incr pass} {
         continue
       }
       set twin [string map {_75t_L _75t_SL} $master]
-      if {[get_lib_cells -quiet */$twin] eq ""} {
+      if {[get_lib_cells -quiet */$twin] eq "" || [dict exists $kept [get_full_name $cell]]} {
         continue
       }
-      replace_cell [get_full_name $cell] $twin
-      lappend swapped [get_full_name $cell]
+      set cell_name [get_full_name $cell]
+      set hold_before [hold_of_cell $cell]
+      replace_cell $cell_name $twin
+      set hold_after [hold_of_cell [get_cells $cell_name]]
+      if {$hold_after < min($margin, $hold_before)} {
+        replace_cell $cell_name $master
+        dict set kept $cell_name 1
+        puts [format "eco_vt: %s kept as %s, hold %.2f ps as SLVT" $cell_name $master $hold_after]
+        continue
+      }
+      lappend swapped $cell_name
       incr pass_swaps
     }
   }
@@ -54,7 +79,7 @@ for {set pass 0} {$pass < 20} {incr pass} {
     break
   }
 }
-utl::info FLW 960 "eco_vt: [llength $swapped] cells swapped to SLVT"
+utl::info FLW 960 "eco_vt: [llength $swapped] cells swapped to SLVT, [dict size $kept] kept as LVT for hold"
 
 puts "eco_vt: after"
 report_worst_slack -max
