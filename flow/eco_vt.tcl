@@ -44,35 +44,39 @@ set kept {}
 for {set pass 0} {$pass < 20} {incr pass} {
   set path_ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 500 \
     -endpoint_path_count 1 -slack_max $margin]
-  set pass_swaps 0
+  # The cells are read off the paths before any swap, since a swap and the
+  # timing that the hold check then updates free the path objects.
+  set candidates [dict create]
   foreach path_end $path_ends {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
-      if {[get_property $pin is_port]} {
-        continue
+      if {![get_property $pin is_port]} {
+        dict set candidates [get_full_name [get_cells -of_objects $pin]] 1
       }
-      set cell [get_cells -of_objects $pin]
-      set master [get_property $cell ref_name]
-      if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|DHL|DLL|ICG|HB)} $master]} {
-        continue
-      }
-      set twin [string map {_75t_L _75t_SL} $master]
-      if {[get_lib_cells -quiet */$twin] eq "" || [dict exists $kept [get_full_name $cell]]} {
-        continue
-      }
-      set cell_name [get_full_name $cell]
-      set hold_before [hold_of_cell $cell]
-      replace_cell $cell_name $twin
-      set hold_after [hold_of_cell [get_cells $cell_name]]
-      if {$hold_after < min($margin, $hold_before)} {
-        replace_cell $cell_name $master
-        dict set kept $cell_name 1
-        puts [format "eco_vt: %s kept as %s, hold %.2f ps as SLVT" $cell_name $master $hold_after]
-        continue
-      }
-      lappend swapped $cell_name
-      incr pass_swaps
     }
+  }
+  set pass_swaps 0
+  foreach cell_name [dict keys $candidates] {
+    set cell [get_cells $cell_name]
+    set master [get_property $cell ref_name]
+    if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|DHL|DLL|ICG|HB)} $master]} {
+      continue
+    }
+    set twin [string map {_75t_L _75t_SL} $master]
+    if {[get_lib_cells -quiet */$twin] eq "" || [dict exists $kept $cell_name]} {
+      continue
+    }
+    set hold_before [hold_of_cell $cell]
+    replace_cell $cell_name $twin
+    set hold_after [hold_of_cell [get_cells $cell_name]]
+    if {$hold_after < min($margin, $hold_before)} {
+      replace_cell $cell_name $master
+      dict set kept $cell_name 1
+      puts [format "eco_vt: %s kept as %s, hold %.2f ps as SLVT" $cell_name $master $hold_after]
+      continue
+    }
+    lappend swapped $cell_name
+    incr pass_swaps
   }
   puts "eco_vt: pass $pass, [llength $path_ends] endpoints under $margin ps, $pass_swaps cells swapped"
   if {$pass_swaps == 0} {
