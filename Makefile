@@ -733,5 +733,5 @@ FIGURES_CORNER ?= fast
 
 interface-figures:
 	@test -s $(HANDOFF_DIR)/arequipa_agc_func.sdc || { echo "interface-figures: write the views of revision $(REV) first"; exit 1; }
-	FIGURES_CORNER=$(FIGURES_CORNER) $(HANDOFF_ORFS) FLOW_VARIANT=figures_$(rev) \
+	FIGURES_CORNER=$(FIGURES_CORNER) $(HANDOFF_ORFS) FLOW_VARIANT=figures_$(shell echo $(REV) | tr A-Z a-z) \
 	  RUN_SCRIPT=$(PROJECT_DIR)/tools/interface_figures.tcl RUN_LOG_NAME_STEM=figures_$(FIGURES_CORNER) run

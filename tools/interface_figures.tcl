@@ -30,7 +30,7 @@ proc hold_group {label args} {
     error "interface_figures: no hold path for $label"
   }
   set worst [get_property [lindex $paths 0] slack]
-  puts [format "hold %-36s %9.1f ps %7d endpoints" $label [expr {$worst * 1e12}] [llength $paths]]
+  puts [format "hold %-36s %9.1f ps %7d endpoints" $label $worst [llength $paths]]
 }
 
 set input_ports  [get_ports {in_valid in_chan[*] in_i[*] in_q[*]}]
