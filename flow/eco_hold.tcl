@@ -46,15 +46,38 @@ set margin 5.0
 set setup_reserve 60.0
 set path_ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 \
   -endpoint_path_count 1 -slack_max $margin]
-set all_targets {}
+# Every path is read off before any slack query, since a query that
+# updates the timing frees the path objects (a test on a clock-tree
+# database aborted in Path::prevArc when the points were read after one).
+set hold_paths {}
+set port_ends {}
 foreach path_end $path_ends {
-  set pin [get_property [lindex [get_property $path_end points] end] pin]
-  set slack [get_property $pin slack_min]
-  set name [get_full_name $pin]
-  if {[get_property $pin is_port]} {
-    utl::warn FLW 971 "eco_hold: output $name at $slack ps left"
+  set points [get_property $path_end points]
+  set end_pin [get_property [lindex $points end] pin]
+  if {[get_property $end_pin is_port]} {
+    lappend port_ends [get_full_name $end_pin]
     continue
   }
+  set cells {}
+  foreach point $points {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  lappend hold_paths [list [get_full_name $end_pin] $cells]
+}
+set path_count [llength $path_ends]
+unset path_ends
+
+foreach name $port_ends {
+  utl::warn FLW 971 "eco_hold: output $name at [get_property [get_ports $name] slack_min] ps left"
+}
+set all_targets {}
+foreach entry $hold_paths {
+  set name [lindex $entry 0]
+  set pin [get_pins $name]
+  set slack [get_property $pin slack_min]
   set setup [get_property $pin slack_max]
   if {$setup < $setup_reserve} {
     utl::warn FLW 972 "eco_hold: $name at $slack ps left, setup slack $setup ps"
@@ -62,7 +85,7 @@ foreach path_end $path_ends {
   }
   lappend all_targets [list $name $slack $setup]
 }
-utl::info FLW 970 "eco_hold: [llength $path_ends] endpoints under $margin ps, [llength $all_targets] to mend"
+utl::info FLW 970 "eco_hold: $path_count endpoints under $margin ps, [llength $all_targets] to mend"
 
 # ---- Hold misses mended by threshold swaps
 # The threshold-swap stage takes the scan flip-flops at both ends of a setup
@@ -82,24 +105,6 @@ proc setup_of_cell {cell} {
     }
   }
   return $worst
-}
-
-# The paths are read before any swap, since a swap updates the timing
-# that the path objects point into.
-set hold_paths {}
-foreach path_end $path_ends {
-  set end_pin [get_property [lindex [get_property $path_end points] end] pin]
-  if {[get_property $end_pin is_port]} {
-    continue
-  }
-  set cells {}
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
-      lappend cells [get_full_name [get_cells -of_objects $pin]]
-    }
-  }
-  lappend hold_paths [list [get_full_name $end_pin] $cells]
 }
 
 set vt_swapped {}
