@@ -383,6 +383,14 @@ foreach pin $listed {
   utl::info FLW 978 "eco_hold: net [$net getName] routed again for $pin"
 }
 
+# ---- Clock nets' spacing rules
+# drop_clock_rules (flow/eco/edit.tcl) takes the clock tree's double-spacing
+# rule off the routed clock nets before the route: with it, a router
+# session on this database read 373 spacing markers on those nets' wires
+# that it could not clear, and its third pass stopped on pins without an
+# access point in runs R029 to R031.
+drop_clock_rules $block
+
 # ---- Detailed route
 # The router's options are the route stage's, and nets that kept their
 # wires count as routed.

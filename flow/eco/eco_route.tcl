@@ -66,6 +66,10 @@ foreach pin $listed {
   utl::info FLW 964 "eco: net [$net getName] routed again for $pin"
 }
 
+# The tree's spacing rule comes off the routed clock nets first
+# (drop_clock_rules, flow/eco/edit.tcl).
+drop_clock_rules $block
+
 if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -drc_report_iter_step 1 \
     -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$route_args} message]} {
   # The error carries only its code, so the pin names come from the log.

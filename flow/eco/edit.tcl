@@ -497,3 +497,34 @@ proc router_violations {report log} {
   }
   return [expr {max($listed, [lindex $counts end])}]
 }
+
+# ---- Clock nets' spacing rules before an ECO route
+# The tree builder gives its root and gated-clock nets a non-default rule
+# of double spacing (CTS_NDR_*, widths as the layers' defaults). A router
+# session on the routed database of run R031 read 373 spacing markers on
+# M1 and M2 near rails and cell pins, 362 on nets named as clocks and 11
+# on the tree's buffer nets net9549 to net9559, although the route stage's
+# last pass had reported none. Its first two passes left all of them, and
+# its third pass, ripping up wires around them, stopped on pins without an
+# access point in runs R029 to R031. The rule only steers the router: with
+# the clock nets routed, it is taken off before an ECO route, so the
+# router sees those wires as they are. No wire changes, and the deck,
+# which knows no such rule, judges the layout. A rule of another name
+# stays, and is reported.
+proc drop_clock_rules {block} {
+  set count 0
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+      continue
+    }
+    if {![string match CTS_NDR_* [$rule getName]]} {
+      utl::warn FLW 936 "route: net [$net getName] keeps its rule [$rule getName]"
+      continue
+    }
+    $net setNonDefaultRule NULL
+    incr count
+  }
+  utl::info FLW 937 "route: the tree's spacing rule taken off $count clock nets"
+  return $count
+}
