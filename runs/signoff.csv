@@ -4,7 +4,7 @@ arequipa_agc,bench_throughput_msps,95.52
 arequipa_agc,cell_area_um2,11189.9
 arequipa_agc,core_area_um2,76445.6
 arequipa_agc,die_area_um2,78052.7
-arequipa_agc,excepted_endpoints,360
+arequipa_agc,excepted_endpoints,364
 arequipa_agc,exceptions,16
 arequipa_agc,hold_slack_ns,0.005268
 arequipa_agc,max_delays_ns,0.941
