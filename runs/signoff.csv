@@ -19,7 +19,7 @@ arequipa_agc-b,bench_throughput_msps,95.52
 arequipa_agc-b,cell_area_um2,11202
 arequipa_agc-b,core_area_um2,76445.6
 arequipa_agc-b,die_area_um2,78052.7
-arequipa_agc-b,excepted_endpoints,360
+arequipa_agc-b,excepted_endpoints,364
 arequipa_agc-b,exceptions,16
 arequipa_agc-b,hold_slack_ns,0.005194
 arequipa_agc-b,max_delays_ns,0.941
