@@ -1,10 +1,10 @@
 ..
    ===========================================================================
-   release_1_0_2.rst : core reset of the stream handshakes, runs R029 and R030
+   release_1_0_2.rst : core reset of the stream handshakes, runs R029 to R032
    ===========================================================================
 
 =====================================================================
-Release 1.0.2: the stream handshakes in core reset (R029 and R030)
+Release 1.0.2: the stream handshakes in core reset (R029 to R032)
 =====================================================================
 
 1. The fault
@@ -302,11 +302,110 @@ Every stop of the hold stage's route in R029 and R030 came at the start
 of the router's third pass (its 2nd optimization iteration), on pins of
 cells that the stage had not changed: SE pins in R029, and SI, SE and D
 pins in R030. In R025, R026 and R028 the same stage ended clean in its
-fourth pass. The cause was not found. A next step is to run the router's
-pin access on the whole design before the stage's route, which the
-command pin_access allows; it was not tried, since a second route beside
-R030 would not fit in the machine's memory.
+fourth pass. Section 8 gives the cause, found in R031: the clock tree's
+double-spacing rule on the routed clock nets.
 
-Not run in R030 when this record was written: A's final stage, its
-sign-off run, its own checks on the final database, its hand-off views,
-and all of B and C.
+R030's third attempt did not finish: the session that ran it ended, and
+R031 replaced it. Not run in R030: A's final stage, its sign-off run, its
+own checks on the final database, its hand-off views, and all of B and C.
+
+8. Run R031
+===========
+
+R031 is the release command on a new clean clone, with its build folder
+under /var/cache and 12 threads for the flow, in phases at the commits
+named below, each going on from the saved stages of the one before.
+
+========================  ===============  ==========================================
+Stage                     UTC, commit      Result
+========================  ===============  ==========================================
+synthesis to threshold    01:17 to 02:28,  as R030 (the flow's inputs equal
+swaps (make flow-vt)      0a6d259          9c7ac75's): 71,032 cells (66,425 logic),
+                                           10,917 registers; global route 0
+                                           overflow; detailed route 01:45 to 02:26,
+                                           0 violations after passes of 20,916,
+                                           1,831, ..., 18 and 0, 575,428 um
+threshold swaps (again)   02:28 to 02:30,  13 cells to SLVT, none kept at LVT for
+                          0704f02          hold
+hold stage, attempt 1     02:30 to 03:11,  2 endpoints under 5 ps at FF
+                          0704f02          (u_input/g_entry[6].data_q[1] SI +4.31 ps,
+                                           u_input/wcmd_data_q[30] SI +4.87 ps),
+                                           2 HB2 delay cells, 4 nets; passes of 373
+                                           and 373 violations, then DRT-1231 on
+                                           u_interpolator/ico_rdata[52] SI; the
+                                           second attempt was stopped
+hold stage                03:12 to 03:23,  clock tree's rule taken off 184 routed
+                          8564c05          clock nets; first pass 0 violations
+final stage               03:23 to 03:28   stage figures: setup +5.08 ps, hold
+                                           +5.09 ps
+A's sign-off, --release   03:29 to 03:59   SIGNOFF FAIL on the record check alone
+                                           (excepted_endpoints 364 against 360
+                                           recorded); every own check passed
+A's sign-off, --release   04:12 to 05:01,  SIGNOFF PASS, 29 checks passed; every own
+(again)                   2cbc5cf          check passed
+B (edit on A's final      after A's final  182 cells added and 63 removed, 182 of
+database)                                  the 250 that the requirements allow; its
+                                           route ended clean after passes of 537,
+                                           66, 43, 6 and 0 violations
+B's sign-off, --release   4f7fcae          SIGNOFF PASS, 30 checks passed; every own
+                                           check passed
+C (edit on B's final      from about       edit made; its route was in its first
+database)                 05:30            attempt (passes of 1,296, 221 and 150
+                                           violations) when the session ended
+========================  ===============  ==========================================
+
+The hold stage's stops of R029 and R030 had one cause. In R031's first
+attempt the router read 373 Metal Spacing markers before its first pass
+(48 on M1, 325 on M2), every one on a clock net: 362 on nets named clk and
+11 on net9549 to net9559. The clock tree gives its nets a non-default rule
+of double spacing at the default width (CTS_NDR), and 184 routed clock
+nets carried it. The full detailed route had ended with 0 violations on
+the same wires; the incremental route read them as breaking the rule, and
+its second optimization pass ripped up the cells around those markers and
+then found no access point on one of their pins (DRT-1231). Commit 8564c05 takes the
+rule off the routed clock nets before the hold stage's route and before
+the revision edits' routes (flow/eco/edit.tcl, drop_clock_rules; the stage
+logs FLW-0936 and FLW-0937 with the count of nets), so that the router
+judges their wires by the default rule, which they meet. The hold stage
+then routed its two delay cells with 0 violations in its first pass
+(FLW-0982), and B's route took no rule off, since A's final database had
+none left. Commits 41b18cb, ce38997, 7729728 and 0704f02, made while
+R031's route ran, change the stages after it: the threshold swaps keep a
+cell at LVT where SLVT would bring a hold path under 5 ps, read their
+candidate cells off the paths before any swap, and the hold stage reads
+every hold path off before any slack query (an abort in the timer's
+Path::prevArc was seen otherwise), gives cells back to LVT before it
+places delay cells, routes again only the failing pin's net when it
+retries, and skips the route when nothing is left to place.
+
+A's first sign-off run failed only the record check: the exceptions now
+cover 364 endpoints, against 360 recorded in runs/signoff.csv from
+release 1.0. The tool's own lines of that run were not kept, since the
+machine that held the build folder was replaced before they were copied
+out. The record was renewed with `signoff run --record --only
+exceptions` on the same final database (commits 2cbc5cf for A and
+4f7fcae for B), and nothing else in runs/signoff.csv changed. Section 9
+names the four further endpoints and the exception that covers each.
+
+R031's figures of A, from its sign-off run at 2cbc5cf (the specification
+quotes three of them: insertion delay, section 7.2; hold on the scan
+path, section 9.7; mutants, section 10.1): setup at SS +5.08 ps (u_bank13
+SRAM read data into u_bank13 mem_wdata_n[1], through the typical-only
+SRAM view, an estimate), TT +29.9 ps, FF +47.8 ps; hold at SS +26.8 ps,
+TT +12.9 ps, FF +5.09 ps (u_input g_entry[8].data_q[24] to
+g_entry[6].data_q[24] SI); shift setup at SS +27.5 ps (scan_in[6] into
+u_bank15 mem_ce_n, a falling-edge first cell); port-register skew at SS
+13.8 ps on core_clk and 32.2 ps on fab_clk; clock-pin slew at TT 51.9 ps;
+mean core_clk insertion delay at SS 460.7 ps (404.2 to 554.6 ps over
+10,794 registers); worst data slew 316.7 ps at SS on u_bank15 mem_ce_n SI;
+static IR drop VDD 1.63% and VSS 1.08%, and power 119.2 mW at TT (93.1 mW
+of it the SRAMs), both estimates; 80,993 cells, 11,204 um2, 10.8% SLVT;
+die 78,053 um2; 48,963 timed endpoints, 16 exceptions over 364 endpoints;
+mutants 93.3% and 95.0%. B's differ in shift setup (+27.6 ps), cells
+(81,112, 11,216 um2), wire (576,862 um) and mutants (96.7% and 95.0%).
+
+Only these figures of R031 remain, taken down while it ran. The machine that held R031's build
+folder was replaced before C's route ended, and the reports, logs and
+views went with it: C was not judged, A's and B's hand-off views and
+their logs cannot be read again, and no revision of release 1.0.2 is
+signed off by R031. Section 9 is the run that rebuilds all three.

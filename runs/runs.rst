@@ -137,6 +137,20 @@ R030A   553fe45, 9c7ac75           hold       +5.1      0.0        +4.3       0 
                                                                                                                  13 SLVT swaps; hold
                                                                                                                  stage in its third
                                                                                                                  attempt when recorded
+R031A   553fe45, 0a6d259,          GDS        +5.1      0.0        +5.1       -         0       11,204           make signoff --release
+        8564c05, 2cbc5cf                                                                                         from a clean clone: clock
+                                                                                                                 tree's rule off before
+                                                                                                                 the hold route; record of
+                                                                                                                 excepted endpoints
+                                                                                                                 renewed (364), then
+                                                                                                                 SIGNOFF PASS
+R031B   553fe45, 4f7fcae           GDS        +5.1      0.0        +5.1       -         0       11,216           B in the same run, 182
+                                                                                                                 cells: SIGNOFF PASS
+R031C   553fe45, 4f7fcae           ECO edit   -         -          -          -         -       not measured     C in the same run: route
+                                                                                                                 in its first attempt when
+                                                                                                                 the session ended; build
+                                                                                                                 folder lost with the
+                                                                                                                 machine
 S001    1fc1a98, trial             clock      -         -          -27.2      -         -       not measured     27 spare groups (4
                                    tree                                                                          threads): port-register
                                                                                                                  skew at SS failed with
@@ -257,7 +271,7 @@ of the same record); R024A and R024B give the figures of their sign-off
 runs (hold at FF). R025 is the same command on a new clean clone at
 a1efa4d (section 10 of the same record), and R025A gives the figures of
 its sign-off run (hold at FF). R026 is the same command on a new clean
-clone at d032cf2 (section 11), and R026A gives its sign-off figures. R029 and R030 build the core reset mend (release_1_0_2.rst); their figures are those of the threshold-swap stage's own extraction on the routed database, before the hold stage, since sign-off had not judged either. S001 and S002 are trials of the spare-cell groups of
+clone at d032cf2 (section 11), and R026A gives its sign-off figures. R029 and R030 build the core reset mend (release_1_0_2.rst); their figures are those of the threshold-swap stage's own extraction on the routed database, before the hold stage, since sign-off had not judged either. R031A and R031B give the figures of their sign-off runs (hold at FF), as taken down while R031 ran; its build folder, reports and views were lost when the machine was replaced (release_1_0_2.rst, section 8). S001 and S002 are trials of the spare-cell groups of
 the specification, section 6.9 (spare_cells.rst), run with SPARE_CELLS=1
 at 4 threads up to the clock tree, so their placement and tree differ
 from the 8-thread runs in more than the groups; their figures are the

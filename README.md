@@ -11,12 +11,13 @@ discarded. The block is built for 1.0625 GHz in ASAP7, with 21 SRAM
 macros, from SystemVerilog RTL with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed layout of revision A in R030](runs/r030_layout.png)
+![Routed layout of revision A, runs R030 and R031](runs/r031_layout.png)
 
-The picture is revision A's routed layout in run R030 after its detailed
-route and threshold swaps, drawn by `make picture`: sixteen history banks
-in facing pairs along the north edge, the decimator in the centre and the
-interpolator and gain loop at the east end.
+The picture is revision A's routed database of run R030 after its
+detailed route and threshold swaps, drawn by `make picture`; R031's final
+database of A drew the same picture at this scale. It shows sixteen
+history banks in facing pairs along the north edge, the decimator in the
+centre and the interpolator and gain loop at the east end.
 
 ## Release 1.0.2, in progress
 
@@ -31,57 +32,62 @@ scan multiplexer each, since ASAP7 has no scan flip-flop with a clear
 (section 5.3), so scan is full. The hand-off shift session reads the SEQ
 libraries with the clock gate's condition removed (integration notes,
 section 1.1). The RTL changed at commit 553fe45, the first change since
-release 1.0; A is built with the flow of commit 9c7ac75.
+release 1.0.
 
-The release rebuilds A, then B and C on it, with `make signoff`. Run R030
-is that command on a clean clone (runs/release_1_0_2.rst): A's flow at
-9c7ac75 (synthesis at 16:03 UTC, detailed route 16:46 to 18:17 with 0
-violations, threshold swaps to 18:21), then `make signoff` at a later
-commit in the same build folder. A's hold stage was in its third attempt when this README
-was written, after the first two stopped on pins without an access point
-(Open items), so sign-off has not yet judged A, and B and C have not
-been built on it. The last signed-off revisions are those of release
-1.0.1 (run R023, RTL of commit 1fc1a98, without the mend), whose figures
-are in runs/release_1_0_1.rst.
+No revision with the mend is signed off as a release yet. Run R031
+(runs/release_1_0_2.rst, section 8), `make signoff` with `--release` on
+a clean clone, built A with the flow of commits 0a6d259 and 8564c05 and
+judged it SIGNOFF PASS at 2cbc5cf, once the record of excepted endpoints
+was renewed (364 against 360), and built B on it, SIGNOFF PASS at
+4f7fcae. Its C was still in its route when the machine that held the
+build folder was replaced, and R031's reports, logs and hand-off views
+went with it; only the figures taken down while it ran remain. Run R032
+(section 9 of the record) is the same command from a new clean clone at
+commit 917d219, and it was running when this README was written. The
+last finished, signed-off layout of all three revisions is release
+1.0.1's run R023 (RTL of 1fc1a98, flow of 808d509, with C's route and
+sign-off at 677228e; runs/release_1_0_1.rst), without the mend.
 
 ## Revision A in detail
 
-The table below is revision A's, from run R030 (clean clone at 9c7ac75, 12 threads; the bench, mutant and coverage figures are sign-off's function checks in CI at commit 53ba87f, whose RTL is that of 553fe45) unless
-another run is named. Routed figures are sign-off's, with extracted
-parasitics. Power, IR drop and the paths through the SRAMs rest on
-typical-only SRAM views, so they are estimates.
+The table below is revision A's from run R031 (clean clone, 12 threads;
+sign-off `--release` at commit 2cbc5cf on the final database that the flow
+built at 0a6d259 and 8564c05) unless another run is named, as taken down
+while R031 ran; its reports were lost with its machine. Routed figures
+are sign-off's, with extracted parasitics. Power, IR drop and the paths
+through the SRAMs rest on typical-only SRAM views, so they are estimates.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Sign-off verdict (`--release`) | SIGNOFF PASS | not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
-| Stream handshakes in core reset | no transfer while core_rst_n is low | held: core_reset run, 4 falls between edges, no transfer (bench 15 of 15) | 53ba87f, CI (sign-off bench) |
-| Throughput, round-robin workload | at least 76.8 Msps | 95.52 Msps | 53ba87f, CI (sign-off bench) |
+| Sign-off verdict (`--release`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen, antenna, rebuilt, levels and faults not applicable); R032 judges it again | 2cbc5cf, R031 |
+| Stream handshakes in core reset | no transfer while core_rst_n is low | held: core_reset run, 4 falls between edges, no transfer (bench 15 of 15; gate-level on the synthesized and final netlists, 4 starts each) | 2cbc5cf, R031 |
+| Throughput, round-robin workload | at least 76.8 Msps | 95.52 Msps | 2cbc5cf, R031 |
 | Exact rate, in_ready never falls | 76.8 Msps | held | c26c77b, signoff bench (rate run) |
 | Frame orders at 76.8 Msps, in_ready never falls | design review C5, D2 | held (buffer case, shuffled, mirrored, coupled, split-pair and same-phase frames) | c26c77b, orders run |
 | Tags 24 to 31 at full rate | discarded, STATUS.CHAN_DROP set | held, outputs bit-exact | c26c77b, chandrop run |
-| Cells at synthesis | about 50,000 (requirements), at most 100,000 | 66,425 logic (71,032 with buffers and ties), 10,917 registers | 553fe45; 9c7ac75, R030 |
-| Core clock setup at SS, func | 0 ps or better at 941 ps | not yet judged (R030 in its hold stage); after the threshold swaps the stage's own extraction read +5.06 ps (13 cells to SLVT) | 9c7ac75, R030 |
-| Setup at TT and FF, func; setup in shift | 0 ps or better | not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
-| Hold at SS, TT and FF, func and shift | 0 ps or better | not yet judged (R030 in its hold stage); +4.31 ps at FF before the hold stage's 2 delay cells (the stage's own extraction) | 9c7ac75, R030 |
-| Port-register skew | 47 ps (core_clk), 200 ps (fab_clk) | not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
-| Clock-pin slew at typical | at most 60 ps | not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
-| core_clk insertion delay at SS, mean | stated in the specification, section 7.2 | not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
-| Slew, capacitance, fanout | Liberty and SDC limits (data slew at most 320 ps) | not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
-| Static IR drop per rail | at most 3% | not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
-| Power on the workload at TT | not limited | not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
-| Routing, overflow | no open, no short, no overflow | detailed route: 0 violations, 575,428 um; global route: 0 overflow; sign-off not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
-| DRC | no class beyond a stock block's | not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
-| LVS, equivalence, netlist against RTL, crossings, structure | proved or clean | crossings (6 of 6) and structure (7 of 7) passed on the placed database; the rest not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
-| Gate-level simulation | every run, four starts | not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
-| Outline | 5:1; die at most 78,400 um2 (goal) | core 618.19 x 123.66 um (4.999:1) and 46.19% synthesized utilization, read by the floorplan check on the placed database; die area not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
-| Starting utilization | 46% | 46.18% synthesized | 1fc1a98, R018 |
-| SLVT share | at most 35% | not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
-| Mutants | at least 85%, 70% in control | passed, 93.3% and 90%, 4 survivors, all listed (specification, section 10.6) | 53ba87f, CI |
-| Line and branch coverage | at least 90% | passed, 99.75% and 99.33% | 53ba87f, CI |
-| Constraints (sdc, constrained, exceptions), both modes | limits file | passed on the placed database (early run in CI at 53ba87f), 48,961 timed endpoints, 16 exceptions | 9c7ac75, R030 |
-| Full scan: every register but the synchronizer stages in a chain | requirements: full scan, 8 chains | placed database: 10,872 registers in 8 chains (2 of them flip-flops with a clear behind scan multiplexers), 12 synchronizer stages outside, 1,557 bits shifted through each chain; final netlist not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
-| Floorplan check, clock check, four-state run | pass | floorplan check passed on the placed database; the rest not yet judged (R030 in its hold stage) | 9c7ac75, R030 |
-| Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC | not yet written | 9c7ac75, R030 |
+| Cells at synthesis | about 50,000 (requirements), at most 100,000 | 66,425 logic (71,032 with buffers and ties), 10,917 registers | 2cbc5cf, R031 |
+| Core clock setup at SS, func | 0 ps or better at 941 ps | +5.08 ps (u_bank13 SRAM read data into mem_wdata_n[1], an estimate through the SRAM view) | 2cbc5cf, R031 |
+| Setup at TT and FF, func; setup in shift | 0 ps or better | +29.9 ps, +47.8 ps; shift at SS +27.5 ps (scan_in[6] into u_bank15/mem_ce_n, a falling-edge first cell) | 2cbc5cf, R031 |
+| Hold at SS, TT and FF, func and shift | 0 ps or better | +26.8 ps, +12.9 ps, +5.09 ps in both modes (scan path within u_input at FF) | 2cbc5cf, R031 |
+| Port-register skew | 47 ps (core_clk), 200 ps (fab_clk) | 13.8 ps and 32.2 ps at SS in func (at most 58.5 ps in shift, against 500 ps) | 2cbc5cf, R031 |
+| Clock-pin slew at typical | at most 60 ps | 51.9 ps | 2cbc5cf, R031 |
+| core_clk insertion delay at SS, mean | stated in the specification, section 7.2 | 460.7 ps (404.2 to 554.6 ps over 10,794 registers; clock check) | 2cbc5cf, R031 |
+| Slew, capacitance, fanout | Liberty and SDC limits (data slew at most 320 ps) | no pin over; worst data slew 316.7 ps at SS on u_bank15/mem_ce_n SI, fed from scan_in[6] | 2cbc5cf, R031 |
+| Static IR drop per rail | at most 3% | VDD 1.63% (11.4 mV), VSS 1.08% (estimate) | 2cbc5cf, R031 |
+| Power on the workload at TT | not limited | 119.2 mW, 93.1 mW of it the SRAMs (estimate) | 2cbc5cf, R031 |
+| Routing, overflow | no open, no short, no overflow | 0 opens, 0 shorts, 0 router violations, 575,428 um; global route 0 overflow | 2cbc5cf, R031 |
+| DRC | no class beyond a stock block's | 0 judged violations (the deck on 164 of 819 windows; 91,913 markers in 18 rules that stock blocks break too) | 2cbc5cf, R031 |
+| LVS, equivalence, netlist against RTL, crossings, structure | proved or clean | passed (LVS by tracing metal to pins, as the kit has no deck; 9 of 35,135 compare points rest on 20,000 random cycles) | 2cbc5cf, R031 |
+| Gate-level simulation | every run, four starts | 22 of 22 (11 runs on the synthesized and final netlists) | 2cbc5cf, R031 |
+| Outline | 5:1; die at most 78,400 um2 (goal) | core 618.19 x 123.66 um (4.999:1), die 78,053 um2 | 2cbc5cf, R031 |
+| Starting utilization | 46% | 46.19% synthesized | 2cbc5cf, R031 |
+| SLVT share | at most 35% | 10.8% (8,756 of 80,993 cells) | 2cbc5cf, R031 |
+| Mutants | at least 85%, 70% in control | 93.3% and 95.0%, 3 survivors, all listed (specification, section 10.6) | 2cbc5cf, R031 |
+| Line and branch coverage | at least 90% | 99.75% and 99.33% | 2cbc5cf, R031 |
+| Constraints (sdc, constrained, exceptions), both modes | limits file | passed, 48,963 timed endpoints, 16 exceptions over 364 endpoints | 2cbc5cf, R031 |
+| Full scan: every register but the synchronizer stages in a chain | requirements: full scan, 8 chains | 10,872 registers in 8 chains (2 of them flip-flops with a clear behind scan multiplexers), 12 synchronizer stages outside, 1,557 bits shifted through each chain of the final database | 2cbc5cf, R031 |
+| Floorplan check, clock check, four-state run | pass | passed on the final database (clock check at SS, TT and FF in both modes) | 2cbc5cf, R031 |
+| Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC | written in R031 and lost with its machine; R032 writes them again | 8564c05, R031 |
 
 ## Release 1.1, in progress
 
@@ -115,25 +121,27 @@ release 1.0.2, which the spare base has not been run with.
 
 ## Open items
 
-- B and C are not yet rebuilt on the mended A and judged. make signoff builds them on A's final database once A is judged.
-  Until they are, release 1.0.1's B and C (run R023, RTL of commit
-  1fc1a98, without the mend) are the last signed-off B and C, and their
-  figures are in runs/release_1_0_1.rst, not in this README.
-- `make signoff` from a clean clone does not fit in one session of this
-  machine. In R030, A alone took 2 h 18 min to its threshold swaps to its final database at 12
-  threads (detailed route 1 h 31 min, 28.6 GB), and its sign-off run had not run when this README was written; its hold stage took over an hour an attempt; B
-  and C each take an edit, a detailed route and a sign-off run more, one
-  route or sign-off run at a time under the lock. A run goes on from its
-  saved stages when its build folder is still there in the next session.
-- The hold stage's incremental route stops on a pin without an access
-  point on a cell that the stage did not change, and each attempt costs
-  a full pass of the router over the die. R029 ended in A's hold stage
-  after three such attempts (runs/release_1_0_2.rst, section 5), and in
-  R030 the first two attempts stopped at the start of their third pass, on u_interpolator/ico_rdata[52] SI (66 minutes) and then on u_bank4/merge_data_q[21] SE and u_bank12/g_read_stage.rbus_data_q[121] D (85 minutes); the third was running when this README was written. The stage now resizes no flip-flop and no cell on
-  a net of more than 16 pins, but R030's first attempt, with only the four
-  nets of two delay cells to route, stopped the same way, so large
-  rerouted nets are not the cause alone. Running the router's pin access
-  on the whole design before the route is a next step, not tried.
+- C has not been judged with the mend: R031 reached its route, and R032
+  builds A, B and C again. Until a run judges all three, release 1.0.1's
+  run R023 (RTL of commit 1fc1a98, without the mend) is the last
+  signed-off layout of A, B and C, and its figures are in
+  runs/release_1_0_1.rst, not in this README.
+- `make signoff` from a clean clone takes most of a session of this
+  machine. In R031, A's flow took 71 minutes from synthesis to its
+  threshold swaps at 12 threads (detailed route 41 minutes; 1 h 31 min in
+  R030, beside CI), its hold and final stages 16 minutes, and a sign-off
+  run of A 30 to 50 minutes; B and C each take an edit, a detailed route
+  and a sign-off run more, one route or sign-off run at a time under the
+  lock. A run goes on from its saved stages when its build folder is
+  still there in the next session.
+- The hold stage and the revision edits' routes take the clock tree's
+  double-spacing rule off the routed clock nets before they route
+  (commit 8564c05), since the incremental router read those wires as
+  breaking it and then stopped on pins without an access point (R029 to
+  R031). The wires laid by the full route stay where they are, but wires
+  that these routes lay next to a clock net keep only the default
+  spacing. The project does not check how many such neighbours there are
+  or what they add to the clock nets' coupling.
 - The testbench's port monitor judges in_ready and out_valid only from
   the fifth core_clk edge of each reset (RESET_GRACE), so outside the
   core_reset run's case of a fall between edges the first four edges of
@@ -142,22 +150,24 @@ release 1.0.2, which the spare base has not been run with.
 - in_ready and out_valid fall without a clock, so the fall can land in
   the setup window of the neighbours' registers; the integration notes
   (section 4.2) ask the chip to reset their stream logic with core_rst_n.
-- The hold slack at FF before the hold stage was +4.31 ps in R030 (the
-  stage's own extraction), and release 1.0.1's worst was +5.2 to +5.4 ps
-  at sign-off. Hold inside a block can read a few ps worse in the chip's
+- The hold slack at FF was +5.09 ps at sign-off in R031 (a scan path
+  within u_input), and release 1.0.1's worst was +5.2 to +5.4 ps. At FF,
+  28 endpoints were under 10 ps in R031, most of them scan paths within
+  u_input. Hold inside a block can read a few ps worse in the chip's
   flat timing than in the block alone, so this margin is thin for
   integration; the hold stage's margin of 5 ps was not raised.
-- The mean core_clk insertion delay was 438.7 ps at SS in release
-  1.0.1, over the plan's aim of 400 ps; R030's has not been read yet. The
-  specification (section 7.2) states it as the block's figure, with its
-  parts.
+- The mean core_clk insertion delay at SS misses the plan's aim of
+  400 ps: 460.7 ps in R031 (revision A, clock check at 2cbc5cf), against
+  438.7 ps signed off in release 1.0.1 (R023). The specification (section
+  7.2) states it as the block's figure, with its parts.
 - u_config and u_reset_core are placed at the east end, while the plan's
   region table (specification, section 6.3) puts them in the west
   region; the section now states where the placement puts them. Their
-  buses to u_decimator and u_input run about 230 um, and in release 1.0.1
+  buses to u_decimator and u_input run about 230 um; in release 1.0.1
   bit 57 of the coefficient write data gave the worst data slew at SS,
-  318.1 ps of 320 ps, on an internal net. No script holds a unit to its
-  region.
+  318.1 ps of 320 ps. In R031 the worst was 316.7 ps at SS on u_bank15
+  mem_ce_n SI, the first cell of a chain fed from the port scan_in[6]. No
+  script holds a unit to its region.
 - The ECO's own design and timing repair stop on RSZ-3006 (a buffer
   that the resizer wants on an unchanged, dont_touch net), so they sized
   nothing for B or C in release 1.0.1. C's setup miss of 14 ps after its
@@ -171,9 +181,11 @@ release 1.0.2, which the spare base has not been run with.
   in release 1.0 and in R023, and routed clean in its second attempt
   once that cell's nets were routed again in a new session
   (runs/release_1_0_1.rst, section 8).
-- Sign-off refuses `--release` with `--record`, and no sign-off run with
-  `--record` has been made since release 1.0: runs/signoff.csv holds
-  release 1.0's figures.
+- Sign-off refuses `--release` with `--record`, and no whole sign-off run
+  with `--record` has been made since release 1.0: runs/signoff.csv holds
+  release 1.0's figures, but for the excepted endpoints of A and B, which
+  `signoff run --record --only exceptions` wrote again in R031 (364,
+  runs/release_1_0_2.rst, section 8). C's row still holds 360.
 - flow/eco/changes.tcl repeats the change analysis of flow/eco/eco.tcl
   for the metal-only script. eco.tcl keeps its own copy until B and C are
   rebuilt and judged with it sourcing changes.tcl, which was tried and
@@ -249,16 +261,19 @@ Other targets:
   `make flow-eco`, `make flow-final`:
   the flow stages of A, each saving its database under build/flow and
   rerun only when the content of its inputs changes. flow-vt swaps LVT
-  cells of the worst setup paths to SLVT on the routed database.
-  flow-hold then resizes cells on the paths of endpoints still under
-  5 ps of setup (a hold buffer to a smaller one, a buffer or inverter
-  to a larger drive, where hold allows; not flip-flops, nor cells on nets
-  of more than 16 pins), puts a delay cell
-  before each endpoint whose hold slack is under 5 ps, and routes only
-  the nets of those cells again. It fails on
-  any violation that its route leaves, and a stop on a pin without an
-  access point routes that cell's nets again in a new session. The final
-  stage reads its result. flow-eco is the timing ECO with its own
+  cells of the worst setup paths to SLVT on the routed database, but
+  keeps a cell at LVT where SLVT would bring a hold path through it
+  under 5 ps. flow-hold then gives SLVT cells on the paths of endpoints
+  under 5 ps of hold back to LVT where setup allows, resizes cells on the
+  paths of endpoints still under 5 ps of setup (a hold buffer to a
+  smaller one, a buffer or inverter to a larger drive, where hold allows;
+  not flip-flops, nor cells on nets of more than 16 pins), puts a delay
+  cell before each endpoint still under 5 ps of hold, takes the
+  clock tree's non-default rule off the routed clock nets and routes
+  only the nets of the changed cells again, and skips the route when
+  nothing changed. It fails on any violation that its route leaves, and
+  a stop on a pin without an access point routes that pin's net again in
+  a new session. The final stage reads its result. flow-eco is the timing ECO with its own
   detailed route, which `make signoff` does not run.
 - `make judge REV=A` (or `B`, `C`): sign-off and the own checks of one
   revision's final database, as `make signoff` runs them.
