@@ -381,10 +381,16 @@ $(eval $(call content_stamp,eco_route,flow/config.mk flow/eco/eco_route.tcl flow
 
 # ---- Stages of one revision
 # $(1) is the revision, $(2) its variant's suffix. Revision C's record
-# flip-flops missed setup by 14 ps at SS after its route (E008), so C's
-# routed database takes the base flow's threshold swaps (flow/eco_vt.tcl),
-# which keep every outline and wire. B met setup without them.
+# flip-flops missed setup at SS after its route (by 14 ps in E008, by
+# 154 ps in R032, where the edit's delay cells before them took 150 ps),
+# so C's routed database takes the base flow's threshold swaps
+# (flow/eco_vt.tcl), then the base flow's hold stage (flow/eco_hold.tcl),
+# which gives delay cells on paths under the setup margin a smaller size
+# where hold allows and routes only their nets again, then, on a new
+# extraction, the swap of delay cells to SLVT where setup still needs it
+# (flow/eco/eco_vt_delay.tcl). B met setup without them.
 ECO_VT_REVISIONS := C
+$(eval $(call content_stamp,vt_delay,flow/config.mk flow/eco/eco_vt_delay.tcl))
 
 define eco_copy
 $(STAMPS)/eco_tree_$(1).sha: FORCE
@@ -459,13 +465,28 @@ $(ECO_RESULTS_$(1))/5_3_fillcell.odb: $(ECO_RESULTS_$(1))/5_eco_edit.odb $(STAMP
 	test -f $$@
 
 $(ECO_RESULTS_$(1))/5_route.odb: $(ECO_RESULTS_$(1))/5_3_fillcell.odb \
-    $(if $(filter $(1),$(ECO_VT_REVISIONS)),$(STAMPS)/vt.sha)
-	rm -f $$@ $(ECO_RESULTS_$(1))/5_5_vt.odb
+    $(if $(filter $(1),$(ECO_VT_REVISIONS)),$(STAMPS)/vt.sha $(STAMPS)/hold.sha $(STAMPS)/vt_delay.sha)
+	rm -f $$@ $(ECO_RESULTS_$(1))/5_5_vt.odb $(ECO_RESULTS_$(1))/5_6_hold.odb $(ECO_RESULTS_$(1))/5_7_vt_delay.odb
 ifneq ($(filter $(1),$(ECO_VT_REVISIONS)),)
 	ln -sf 5_3_fillcell.odb $(ECO_RESULTS_$(1))/5_2_route.odb
 	$(call eco_orfs,$(2)) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$(call eco_orfs,$(2)) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt run
-	cp $(ECO_RESULTS_$(1))/5_5_vt.odb $$@
+	rm -f $(ECO_RESULTS_$(1))/5_6_hold_pins.txt
+	@mkdir -p $(LOCK_DIR); for attempt in 1 2 3; do \
+	  if flock $(LARGE_LOCK) env HOLD_ROUTE_LOG=5_6_hold_$$$$attempt $(call eco_orfs,$(2)) DONT_USE_CELLS="$(DONT_USE_HOLD)" \
+	      RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_hold_$$$$attempt run; then \
+	    break; \
+	  fi; \
+	  test -s $(ECO_RESULTS_$(1))/5_6_hold_pins.txt || exit 1; \
+	  test $$$$(wc -l < $(ECO_RESULTS_$(1))/5_6_hold_pins.txt) -ge $$$$attempt || exit 1; \
+	  test $$$$attempt -lt 3 || exit 1; \
+	  echo "eco-vt: revision $(1), hold stage attempt $$$$attempt stopped on a pin without an access point"; \
+	done
+	ln -sf 5_6_hold.odb $(ECO_RESULTS_$(1))/5_2_route.odb
+	$(call eco_orfs,$(2)) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_hold_extract run
+	$(call eco_orfs,$(2)) DONT_USE_CELLS="$(DONT_USE_HOLD)" RUN_SCRIPT=$(PROJECT_DIR)/flow/eco/eco_vt_delay.tcl \
+	  RUN_LOG_NAME_STEM=5_7_vt_delay run
+	cp $(ECO_RESULTS_$(1))/5_7_vt_delay.odb $$@
 else
 	cp $$< $$@
 endif

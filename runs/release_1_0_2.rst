@@ -409,3 +409,100 @@ folder was replaced before C's route ended, and the reports, logs and
 views went with it: C was not judged, A's and B's hand-off views and
 their logs cannot be read again, and no revision of release 1.0.2 is
 signed off by R031. Section 9 is the run that rebuilds all three.
+
+9. Run R032
+===========
+
+R032 is `make signoff NUM_CORES=12 SIGNOFF_CORES=10 SIGNOFF_FLAGS=--release`
+on a new clean clone at commit 917d219, in one start from 21:06 UTC, with
+its build folder under /var/cache.
+
+The four further excepted endpoints
+-----------------------------------
+
+Sign-off counts an excepted endpoint once for each exception that covers
+it, in each mode. On R032's placed database (`signoff run --early`, whose
+exceptions check passed with excepted_endpoints=364), the func mode's
+exceptions covered 202 endpoints and the shift mode's 162. The two
+exceptions on core_rst_n, which the shift mode does not have, are the
+bound of one core period (`set_max_delay -ignore_clock_latency -from
+[get_ports core_rst_n]`) and the hold cut (`set_false_path -hold -from
+[get_ports core_rst_n]`), both in the constraints' section on the
+asynchronous reset, with the reason written above them. Each covers four
+pins in the func mode, listed by a copy of that run's own audit script
+changed to print the pins that it counts:
+
+- u_reset_core/u_sync_rst/stage1_q D, the first stage of the level
+  synchronizer of the units' reset (DFFHQNx1, setup check);
+- u_reset_core/_51_ A, the AND gate of the scan bypass, whose other input
+  is scan_mode, held at 0 in the func mode, so that the timer ends the
+  path at its input (internal path endpoint);
+- u_reset_core/u_sync_port/stage1_q RESETN and u_reset_core/u_sync_port/q
+  RESETN, the clear pins of the two stages of the port reset synchronizer
+  (rtl/reset_sync.sv, DFFASRHQNx1, recovery and removal checks).
+
+The last two are the mend's: the port reset synchronizer did not exist in
+release 1.0, whose record of 360 predates it. Counted under both
+exceptions, they are the four further endpoints. Their paths from the
+port are asynchronous by design, since the two stages are the
+synchronizer that takes a release of core_rst_n close to an edge, and the
+bound of one core period keeps them timed against the recovery check all
+the same (+932.1 ps at SS on the placed database, ideal clocks).
+
+Stages and verdicts
+-------------------
+
+========================  ===============  ==========================================
+Stage                     UTC              Result
+========================  ===============  ==========================================
+A, synthesis to final     21:06 to 22:25   equal to R031: detailed route 0
+                                           violations (passes 20,916, 1,831, ...,
+                                           18, 0; 575,428 um, 35 min); 13 cells to
+                                           SLVT; hold stage: rule off 184 clock
+                                           nets, 2 delay cells, 0 violations
+A's sign-off, --release   22:25 to 23:02   SIGNOFF PASS, 29 checks; every own check
+                                           passed; setup +5.08 ps (SS), hold
+                                           +5.09 ps (FF), 364 excepted endpoints
+B, edit to final          to about 23:20   182 cells added, 63 removed
+B's sign-off, --release   to 23:55         SIGNOFF PASS, 30 checks; every own check
+                                           passed; setup +5.08 ps, hold +5.09 ps
+C, edit to final          23:29 to 00:13   141 cells added, 55 removed, 11 delay
+                                           cells before the 5 record flip-flops;
+                                           route 0 violations; threshold swaps
+                                           left -72 ps (52 cells to SLVT)
+C's sign-off, --release   to 00:55         SIGNOFF FAIL: slack and record (setup
+                                           -72.1 ps at SS); every other check and
+                                           every own check passed
+A's, B's and C's views    beside the       written by make signoff (C's from the
+                          judges           failed database)
+========================  ===============  ==========================================
+
+C's excepted endpoints were recorded as 364 before its sign-off run, with
+`signoff run signoff/arequipa_agc_c.toml -D stage=5_eco_edit --record
+--only exceptions` on its edited database (runs/signoff.csv).
+
+C's setup miss. Sign-off's worst path at SS runs from
+u_config/cfg_ceiling[6] to u_gain/overload_chan[2] D (-72.1 ps, 5 of
+24,411 endpoints, the five record flip-flops overload_chan[0] to [4]).
+Its last 152 ps are two delay cells (HB4xp67 89.5 ps and HB3xp67 62.7 ps)
+that the edit put at each record flip-flop's D pin for a hold miss of
+-23 to -30 ps at FF (placement estimates, margin 20 ps), so they sit on
+the long path too. The threshold swaps of flow/eco_vt.tcl keep delay
+cells at their masters and ended with 11 endpoints under 5 ps. Swapping
+the delay cells to SLVT alone gained 32 ps in a trial session. The commit that adds
+this section gives C's routed database the base flow's hold stage,
+whose setup step sizes a delay cell on a failing path down where hold
+keeps 5 ps and routes only its nets again, and then the new stage
+flow/eco/eco_vt_delay.tcl, which takes delay cells on paths still under
+5 ps of setup to SLVT where hold allows, on a new extraction. In R032
+the hold stage was run on C's database with the same command as the
+rule, from 01:00: it resized 8 cells (HB4 to HB1, HB3 to HB2), left
+overload_chan[2] at -3.61 ps and overload_chan[4] at -0.89 ps by its own
+extraction, and routed 14 nets with 0 violations (13 min, ended 02:40).
+The extraction, eco_vt_delay, C's final stage, its sign-off run and its
+views were then started in the same order as the rule; they had not
+ended when this record was written.
+
+Not reached in R032 when this record was written: a passing sign-off
+run of C, and C's views from a passing database. Release 1.0.2 is not
+signed off.

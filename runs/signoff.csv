@@ -34,7 +34,7 @@ arequipa_agc-c,bench_throughput_msps,95.52
 arequipa_agc-c,cell_area_um2,11213.3
 arequipa_agc-c,core_area_um2,76445.6
 arequipa_agc-c,die_area_um2,78052.7
-arequipa_agc-c,excepted_endpoints,360
+arequipa_agc-c,excepted_endpoints,364
 arequipa_agc-c,exceptions,16
 arequipa_agc-c,hold_slack_ns,0.00544
 arequipa_agc-c,max_delays_ns,0.941

@@ -34,32 +34,38 @@ libraries with the clock gate's condition removed (integration notes,
 section 1.1). The RTL changed at commit 553fe45, the first change since
 release 1.0.
 
-No revision with the mend is signed off as a release yet. Run R031
-(runs/release_1_0_2.rst, section 8), `make signoff` with `--release` on
-a clean clone, built A with the flow of commits 0a6d259 and 8564c05 and
-judged it SIGNOFF PASS at 2cbc5cf, once the record of excepted endpoints
-was renewed (364 against 360), and built B on it, SIGNOFF PASS at
-4f7fcae. Its C was still in its route when the machine that held the
-build folder was replaced, and R031's reports, logs and hand-off views
-went with it; only the figures taken down while it ran remain. Run R032
-(section 9 of the record) is the same command from a new clean clone at
-commit 917d219, and it was running when this README was written. The
-last finished, signed-off layout of all three revisions is release
-1.0.1's run R023 (RTL of 1fc1a98, flow of 808d509, with C's route and
-sign-off at 677228e; runs/release_1_0_1.rst), without the mend.
+The mended RTL is not signed off as a release: C has not passed. Run
+R032 (runs/release_1_0_2.rst, section 9), `make signoff` with
+`--release` on a clean clone at commit 917d219, gave A SIGNOFF PASS
+(29 checks, every own check passed) and B SIGNOFF PASS (30 checks, every
+own check passed), and wrote their hand-off views. C failed sign-off on
+setup at SS (-72.1 ps into its five record flip-flops, through the
+edit's delay cells); every other check and every own check passed. C's
+routed database now takes the base flow's hold stage and a swap of delay
+cells to SLVT (flow/eco/eco_vt_delay.tcl); in R032 that hold stage routed
+clean and left -3.6 ps by its own extraction, and the swap, C's final
+stage and its sign-off run had not ended when this README was written.
+Run R031 (section 8) had passed A and B as well, and its build folder was
+lost with its machine. The last finished, signed-off layout of all three
+revisions is release 1.0.1's run R023 (RTL of 1fc1a98, flow of 808d509,
+with C's route and sign-off at 677228e; runs/release_1_0_1.rst), without
+the mend.
 
 ## Revision A in detail
 
 The table below is revision A's from run R031 (clean clone, 12 threads;
 sign-off `--release` at commit 2cbc5cf on the final database that the flow
 built at 0a6d259 and 8564c05) unless another run is named, as taken down
-while R031 ran; its reports were lost with its machine. Routed figures
+while R031 ran; its reports were lost with its machine. R032 (917d219)
+rebuilt the same database and gave the same setup (+5.08 ps), hold
+(+5.09 ps), cell area (11,204 um2), wire length (575,428 um) and power
+(119.2 mW, estimate) at sign-off. Routed figures
 are sign-off's, with extracted parasitics. Power, IR drop and the paths
 through the SRAMs rest on typical-only SRAM views, so they are estimates.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Sign-off verdict (`--release`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen, antenna, rebuilt, levels and faults not applicable); R032 judges it again | 2cbc5cf, R031 |
+| Sign-off verdict (`--release`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen, antenna, rebuilt, levels and faults not applicable), in R031 and again in R032 | 2cbc5cf, R031; 917d219, R032 |
 | Stream handshakes in core reset | no transfer while core_rst_n is low | held: core_reset run, 4 falls between edges, no transfer (bench 15 of 15; gate-level on the synthesized and final netlists, 4 starts each) | 2cbc5cf, R031 |
 | Throughput, round-robin workload | at least 76.8 Msps | 95.52 Msps | 2cbc5cf, R031 |
 | Exact rate, in_ready never falls | 76.8 Msps | held | c26c77b, signoff bench (rate run) |
@@ -87,7 +93,7 @@ through the SRAMs rest on typical-only SRAM views, so they are estimates.
 | Constraints (sdc, constrained, exceptions), both modes | limits file | passed, 48,963 timed endpoints, 16 exceptions over 364 endpoints | 2cbc5cf, R031 |
 | Full scan: every register but the synchronizer stages in a chain | requirements: full scan, 8 chains | 10,872 registers in 8 chains (2 of them flip-flops with a clear behind scan multiplexers), 12 synchronizer stages outside, 1,557 bits shifted through each chain of the final database | 2cbc5cf, R031 |
 | Floorplan check, clock check, four-state run | pass | passed on the final database (clock check at SS, TT and FF in both modes) | 2cbc5cf, R031 |
-| Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC | written in R031 and lost with its machine; R032 writes them again | 8564c05, R031 |
+| Hand-off views (`make handoff`) | GDS, LEF, Liberty, netlist, SPEF, SDC | written by make signoff in R032 (A and B from passing databases) | 917d219, R032 |
 
 ## Release 1.1, in progress
 
@@ -121,8 +127,13 @@ release 1.0.2, which the spare base has not been run with.
 
 ## Open items
 
-- C has not been judged with the mend: R031 reached its route, and R032
-  builds A, B and C again. Until a run judges all three, release 1.0.1's
+- C has not passed sign-off with the mend: in R032 it missed setup at SS
+  by 72.1 ps through the delay cells that its edit puts at the record
+  flip-flops' D pins. The edit's hold repair places each delay cell at
+  the endpoint, so it lies on the long path as well; the new stages after
+  C's route size those cells down and swap them to SLVT where hold
+  allows, and have not yet been judged by sign-off. Placing the delay on
+  the short path's own branch was not tried. Until a run judges all three, release 1.0.1's
   run R023 (RTL of commit 1fc1a98, without the mend) is the last
   signed-off layout of A, B and C, and its figures are in
   runs/release_1_0_1.rst, not in this README.
