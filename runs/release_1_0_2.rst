@@ -499,10 +499,20 @@ the hold stage was run on C's database with the same command as the
 rule, from 01:00: it resized 8 cells (HB4 to HB1, HB3 to HB2), left
 overload_chan[2] at -3.61 ps and overload_chan[4] at -0.89 ps by its own
 extraction, and routed 14 nets with 0 violations (13 min, ended 02:40).
-The extraction, eco_vt_delay, C's final stage, its sign-off run and its
-views were then started in the same order as the rule; they had not
-ended when this record was written.
+The extraction and eco_vt_delay then ran in the same order as the rule
+(to 03:00). The swap stage took hold18371 to SLVT earlier in its pass and
+one delay cell more, kept 7 delay cells at LVT because SLVT would take
+their hold under 5 ps (3.5 to 4.2 ps), and failed with two endpoints
+under 0 ps by its own extraction::
 
-Not reached in R032 when this record was written: a passing sign-off
-run of C, and C's views from a passing database. Release 1.0.2 is not
-signed off.
+    eco_vt_delay: setup -1.37 ps at u_gain/overload_chan[2]$_SDFFE_PN1P_/D
+    eco_vt_delay: setup -0.17 ps at u_gain/overload_chan[4]$_SDFFE_PN1P_/D
+    [ERROR FLW-0962] eco_vt_delay: 2 setup and 0 hold endpoints under 0 ps
+
+So C's final stage, sign-off run and views from a mended database were
+not run. The delay on these endpoints is bound by hold at FF on one side
+and setup at SS on the other; placing it on the short path's own branch,
+away from the long path, is the next step and was not tried.
+
+Not reached in R032: a passing sign-off run of C, and C's views from a
+passing database. Release 1.0.2 is not signed off.

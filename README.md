@@ -43,8 +43,9 @@ setup at SS (-72.1 ps into its five record flip-flops, through the
 edit's delay cells); every other check and every own check passed. C's
 routed database now takes the base flow's hold stage and a swap of delay
 cells to SLVT (flow/eco/eco_vt_delay.tcl); in R032 that hold stage routed
-clean and left -3.6 ps by its own extraction, and the swap, C's final
-stage and its sign-off run had not ended when this README was written.
+clean and left -3.6 ps by its own extraction, and the swap left -1.37 ps
+and -0.17 ps and stopped the stage, so C's final stage and sign-off run
+were not run again.
 Run R031 (section 8) had passed A and B as well, and its build folder was
 lost with its machine. The last finished, signed-off layout of all three
 revisions is release 1.0.1's run R023 (RTL of 1fc1a98, flow of 808d509,
@@ -132,7 +133,7 @@ release 1.0.2, which the spare base has not been run with.
   flip-flops' D pins. The edit's hold repair places each delay cell at
   the endpoint, so it lies on the long path as well; the new stages after
   C's route size those cells down and swap them to SLVT where hold
-  allows, and have not yet been judged by sign-off. Placing the delay on
+  allows, and in R032 still left -1.37 ps by their own extraction. Placing the delay on
   the short path's own branch was not tried. Until a run judges all three, release 1.0.1's
   run R023 (RTL of commit 1fc1a98, without the mend) is the last
   signed-off layout of A, B and C, and its figures are in
